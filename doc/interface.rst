@@ -1,0 +1,208 @@
+.. ===========================================================================
+.. interface.rst : ports, registers and link behaviour of pwe
+.. ===========================================================================
+
+==================================
+Embroidery-PWE interface
+==================================
+
+1. Ports
+========
+
+The block ``pwe`` has the ports below. Budgets count from the mean clock
+arrival at the registers, and every input and output has a minimum delay
+of 0.
+
+==================  =====  ===  ========  ===========  ===========================================
+Port                Width  Dir  Edge      Clock        Function
+==================  =====  ===  ========  ===========  ===========================================
+``clk_core``        1      in   north                  core clock, 1.41 GHz
+``rst_core_n``      1      in   north     async        core reset, active low
+``rst_cfg_n``       1      in   north     async        configuration reset, active low
+``clk_rx``          1      in   west                   front-end clock, 30.72 MHz
+``rst_rx_n``        1      in   west      async        receive reset, active low
+``rx_data``         128    in   west      clk_rx       four antennas of 16-bit I and Q
+``rx_valid``        1      in   west      clk_rx       sample valid
+``rx_last``         1      in   west      clk_rx       last sample of the burst
+``clk_dmd``         1      in   east                   demodulator clock, 983.04 MHz
+``rst_dmd_n``       1      in   east      async        demodulator reset, active low
+``ho_data``         128    out  east      clk_dmd      hand-off word
+``ho_valid``        1      out  east      clk_dmd      word valid
+``ho_first``        1      out  east      clk_dmd      header word of a message
+``ho_last``         1      out  east      clk_dmd      last word of a message
+``ho_ready``        1      in   east      clk_dmd      demodulator takes the word
+``axi_awaddr``      12     in   north     clk_cfg      write address
+``axi_awvalid``     1      in   north     clk_cfg
+``axi_awready``     1      out  north     clk_cfg
+``axi_wdata``       32     in   north     clk_cfg      write data
+``axi_wstrb``       4      in   north     clk_cfg      byte strobes
+``axi_wvalid``      1      in   north     clk_cfg
+``axi_wready``      1      out  north     clk_cfg
+``axi_bresp``       2      out  north     clk_cfg      OKAY (0) or SLVERR (2)
+``axi_bvalid``      1      out  north     clk_cfg
+``axi_bready``      1      in   north     clk_cfg
+``axi_araddr``      12     in   north     clk_cfg      read address
+``axi_arvalid``     1      in   north     clk_cfg
+``axi_arready``     1      out  north     clk_cfg
+``axi_rdata``       32     out  north     clk_cfg      read data
+``axi_rresp``       2      out  north     clk_cfg      OKAY (0) or SLVERR (2)
+``axi_rvalid``      1      out  north     clk_cfg
+``axi_rready``      1      in   north     clk_cfg
+``cfg_irq``         1      out  north     clk_cfg      interrupt, active high, level
+``cfg_phase``       1      out  north     clk_core     high in the cycle that ends on a rising clk_cfg edge
+``clk_scan``        1      in   south                  tester clock, shift mode only
+``scan_mode``       1      in   south     static       selects clk_scan on every tree
+``scan_en``         1      in   south     static       scan shift enable
+``scan_in``         12     in   south     clk_scan     chain inputs
+``scan_out``        12     out  south     clk_scan     chain outputs
+==================  =====  ===  ========  ===========  ===========================================
+
+The port budgets are 16.3 ns of input delay on ``rx_``, 400 ps of input
+and output delay on ``ho_``, 780 ps on ``axi_`` and 40% of the clock on
+``cfg_`` and ``scan_``.
+
+2. Sample input
+===============
+
+Each rising ``clk_rx`` edge with ``rx_valid`` high delivers one sample
+time. Antenna ``a`` lies in ``rx_data[32a+31:32a]``, I in the low 16 bits
+and Q in the high 16 bits. ``rx_last`` is read only with ``rx_valid``.
+Samples are taken only while capture is armed, and are ignored
+otherwise. While ``rst_rx_n`` or the synchronized receive reset is low
+nothing is taken.
+
+3. Hand-off link
+================
+
+The link is valid and ready on ``clk_dmd``. A word moves on a rising edge
+with ``ho_valid`` and ``ho_ready`` high. Once ``ho_valid`` is high, the
+word, ``ho_first`` and ``ho_last`` hold until the word is taken. ``ho_ready``
+may stay low for any time, and the block then waits without loss.
+
+A message is one header word with ``ho_first`` high, then 612 data words
+with ``ho_first`` low, the last of them with ``ho_last`` high. Data word
+``w`` (0 to 611) holds antenna ``w div 153`` and tones ``4 (w mod 153) + i``
+for ``i = 0 .. 3``, tone ``i`` in bits ``32i+31:32i`` (I low, Q high).
+A word with ``ho_first`` high always starts a new message. The
+demodulator discards any unfinished message when it sees one.
+
+The header word is laid out as follows.
+
+=========  ==========================================================
+Bits       Field
+=========  ==========================================================
+15:0       marker ``16'h5057``
+31:16      occasion number, counting messages since the core reset
+47:32      measured delay ``d`` in samples, signed
+63:48      window shift of pass 2 in samples, signed
+95:64      frequency correction ``dinc``, signed
+105:96     cell identity ``N_ID``
+111:106    zero
+112        ``SATURATED``: the window shift was clamped
+127:113    zero
+=========  ==========================================================
+
+4. Registers
+============
+
+The registers sit behind the AXI4-Lite port on clk_cfg. Addresses are
+byte addresses of 32-bit words. A transfer with an address that is not a
+multiple of four, or that maps no register, answers SLVERR and changes
+nothing; a read then returns zero. Byte strobes are honoured on
+read-write registers. Bits not listed read as zero and ignore writes.
+
+The register map is given below. RW is read-write, RO read-only, W1C
+cleared by writing one, and WO reads as zero.
+
+=======  ==============  ====  ==========  =======================================================
+Offset   Name            Type  Reset       Fields
+=======  ==============  ====  ==========  =======================================================
+0x000    ``ID``          RO    0x50570100  block and version
+0x004    ``CTRL``        WO    0           bit 0 ``ARM``: arm capture with the current configuration
+0x008    ``STATUS``      RO    0           bit 0 ``ARMED``, 1 ``REPLAY``, 2 ``HANDOFF``, 3 ``CORE_RESET``
+0x00C    ``EVENT``       W1C   0           bit 0 ``DONE``, 1 ``ARM_BUSY``, 2 ``EARLY_LAST``, 3 ``RX_RESET``,
+                                           4 ``BAD_CONFIG``, 5 ``SATURATED``, 6 ``CAPTURED``
+0x010    ``IRQ_EN``      RW    0           one enable bit for each ``EVENT`` bit
+0x014    ``CELL``        RW    0           9:0 ``N_ID``
+0x018    ``NCO_INC``     RW    0           31:0 configured increment
+0x01C    ``FILTER``      RW    0x00000203  2:0 ``MU``, 11:8 ``PROD_SHIFT``, 19:16 ``HO_SHIFT``
+0x020    ``GUARD``       RW    36          8:0 guard in samples
+0x024    ``WIN0``        RW    108         12:0 window start of symbol 0
+0x028    ``WIN1``        RW    1204        12:0 window start of symbol 1
+0x02C    ``WIN2``        RW    2300        12:0 window start of symbol 2
+0x030    ``WIN3``        RW    3396        12:0 window start of symbol 3
+0x034    ``REFMAP0``     RW    0x01        1:0 kind, 3:2 ``sp``, 6:4 ``off`` (section 5.5 of the specification)
+0x038    ``REFMAP1``     RW    0x03        as above
+0x03C    ``REFMAP2``     RW    0x02        as above
+0x040    ``REFMAP3``     RW    0x03        as above
+0x044    ``SEED0``       RW    0           30:0 QPSK sequence seed of symbol 0
+0x048    ``SEED1``       RW    0           as above
+0x04C    ``SEED2``       RW    0           as above
+0x050    ``SEED3``       RW    0           as above
+0x060    ``RES_DELAY``   RO    0           15:0 measured delay ``d``, 31:16 window shift
+0x064    ``RES_FREQ``    RO    0           31:0 frequency correction ``dinc``
+0x068    ``RES_COUNT``   RO    0           15:0 occasion number of the last message
+=======  ==============  ====  ==========  =======================================================
+
+The default windows lie 36 samples before the end of each symbol's cyclic
+prefix for a burst whose first cyclic prefix begins at burst position 72,
+with symbols 1,096 samples apart.
+
+``cfg_irq`` is high while ``EVENT & IRQ_EN`` is not zero. ``EVENT`` bits are
+set by the core and stay set until cleared. ``RES_`` registers change only
+after pass 1, before the ``DONE`` event of the same occasion, and
+``RES_COUNT`` when the last word is taken.
+
+5. Ordering and collisions
+==========================
+
+The outcome where requests meet on one address or resource is given
+below.
+
+* A write and a read of one register accepted in the same clk_cfg cycle:
+  the read returns the value from before the write.
+* A write that clears an ``EVENT`` bit in the cycle in which the core sets
+  it: the bit stays set.
+* ``ARM`` while a capture, replay or hand-off is in progress: ignored, and
+  ``ARM_BUSY`` is set. The running occasion continues unchanged.
+* ``ARM`` with a configuration that fails the checks: ignored, and
+  ``BAD_CONFIG`` is set.
+* ``rx_last`` on the first word after arming, or on any word before the
+  4,608th: capture ends with ``EARLY_LAST`` and no replay starts. The
+  block is idle and can be armed again.
+* ``rx_last`` on the 4,608th word or later: the replay starts.
+* ``rx_valid`` while capture is not armed: the sample is ignored.
+* Configuration writes during a capture or replay: taken by the register
+  block, and used from the next ``ARM`` on. The running occasion uses the
+  copy made at its arm.
+* ``ho_ready`` low for any time: the block holds the presented word and
+  stalls the hand-off. The replay is complete by then, so nothing is lost.
+* AXI4-Lite write address and write data are accepted together. A read
+  and a write may be accepted in the same cycle. The port holds at most
+  one outstanding write response and one read response.
+
+6. Resets
+=========
+
+A reset of one domain alone behaves as follows. No port accepts a
+transfer while the logic behind it is in reset: ``axi_awready``,
+``axi_wready`` and ``axi_arready`` are low while the clk_cfg logic is in
+reset, and ``ho_valid`` is low while the clk_dmd logic is in reset.
+
+* ``rst_core_n``: capture, replay and hand-off stop and return to idle.
+  The AXI4-Lite port keeps working. ``STATUS.CORE_RESET`` is high until the
+  core's reset has been released and synchronized into clk_cfg, and
+  during that time a write of ``CTRL`` answers SLVERR and arms nothing.
+  Other registers keep their values. The hand-off FIFO is emptied on
+  both sides. A word that the clk_dmd side already presents stays until
+  it is taken. The next message starts with a header.
+* ``rst_cfg_n``: the registers return to their reset values and
+  ``cfg_irq`` falls. The divider stops, so clk_cfg and ``cfg_phase`` stop
+  until the reset is released. A running capture and replay continue with
+  the configuration copied at their arm, and their events are lost.
+* ``rst_rx_n``: the clk_rx sample register clears. If capture is armed it
+  ends with ``RX_RESET`` and no replay starts.
+* ``rst_dmd_n``: the clk_dmd side of the FIFO and the output register
+  clear and ``ho_valid`` falls. The core side empties its side of the FIFO
+  and, if a message was in progress, sends it again from the header once
+  the reset has been released.

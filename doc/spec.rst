@@ -1,0 +1,486 @@
+.. ===========================================================================
+.. spec.rst : Embroidery-PWE engine specification
+.. ===========================================================================
+
+=========================================
+Embroidery-PWE paging warm-up engine
+=========================================
+
+1. Design
+=========
+
+Embroidery-PWE warms up the idle-mode receiver of the modem before each
+paging occasion. It buffers one synchronization burst of four OFDM symbols
+from four receive antennas, replays it twice through its replay lanes and
+streams the timing offset, the frequency offset and a channel estimate of
+612 subcarriers per antenna to the demodulator.
+
+The block is one flat level in ASAP7 named ``pwe``. It runs at 1.41 GHz
+(clk_core), holds 46 SRAM macros and about 80,000 placed cells at two
+replay lanes. Data flows from west (samples) to east (hand-off).
+
+The sizing parameter is ``LANES`` in ``rtl/pwe_pkg.sv``. The RTL supports
+one and two lanes. Three lanes need a second ring read port and are not
+built (section 10).
+
+2. Units
+========
+
+The units are listed below. Each is one module in one file.
+
+============================  ================  ==================================================
+Module                        Clock             Function
+============================  ================  ==================================================
+``pwe``                       all               top level, port buffers, unit wiring
+``pwe_clkctl``                clk_core          scan clock muxes, root gates, divider, reset synchronizers
+``pwe_capture``               clk_rx, clk_core  sample register, toggle crossing, arming, ring write, word count
+``pwe_ring``                  clk_core ring     18 macros, write broadcast, registered read mux
+``pwe_sequencer``             clk_core replay   shadow configuration, job dealing, NCO start phases, reference table, pass control
+``pwe_lane``                  clk_core replay   one replay lane: rotator, FFT, estimator
+``pwe_rotator``               clk_core replay   NCO and complex derotation
+``pwe_fft``                   clk_core replay   1024-point radix-2^2 single-path delay feedback FFT
+``pwe_estimator``             clk_core replay   per-tone products, pass-1 frequency sum, pass-2 filter
+``pwe_cestore``               clk_core replay   12 macros, lane crossbar, three-way interleave
+``pwe_solver``                clk_core replay   timing and frequency from pass-1 products (CORDIC)
+``pwe_handoff``               clk_core, clk_dmd bank reader, packer, asynchronous FIFO, link
+``pwe_regs``                  clk_cfg           AXI4-Lite slave, configuration, status, interrupt
+============================  ================  ==================================================
+
+Memories, clock gates, clock muxes, synchronizers and reset synchronizers
+stand behind wrappers: ``pwe_sram_sp`` (single-port fakeram), ``pwe_sram_rf``
+(two-port fakeregfile), ``pwe_clock_gate``, ``pwe_clock_mux``, ``pwe_sync``
+and ``pwe_reset_sync``.
+
+3. Operation
+============
+
+3.1 Capture
+-----------
+
+Software writes the configuration and then sets ``CTRL.ARM``. The arm
+command is accepted when no replay or hand-off is in progress and the
+configuration passes the checks of section 3.6. On acceptance the core
+copies the whole configuration into its shadow registers, clears the word
+count and starts capture. A rejected arm sets an error event and changes
+nothing else.
+
+While armed, every clk_rx cycle with ``rx_valid`` high writes one 128-bit
+word into the ring at the write slot, which then advances modulo 4,608.
+The word count saturates at 4,608. The word that carries ``rx_last`` is
+the last buffered sample. If the count, that word included, has reached
+4,608, capture ends and the replay starts on its own. Otherwise capture
+ends with the ``EARLY_LAST`` error and nothing starts. A receive reset
+while armed ends capture with the ``RX_RESET`` error.
+
+The burst position ``p`` numbers the buffered samples in time order from
+0 (oldest) to 4,607 (the word with ``rx_last``). Position ``p`` lies in
+ring slot ``(last_slot + 1 + p) mod 4608``. Slot ``t`` lies in ring macro
+``t div 256`` at address ``t mod 256``.
+
+3.2 Jobs and passes
+-------------------
+
+A pass streams 16 jobs, one for each pair of symbol ``s`` (0 to 3) and
+antenna ``a`` (0 to 3). Jobs are dealt in symbol-major order, job
+``j = 4 s + a``, round robin over the lanes, so lane ``j mod LANES`` takes
+job ``j``. The jobs of one round start together. At two lanes lane 0
+always takes antennas 0 and 2 and lane 1 antennas 1 and 3, and both lanes
+of a round read the same ring word.
+
+A job streams 1,152 consecutive samples starting at burst position
+``W[s] + shift - 64``, one sample per cycle. ``W[s]`` is the configured
+window start of symbol ``s`` and ``shift`` is 0 in pass 1 and the solver's
+window shift in pass 2. Only the 1,024 samples from ``W[s] + shift`` on
+enter the FFT. The 64 samples on either side keep the NCO phase running
+and give the FFT and the estimator a gap between frames. A round takes
+exactly 1,152 cycles, so a pass takes ``16 / LANES * 1152`` cycles (9,216
+at two lanes) plus the drain of the last FFT frame (section 5.3).
+
+3.3 Pass 1
+----------
+
+Pass 1 uses the configured windows and the configured NCO increment. On
+symbol 0 the estimator multiplies the 127 PSS tones by the PSS sequence
+and stores the products in the channel store. On symbol 2 it multiplies
+the SSS tones by the SSS sequence, reads the stored PSS product of the
+same tone, adds the conjugate product to its frequency sum and writes the
+SSS product into the spare rows. Symbols 1 and 3 pass through the FFT and
+are discarded.
+
+The solver then reads both symbols' products in tone order and forms the
+timing sum from neighbouring tones. It converts the timing and frequency
+sums to angles with CORDIC, computes the measured delay, the window shift
+and the frequency correction (section 5.6).
+
+3.4 Pass 2
+----------
+
+Pass 2 moves every window by the window shift and derotates with the
+configured increment plus the frequency correction. For each symbol and
+tone the reference map (section 5.5) gives a reference or none. For a
+tone with a reference the estimator forms the product ``Z`` of the FFT
+output and the conjugate reference. The first reference of a tone in the
+pass writes ``Z`` without reading. Each later one reads the stored
+estimate ``H`` and writes back ``H + (Z - H) / 2^mu``. A tone without a
+reference in a symbol is neither read nor written.
+
+3.5 Hand-off
+------------
+
+After pass 2 the hand-off unit sends one message: a header word and 612
+data words, antenna by antenna in tone order, four tones to a word. A
+tone that has no reference in any of the four symbols is sent as zero, so
+a stale or uninitialized store entry never leaves the block. The header
+is marked by ``ho_first`` and the last data word by ``ho_last``. When the
+demodulator has taken the last word, the occasion ends with the ``DONE``
+event.
+
+3.6 Configuration checks
+------------------------
+
+The arm command is rejected with ``BAD_CONFIG`` when any of these holds:
+
+* ``W[s] < 64`` or ``W[s] > 3520`` for some symbol (a job would leave the
+  burst);
+* ``W[0] >= W[1]``, ``W[1] >= W[2]`` or ``W[2] >= W[3]``;
+* the cell identity is 1,008 or more.
+
+An arm while a capture, replay or hand-off is in progress is rejected with
+``ARM_BUSY``.
+
+3.7 Warm-up latency
+-------------------
+
+The latency from the last buffered sample to the last hand-off word is
+budgeted below at two lanes, with ``ho_ready`` held high. The requirement
+is 35 us.
+
+==========================================  ==============  ========
+Step                                        Cycles          Time
+==========================================  ==============  ========
+Crossing and ring write of the last sample  about 6 core    0.01 us
+Pass 1 with FFT drain                       10,300 core     7.3 us
+Solver                                      1,100 core      0.8 us
+Pass 2 with FFT drain                       10,300 core     7.3 us
+Hand-off, one tone a core cycle             2,460 core      1.7 us
+Total                                                       17.1 us
+==========================================  ==============  ========
+
+At one lane the total is about 31 us.
+
+4. Numeric formats
+==================
+
+All values are two's complement. ``a >>> k`` is an arithmetic shift right
+(rounding toward minus infinity). ``round_k(x)`` is ``(x + 2^(k-1)) >>> k``.
+``sat_n(x)`` clips ``x`` to the range of an ``n``-bit signed value.
+
+The formats are listed below. I is always in the low half of a complex
+field and Q in the high half.
+
+=====================  ==================  =================================================
+Value                  Format              Notes
+=====================  ==================  =================================================
+Receive sample         16-bit I and Q      antenna ``a`` in ``rx_data[32a+31:32a]``
+Ring word              128 bits            as ``rx_data``
+NCO phase              32-bit unsigned     2^32 is one turn
+NCO increment          32-bit signed       turns per sample times 2^32
+Sine and cosine table  16-bit, Q1.14       ``round(16384 cos(2 pi i / 1024))``, i = 0 to 1023
+Rotator output         16-bit I and Q      ``x e^(-j phi) / 2``
+FFT stage input        16, 17, 18, 19, 20  stages 0 to 4
+FFT output ``Y``       22-bit I and Q      scaled by 1/16 against the plain DFT
+Product ``Z``          23-bit I and Q      integer
+Stored value ``H``     32-bit I and Q      ``Z`` or the estimate times 16 (4 fraction bits)
+Solver operand         16-bit I and Q      ``sat_16((H >>> 4) >>> PROD_SHIFT)``
+Timing, frequency sum  42-bit I and Q      integer
+Angle                  16-bit signed       2^16 is one turn
+Hand-off tone          16-bit I and Q      ``sat_16(H >>> (4 + HO_SHIFT))``
+=====================  ==================  =================================================
+
+5. Algorithms
+=============
+
+Every operation below is bit-exact. The reference model
+(``model/``) implements the same steps, and the testbench compares the
+hand-off words and result registers against it exactly.
+
+5.1 Sine and cosine
+-------------------
+
+``COS[i] = round(16384 cos(2 pi i / 1024))`` and
+``SIN[i] = round(16384 sin(2 pi i / 1024))`` for i = 0 to 1023, with
+Python's ``round`` (half to even) on the real value. The RTL stores a
+quarter wave and uses symmetry, which gives the same values.
+
+5.2 Rotator
+-----------
+
+The phase of burst position ``p`` is ``phi(p) = (inc * p) mod 2^32``. The
+sequencer computes the phase of each job's first sample and the rotator
+adds ``inc`` for every later sample. With ``i = phi[31:22]``, ``c = COS[i]``
+and ``s = SIN[i]``, the sample ``x`` becomes
+
+* ``yr = round_15(xr * c + xi * s)``
+* ``yi = round_15(xi * c - xr * s)``
+
+which fits 16 bits because ``|x| <= 2^15``.
+
+5.3 FFT
+-------
+
+The FFT is a 1024-point radix-2^2 single-path delay feedback pipeline of
+five stages ``k = 0 .. 4`` with ``N_k = 1024 / 4^k``. Its output comes in
+bit-reversed order: output number ``n`` of a frame is bin
+``b = bitrev10(n)``. The frame is processed as follows, where the stage
+input ``x`` has width ``w_k = 16 + k``:
+
+1. BF2I, with a delay line of ``N_k / 2`` entries. For the local index
+   ``c`` (0 to ``N_k - 1``) of each input: if ``c < N_k / 2`` the input
+   goes into the delay line and the line's old output leaves the
+   butterfly; otherwise the butterfly emits ``z + x`` and stores
+   ``z - x``, where ``z`` is the line's output. The result has ``w_k + 1``
+   bits.
+2. BF2II, with a delay line of ``N_k / 4`` entries, works alike on its own
+   local index. An input whose local index lies in the last quarter of
+   ``N_k`` (the trivial twiddle) is first multiplied by ``-j``
+   (``(r, i)`` becomes ``(i, -r)``). The result has ``w_k + 2`` bits.
+3. For ``k < 4`` the output with local index ``c`` in quarter
+   ``q = c div (N_k/4)`` and offset ``m = c mod (N_k/4)`` is multiplied by
+   ``W^(e 4^k)`` with ``e = m * [0, 2, 1, 3][q]`` and
+   ``W^E = COS[E mod 1024] - j SIN[E mod 1024]``:
+   ``yr = sat(round_15(xr c + xi s))``, ``yi = sat(round_15(xi c - xr s))``,
+   saturated to ``w_k + 1`` bits.
+
+The frame and the next one may be separated by idle cycles. The FFT
+advances only on an input sample or a drain cycle, and its output frame
+follows its input frame by a fixed number of advances. The bit-exact
+definition is the model's ``model/fft.py``, whose unscaled output is
+checked against a floating-point DFT.
+
+5.4 Tones and the channel store
+-------------------------------
+
+Tone ``t`` (0 to 611) is FFT bin ``b = (t - 306) mod 1024``, so the tones
+cover bins -306 to 305 around DC. Bins 306 to 717 carry no tone. The PSS
+and SSS occupy tones 243 to 369, sequence index ``n = t - 243``.
+
+Each antenna has three banks of 256 rows. Tone ``t`` lies in bank
+``b mod 3`` at row ``t div 3``. Consecutive FFT outputs ``n`` and ``n + 1``
+fall in different banks because ``bitrev10(n) mod 3 = 2n mod 3``. The
+SSS product of tone ``t`` lies in the same bank at row ``t div 3 + 123``
+(rows 204 to 246).
+
+5.5 References
+--------------
+
+The reference map ``REFMAP[s]`` of symbol ``s`` has a kind and, for the
+QPSK kind, a comb spacing ``2^sp`` and offset ``off``. Tone ``t`` has a
+reference in symbol ``s`` when
+
+* kind 0 (none): never;
+* kind 1 (PSS) or 2 (SSS): ``243 <= t <= 369``;
+* kind 3 (QPSK): ``t mod 2^sp = off``.
+
+``first(s, t)`` holds when ``t`` has a reference in ``s`` and in no earlier
+symbol. ``any(t)`` holds when ``t`` has a reference in some symbol.
+
+The sequences are those of 3GPP TS 38.211. With ``N_ID2 = N_ID mod 3`` and
+``N_ID1 = N_ID div 3``:
+
+* PSS (section 7.4.2.2): ``d(n) = 1 - 2 x((n + 43 N_ID2) mod 127)``, with
+  ``x(i+7) = (x(i+4) + x(i)) mod 2`` and
+  ``[x(6) .. x(0)] = [1 1 1 0 1 1 0]``.
+* SSS (section 7.4.2.3):
+  ``d(n) = [1 - 2 x0((n + m0) mod 127)] [1 - 2 x1((n + m1) mod 127)]`` with
+  ``m0 = 15 (N_ID1 div 112) + 5 N_ID2``, ``m1 = N_ID1 mod 112``,
+  ``x0(i+7) = (x0(i+4) + x0(i)) mod 2``, ``x1(i+7) = (x1(i+1) + x1(i)) mod 2``
+  and ``[x(6) .. x(0)] = [0 0 0 0 0 0 1]`` for both.
+* QPSK (section 5.2.1): ``c(n) = (x1(n + 1600) + x2(n + 1600)) mod 2`` with
+  ``x1(n+31) = (x1(n+3) + x1(n)) mod 2``, ``x1(0) = 1``, ``x1(1..30) = 0``,
+  ``x2(n+31) = (x2(n+3) + x2(n+2) + x2(n+1) + x2(n)) mod 2`` and
+  ``x2(i)`` bit ``i`` of ``SEED[s]``. Tone ``t`` uses ``a = 1 - 2 c(2t)``
+  and ``b = 1 - 2 c(2t+1)``.
+
+The product of an FFT output ``Y`` and the conjugate reference is
+
+* PSS or SSS with sign ``d``: ``Z = d Y``;
+* QPSK: ``Z = round_8(181 (Yr a + Yi b))`` for I and
+  ``round_8(181 (Yi a - Yr b))`` for Q, which is ``Y (a - j b) / sqrt(2)``
+  to within 0.03%.
+
+5.6 Estimator and solver
+------------------------
+
+Stored values are ``16 Z`` (four fraction bits). The pass-2 update of a
+tone that is not a first reference is ``H' = H + ((16 Z - H) >>> mu)``.
+
+The solver operand of a stored value ``H`` is
+``v(H) = sat_16((H >>> 4) >>> PROD_SHIFT)`` for I and Q alike. Products of
+two operands use ``conj(u) v``:
+``re = ur vr + ui vi`` and ``im = ur vi - ui vr``.
+
+* Frequency sum ``F``: over every antenna and PSS tone, ``conj(v(P)) v(S)``
+  where ``P`` and ``S`` are the stored PSS and SSS products of the tone.
+  Each lane accumulates its own part during pass 1 and the solver adds
+  the parts.
+* Timing sum ``T``: over every antenna, both symbols (PSS and SSS
+  products) and ``n = 0 .. 125``, ``conj(v(X_n)) v(X_(n+1))``.
+
+Both sums are 42-bit. CORDIC vectoring turns ``(re, im)`` into an angle:
+
+1. If ``re < 0``, negate both and start from ``z = -32768`` (half a turn);
+   else start from ``z = 0``. Widen to 44 bits and shift both right by 2.
+2. For ``i = 0 .. 15``, with ``A[i] = round(65536 atan(2^-i) / (2 pi))``:
+   if ``im >= 0``: ``re, im = re + (im >>> i), im - (re >>> i)`` and
+   ``z = z + A[i]``; else ``re, im = re - (im >>> i), im + (re >>> i)`` and
+   ``z = z - A[i]``.
+3. The angle is ``z`` taken modulo 2^16 as a signed 16-bit value.
+
+From the angles ``aT`` and ``aF``:
+
+* measured delay ``d = -((aT + 32) >>> 6)`` samples (the signal starts
+  ``d`` samples after the configured window);
+* window shift ``shift = clamp(d - GUARD, 64 - min W, 3520 - max W)``, and
+  the ``SATURATED`` flag when the clamp changes the value;
+* frequency correction ``dinc = trunc((aF * 65536) / (W[2] - W[0]))``,
+  divided toward zero, and the pass-2 increment ``NCO_INC + dinc``.
+
+The guard keeps the pass-2 window inside the cyclic prefix when the
+channel has several paths. Without it the window would start on the mean
+delay and take in samples of the next symbol.
+
+6. Memories
+===========
+
+The macros are the kit's fake memories, which have typical timing views
+only. Their figures are estimates and carry a 10% derate.
+
+===================  ======================  =====  ===============================================
+Use                  Macro                   Count  Organization
+===================  ======================  =====  ===============================================
+Sample ring          fakeram_256x128         18     slot ``t`` in macro ``t div 256``, address ``t mod 256``
+FFT delay 512        fakeregfile_128x64      4/lane circular buffer, I in bits 31:0, Q in 63:32
+FFT delay 256        fakeregfile_128x64      2/lane as above
+FFT delay 128        fakeregfile_128x64      1/lane as above
+FFT delay 64         fakeregfile_64x64       1/lane as above; delays of 32 and less in flip-flops
+Channel store        fakeram_256x64          12     antenna ``a``, bank ``k`` in macro ``3a + k``
+===================  ======================  =====  ===============================================
+
+The register files' write masks are tied high, since every write is a
+whole word. A register file is never read and written at the same address
+in one cycle. The single-port macros take ``ce_in`` only in a cycle that
+reads or writes.
+
+The estimator's read-to-writeback latency is fixed at 4 cycles. It is not
+a multiple of three, so a write-back never meets a read in the same bank.
+Jobs of one antenna never overlap, so each bank serves one lane at a time.
+Capture and replay never use the ring at the same time.
+
+7. Clocks and resets
+====================
+
+7.1 Clocks
+----------
+
+The clocks are listed below.
+
+==========  ==========================  ============  =========================================
+Clock       Source                      Period        Relation
+==========  ==========================  ============  =========================================
+clk_core    port ``clk_core``           709.22 ps     main
+clk_cfg     divider in ``pwe_clkctl``   1,418.44 ps   edge-aligned with clk_core, timed crossings
+clk_rx      port ``clk_rx``             32,552.08 ps  asynchronous
+clk_dmd     port ``clk_dmd``            1,017.25 ps   asynchronous
+clk_scan    port ``clk_scan``           10,000 ps     shift mode only
+==========  ==========================  ============  =========================================
+
+7.2 Clock structure
+-------------------
+
+Each functional tree starts at a clock mux that selects ``clk_scan`` when
+``scan_mode`` is high. The clk_core tree has three branches below its
+mux. The always-on branch holds the synchronizers, the divider, the gate
+enable logic and the capture's crossing logic. The ring branch (capture
+state and ring) is gated by an enable that is raised for each captured
+sample, for each arm command and during a replay. The replay branch
+(sequencer, lanes, channel store, solver, the hand-off write side) is
+gated while the replay is idle. Every event that must reach a gated
+branch raises that branch's enable in the same cycle. Both gates are
+clock-gate cells at the root, and ``scan_mode`` drives their test enable.
+
+The divider toggles on the ungated clk_core and feeds a buffer cell
+``u_clkctl/u_div_buf``, on whose output the generated clock clk_cfg is
+defined. ``cfg_phase`` is high in the clk_core cycle that ends on a rising
+edge of clk_cfg, and low while the divider is held in reset.
+
+The insertion budget is about 80 ps for the mux and gate at the root and
+300 ps for the tree. The macro clock pins are scheduled about 25 ps early
+at the slow corner and the flip-flops are balanced within 30 ps, so every
+sink of a domain lies within 60 ps (reference document "A Multilevel Low
+Power Clock Network Driven Placement", section 3.4). The clk_cfg tree is
+balanced to the gated clk_core branches.
+
+7.3 Resets
+----------
+
+Each domain has an active-low reset with asynchronous assertion and
+release synchronized by two flip-flops on its own clock: ``rst_core_n``,
+``rst_cfg_n``, ``rst_rx_n`` and ``rst_dmd_n``. In shift mode the
+synchronized resets are held inactive.
+
+The divider is released by ``rst_cfg_n`` synchronized on the ungated
+clk_core, and the clk_cfg flip-flops by a second synchronizer on clk_cfg.
+What a reset of one domain alone does is specified in the interface
+document, section 6.
+
+8. Modes and scan
+=================
+
+The modes are ``func`` (``scan_mode`` and ``scan_en`` low) and ``shift``
+(both high). In shift mode ``clk_scan`` drives every scan flip-flop
+through the four root muxes, and twelve chains from ``scan_in[11:0]`` to
+``scan_out[11:0]`` are balanced within 10%. A chain that passes from one
+tree to another passes through a lockup latch clocked by the launching
+tree. Reset and crossing synchronizers are not scanned, and no chain ends
+on a synchronizer's first stage. Mode pins change only while the clocks
+are stopped. In the RTL the scan outputs are tied low and the chains are
+stitched after placement.
+
+9. Floorplan and power
+======================
+
+The die is a 3:2 rectangle sized for 63% utilization at the floorplan,
+macros counted. The floorplan script places every macro from its LEF
+size and derives the outline from the first synthesis.
+
+The ring takes the west part of the core in two rows of nine macros,
+flush with the north and south core edges, built of back-to-back pairs
+whose pin edges face shared channels. The band between the rows holds
+capture, the read mux, the sequencer and the clock controller. Each
+lane's eight register files stand in two rows of four at the north-east
+and south-east, and the lane logic runs west to east between them. The
+channel store stands as three stacks of four macros between the
+estimators and the hand-off unit at the east edge.
+
+The grid has followpins on M1 and M2, straps on M5 and M6, and a mesh on
+M8 and M9 that carries the supply pins. Signals route on M1 to M7. Static
+drop is at most 3% per rail, with 2.0 mW on every ring macro and 1.2 mW
+on every other macro.
+
+10. Sizes and margins
+=====================
+
+At the slow corner a scan flip-flop's clock-to-output (about 77 ps with
+derate), its setup (about 24 ps), 21 ps of uncertainty and the derate on
+unshared clock leave 520 to 550 ps of logic per stage. Multipliers take
+two stages, each memory output is registered in the cycle it appears
+(240 ps access with derate), and the NCO phase accumulator closes in one
+cycle.
+
+Hold buffers must stay under 7% of the standard-cell area. The budget is
+split into macro inputs (3%), shift paths (2%), the clk_core and clk_cfg
+boundary (0.5%) and margin (1.5%).
+
+At three lanes a round can span two symbols that lie in different ring
+macros, and the ring must serve two reads a cycle. The RTL rejects
+``LANES`` other than 1 and 2 at elaboration.
