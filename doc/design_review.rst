@@ -1,0 +1,106 @@
+.. ===========================================================================
+.. design_review.rst : review findings, fixes and covering tests
+.. ===========================================================================
+
+==============================
+Embroidery-PWE design review
+==============================
+
+1. Scope
+========
+
+The architecture plan was read against the requirements by readers who
+had no part in it. Each finding gives a failing case, and the plan was
+fixed before design work started. A second reading of the plan added the
+cases S1 to S5. The tables below give each finding with its severity,
+the fix in this design and the test or run that covers it. Bench runs are
+named by their plusargs (``test=...``) in ``design.json``.
+
+2. Ordinary operation
+=====================
+
+The findings on ordinary operation are listed below.
+
+====  ===========================================================  ========  ==============================================================  ===================================
+ID    Failing case                                                 Severity  Fix                                                             Test or run
+====  ===========================================================  ========  ==============================================================  ===================================
+R1    Windows spaced by the 1,152-sample job put symbol 3 past     serious   four configured window starts at 1,096-sample spacing; jobs     ``test=long_prefix``, model
+      the burst and scaled the frequency step wrongly                        stream 1,152 samples around each; frequency step over            accuracy tests
+                                                                             ``W[2] - W[0]``
+R2    The symbol-2 product overwrote the symbol-0 product of the   serious   symbol 2 reads the PSS product, accumulates the frequency sum   ``test=workload`` (results against
+      same tone                                                              and writes the SSS product into rows 204 to 246                 the model)
+R3    QPSK reference applied to every tone of every symbol         serious   reference map per symbol and tone; tones without a reference    ``test=sparse``
+                                                                             are neither read nor written
+R4    First pass-2 update read an unwritten or pass-1 entry        serious   first reference of a tone in a pass writes without reading      gate simulation from random starts;
+                                                                                                                                             second occasion in ``test=workload``
+R5    1,516 products do not fit a 200-cycle solver                 minor     solver budget of about 1,100 cycles                             ``FIGURE warmup_ns`` in
+                                                                                                                                             ``test=workload``
+R6    ``cfg_phase`` ambiguous                                      minor     high in the cycle that ends on a rising clk_cfg edge            the bench's AXI4-Lite master runs
+                                                                                                                                             from ``cfg_phase``
+R7    A forward-only Gold generator cannot serve bit-reversed      minor     1,224-bit table per symbol filled one round ahead; PSS and      ``test=workload``
+      tones                                                                  SSS from m-sequence tables with a modular index
+====  ===========================================================  ========  ==============================================================  ===================================
+
+3. Limits, errors and mode changes
+==================================
+
+The findings on limits, errors and mode changes are listed below.
+
+====  ===========================================================  ========  ==============================================================  ===================================
+ID    Failing case                                                 Severity  Fix                                                             Test or run
+====  ===========================================================  ========  ==============================================================  ===================================
+R8    The divider's release was synchronized on clk_cfg, which     serious   divider released by ``rst_cfg_n`` synchronized on the ungated   ``test=power_on``, ``test=resets``
+      never starts                                                           clk_core; a second synchronizer on clk_cfg
+R9    A timing offset moved a job onto the oldest or newest words  serious   window shift clamped to the span that keeps every job inside    ``test=margins``
+                                                                             the burst; ``SATURATED`` flag
+R10   A short burst replayed stale words                            serious   word count since arming; ``rx_last`` before word 4,608 sets     ``test=errors``
+                                                                             ``EARLY_LAST`` and starts nothing
+R11   An arm written during a core reset answered OKAY and was     serious   core reset state synchronized into clk_cfg; ``CTRL`` answers    ``test=resets``
+      lost                                                                   SLVERR meanwhile
+R12   A reset of one side of the hand-off left a message without   serious   either reset ends the message; presented word held; every       ``test=resets``
+      ``ho_last`` or without a header                                        message starts with ``ho_first``; resend after a clk_dmd reset
+R13   Clearing the clk_rx toggle looked like a new sample          minor     receive reset synchronized into the core aborts capture with    ``test=resets``
+                                                                             ``RX_RESET``
+====  ===========================================================  ========  ==============================================================  ===================================
+
+4. Budgets
+==========
+
+The findings on budgets are listed below. They are covered by runs of
+the flow, recorded in ``runs/``.
+
+====  ===========================================================  ========  ==============================================================  ===================================
+ID    Failing case                                                 Severity  Fix                                                             Test or run
+====  ===========================================================  ========  ==============================================================  ===================================
+R14   620 ps of logic per stage ignored the scan flop and derate   serious   stages sized to 520 to 550 ps; SLVT planned below 25%           placed slack at the slow corner
+R15   The east macros did not fit beside the channel store         serious   register files in two rows of four per lane; the floorplan      floorplan script fit check and
+                                                                             script checks every fit from the LEF sizes                      picture
+R16   An early macro clock shrinks at FF while the macro hold      serious   every sink within 60 ps; about 25 ps of lead at SS; delay       clock script at every corner; hold
+      does not, and breaks the skew window                                   cells on shared trunks                                          at FF
+R17   Hold-buffer budget miscounted and without shift paths        serious   3% macro inputs, 2% shift paths, 0.5% clock boundary, 1.5%      hold-buffer share script at every
+                                                                             margin                                                          corner
+R18   Root mux and gate cost 68 to 91 ps                           minor     80 ps at the root and 300 ps of tree                            clock script
+R19   The size ceiling of 160,000 cells exceeds one level's        minor     no change: the ceiling is kept; trial synthesis and ``LANES``   trial synthesis cell count in
+      capacity                                                               keep the design inside capacity                                  ``runs/``
+====  ===========================================================  ========  ==============================================================  ===================================
+
+5. Second reading
+=================
+
+The cases of the second reading are listed below.
+
+====  ===========================================================  ========  ==============================================================  ===================================
+ID    Failing case                                                 Severity  Fix                                                             Test or run
+====  ===========================================================  ========  ==============================================================  ===================================
+S1    After a core reset in mid-message the demodulator takes the  serious   ``ho_first`` output with the header; a word with ``ho_first``   ``test=resets``
+      next header as tone data                                               discards any unfinished message
+S2    The timing correction moves the window onto the mean delay,  serious   configured ``GUARD`` subtracted from the measured delay          ``test=two_path``, model accuracy
+      so a second path brings in the next symbol                                                                                             tests
+S3    A configuration reset during capture makes the replay run    serious   configuration copied into the shadow registers at the arm,      ``test=resets``
+      with reset values                                                      with the replay branch clocked for the copy
+S4    Tones without a reference in any symbol leave the block      serious   such tones are sent as zero                                     ``test=sparse``
+      from stale memory
+S5    Asynchronous reset assertion can leave a clk_cfg flip-flop   serious   partly fixed: ``CTRL`` answers SLVERR from the synchronized     open, listed in ``signoff/pending``
+      metastable or a configuration copy mixed                               core reset state; isolation of the crossing signals before
+                                                                             the reset asserts is not built
+====  ===========================================================  ========  ==============================================================  ===================================
