@@ -251,6 +251,12 @@ input ``x`` has width ``w_k = 16 + k``:
    ``yr = sat(round_15(xr c + xi s))``, ``yi = sat(round_15(xi c - xr s))``,
    saturated to ``w_k + 1`` bits.
 
+The local index of BF2I counts from the frame's first sample, that of
+BF2II from the frame's first BF2I output (``N_k / 2`` advances later), and
+that of the twiddle from the first BF2II output (``N_k / 4`` advances
+after that). Butterflies never saturate. The ``-j`` rotation is done as a
+swap and a subtraction, so an operand of ``-2^w_k`` needs no extra bit.
+
 The frame and the next one may be separated by idle cycles. The FFT
 advances only on an input sample or a drain cycle, and its output frame
 follows its input frame by a fixed number of advances. The bit-exact
@@ -348,6 +354,29 @@ From the angles ``aT`` and ``aF``:
 The guard keeps the pass-2 window inside the cyclic prefix when the
 channel has several paths. Without it the window would start on the mean
 delay and take in samples of the next symbol.
+
+5.7 Accuracy
+------------
+
+The model's FFT, scaled back by 16, stays within
+``400 + 2^-15 max|X|`` input LSB of a floating-point DFT per component.
+With the default configuration and a pass-1 window inside the cyclic
+prefix, the model meets the tolerances below. The offset is what remains
+after ``NCO_INC``, so a known coarse offset belongs in ``NCO_INC``.
+
+=========================  ===========  ======================================
+Quantity                   Tolerance    Condition
+=========================  ===========  ======================================
+Measured delay             1 sample     offset within 2 kHz, SNR 10 dB or more
+Measured delay             3 samples    offset within 5 kHz
+Frequency correction       12 Hz        offset within 2 kHz, no noise
+Frequency correction       30 Hz        offset within 3 kHz, SNR 20 dB
+Channel estimate error     -40 dB       no noise
+Channel estimate error     -18 dB       SNR 20 dB
+=========================  ===========  ======================================
+
+The frequency correction aliases beyond about 7 kHz, half a turn over
+``W[2] - W[0]``.
 
 6. Memories
 ===========
