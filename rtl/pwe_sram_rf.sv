@@ -14,4 +14,32 @@ module pwe_sram_rf #(
   input  logic [$clog2(WORDS)-1:0] raddr,
   output logic [BITS-1:0]          rdata
 );
+
+  // whole-word writes only, so the mask is tied high
+  if (WORDS == 128) begin : g_128x64
+    fakeregfile_128x64 u_macro (
+      .rclk      (clk),
+      .wclk      (clk),
+      .ren_in    (ren),
+      .raddr_in  (raddr),
+      .rdata_out (rdata),
+      .wen_in    (wen),
+      .waddr_in  (waddr),
+      .wdata_in  (wdata),
+      .wmask_in  ({BITS{1'b1}})
+    );
+  end else begin : g_64x64
+    fakeregfile_64x64 u_macro (
+      .rclk      (clk),
+      .wclk      (clk),
+      .ren_in    (ren),
+      .raddr_in  (raddr),
+      .rdata_out (rdata),
+      .wen_in    (wen),
+      .waddr_in  (waddr),
+      .wdata_in  (wdata),
+      .wmask_in  ({BITS{1'b1}})
+    );
+  end
+
 endmodule
