@@ -41,4 +41,133 @@ module pwe_capture
   output logic              ev_early_last,
   output logic              ev_rx_reset
 );
+
+  // -------------------------------------------------------------------------
+  // Receive clock side
+  // -------------------------------------------------------------------------
+
+  logic [127:0] sample_data;
+  logic         sample_last;
+  logic         sample_toggle;
+
+  always_ff @(posedge clk_rx or negedge rst_rx_n) begin
+    if (!rst_rx_n) begin
+      sample_data   <= '0;
+      sample_last   <= 1'b0;
+      sample_toggle <= 1'b0;
+    end else if (rx_valid) begin
+      sample_data   <= rx_data;
+      sample_last   <= rx_last;
+      sample_toggle <= ~sample_toggle;
+    end
+  end
+
+  // -------------------------------------------------------------------------
+  // Always-on side: sample and reset crossings, arm edge
+  // -------------------------------------------------------------------------
+
+  logic toggle_synced;
+  logic toggle_seen;
+  logic rx_event;
+  logic rx_running;
+  logic arm_command_q;
+  logic arm_command_q2;
+
+  pwe_sync u_toggle_sync (
+    .clk   (clk_aon),
+    .rst_n (rst_core_n),
+    .d     (sample_toggle),
+    .q     (toggle_synced)
+  );
+
+  // high while the receive side is out of reset
+  pwe_sync u_rx_reset_sync (
+    .clk   (clk_aon),
+    .rst_n (rst_core_n),
+    .d     (rst_rx_n),
+    .q     (rx_running)
+  );
+
+  always_ff @(posedge clk_aon or negedge rst_core_n) begin
+    if (!rst_core_n) begin
+      toggle_seen    <= 1'b0;
+      arm_command_q  <= 1'b0;
+      arm_command_q2 <= 1'b0;
+    end else begin
+      toggle_seen    <= toggle_synced;
+      arm_command_q  <= cmd_arm;
+      arm_command_q2 <= arm_command_q;
+    end
+  end
+
+  // A receive reset clears the toggle and can show up here as one more
+  // sample. Its data and last flag are then zero, and the reset, seen in the
+  // same or the next cycle, aborts the capture, so no replay starts on it.
+  assign rx_event  = toggle_synced ^ toggle_seen;
+  assign arm_event = arm_command_q & ~arm_command_q2;
+
+  // -------------------------------------------------------------------------
+  // Ring side: arming, write slot, word count
+  // -------------------------------------------------------------------------
+
+  logic              take;
+  logic              abort;
+  logic              burst_full;
+  logic [SLOT_W-1:0] write_slot;
+  logic [SLOT_W-1:0] word_count;
+  logic [SLOT_W-1:0] last_slot_q;
+
+  assign take       = armed & rx_event & rx_running;
+  assign abort      = armed & ~rx_running;
+  assign burst_full = word_count >= SLOT_W'(RING_SLOTS - 1);
+
+  always_ff @(posedge clk_ring or negedge rst_core_n) begin
+    if (!rst_core_n) begin
+      armed       <= 1'b0;
+      write_slot  <= '0;
+      word_count  <= '0;
+      last_slot_q <= '0;
+    end else if (abort) begin
+      armed <= 1'b0;
+    end else if (take) begin
+      if (write_slot == SLOT_W'(RING_SLOTS - 1)) begin
+        write_slot <= '0;
+      end else begin
+        write_slot <= write_slot + 1'b1;
+      end
+      if (word_count != SLOT_W'(RING_SLOTS)) begin
+        word_count <= word_count + 1'b1;
+      end
+      if (sample_last) begin
+        armed       <= 1'b0;
+        last_slot_q <= write_slot;
+      end
+    end else if (arm_accept) begin
+      armed      <= 1'b1;
+      write_slot <= '0;
+      word_count <= '0;
+    end
+  end
+
+  // -------------------------------------------------------------------------
+  // Outputs
+  // -------------------------------------------------------------------------
+
+  // Ring data come straight from the sample register, which holds for a
+  // whole receive cycle around the toggle that qualifies them.
+  assign ring_wr_en   = take;
+  assign ring_wr_slot = write_slot;
+  assign ring_wr_data = sample_data;
+
+  assign start_replay  = take & sample_last & burst_full;
+  assign ev_captured   = start_replay;
+  assign ev_early_last = take & sample_last & ~burst_full;
+  assign ev_rx_reset   = abort;
+
+  // the last slot is valid with start_replay and held after it
+  assign last_slot = start_replay ? write_slot : last_slot_q;
+
+  assign ring_wake   = arm_event | take | abort;
+  assign replay_wake = arm_event | start_replay;
+
 endmodule

@@ -8,4 +8,12 @@ module pwe_clock_gate (
   input  logic test_enable,
   output logic gclk
 );
+
+  ICGx2_ASAP7_75t_R u_cell (
+    .CLK  (clk),
+    .ENA  (enable),
+    .SE   (test_enable),
+    .GCLK (gclk)
+  );
+
 endmodule

@@ -13,4 +13,25 @@ module pwe_sram_sp #(
   input  logic [BITS-1:0]          wdata,
   output logic [BITS-1:0]          rdata
 );
+
+  if (BITS == 128) begin : g_wide
+    fakeram_256x128 u_macro (
+      .clk     (clk),
+      .ce_in   (ce),
+      .we_in   (we),
+      .addr_in (addr),
+      .wd_in   (wdata),
+      .rd_out  (rdata)
+    );
+  end else begin : g_narrow
+    fakeram_256x64 u_macro (
+      .clk     (clk),
+      .ce_in   (ce),
+      .we_in   (we),
+      .addr_in (addr),
+      .wd_in   (wdata),
+      .rd_out  (rdata)
+    );
+  end
+
 endmodule
