@@ -1,0 +1,45 @@
+# ===========================================================================
+# tools.mk : tool commands of the flow
+# ===========================================================================
+
+# ---------------------------------------------------------------------------
+# Executables
+# ---------------------------------------------------------------------------
+
+SYNTHESIS_EXE ?= gatesyn
+LAYOUT_EXE    ?= /usr/local/bin/laypnr
+SIGNOFF_EXE   ?= signoff
+FLOW_HOME     ?= /opt/orfs/flow
+
+TOOLS_DIR := $(dir $(lastword $(MAKEFILE_LIST)))
+
+# ---------------------------------------------------------------------------
+# Synthesis
+# ---------------------------------------------------------------------------
+
+# The script reads its settings from SYNTH_* variables in the environment.
+SYNTH_RUN = $(SYNTHESIS_EXE) $(TOOLS_DIR)synth.tcl
+
+# ---------------------------------------------------------------------------
+# Layout
+# ---------------------------------------------------------------------------
+
+# The stock flow runs on the layout tool. Synthesis is done beforehand, so the flow's own synthesis outputs
+# are taken as up to date.
+FLOW_MAKE = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+            DESIGN_CONFIG=$(abspath flow/config.mk) \
+            WORK_HOME=$(abspath $(FLOW_WORK)) \
+            PWE_BUILD=$(abspath $(BUILD)) \
+            OPENROAD_EXE=$(LAYOUT_EXE) \
+            NUM_CORES=$(NUM_CORES) \
+            DONT_USE_CELLS="$(LAYOUT_DONT_USE_CELLS)" \
+            -o $(abspath $(FLOW_RESULTS))/1_2_yosys.v \
+            -o $(abspath $(FLOW_RESULTS))/1_2_yosys.sdc
+
+# A script of plain database commands, run on the layout tool's own databases.
+LAYOUT_SCRIPT = $(LAYOUT_EXE) -exit -no_splash -threads $(NUM_CORES)
+
+# Pictures are drawn by KLayout's Python module from the DEF, since the layout tool draws none.
+PICTURE_SCRIPT = python3
+
+SIGNOFF_RUN = $(SIGNOFF_EXE) run
