@@ -1,0 +1,184 @@
+# ===========================================================================
+# Makefile : synthesis, layout and sign-off of pwe
+# ===========================================================================
+
+DESIGN      ?= pwe
+DESIGN_JSON ?= design.json
+BUILD       ?= build/$(DESIGN)
+NUM_CORES   ?= 4
+
+FLOW_WORK    = $(BUILD)/flow
+FLOW_RESULTS = $(FLOW_WORK)/results/asap7/$(DESIGN)/base
+FLOW_REPORTS = $(FLOW_WORK)/reports/asap7/$(DESIGN)/base
+
+include tools/tools.mk
+
+PLATFORM_DIR = $(FLOW_HOME)/platforms/asap7
+LIB_DIR      = $(PLATFORM_DIR)/lib/NLDM
+LEF_DIR      = $(PLATFORM_DIR)/lef
+
+# ---------------------------------------------------------------------------
+# Libraries
+# ---------------------------------------------------------------------------
+
+FLAVORS      = R L SL
+MEMORIES     = fakeram_256x128 fakeram_256x64 fakeregfile_128x64 fakeregfile_64x64
+CELL_GROUPS  = AO_%_SS_nldm_211120.lib.gz INVBUF_%_SS_nldm_220122.lib.gz OA_%_SS_nldm_211120.lib.gz \
+               SIMPLE_%_SS_nldm_211120.lib.gz SEQ_%_SS_nldm_220123.lib
+SLOW_CELL_LIBS = $(foreach vt,RVT LVT SLVT,$(foreach group,$(CELL_GROUPS), \
+                   $(LIB_DIR)/asap7sc7p5t_$(subst %,$(vt),$(group))))
+MEMORY_LIBS    = $(foreach name,$(MEMORIES),$(LIB_DIR)/$(name).lib)
+MEMORY_LEFS    = $(foreach name,$(MEMORIES),$(LEF_DIR)/$(name).lef)
+CELL_LEFS      = $(foreach flavor,$(FLAVORS),$(LEF_DIR)/asap7sc7p5t_28_$(flavor)_1x_220121a.lef)
+TECH_LEF       = $(LEF_DIR)/asap7_tech_1x_201209.lef
+
+# Cells barred in synthesis and repair: the platform's own list, and flops without a scan twin.
+DONT_USE_CELLS = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFLQx4* DFFHQNV2X* DFFHQNV4X* DFFHQNH2V2X*
+
+LAYOUT_DONT_USE_CELLS = $(DONT_USE_CELLS)
+
+# ---------------------------------------------------------------------------
+# Sources
+# ---------------------------------------------------------------------------
+
+RTL_FILES = $(if $(wildcard $(DESIGN_JSON)),$(shell python3 -c \
+              'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(DESIGN_JSON)))
+
+FUNC_SDC  = constraints/func.sdc
+SHIFT_SDC = constraints/shift.sdc
+
+# ---------------------------------------------------------------------------
+# Content stamps
+# ---------------------------------------------------------------------------
+
+# A stage runs again only when the content of its inputs changes: the stamp holds their hash and is rewritten
+# only when the hash differs, so a fresh checkout or a touched file with the same content rebuilds nothing more.
+define stamp
+	@mkdir -p $(dir $(1))
+	@{ sha256sum $(2); echo '$(3)'; } | sha256sum > $(1).new
+	@if cmp -s $(1).new $(1); then rm $(1).new; else mv $(1).new $(1); echo "stamp: $(notdir $(1)) changed"; fi
+endef
+
+.PHONY: FORCE
+FORCE:
+
+# ---------------------------------------------------------------------------
+# Synthesis
+# ---------------------------------------------------------------------------
+
+SYNTH_INPUTS = $(DESIGN_JSON) $(RTL_FILES) $(FUNC_SDC) tools/synth.tcl tools/tools.mk
+
+$(BUILD)/synth/inputs.sha: FORCE
+	@test -f $(DESIGN_JSON) || { echo "make: $(DESIGN_JSON) is missing"; exit 1; }
+	$(call stamp,$@,$(SYNTH_INPUTS),$(DONT_USE_CELLS) $(SLOW_CELL_LIBS) $(MEMORY_LIBS))
+
+$(BUILD)/synth/$(DESIGN).v: $(BUILD)/synth/inputs.sha
+	@mkdir -p $(@D)
+	SYNTH_TOP=$(DESIGN) SYNTH_SOURCES="$(RTL_FILES)" SYNTH_SDC=$(FUNC_SDC) SYNTH_SDC_DIR=/opt/signoff \
+	SYNTH_OUT_DIR=$(@D) SYNTH_CELL_LIBS="$(SLOW_CELL_LIBS)" SYNTH_MACRO_LIBS="$(MEMORY_LIBS)" \
+	SYNTH_DONT_USE="$(DONT_USE_CELLS)" SYNTH_THREADS=$(NUM_CORES) \
+	$(SYNTH_RUN) > $(@D)/synth.log 2>&1 || { tail -20 $(@D)/synth.log; exit 1; }
+	cp $(FUNC_SDC) $(@D)/$(DESIGN).sdc
+	@grep -h "cells\|area\|slack" $(@D)/synth_results.rpt | head -6
+
+.PHONY: synth
+synth: $(BUILD)/synth/$(DESIGN).v
+
+# ---------------------------------------------------------------------------
+# Floorplan, power grid and scan flops
+# ---------------------------------------------------------------------------
+
+FLOORPLAN_INPUTS = $(BUILD)/synth/$(DESIGN).v $(BUILD)/synth/$(DESIGN).sdc flow/config.mk flow/floorplan.py \
+                   flow/pdn.tcl flow/tapcell.tcl flow/scan_swap.tcl flow/write_def.tcl tools/tools.mk
+
+# Only for a trial netlist much smaller than the design: the cell area that sizes the outline.
+FLOORPLAN_CELL_AREA ?=
+
+$(BUILD)/floorplan/inputs.sha: $(BUILD)/synth/$(DESIGN).v FORCE
+	$(call stamp,$@,$(FLOORPLAN_INPUTS),$(FLOORPLAN_CELL_AREA) $(LAYOUT_DONT_USE_CELLS))
+
+$(BUILD)/floorplan/$(DESIGN).odb: $(BUILD)/floorplan/inputs.sha
+	python3 flow/floorplan.py --netlist $(BUILD)/synth/$(DESIGN).v --out $(@D) \
+	  --lef $(CELL_LEFS) $(MEMORY_LEFS) $(if $(FLOORPLAN_CELL_AREA),--cell-area $(FLOORPLAN_CELL_AREA))
+	@mkdir -p $(FLOW_RESULTS)
+	cp $(BUILD)/synth/$(DESIGN).v $(FLOW_RESULTS)/1_2_yosys.v
+	cp $(BUILD)/synth/$(DESIGN).sdc $(FLOW_RESULTS)/1_2_yosys.sdc
+	$(FLOW_MAKE) do-1_synth do-floorplan
+	cp $(FLOW_RESULTS)/2_floorplan.odb $@
+	cp $(FLOW_REPORTS)/scan_swap.rpt $(@D)/
+	STAGE_DB=$@ STAGE_DEF=$(@D)/$(DESIGN).def $(LAYOUT_SCRIPT) flow/write_def.tcl > $(@D)/write_def.log
+
+.PHONY: floorplan
+floorplan: $(BUILD)/floorplan/$(DESIGN).odb
+
+# ---------------------------------------------------------------------------
+# Placement
+# ---------------------------------------------------------------------------
+
+PLACE_INPUTS = $(BUILD)/floorplan/$(DESIGN).odb flow/config.mk flow/place_repair.tcl flow/write_def.tcl tools/tools.mk
+
+$(BUILD)/place/inputs.sha: $(BUILD)/floorplan/$(DESIGN).odb FORCE
+	$(call stamp,$@,$(PLACE_INPUTS),$(LAYOUT_DONT_USE_CELLS) $(NUM_CORES))
+
+$(BUILD)/place/$(DESIGN).odb: $(BUILD)/place/inputs.sha
+	@mkdir -p $(@D)
+	$(FLOW_MAKE) do-place
+	cp $(FLOW_RESULTS)/3_place.odb $@
+	STAGE_DB=$@ STAGE_DEF=$(@D)/$(DESIGN).def $(LAYOUT_SCRIPT) flow/write_def.tcl > $(@D)/write_def.log
+
+.PHONY: place
+place: $(BUILD)/place/$(DESIGN).odb
+
+# ---------------------------------------------------------------------------
+# Later stages: the stock flow's own steps, run in order
+# ---------------------------------------------------------------------------
+
+$(BUILD)/cts/$(DESIGN).odb: $(BUILD)/place/$(DESIGN).odb
+	@mkdir -p $(@D)
+	$(FLOW_MAKE) do-cts
+	cp $(FLOW_RESULTS)/4_cts.odb $@
+
+$(BUILD)/route/$(DESIGN).odb: $(BUILD)/cts/$(DESIGN).odb
+	@mkdir -p $(@D)
+	$(FLOW_MAKE) do-route
+	cp $(FLOW_RESULTS)/5_route.odb $@
+
+$(BUILD)/final/$(DESIGN).gds: $(BUILD)/route/$(DESIGN).odb
+	@mkdir -p $(@D)
+	$(FLOW_MAKE) do-finish
+	cp $(FLOW_RESULTS)/6_final.odb $(@D)/$(DESIGN).odb
+	cp $(FLOW_RESULTS)/6_final.gds $@
+	STAGE_DB=$(@D)/$(DESIGN).odb STAGE_DEF=$(@D)/$(DESIGN).def $(LAYOUT_SCRIPT) flow/write_def.tcl > $(@D)/write_def.log
+
+.PHONY: cts route gds
+cts: $(BUILD)/cts/$(DESIGN).odb
+route: $(BUILD)/route/$(DESIGN).odb
+gds: $(BUILD)/final/$(DESIGN).gds
+
+# ---------------------------------------------------------------------------
+# Checks
+# ---------------------------------------------------------------------------
+
+.PHONY: check-floorplan early signoff picture ci-flow
+
+check-floorplan: $(BUILD)/place/$(DESIGN).odb
+	python3 scripts/check_floorplan.py --def $(BUILD)/place/$(DESIGN).def \
+	  --floorplan $(BUILD)/floorplan/floorplan.json --config flow/config.mk \
+	  --lef $(TECH_LEF) $(CELL_LEFS) $(MEMORY_LEFS)
+
+early: $(BUILD)/place/$(DESIGN).odb
+	$(SIGNOFF_RUN) signoff/$(DESIGN).toml --early $(BUILD)/place/$(DESIGN).def --out build/early
+
+signoff: $(BUILD)/final/$(DESIGN).gds
+	$(SIGNOFF_RUN) signoff/$(DESIGN).toml
+
+picture: $(BUILD)/place/$(DESIGN).odb
+	PICTURE_LEFS="$(TECH_LEF) $(CELL_LEFS) $(MEMORY_LEFS)" PICTURE_DEF=$(BUILD)/place/$(DESIGN).def \
+	PICTURE_PNG=doc/layout_placed.png $(PICTURE_SCRIPT) flow/picture.py
+
+# CI takes the flow as far as it goes today.
+ci-flow: place check-floorplan early
+
+.PHONY: clean
+clean:
+	rm -rf $(BUILD) build/early

@@ -1,0 +1,86 @@
+# ===========================================================================
+# config.mk : layout flow settings of pwe
+# ===========================================================================
+
+PWE_FLOW  := $(abspath $(dir $(DESIGN_CONFIG)))
+PWE_BUILD ?= $(abspath $(PWE_FLOW)/../build/pwe)
+
+# ---------------------------------------------------------------------------
+# Design and kit
+# ---------------------------------------------------------------------------
+
+export PLATFORM        = asap7
+export DESIGN_NAME     = pwe
+export DESIGN_NICKNAME = pwe
+
+export SYNTH_NETLIST_FILES = $(PWE_BUILD)/synth/pwe.v
+export SDC_FILE            = $(PWE_BUILD)/synth/pwe.sdc
+
+# Flops and clock buffers come from the first flavour.
+export ASAP7_USE_VT = RVT LVT SLVT
+export CORNER       = WC
+export CORNERS      = slow fast
+
+MEMORY_NAMES = fakeram_256x128 fakeram_256x64 fakeregfile_128x64 fakeregfile_64x64
+MEMORY_LEFS  = $(foreach name,$(MEMORY_NAMES),$(PLATFORM_DIR)/lef/$(name).lef)
+MEMORY_LIBS  = $(foreach name,$(MEMORY_NAMES),$(PLATFORM_DIR)/lib/NLDM/$(name).lib)
+
+export ADDITIONAL_LEFS += $(MEMORY_LEFS)
+export ADDITIONAL_LIBS += $(MEMORY_LIBS)
+export SLOW_LIB_FILES   = $(WC_NLDM_LIB_FILES) $(MEMORY_LIBS)
+export FAST_LIB_FILES   = $(BC_NLDM_LIB_FILES) $(MEMORY_LIBS)
+
+# The register files ship no layout.
+export GDS_ALLOW_EMPTY = fake.*
+
+# ---------------------------------------------------------------------------
+# Floorplan
+# ---------------------------------------------------------------------------
+
+# Outline, macro slots and pin sides come from floorplan.py.
+-include $(PWE_BUILD)/floorplan/outline.mk
+export MACRO_PLACEMENT_TCL = $(PWE_BUILD)/floorplan/macros.tcl
+export IO_CONSTRAINTS      = $(PWE_BUILD)/floorplan/pins.tcl
+export PRE_IO_PLACEMENT_TCL = $(PWE_BUILD)/floorplan/pins.tcl
+export POST_FLOORPLAN_TCL  = $(PWE_FLOW)/scan_swap.tcl
+export TAPCELL_TCL         = $(PWE_FLOW)/tapcell.tcl
+export REMOVE_ABC_BUFFERS  = 0
+
+# ---------------------------------------------------------------------------
+# Power grid
+# ---------------------------------------------------------------------------
+
+export PDN_TCL = $(PWE_FLOW)/pdn.tcl
+
+# ---------------------------------------------------------------------------
+# Placement
+# ---------------------------------------------------------------------------
+
+export PLACE_DENSITY          = 0.55
+export GPL_TIMING_DRIVEN      = 1
+export GPL_ROUTABILITY_DRIVEN = 1
+export POST_RESIZE_TCL        = $(PWE_FLOW)/place_repair.tcl
+export TNS_END_PERCENT        = 100
+export SKIP_VT_SWAP           = 1
+export SKIP_CRIT_VT_SWAP      = 1
+
+# ---------------------------------------------------------------------------
+# Clock tree and repair
+# ---------------------------------------------------------------------------
+
+export HOLD_SLACK_MARGIN  = 10
+export SETUP_SLACK_MARGIN = 0
+
+# ---------------------------------------------------------------------------
+# Routing
+# ---------------------------------------------------------------------------
+
+export MIN_ROUTING_LAYER = M2
+export MAX_ROUTING_LAYER = M7
+
+# ---------------------------------------------------------------------------
+# Final report
+# ---------------------------------------------------------------------------
+
+export PRE_FINAL_REPORT_TCL = $(PWE_FLOW)/final_rc.tcl
+export SKIP_REPORT_METRICS  = 1
