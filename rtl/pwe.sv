@@ -277,13 +277,16 @@ module pwe
   // Replay lanes
   // -------------------------------------------------------------------------
 
-  logic [LANES-1:0]                   cs_lane_req;
-  logic [LANES-1:0]                   cs_lane_we;
-  logic [LANES-1:0][1:0]              cs_lane_antenna;
-  logic [LANES-1:0][1:0]              cs_lane_bank;
-  logic [LANES-1:0][7:0]              cs_lane_row;
-  logic [LANES-1:0][63:0]             cs_lane_wdata;
+  logic [LANES-1:0]                   cs_lane_rd_req;
+  logic [LANES-1:0][1:0]              cs_lane_rd_antenna;
+  logic [LANES-1:0][1:0]              cs_lane_rd_bank;
+  logic [LANES-1:0][7:0]              cs_lane_rd_row;
   logic [LANES-1:0][63:0]             cs_lane_rdata;
+  logic [LANES-1:0]                   cs_lane_wr_req;
+  logic [LANES-1:0][1:0]              cs_lane_wr_antenna;
+  logic [LANES-1:0][1:0]              cs_lane_wr_bank;
+  logic [LANES-1:0][7:0]              cs_lane_wr_row;
+  logic [LANES-1:0][63:0]             cs_lane_wdata;
   logic signed [LANES-1:0][SUM_W-1:0] lane_freq_re;
   logic signed [LANES-1:0][SUM_W-1:0] lane_freq_im;
 
@@ -304,13 +307,16 @@ module pwe
       .ref_symbol (ref_symbol[lane]),
       .ref_tone   (ref_tone[lane]),
       .ref_bits   (ref_bits[lane]),
-      .cs_req     (cs_lane_req[lane]),
-      .cs_we      (cs_lane_we[lane]),
-      .cs_antenna (cs_lane_antenna[lane]),
-      .cs_bank    (cs_lane_bank[lane]),
-      .cs_row     (cs_lane_row[lane]),
-      .cs_wdata   (cs_lane_wdata[lane]),
-      .cs_rdata   (cs_lane_rdata[lane]),
+      .cs_rd_req     (cs_lane_rd_req[lane]),
+      .cs_rd_antenna (cs_lane_rd_antenna[lane]),
+      .cs_rd_bank    (cs_lane_rd_bank[lane]),
+      .cs_rd_row     (cs_lane_rd_row[lane]),
+      .cs_rdata      (cs_lane_rdata[lane]),
+      .cs_wr_req     (cs_lane_wr_req[lane]),
+      .cs_wr_antenna (cs_lane_wr_antenna[lane]),
+      .cs_wr_bank    (cs_lane_wr_bank[lane]),
+      .cs_wr_row     (cs_lane_wr_row[lane]),
+      .cs_wdata      (cs_lane_wdata[lane]),
       .freq_re    (lane_freq_re[lane]),
       .freq_im    (lane_freq_im[lane]),
       .idle       (lane_idle[lane])
@@ -335,13 +341,16 @@ module pwe
   pwe_cestore u_cestore (
     .clk             (clk_replay),
     .rst_n           (rst_core_sync_n),
-    .lane_req        (cs_lane_req),
-    .lane_we         (cs_lane_we),
-    .lane_antenna    (cs_lane_antenna),
-    .lane_bank       (cs_lane_bank),
-    .lane_row        (cs_lane_row),
-    .lane_wdata      (cs_lane_wdata),
+    .lane_rd_req     (cs_lane_rd_req),
+    .lane_rd_antenna (cs_lane_rd_antenna),
+    .lane_rd_bank    (cs_lane_rd_bank),
+    .lane_rd_row     (cs_lane_rd_row),
     .lane_rdata      (cs_lane_rdata),
+    .lane_wr_req     (cs_lane_wr_req),
+    .lane_wr_antenna (cs_lane_wr_antenna),
+    .lane_wr_bank    (cs_lane_wr_bank),
+    .lane_wr_row     (cs_lane_wr_row),
+    .lane_wdata      (cs_lane_wdata),
     .solver_req      (cs_solver_req),
     .solver_antenna  (cs_solver_antenna),
     .solver_bank     (cs_solver_bank),

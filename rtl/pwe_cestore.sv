@@ -8,14 +8,19 @@ module pwe_cestore
   input  logic                   clk,
   input  logic                   rst_n,
 
-  // lane ports, read data two cycles after the request
-  input  logic [LANES-1:0]       lane_req,
-  input  logic [LANES-1:0]       lane_we,
-  input  logic [LANES-1:0][1:0]  lane_antenna,
-  input  logic [LANES-1:0][1:0]  lane_bank,
-  input  logic [LANES-1:0][7:0]  lane_row,
-  input  logic [LANES-1:0][63:0] lane_wdata,
+  // lane read ports, read data two cycles after the request
+  input  logic [LANES-1:0]       lane_rd_req,
+  input  logic [LANES-1:0][1:0]  lane_rd_antenna,
+  input  logic [LANES-1:0][1:0]  lane_rd_bank,
+  input  logic [LANES-1:0][7:0]  lane_rd_row,
   output logic [LANES-1:0][63:0] lane_rdata,
+
+  // lane write ports
+  input  logic [LANES-1:0]       lane_wr_req,
+  input  logic [LANES-1:0][1:0]  lane_wr_antenna,
+  input  logic [LANES-1:0][1:0]  lane_wr_bank,
+  input  logic [LANES-1:0][7:0]  lane_wr_row,
+  input  logic [LANES-1:0][63:0] lane_wdata,
 
   // solver read port
   input  logic                   solver_req,
@@ -43,7 +48,8 @@ module pwe_cestore
 
   for (genvar a = 0; a < ANTENNAS; a++) begin : g_antenna
     for (genvar k = 0; k < BANKS; k++) begin : g_bank
-      logic [LANES-1:0] lane_hit;
+      logic [LANES-1:0] read_hit;
+      logic [LANES-1:0] write_hit;
       logic             solver_hit;
       logic             handoff_hit;
       logic             enable;
@@ -52,16 +58,18 @@ module pwe_cestore
       logic [63:0]      wdata;
 
       for (genvar l = 0; l < LANES; l++) begin : g_lane_hit
-        assign lane_hit[l] = lane_req[l] & (lane_antenna[l] == 2'(a)) & (lane_bank[l] == 2'(k));
+        assign read_hit[l]  = lane_rd_req[l] & (lane_rd_antenna[l] == 2'(a)) & (lane_rd_bank[l] == 2'(k));
+        assign write_hit[l] = lane_wr_req[l] & (lane_wr_antenna[l] == 2'(a)) & (lane_wr_bank[l] == 2'(k));
       end
 
       assign solver_hit  = solver_req & (solver_antenna == 2'(a)) & (solver_bank == 2'(k));
       assign handoff_hit = handoff_req & (handoff_antenna == 2'(a)) & (handoff_bank == 2'(k));
-      assign enable      = (|lane_hit) | solver_hit | handoff_hit;
+      assign enable      = (|read_hit) | (|write_hit) | solver_hit | handoff_hit;
+      assign write       = |write_hit;
 
-      // lanes first, then the solver, then the hand-off
+      // A lane's read and write-back of one cycle always address different macros, so at most one request
+      // hits a macro: lane writes first, then lane reads, the solver and the hand-off.
       always_comb begin
-        write = 1'b0;
         wdata = lane_wdata[0];
         if (solver_hit) begin
           row = solver_row;
@@ -69,9 +77,13 @@ module pwe_cestore
           row = handoff_row;
         end
         for (int l = LANES - 1; l >= 0; l--) begin
-          if (lane_hit[l]) begin
-            write = lane_we[l];
-            row   = lane_row[l];
+          if (read_hit[l]) begin
+            row = lane_rd_row[l];
+          end
+        end
+        for (int l = LANES - 1; l >= 0; l--) begin
+          if (write_hit[l]) begin
+            row   = lane_wr_row[l];
             wdata = lane_wdata[l];
           end
         end
@@ -106,9 +118,9 @@ module pwe_cestore
   logic [PORTS-1:0][63:0] port_rdata;
 
   for (genvar l = 0; l < LANES; l++) begin : g_lane_port
-    assign port_read[l]    = lane_req[l] & ~lane_we[l];
-    assign port_antenna[l] = lane_antenna[l];
-    assign port_bank[l]    = lane_bank[l];
+    assign port_read[l]    = lane_rd_req[l];
+    assign port_antenna[l] = lane_rd_antenna[l];
+    assign port_bank[l]    = lane_rd_bank[l];
     assign lane_rdata[l]   = port_rdata[l];
   end
 
