@@ -5,7 +5,7 @@
 package pwe_pkg;
 
   // sizing
-  localparam int LANES      = 2;
+  localparam int LANES      = 1;
   localparam int ANTENNAS   = 4;
   localparam int SYMBOLS    = 4;
 
