@@ -16,12 +16,14 @@ streams the timing offset, the frequency offset and a channel estimate of
 612 subcarriers per antenna to the demodulator.
 
 The block is one flat level in ASAP7 named ``pwe``. It runs at 1.41 GHz
-(clk_core), holds 46 SRAM macros and about 80,000 placed cells at two
-replay lanes. Data flows from west (samples) to east (hand-off).
+(clk_core) and holds one replay lane, 38 SRAM macros and about 80,000
+cells. Data flows from west (samples) to east (hand-off).
 
 The sizing parameter is ``LANES`` in ``rtl/pwe_pkg.sv``. The RTL supports
-one and two lanes. Three lanes need a second ring read port and are not
-built (section 10).
+one and two lanes and is built with one. Two lanes synthesize to about
+134,000 cells and 46 macros, beyond the size of one level, while one lane
+gives about 79,000 cells. Three lanes need a second ring read port and
+are not built (section 10).
 
 2. Units
 ========
@@ -152,21 +154,22 @@ An arm while a capture, replay or hand-off is in progress is rejected with
 -------------------
 
 The latency from the last buffered sample to the last hand-off word is
-budgeted below at two lanes, with ``ho_ready`` held high. The requirement
+budgeted below at one lane, with ``ho_ready`` held high. The requirement
 is 35 us.
 
 ==========================================  ==============  ========
 Step                                        Cycles          Time
 ==========================================  ==============  ========
 Crossing and ring write of the last sample  about 6 core    0.01 us
-Pass 1 with FFT drain                       10,300 core     7.3 us
-Solver                                      1,100 core      0.8 us
-Pass 2 with FFT drain                       10,300 core     7.3 us
-Hand-off, one tone a core cycle             2,460 core      1.7 us
-Total                                                       17.1 us
+Pass 1 with FFT drain                       19,500 core     13.8 us
+Solver                                      1,050 core      0.7 us
+Pass 2 with FFT drain                       19,500 core     13.8 us
+Hand-off, one tone a core cycle             2,470 core      1.8 us
+Total                                                       30.1 us
 ==========================================  ==============  ========
 
-At one lane the total is about 31 us.
+At two lanes each pass takes about 10,300 cycles and the total is about
+17 us.
 
 4. Numeric formats
 ==================
@@ -485,7 +488,7 @@ size and derives the outline from the first synthesis.
 The ring takes the west part of the core in two rows of nine macros,
 flush with the north and south core edges, built of back-to-back pairs
 whose pin edges face shared channels. The band between the rows holds
-capture, the read mux, the sequencer and the clock controller. Each
+capture, the read mux, the sequencer and the clock controller. The
 lane's eight register files stand in two rows of four at the north-east
 and south-east, and the lane logic runs west to east between them. The
 channel store stands as three stacks of four macros between the
