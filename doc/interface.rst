@@ -92,7 +92,7 @@ The header word is laid out as follows.
 Bits       Field
 =========  ==========================================================
 15:0       marker ``16'h5057``
-31:16      occasion number, counting messages since the core reset
+31:16      occasion number: 1 for the first message after a core reset
 47:32      measured delay ``d`` in samples, signed
 63:48      window shift of pass 2 in samples, signed
 95:64      frequency correction ``dinc``, signed
@@ -141,7 +141,7 @@ Offset   Name            Type  Reset       Fields
 0x050    ``SEED3``       RW    0           as above
 0x060    ``RES_DELAY``   RO    0           15:0 measured delay ``d``, 31:16 window shift
 0x064    ``RES_FREQ``    RO    0           31:0 frequency correction ``dinc``
-0x068    ``RES_COUNT``   RO    0           15:0 occasion number of the last message
+0x068    ``RES_COUNT``   RO    0           15:0 occasion number of the last message taken
 =======  ==============  ====  ==========  =======================================================
 
 The default windows lie 36 samples before the end of each symbol's cyclic

@@ -168,7 +168,7 @@ module pwe_handoff
       active     <= 1'b0;
       ev_done   <= 1'b0;
       count     <= '0;
-      occasion  <= '0;
+      occasion  <= 16'd1;
     end else begin
       link_seen  <= dmd_alive_core;
       taken_core <= from_gray(taken_gray_core);

@@ -151,7 +151,7 @@ module pwe_handoff_tb;
   logic         message_good;
   int           messages_complete = 0;
   int           messages_dropped = 0;
-  int           expected_occasion = 0;
+  int           expected_occasion = 1;
   int           words_taken = 0;
 
   always @(negedge clk_dmd) begin
@@ -354,7 +354,7 @@ module pwe_handoff_tb;
       errors++;
     end
     expect_equal("busy after core reset", busy, 0);
-    expected_occasion = 0;
+    expected_occasion = 1;
   endtask
 
   // ------------------------------------------------------------------------
@@ -439,7 +439,7 @@ module pwe_handoff_tb;
     rst_n = 1'b0;
     @(negedge clk);
     rst_n = 1'b1;
-    expected_occasion = 0;
+    expected_occasion = 1;
     clean_message(100, cycles);
 
     $display("messages %0d complete, %0d cut, %0d done strobes", messages_complete,
