@@ -3,9 +3,6 @@
 # scan_sim.sh : scan shift simulation of a netlist with poppy
 # ===========================================================================
 
-# Usage: tools/scan_sim.sh NETLIST CHAIN_REPORT WORK_DIR
-# Exits 0 only when the bench prints SCAN PASS and the simulator ends cleanly.
-
 set -euo pipefail
 
 if [ $# -ne 3 ]; then
@@ -18,7 +15,6 @@ report=$2
 work=$3
 repo=$(cd "$(dirname "$0")/.." && pwd)
 cell_dir=${FLOW_HOME:-/opt/orfs/flow}/platforms/asap7/verilog/stdcell
-simulator=${SIMULATOR_EXE:-poppy}
 seed=${SCAN_SEED:-1}
 
 fail() {
@@ -36,10 +32,11 @@ for file in "$netlist" "$report" "$repo/tb/pwe_scan_tb.sv" $(for name in $macros
 done
 cell_files=$(ls "$cell_dir"/asap7sc7p5t_*_RVT_*.v "$cell_dir"/empty.v 2>/dev/null || true)
 [ "$(echo "$cell_files" | wc -w)" -eq 6 ] || fail "cell models not found in $cell_dir"
-command -v "$simulator" > /dev/null || fail "simulator $simulator not found"
+command -v poppy > /dev/null || fail "poppy not found"
 
-rm -rf "$work"
-mkdir -p "$work/cells"
+mkdir -p "$work"
+rm -rf "$work/cells" "$work/pwe_scan_chains.svh" "$work/files.f" "$work/scan_sim.log"
+mkdir "$work/cells"
 
 # ---------------------------------------------------------------------------
 # Chain table from the stitch report
@@ -70,8 +67,8 @@ awk '
 
 # The kit ships RVT models only; the L and SL copies differ in their names alone. The shared primitives go
 # into a file of their own, read first, because the simulator wants a primitive declared before an unnamed
-# instance of it. Flop and latch outputs get 50 ps, because the clock tree is simulated without delay and a
-# flop a few gates deeper in the tree would otherwise take its neighbour's new value.
+# instance of it. Flop and latch outputs get 50 ps, because the clock tree is simulated without delay: a flop
+# a few gates deeper in the tree must not see its neighbour's new value, whatever order the simulator takes.
 for file in $cell_files; do
   sed -n '/^primitive/,/^endprimitive/p' "$file"
 done > "$work/cells/0_primitives.v"
@@ -96,16 +93,11 @@ done
 } > "$work/files.f"
 
 set +e
-"$simulator" sim -f "$work/files.f" --top pwe_scan_tb -nospecify --seed "$seed" > "$work/scan_sim.log" 2>&1
+poppy sim -f "$work/files.f" --top pwe_scan_tb -nospecify --seed "$seed" > "$work/scan_sim.log" 2>&1
 status=$?
 set -e
 
-grep -E "chain +[0-9]+ +length|SCAN (PASS|FAIL)" "$work/scan_sim.log" || true
-if [ $status -ne 0 ]; then
-  tail -20 "$work/scan_sim.log"
-  fail "simulator exited with $status, log $work/scan_sim.log"
-fi
+grep -E "chain +[0-9]+ +length|SCAN (PASS|FAIL)" "$work/scan_sim.log" || tail -20 "$work/scan_sim.log"
+[ $status -eq 0 ] || fail "poppy exited with $status, log $work/scan_sim.log"
 grep -q "^SCAN PASS" "$work/scan_sim.log" || fail "no SCAN PASS in $work/scan_sim.log"
-if grep -q "SCAN FAIL" "$work/scan_sim.log"; then
-  fail "see $work/scan_sim.log"
-fi
+! grep -q "SCAN FAIL" "$work/scan_sim.log" || fail "log $work/scan_sim.log"
