@@ -361,6 +361,25 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
 }
 
 # ---------------------------------------------------------------------------
+# Earlier stitch
+# ---------------------------------------------------------------------------
+
+# A database stitched before keeps its lockup latches and output buffers: take them out so that a second
+# run starts clean.
+foreach inst [$block getInsts] {
+  if {[string match scan_lockup_* [$inst getName]] || [string match scan_out_buffer_* [$inst getName]]} {
+    set upstream [[$inst findITerm [expr {[$inst findITerm D] ne "NULL" ? "D" : "A"}]] getNet]
+    set output [[$inst findITerm [expr {[$inst findITerm Q] ne "NULL" ? "Q" : "Y"}]] getNet]
+    odb::dbInst_destroy $inst
+    foreach net [list $output $upstream] {
+      if {$net ne "NULL" && [net_driver $net] eq "NULL" && [llength [$net getBTerms]] == 0} {
+        odb::dbNet_destroy $net
+      }
+    }
+  }
+}
+
+# ---------------------------------------------------------------------------
 # Scan outputs
 # ---------------------------------------------------------------------------
 
@@ -438,6 +457,9 @@ dict for {port order} $chains {
 
   set bterm [$block findBTerm "scan_out\[$port\]"]
   set port_net [odb::dbNet_create $block "scan_out\[$port\]"]
+  if {$port_net eq "NULL"} {
+    set port_net [odb::dbNet_create $block "scan_out_$port"]
+  }
   $bterm connect $port_net
   set buffer [odb::dbInst_create $block $buffer_master "scan_out_buffer_$port"]
   $buffer setLocation {*}[[dict get $previous inst] getLocation]
