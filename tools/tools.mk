@@ -13,6 +13,8 @@ FLOW_HOME     ?= /opt/orfs/flow
 
 TOOLS_DIR := $(dir $(lastword $(MAKEFILE_LIST)))
 
+include $(TOOLS_DIR)clock_tree.mk
+
 # ---------------------------------------------------------------------------
 # Synthesis
 # ---------------------------------------------------------------------------
@@ -33,6 +35,7 @@ FLOW_MAKE = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
             OPENROAD_EXE=$(LAYOUT_EXE) \
             NUM_CORES=$(NUM_CORES) \
             DONT_USE_CELLS="$(LAYOUT_DONT_USE_CELLS)" \
+            CTS_ARGS="$(CTS_ARGS)" \
             -o $(abspath $(FLOW_RESULTS))/1_2_yosys.v \
             -o $(abspath $(FLOW_RESULTS))/1_2_yosys.sdc
 
