@@ -27,6 +27,7 @@ CELL_GROUPS  = AO_%_SS_nldm_211120.lib.gz INVBUF_%_SS_nldm_220122.lib.gz OA_%_SS
                SIMPLE_%_SS_nldm_211120.lib.gz SEQ_%_SS_nldm_220123.lib
 SLOW_CELL_LIBS = $(foreach vt,RVT LVT SLVT,$(foreach group,$(CELL_GROUPS), \
                    $(LIB_DIR)/asap7sc7p5t_$(subst %,$(vt),$(group))))
+FAST_CELL_LIBS = $(subst _SS_,_FF_,$(SLOW_CELL_LIBS))
 MEMORY_LIBS    = $(foreach name,$(MEMORIES),$(LIB_DIR)/$(name).lib)
 MEMORY_LEFS    = $(foreach name,$(MEMORIES),$(LEF_DIR)/$(name).lef)
 CELL_LEFS      = $(foreach flavor,$(FLAVORS),$(LEF_DIR)/asap7sc7p5t_28_$(flavor)_1x_220121a.lef)
@@ -53,9 +54,10 @@ SHIFT_SDC = constraints/shift.sdc
 
 # A stage runs again only when the content of its inputs changes: the stamp holds their hash and is rewritten
 # only when the hash differs, so a fresh checkout or a touched file with the same content rebuilds nothing more.
+# File names count without their folder, so that a build folder can be copied or moved.
 define stamp
 	@mkdir -p $(dir $(1))
-	@{ sha256sum $(2); echo '$(3)'; } | sha256sum > $(1).new
+	@{ sha256sum $(2) | sed 's| .*/| |'; echo '$(3)'; } | sha256sum > $(1).new
 	@if cmp -s $(1).new $(1); then rm $(1).new; else mv $(1).new $(1); echo "stamp: $(notdir $(1)) changed"; fi
 endef
 
@@ -130,36 +132,96 @@ $(BUILD)/place/$(DESIGN).odb: $(BUILD)/place/inputs.sha
 place: $(BUILD)/place/$(DESIGN).odb
 
 # ---------------------------------------------------------------------------
-# Later stages: the stock flow's own steps, run in order
+# Clock tree
 # ---------------------------------------------------------------------------
 
-$(BUILD)/cts/$(DESIGN).odb: $(BUILD)/place/$(DESIGN).odb
-	@mkdir -p $(@D)
+# Each later stage starts from the database that the stage before it saved, and saves its own with its
+# constraints and DEF.
+define save_stage
+	cp $(FLOW_RESULTS)/$(1).odb $(2)/$(DESIGN).odb
+	cp $(FLOW_RESULTS)/$(1).sdc $(2)/$(DESIGN).sdc
+	STAGE_DB=$(2)/$(DESIGN).odb STAGE_DEF=$(2)/$(DESIGN).def $(LAYOUT_SCRIPT) flow/write_def.tcl > $(2)/write_def.log
+endef
+
+CTS_INPUTS = $(BUILD)/place/$(DESIGN).odb flow/config.mk flow/cts_prepare.tcl flow/cts_repair.tcl tools/clock_tree.mk \
+             flow/write_def.tcl tools/tools.mk
+
+$(BUILD)/cts/inputs.sha: $(BUILD)/place/$(DESIGN).odb FORCE
+	$(call stamp,$@,$(CTS_INPUTS),$(LAYOUT_DONT_USE_CELLS) $(CTS_ARGS))
+
+$(BUILD)/cts/$(DESIGN).odb: $(BUILD)/cts/inputs.sha
+	cp $(BUILD)/place/$(DESIGN).odb $(FLOW_RESULTS)/3_place.odb
 	$(FLOW_MAKE) do-cts
-	cp $(FLOW_RESULTS)/4_cts.odb $@
+	$(call save_stage,4_cts,$(@D))
 
-$(BUILD)/route/$(DESIGN).odb: $(BUILD)/cts/$(DESIGN).odb
-	@mkdir -p $(@D)
-	$(FLOW_MAKE) do-route
-	cp $(FLOW_RESULTS)/5_route.odb $@
-
-$(BUILD)/final/$(DESIGN).gds: $(BUILD)/route/$(DESIGN).odb
-	@mkdir -p $(@D)
-	$(FLOW_MAKE) do-finish
-	cp $(FLOW_RESULTS)/6_final.odb $(@D)/$(DESIGN).odb
-	cp $(FLOW_RESULTS)/6_final.gds $@
-	STAGE_DB=$(@D)/$(DESIGN).odb STAGE_DEF=$(@D)/$(DESIGN).def $(LAYOUT_SCRIPT) flow/write_def.tcl > $(@D)/write_def.log
-
-.PHONY: cts route gds
+.PHONY: cts
 cts: $(BUILD)/cts/$(DESIGN).odb
+
+# ---------------------------------------------------------------------------
+# Global and detailed routing
+# ---------------------------------------------------------------------------
+
+GRT_INPUTS = $(BUILD)/cts/$(DESIGN).odb flow/config.mk flow/global_route_layers.tcl flow/write_def.tcl \
+             tools/tools.mk
+
+$(BUILD)/grt/inputs.sha: $(BUILD)/cts/$(DESIGN).odb FORCE
+	$(call stamp,$@,$(GRT_INPUTS),$(LAYOUT_DONT_USE_CELLS))
+
+$(BUILD)/grt/$(DESIGN).odb: $(BUILD)/grt/inputs.sha
+	cp $(BUILD)/cts/$(DESIGN).odb $(FLOW_RESULTS)/4_cts.odb
+	cp $(BUILD)/cts/$(DESIGN).sdc $(FLOW_RESULTS)/4_cts.sdc
+	$(FLOW_MAKE) do-5_1_grt
+	$(call save_stage,5_1_grt,$(@D))
+	cp $(FLOW_REPORTS)/congestion.rpt $(@D)/ 2>/dev/null || true
+
+ROUTE_INPUTS = $(BUILD)/grt/$(DESIGN).odb flow/config.mk flow/write_def.tcl tools/tools.mk
+
+$(BUILD)/route/inputs.sha: $(BUILD)/grt/$(DESIGN).odb FORCE
+	$(call stamp,$@,$(ROUTE_INPUTS),$(LAYOUT_DONT_USE_CELLS))
+
+$(BUILD)/route/$(DESIGN).odb: $(BUILD)/route/inputs.sha
+	cp $(BUILD)/grt/$(DESIGN).odb $(FLOW_RESULTS)/5_1_grt.odb
+	cp $(BUILD)/grt/$(DESIGN).sdc $(FLOW_RESULTS)/5_1_grt.sdc
+	$(FLOW_MAKE) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+	$(call save_stage,5_route,$(@D))
+	cp $(FLOW_REPORTS)/5_route_drc.rpt $(@D)/
+
+.PHONY: grt route
+grt: $(BUILD)/grt/$(DESIGN).odb
 route: $(BUILD)/route/$(DESIGN).odb
+
+# ---------------------------------------------------------------------------
+# Final report, DEF and GDS
+# ---------------------------------------------------------------------------
+
+FINAL_INPUTS = $(BUILD)/route/$(DESIGN).odb flow/config.mk flow/final_rc.tcl flow/final_timing.tcl tools/tools.mk
+
+$(BUILD)/final/inputs.sha: $(BUILD)/route/$(DESIGN).odb FORCE
+	$(call stamp,$@,$(FINAL_INPUTS),)
+
+$(BUILD)/final/$(DESIGN).odb: $(BUILD)/final/inputs.sha
+	cp $(BUILD)/route/$(DESIGN).odb $(FLOW_RESULTS)/5_route.odb
+	cp $(BUILD)/route/$(DESIGN).sdc $(FLOW_RESULTS)/5_route.sdc
+	$(FLOW_MAKE) do-finish
+	cp $(FLOW_RESULTS)/6_final.odb $@
+	cp $(FLOW_RESULTS)/6_final.sdc $(@D)/$(DESIGN).sdc
+	cp $(FLOW_RESULTS)/6_final.def $(@D)/$(DESIGN).def
+	cp $(FLOW_RESULTS)/6_final.v $(@D)/$(DESIGN).v
+	cp $(FLOW_REPORTS)/6_timing.rpt $(@D)/
+
+$(BUILD)/final/$(DESIGN).gds: $(BUILD)/final/$(DESIGN).odb
+	$(FLOW_MAKE) do-gds
+	cp $(FLOW_RESULTS)/6_final.gds $@
+
+.PHONY: final gds
+final: $(BUILD)/final/$(DESIGN).odb
 gds: $(BUILD)/final/$(DESIGN).gds
 
 # ---------------------------------------------------------------------------
 # Checks
 # ---------------------------------------------------------------------------
 
-.PHONY: check-floorplan early signoff picture ci-flow
+.PHONY: check-floorplan early signoff picture route-checks ci-flow
 
 check-floorplan: $(BUILD)/place/$(DESIGN).odb
 	python3 scripts/check_floorplan.py --def $(BUILD)/place/$(DESIGN).def \
@@ -176,8 +238,19 @@ picture: $(BUILD)/place/$(DESIGN).odb
 	PICTURE_LEFS="$(TECH_LEF) $(CELL_LEFS) $(MEMORY_LEFS)" PICTURE_DEF=$(BUILD)/place/$(DESIGN).def \
 	PICTURE_PNG=doc/layout_placed.png $(PICTURE_SCRIPT) flow/picture.py
 
-# CI takes the flow as far as it goes today.
-ci-flow: place check-floorplan early
+# Constraints, macros, supplies, wiring and extracted slack of the routed database, read afresh on every call.
+route-checks: $(BUILD)/route/$(DESIGN).odb
+	rm -f $(BUILD)/route/checks.rpt
+	STAGE_DB=$< CHECK_REPORT=$(BUILD)/route/checks.rpt CHECK_SDC=$(FUNC_SDC) CHECK_RC=flow/final_rc.tcl \
+	PLATFORM_DIR=$(PLATFORM_DIR) CHECK_SLOW_LIBS="$(SLOW_CELL_LIBS) $(MEMORY_LIBS)" \
+	CHECK_FAST_LIBS="$(FAST_CELL_LIBS) $(MEMORY_LIBS)" \
+	$(LAYOUT_SCRIPT) flow/route_checks.tcl > $(BUILD)/route/route_checks.log 2>&1 || \
+	  { tail -20 $(BUILD)/route/route_checks.log; rm -f $(BUILD)/route/checks.rpt; exit 1; }
+	python3 scripts/check_flow.py --design $(DESIGN) --checks $(BUILD)/route/checks.rpt \
+	  --drc $(BUILD)/route/5_route_drc.rpt --pending signoff/pending
+
+# The flow at full size through detailed routing, as CI runs it.
+ci-flow: check-floorplan early route-checks
 
 .PHONY: clean
 clean:

@@ -68,19 +68,33 @@ export SKIP_CRIT_VT_SWAP      = 1
 # Clock tree and repair
 # ---------------------------------------------------------------------------
 
-export HOLD_SLACK_MARGIN  = 10
+export PRE_CTS_TCL  = $(PWE_FLOW)/cts_prepare.tcl
+export POST_CTS_TCL = $(PWE_FLOW)/cts_repair.tcl
+
+# Repair runs in the closing hook, after the constraints are read again with the tree in place.
+export SKIP_CTS_REPAIR_TIMING = 1
+export PWE_SDC_FILE           = $(PWE_BUILD)/synth/pwe.sdc
+
+# Memory clock buffers are fed this many repeater levels above the registers.
+export MEMORY_CLOCK_LEVELS = 2
+
+# Repair margins (ps)
+export HOLD_SLACK_MARGIN  = 5
 export SETUP_SLACK_MARGIN = 0
 
 # ---------------------------------------------------------------------------
 # Routing
 # ---------------------------------------------------------------------------
 
-export MIN_ROUTING_LAYER = M2
-export MAX_ROUTING_LAYER = M7
+export MIN_ROUTING_LAYER     = M2
+export MAX_ROUTING_LAYER     = M7
+export MIN_CLK_ROUTING_LAYER = M4
+export PRE_GLOBAL_ROUTE_TCL  = $(PWE_FLOW)/global_route_layers.tcl
 
 # ---------------------------------------------------------------------------
 # Final report
 # ---------------------------------------------------------------------------
 
-export PRE_FINAL_REPORT_TCL = $(PWE_FLOW)/final_rc.tcl
-export SKIP_REPORT_METRICS  = 1
+export PRE_FINAL_REPORT_TCL  = $(PWE_FLOW)/final_rc.tcl
+export POST_FINAL_REPORT_TCL = $(PWE_FLOW)/final_timing.tcl
+export SKIP_REPORT_METRICS   = 1

@@ -1,0 +1,182 @@
+# ===========================================================================
+# cts_repair.tcl : memory clocks, propagated constraints and timing repair
+# ===========================================================================
+
+set block [ord::get_db_block]
+
+# ---------------------------------------------------------------------------
+# Register tree below each memory clock net
+# ---------------------------------------------------------------------------
+
+# A repeater of the tree has one signal input and one signal output.
+proc is_repeater {inst} {
+  set master [$inst getMaster]
+  if {[$master isBlock]} { return 0 }
+  set inputs 0
+  set outputs 0
+  foreach mterm [$master getMTerms] {
+    if {[$mterm getSigType] ne "SIGNAL"} continue
+    switch [$mterm getIoType] {
+      INPUT  { incr inputs }
+      OUTPUT { incr outputs }
+    }
+  }
+  return [expr {$inputs == 1 && $outputs == 1}]
+}
+
+proc output_iterm {inst} {
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isOutputSignal]} { return $iterm }
+  }
+  return NULL
+}
+
+proc input_iterm {inst} {
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isInputSignal]} { return $iterm }
+  }
+  return NULL
+}
+
+# The leaf repeaters below a net: those that drive a register or any other sink.
+proc leaf_repeaters {root} {
+  set leaves {}
+  set queue [list $root]
+  set seen [dict create [$root getName] 1]
+  while {[llength $queue]} {
+    set net [lindex $queue 0]
+    set queue [lrange $queue 1 end]
+    set driver [$net getFirstOutput]
+    set drives_sink 0
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} continue
+      set inst [$iterm getInst]
+      if {[::is_repeater $inst]} {
+        set next [[::output_iterm $inst] getNet]
+        if {$next ne "NULL" && ![dict exists $seen [$next getName]]} {
+          dict set seen [$next getName] 1
+          lappend queue $next
+        }
+      } else {
+        set drives_sink 1
+      }
+    }
+    if {$drives_sink && $driver ne "NULL" && [::is_repeater [$driver getInst]]} {
+      lappend leaves [$driver getInst]
+    }
+  }
+  return $leaves
+}
+
+proc distance {inst x y} {
+  lassign [$inst getLocation] ix iy
+  return [expr {abs($ix - $x) + abs($iy - $y)}]
+}
+
+# ---------------------------------------------------------------------------
+# Memory clock pins onto the register tree
+# ---------------------------------------------------------------------------
+
+# Each memory clock pin gets a buffer of its own, a copy of the nearest leaf repeater. It is fed from the
+# input of the repeater that stands MEMORY_CLOCK_LEVELS levels above the registers on the way to that leaf.
+# With two levels the memory skips one repeater delay of its registers' path, less its own long wire, which
+# is the lead that the clock plan schedules at the slow corner. The buffer stands beside the repeater that
+# it parallels, so that the long wire to the memory hangs on its own output and does not slow the
+# registers' branch.
+set leaves_of [dict create]
+set count 0
+set direct 0
+foreach entry $::memory_clock_pins {
+  lassign $entry inst_name pin_name net_name
+  set inst  [$block findInst $inst_name]
+  set iterm [$inst findITerm $pin_name]
+  set root  [$block findNet $net_name]
+  lassign [$iterm getAvgXY] found x y
+
+  if {![dict exists $leaves_of $net_name]} {
+    dict set leaves_of $net_name [leaf_repeaters $root]
+  }
+  set leaves [dict get $leaves_of $net_name]
+  if {![llength $leaves]} {
+    $iterm connect $root
+    incr direct
+    continue
+  }
+
+  set nearest [lindex $leaves 0]
+  foreach leaf $leaves {
+    if {[distance $leaf $x $y] < [distance $nearest $x $y]} {
+      set nearest $leaf
+    }
+  }
+  set beside $nearest
+  for {set level 1} {$level < $::env(MEMORY_CLOCK_LEVELS)} {incr level} {
+    set upper [[[input_iterm $beside] getNet] getFirstOutput]
+    if {$upper eq "NULL" || ![is_repeater [$upper getInst]]} break
+    set beside [$upper getInst]
+  }
+  set feed [[input_iterm $beside] getNet]
+
+  incr count
+  set buffer [odb::dbInst_create $block [$nearest getMaster] "memory_clock_buffer_$count"]
+  $buffer setLocation {*}[$beside getLocation]
+  $buffer setPlacementStatus PLACED
+  set net [odb::dbNet_create $block "memory_clock_$count"]
+  $net setSigType CLOCK
+  [input_iterm $buffer] connect $feed
+  [output_iterm $buffer] connect $net
+  $iterm connect $net
+}
+global_connect
+puts "cts_repair: $count memory clock pins on buffers of their own, $direct on their branch net"
+
+# ---------------------------------------------------------------------------
+# Constraints with the built tree
+# ---------------------------------------------------------------------------
+
+# Port delays count from the mean clock arrival at the registers, which exists only now, so the constraints
+# are read again.
+set ::clock_tree_built 1
+read_sdc $::env(PWE_SDC_FILE)
+estimate_parasitics -placement
+
+# ---------------------------------------------------------------------------
+# Timing repair
+# ---------------------------------------------------------------------------
+
+repair_timing_helper -setup
+
+set before [dict create]
+foreach inst [$block getInsts] {
+  dict set before [$inst getName] 1
+}
+repair_timing_helper -hold
+
+# Hold buffer share
+set hold_area 0.0
+set hold_count 0
+set cell_area 0.0
+set dbu [expr {double([$block getDbUnitsPerMicron])}]
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {[$master isBlock] || [$master getType] ne "CORE"} continue
+  set area [expr {[$master getWidth] * [$master getHeight] / $dbu / $dbu}]
+  set cell_area [expr {$cell_area + $area}]
+  if {![dict exists $before [$inst getName]]} {
+    set hold_area [expr {$hold_area + $area}]
+    incr hold_count
+  }
+}
+set report [open $::env(REPORTS_DIR)/4_hold_buffers.rpt w]
+puts $report [format "hold buffers          %8d" $hold_count]
+puts $report [format "hold buffer area um2  %10.1f" $hold_area]
+puts $report [format "cell area um2         %10.1f" $cell_area]
+puts $report [format "hold buffer share pct %8.2f" [expr {100.0 * $hold_area / $cell_area}]]
+close $report
+
+detailed_placement
+check_placement -verbose
+estimate_parasitics -placement
+report_worst_slack -max
+report_worst_slack -min
+report_tns

@@ -1,0 +1,85 @@
+.. ===========================================================================
+.. README.rst : layout runs of pwe and the records of those that decided
+.. ===========================================================================
+
+====
+Runs
+====
+
+1. Runs
+=======
+
+Each layout run that decided a setting of the flow is listed below, with a
+record of its own where it changed the flow. The stub is a trial netlist of
+about 40,000 synthesized cells with all 46 memories, used while the RTL was
+being written. WNS and TNS are setup at the slow corner, hold WNS is at the
+fast corner, all from the final report's extracted parasitics where the run
+reached it, else from the last stage's estimate. Overflow is counted against
+the full capacity of the global routing grid. Cell area is the standard-cell
+area without memories, taps and fill, after routing where the run got
+there and after the clock tree otherwise.
+
+====  =======  ===============================  =========  =========  ========  ========  =======  ========  ==========================================
+Run   Design   Stage reached                    WNS (ps)   TNS (ps)   Hold WNS  Overflow  Router   Cell      Record
+                                                                      (ps)                markers  area um2
+====  =======  ===============================  =========  =========  ========  ========  =======  ========  ==========================================
+1     stub     detailed route, 1,359 markers    -33.8      -537       -16.2     0         1,359    7,054     2026-12-22-memory-pin-column
+2     stub     detailed route, tie nets merged  -35.9      -526       -11.3     0         1,432    7,043     2026-12-22-memory-pin-column
+3     stub     GDS, column moved 0.018 um       -15.5      -132       -16.8     0         3        7,103     2026-12-22-memory-pin-column
+4     stub     detailed route, column -0.006    -35.4      -1,370     -16.1     0         1,348    7,038     2026-12-22-memory-pin-column
+5     stub     detailed route, shorts left      -43.6      -1,835     -1.1      0         31       7,063     2026-12-22-memory-clock-buffers
+6     stub     GDS, column at 0.042 mod 0.048   -28.9      -82        -0.6      0         0        7,017     2026-12-22-memory-clock-buffers
+7     stub     GDS, lead raised by estimate     -87.2      -3,954     -18.6     0         0        7,185     2026-12-22-memory-clock-buffers
+8     stub     GDS, memories fed 3 levels up    -12.1      -29        -25.5     0         0        7,119     2026-12-22-memory-clock-buffers
+9     stub     route checks on bad inputs       -24.8      n/a        -4.3      0         0        7,017     2026-12-22-route-checks
+10    1 lane   GDS, 402 markers                 -4.0       -25.6      -61.0     0         402      13,667    2026-12-22-divider-path
+11    1 lane   GDS, gate feed buffer            -1.3       -4.6       -57.8     0         404      13,706    2026-12-22-divider-path
+12    1 lane   GDS, divider path in SLVT        10.0       0.0        8.1       0         402      13,559    2026-12-22-divider-path
+13    1 lane   GDS, columns on phase            -2.0       -2.0       4.9       0         0        13,615    2026-12-22-divider-path
+14    stub     GDS, divider path in SLVT        -14.3      -157       8.3       0         0        7,256     2026-12-22-divider-path
+15    stub     GDS, tree skew bound 20 ps       -8.4       -22.7      7.4       0         0        7,253     2026-12-22-divider-path
+16    1 lane   GDS, tree skew bound 20 ps       2.6        0.0        7.0       0         0        13,596    2026-12-22-divider-path
+====  =======  ===============================  =========  =========  ========  ========  =======  ========  ==========================================
+
+Runs 10 to 13 are the repository's RTL at one lane, about 79,000 synthesized
+cells and 38 memories, taken through a copy of the floorplan script that skips
+the empty lane-1 slots. Runs 1, 2, 4 and 5 end in detailed routing, so their
+slack is the clock tree stage's estimate. Run 5 is the first with the memory buffers beside their
+repeaters and SLVT tree buffers. Runs 3 and 5 to 9 use a database whose west
+register-file column was moved by hand, which the floorplan script does not do
+yet.
+
+Global routing held back half of M2, 30% of M3, 20% of M4 and M5 and 15% of
+M6 and M7 (``flow/global_route_layers.tcl``). Every run ended without overflow,
+with 6 to 30 gcell edges over the reduced capacity and free tracks on all of
+them, and this first setting was kept.
+
+2. Clock trees
+==============
+
+The clock figures of run 16, the flow's present settings on the RTL, are listed
+below at each corner, from the routed and extracted layout without derates. Insertion
+counts from the clock's source port, root mux and gates included. The clk_core
+skew is over every register and memory clock pin except the divider flip-flop.
+
+======  ========  ==============  =========  ==================
+Corner  Clock     Insertion (ps)  Skew (ps)  Memory lead (ps)
+======  ========  ==============  =========  ==================
+SS      clk_core  295.2 to 348.4  53.2       -4.0 to 28.0
+SS      clk_cfg   313.2 to 317.3  4.1
+SS      clk_rx    267.9 to 272.8  4.9
+SS      clk_dmd   223.2 to 225.2  2.0
+TT      clk_core  218.6 to 263.8  45.2       -6.2 to 22.1
+TT      clk_cfg   223.0 to 228.4  5.4
+FF      clk_core  177.4 to 220.9  43.5       -9.8 to 19.5
+FF      clk_cfg   174.0 to 180.2  6.2
+FF      clk_rx    179.5 to 183.2  3.7
+FF      clk_dmd   146.3 to 148.8  2.4
+======  ========  ==============  =========  ==================
+
+The clk_cfg tree arrives within 20 ps of the gated clk_core branches (replay
+mean 323.0 ps, ring mean 335.4 ps at SS). Hold buffers take 1.07% of the cell
+area and SLVT cells 8.0% of the cells. On the stub the same settings leave a
+clk_core skew of 63.5 ps at SS (run 15), because the ring memories, which stand
+farthest from their buffers, arrive up to 20 ps after their registers while
+some replay memories lead by 36 ps.
