@@ -46,3 +46,12 @@ LAYOUT_SCRIPT = $(LAYOUT_EXE) -exit -no_splash -threads $(NUM_CORES)
 PICTURE_SCRIPT = python3
 
 SIGNOFF_RUN = $(SIGNOFF_EXE) run
+
+# ---------------------------------------------------------------------------
+# Own checks
+# ---------------------------------------------------------------------------
+
+SCAN_SIM_RUN    = $(TOOLS_DIR)scan_sim.sh
+XCHECK_RUN      = $(TOOLS_DIR)xcheck.sh
+POWER_SIM_RUN   = $(TOOLS_DIR)power_sim.sh
+EQUIVALENCE_RUN = $(TOOLS_DIR)eqcheck.sh
