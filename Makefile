@@ -117,7 +117,8 @@ floorplan: $(BUILD)/floorplan/$(DESIGN).odb
 # Placement
 # ---------------------------------------------------------------------------
 
-PLACE_INPUTS = $(BUILD)/floorplan/$(DESIGN).odb flow/config.mk flow/place_repair.tcl flow/write_def.tcl tools/tools.mk
+PLACE_INPUTS = $(BUILD)/floorplan/$(DESIGN).odb flow/config.mk flow/place_repair.tcl flow/scan_stitch.tcl \
+               flow/write_def.tcl tools/tools.mk
 
 $(BUILD)/place/inputs.sha: $(BUILD)/floorplan/$(DESIGN).odb FORCE
 	$(call stamp,$@,$(PLACE_INPUTS),$(LAYOUT_DONT_USE_CELLS) $(NUM_CORES))
@@ -126,7 +127,9 @@ $(BUILD)/place/$(DESIGN).odb: $(BUILD)/place/inputs.sha
 	@mkdir -p $(@D)
 	$(FLOW_MAKE) do-place
 	cp $(FLOW_RESULTS)/3_place.odb $@
-	STAGE_DB=$@ STAGE_DEF=$(@D)/$(DESIGN).def $(LAYOUT_SCRIPT) flow/write_def.tcl > $(@D)/write_def.log
+	cp $(FLOW_REPORTS)/scan_chains.rpt $(@D)/
+	STAGE_DB=$@ STAGE_DEF=$(@D)/$(DESIGN).def STAGE_VERILOG=$(@D)/$(DESIGN).v \
+	  $(LAYOUT_SCRIPT) flow/write_def.tcl > $(@D)/write_def.log
 
 .PHONY: place
 place: $(BUILD)/place/$(DESIGN).odb
@@ -231,8 +234,10 @@ check-floorplan: $(BUILD)/place/$(DESIGN).odb
 early: $(BUILD)/place/$(DESIGN).odb
 	$(SIGNOFF_RUN) signoff/$(DESIGN).toml --early $(BUILD)/place/$(DESIGN).def --out build/early
 
+# The sign-off command, then the project's own checks; every part runs, and any miss fails the target.
 signoff: $(BUILD)/final/$(DESIGN).gds
-	$(SIGNOFF_RUN) signoff/$(DESIGN).toml
+	status=0; $(SIGNOFF_RUN) signoff/$(DESIGN).toml || status=1; \
+	$(MAKE) --no-print-directory -k own-checks || status=1; exit $$status
 
 picture: $(BUILD)/place/$(DESIGN).odb
 	PICTURE_LEFS="$(TECH_LEF) $(CELL_LEFS) $(MEMORY_LEFS)" PICTURE_DEF=$(BUILD)/place/$(DESIGN).def \
@@ -251,6 +256,53 @@ route-checks: $(BUILD)/route/$(DESIGN).odb
 
 # The flow at full size through detailed routing, as CI runs it.
 ci-flow: check-floorplan early route-checks
+
+# ---------------------------------------------------------------------------
+# Own checks
+# ---------------------------------------------------------------------------
+
+.PHONY: model-tests xcheck scan-sim-place scan-sim equivalence clock-report cell-shares idle-power own-checks ci
+
+model-tests:
+	python3 model/test_fft.py
+	python3 model/test_model.py
+
+xcheck: $(BUILD)/synth/$(DESIGN).v
+	$(XCHECK_RUN) rtl --design $(DESIGN_JSON) --out $(BUILD)/xcheck/rtl
+	$(XCHECK_RUN) netlist --netlist $< --out $(BUILD)/xcheck/netlist
+
+scan-sim-place: $(BUILD)/place/$(DESIGN).odb
+	$(SCAN_SIM_RUN) $(BUILD)/place/$(DESIGN).v $(BUILD)/place/scan_chains.rpt $(BUILD)/scan_sim_place
+
+scan-sim: $(BUILD)/final/$(DESIGN).odb
+	$(SCAN_SIM_RUN) $(BUILD)/final/$(DESIGN).v $(BUILD)/place/scan_chains.rpt $(BUILD)/scan_sim
+
+equivalence: $(BUILD)/route/$(DESIGN).odb
+	STAGE_DB=$< STAGE_DEF=$(BUILD)/route/$(DESIGN).def STAGE_VERILOG=$(BUILD)/route/$(DESIGN).v \
+	  $(LAYOUT_SCRIPT) flow/write_def.tcl > $(BUILD)/route/write_verilog.log
+	$(EQUIVALENCE_RUN) $(BUILD)/route/$(DESIGN).v --scan
+
+clock-report: $(BUILD)/final/$(DESIGN).odb
+	@mkdir -p $(BUILD)/reports
+	CLOCK_DB=$< CLOCK_SDC=$(FUNC_SDC) CLOCK_REPORT=$(BUILD)/reports/clock_report.txt \
+	  $(LAYOUT_SCRIPT) scripts/clock_report.tcl
+
+cell-shares: $(BUILD)/final/$(DESIGN).odb
+	@mkdir -p $(BUILD)/reports
+	SHARES_DBS="cts=$(BUILD)/cts/$(DESIGN).odb final=$<" SHARES_REPORT=$(BUILD)/reports/cell_shares.txt \
+	  $(LAYOUT_SCRIPT) scripts/cell_shares.tcl
+
+idle-power: $(BUILD)/final/$(DESIGN).odb
+	$(POWER_SIM_RUN) --netlist $(BUILD)/final/$(DESIGN).v --design $(DESIGN_JSON) --out $(BUILD)/power
+	POWER_NETLIST=$(BUILD)/final/$(DESIGN).v POWER_CAPTURE=$(BUILD)/power/capture.saif \
+	POWER_REPLAY=$(BUILD)/power/replay.saif POWER_REPORT=$(BUILD)/reports/idle_power.txt \
+	  $(LAYOUT_SCRIPT) scripts/idle_power.tcl
+
+own-checks: xcheck scan-sim clock-report cell-shares idle-power
+
+# The whole test command of CI, named in the README.
+ci:
+	bash scripts/ci.sh
 
 .PHONY: clean
 clean:

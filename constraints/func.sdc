@@ -141,3 +141,13 @@ set reset_inputs [get_ports {rst_core_n rst_cfg_n rst_rx_n rst_dmd_n}]
 set_max_delay $core_period -ignore_clock_latency -from $reset_inputs
 # No hold check on the reset inputs: their release is synchronized.
 set_false_path -hold -from $reset_inputs
+
+# ---------------------------------------------------------------------------
+# Scan ports
+# ---------------------------------------------------------------------------
+
+# In functional mode scan_in reaches only scan inputs behind the held shift enable, and scan_out follows the last
+# flip-flop of its chain with no meaning to the outside. Both are bounded to one core period; their budgets
+# apply in shift mode.
+set_max_delay $core_period -from [get_ports {scan_in[*]}]
+set_max_delay $core_period -to [get_ports {scan_out[*]}]

@@ -60,6 +60,9 @@ export PLACE_DENSITY          = 0.55
 export GPL_TIMING_DRIVEN      = 1
 export GPL_ROUTABILITY_DRIVEN = 1
 export POST_RESIZE_TCL        = $(PWE_FLOW)/place_repair.tcl
+
+# scan chains by location after the first global placement, so that pins and cells follow them
+export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(PWE_FLOW)/scan_stitch.tcl
 export TNS_END_PERCENT        = 100
 export SKIP_VT_SWAP           = 1
 export SKIP_CRIT_VT_SWAP      = 1

@@ -172,6 +172,9 @@ def plan(args):
     rf_width = 4 * rf_w + 2 * ABUTMENT_GAP + CHANNEL
     rf_x = snap(ce_x - CHANNEL - rf_width, SITE_WIDTH)
     rf_columns, _ = paired_columns(rf_x, rf_w, 4, "west")
+    rf_columns = [((round((math.ceil(round(x / SITE_WIDTH) / 4) * 4) * SITE_WIDTH, 3) if pins != "west"
+                    else round((math.floor(round(x / SITE_WIDTH) / 8) * 8 + 7) * SITE_WIDTH, 3)), pins)
+                  for x, pins in rf_columns]
     north_outer = slot_y(core_height - rf_h, True)
     for group, outer_y, inner_y, row in (
         ("lane0", north_outer, slot_y(north_outer - ABUTMENT_GAP - rf_h, True), "north"),
@@ -185,6 +188,12 @@ def plan(args):
                     y = slot_y(north_outer - ABUTMENT_GAP - short_h, True)
                 orientation = (PINS_EAST if pins == "east" else PINS_WEST)[row]
                 add(group, master, x, y, orientation)
+
+    present = {group for group, masters, pattern in GROUPS
+               if any(master in masters and re.search(pattern, name) for master, name in instances)}
+    for group in list(slots):
+        if group not in present:
+            slots[group] = []
 
     return {
         "core_width": core_width,

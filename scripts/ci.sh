@@ -1,0 +1,41 @@
+#!/usr/bin/env bash
+# ===========================================================================
+# ci.sh : continuous integration steps and their summary
+# ===========================================================================
+
+set -uo pipefail
+cd "$(dirname "$0")/.."
+
+mkdir -p build/ci
+passed=0
+failed=0
+failures=""
+
+step() {
+  local name=$1
+  shift
+  echo "=== $name: $*"
+  if "$@" > "build/ci/$name.log" 2>&1; then
+    passed=$((passed + 1))
+    echo "PASS $name"
+  else
+    failed=$((failed + 1))
+    failures="$failures $name"
+    echo "FAIL $name"
+    tail -30 "build/ci/$name.log"
+  fi
+}
+
+# function: model, lock, design, bench and mutants
+step model make model-tests
+step function signoff run signoff/pwe.toml --only lock,design,bench,mutants --out build/ci/function
+step xcheck make xcheck
+
+# layout at full size through detailed routing
+step flow make ci-flow
+step scan make scan-sim-place
+step equivalence make equivalence
+
+echo "failed steps:${failures:- none}"
+echo "$passed passed, $failed failed"
+[ "$failed" -eq 0 ]
