@@ -51,7 +51,7 @@ read_sdc -read_dir $sdc_dir $sdc
 # Build and write
 # ---------------------------------------------------------------------------
 
-synthesize -effort medium
+synthesize -effort medium -stages $out_dir/stages
 report_results
 report_results > $out_dir/synth_results.rpt
 report_cell_usage -flat > $out_dir/synth_cells.rpt
