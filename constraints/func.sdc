@@ -112,7 +112,6 @@ set_output_delay {*}$outside -min 0.0 [get_ports cfg_phase]
 
 # clk_rx, clk_dmd and the clk_core pair are asynchronous and meet only at synchronizers and handshakes. Each
 # crossing is bounded to one core period, so that a bus held by a handshake settles within one receiving cycle.
-# Nothing crosses from the core into the receive domain.
 set core_pair [get_clocks {clk_core clk_cfg}]
 
 # Receive side into the core: sample register and toggle, held for a whole clk_rx period.
@@ -146,8 +145,11 @@ set_false_path -hold -from $reset_inputs
 # Scan ports
 # ---------------------------------------------------------------------------
 
-# In functional mode scan_in reaches only scan inputs behind the held shift enable, and scan_out follows the last
-# flip-flop of its chain with no meaning to the outside. Both are bounded to one core period; their budgets
-# apply in shift mode.
-set_max_delay $core_period -from [get_ports {scan_in[*]}]
-set_max_delay $core_period -to [get_ports {scan_out[*]}]
+# The scan ports carry no data in functional mode, but their first and last flip-flops are ordinary clk_core
+# registers here. They keep the shift mode's 40% budget against clk_core, so every chain end has a setup and a
+# hold check in both modes.
+set outside [at_mean_arrival clk_core]
+set_input_delay  {*}$outside -max [expr {0.4 * $core_period}] [get_ports {scan_in[*]}]
+set_input_delay  {*}$outside -min 0.0 [get_ports {scan_in[*]}]
+set_output_delay {*}$outside -max [expr {0.4 * $core_period}] [get_ports {scan_out[*]}]
+set_output_delay {*}$outside -min 0.0 [get_ports {scan_out[*]}]

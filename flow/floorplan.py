@@ -172,9 +172,18 @@ def plan(args):
     rf_width = 4 * rf_w + 2 * ABUTMENT_GAP + CHANNEL
     rf_x = snap(ce_x - CHANNEL - rf_width, SITE_WIDTH)
     rf_columns, _ = paired_columns(rf_x, rf_w, 4, "west")
-    rf_columns = [((round((math.ceil(round(x / SITE_WIDTH) / 4) * 4) * SITE_WIDTH, 3) if pins != "west"
-                    else round((math.floor(round(x / SITE_WIDTH) / 8) * 8 + 7) * SITE_WIDTH, 3)), pins)
-                  for x, pins in rf_columns]
+    # The router reaches a register file's pin column only from some sites: an east-facing file on a multiple
+    # of four sites, a west-facing one on seven past a multiple of eight. East-facing files move east and
+    # west-facing ones west, so back-to-back pairs never close up.
+    def pin_site(x, pins):
+        site = round(x / SITE_WIDTH)
+        if pins == "west":
+            site -= (site - 7) % 8
+        else:
+            site = math.ceil(site / 4) * 4
+        return round(site * SITE_WIDTH, 3)
+
+    rf_columns = [(pin_site(x, pins), pins) for x, pins in rf_columns]
     north_outer = slot_y(core_height - rf_h, True)
     for group, outer_y, inner_y, row in (
         ("lane0", north_outer, slot_y(north_outer - ABUTMENT_GAP - rf_h, True), "north"),

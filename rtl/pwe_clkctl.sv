@@ -83,9 +83,12 @@ module pwe_clkctl
   logic ring_enable;
   logic replay_enable;
 
+  // Both gates also open while the core is in reset, so that every
+  // flip-flop of the gated branches takes its reset value on a clock edge
+  // and does not depend on a falling reset edge alone.
   assign clk_aon       = clk_core_root;
-  assign ring_enable   = ring_wake | replay_active;
-  assign replay_enable = replay_wake | replay_active;
+  assign ring_enable   = ring_wake | replay_active | ~rst_core_sync_n;
+  assign replay_enable = replay_wake | replay_active | ~rst_core_sync_n;
 
   pwe_clock_gate u_gate_ring (
     .clk         (clk_core_root),

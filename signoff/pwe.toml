@@ -62,6 +62,20 @@ driver = "BUFx4_ASAP7_75t_R"
 load_ff = 4
 
 [[timing.port]]
+name = "scan_in*"               # chain starts, 40% of clk_core in functional mode
+modes = ["func"]
+input_ns = [0.0, 0.2837]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 4
+
+[[timing.port]]
+name = "scan_out*"              # chain ends, 40% of clk_core in functional mode
+modes = ["func"]
+output_ns = [0.0, 0.2837]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 4
+
+[[timing.port]]
 name = "*"                      # clocks, resets and scan controls
 modes = ["func"]
 driver = "BUFx4_ASAP7_75t_R"
