@@ -78,6 +78,11 @@
  "bench": {
   "top": "pwe_tb",
   "files": [
+   "sim/fakeram_256x128.sv",
+   "sim/fakeram_256x64.sv",
+   "sim/fakeregfile_128x64.sv",
+   "sim/fakeregfile_64x64.sv",
+   "sim/asap7_cells.sv",
    "tb/pwe_tb_link.sv",
    "tb/pwe_tb.sv"
   ],

@@ -149,9 +149,20 @@ prefix for a burst whose first cyclic prefix begins at burst position 72,
 with symbols 1,096 samples apart.
 
 ``cfg_irq`` is high while ``EVENT & IRQ_EN`` is not zero. ``EVENT`` bits are
-set by the core and stay set until cleared. ``RES_`` registers change only
-after pass 1, before the ``DONE`` event of the same occasion, and
-``RES_COUNT`` when the last word is taken.
+set by the core and stay set until cleared. ``CAPTURED`` is set when
+capture ends on a complete burst and the replay starts. ``DONE`` is set
+when the demodulator has taken the last word of a message.
+
+``STATUS.ARMED`` is high while capture is armed, ``STATUS.REPLAY`` from the
+start of the replay to the start of the hand-off, and ``STATUS.HANDOFF``
+while the hand-off unit sends a message.
+
+The ``RES_`` registers read the core's results. ``RES_DELAY`` and
+``RES_FREQ`` change only after pass 1, before the ``DONE`` event of the
+same occasion, and ``RES_COUNT`` when the last word is taken. A core
+reset clears them and a configuration reset leaves them unchanged.
+
+A write to a read-only register answers OKAY and changes nothing.
 
 5. Ordering and collisions
 ==========================
@@ -193,11 +204,12 @@ reset, and ``ho_valid`` is low while the clk_dmd logic is in reset.
   The AXI4-Lite port keeps working. ``STATUS.CORE_RESET`` is high until the
   core's reset has been released and synchronized into clk_cfg, and
   during that time a write of ``CTRL`` answers SLVERR and arms nothing.
-  Other registers keep their values. The hand-off FIFO is emptied on
+  The ``RES_`` registers read zero, and the other registers keep their
+  values. The hand-off FIFO is emptied on
   both sides. A word that the clk_dmd side already presents stays until
   it is taken. The next message starts with a header.
-* ``rst_cfg_n``: the registers return to their reset values and
-  ``cfg_irq`` falls. The divider stops, so clk_cfg and ``cfg_phase`` stop
+* ``rst_cfg_n``: the read-write registers and ``EVENT`` return to their
+  reset values and ``cfg_irq`` falls. The divider stops, so clk_cfg and ``cfg_phase`` stop
   until the reset is released. A running capture and replay continue with
   the configuration copied at their arm, and their events are lost.
 * ``rst_rx_n``: the clk_rx sample register clears. If capture is armed it

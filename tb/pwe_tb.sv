@@ -1,0 +1,1746 @@
+// ===========================================================================
+// pwe_tb.sv : self-checking top-level testbench of pwe
+// ===========================================================================
+
+module pwe_tb;
+
+  // =========================================================================
+  // Register map, events and formats
+  // =========================================================================
+
+  localparam logic [11:0] REG_ID        = 12'h000;
+  localparam logic [11:0] REG_CTRL      = 12'h004;
+  localparam logic [11:0] REG_STATUS    = 12'h008;
+  localparam logic [11:0] REG_EVENT     = 12'h00C;
+  localparam logic [11:0] REG_IRQ_EN    = 12'h010;
+  localparam logic [11:0] REG_CELL      = 12'h014;
+  localparam logic [11:0] REG_NCO_INC   = 12'h018;
+  localparam logic [11:0] REG_FILTER    = 12'h01C;
+  localparam logic [11:0] REG_GUARD     = 12'h020;
+  localparam logic [11:0] REG_WIN0      = 12'h024;
+  localparam logic [11:0] REG_WIN1      = 12'h028;
+  localparam logic [11:0] REG_WIN2      = 12'h02C;
+  localparam logic [11:0] REG_WIN3      = 12'h030;
+  localparam logic [11:0] REG_REFMAP0   = 12'h034;
+  localparam logic [11:0] REG_SEED0     = 12'h044;
+  localparam logic [11:0] REG_RES_DELAY = 12'h060;
+  localparam logic [11:0] REG_RES_FREQ  = 12'h064;
+  localparam logic [11:0] REG_RES_COUNT = 12'h068;
+
+  localparam logic [31:0] ID_VALUE      = 32'h5057_0100;
+
+  localparam logic [31:0] EV_DONE       = 32'h01;
+  localparam logic [31:0] EV_ARM_BUSY   = 32'h02;
+  localparam logic [31:0] EV_EARLY_LAST = 32'h04;
+  localparam logic [31:0] EV_RX_RESET   = 32'h08;
+  localparam logic [31:0] EV_BAD_CONFIG = 32'h10;
+  localparam logic [31:0] EV_SATURATED  = 32'h20;
+  localparam logic [31:0] EV_CAPTURED   = 32'h40;
+  localparam logic [31:0] EV_ALL        = 32'h7F;
+
+  localparam logic [31:0] ST_ARMED      = 32'h1;
+  localparam logic [31:0] ST_REPLAY     = 32'h2;
+  localparam logic [31:0] ST_HANDOFF    = 32'h4;
+  localparam logic [31:0] ST_CORE_RESET = 32'h8;
+
+  localparam logic [1:0]  OKAY          = 2'd0;
+  localparam logic [1:0]  SLVERR        = 2'd2;
+
+  localparam int          BURST         = 4608;
+  localparam int          WORDS         = 613;
+  localparam int          CONFIG_REGS   = 16;
+
+  // The first message after a core reset carries occasion number 0.
+  localparam logic [15:0] FIRST_OCCASION = 16'd1;
+
+  // read-write registers: IRQ_EN, then CELL to SEED3
+  localparam int RW_REGS = 17;
+
+  function automatic logic [11:0] rw_addr(int index);
+    return (index == 0) ? REG_IRQ_EN : 12'(REG_CELL + 4 * (index - 1));
+  endfunction
+
+  function automatic logic [31:0] rw_mask(int index);
+    case (index)
+      0:                 return 32'h0000_007F;
+      1:                 return 32'h0000_03FF;
+      2:                 return 32'hFFFF_FFFF;
+      3:                 return 32'h000F_0F07;
+      4:                 return 32'h0000_01FF;
+      5, 6, 7, 8:        return 32'h0000_1FFF;
+      9, 10, 11, 12:     return 32'h0000_007F;
+      default:           return 32'h7FFF_FFFF;
+    endcase
+  endfunction
+
+  function automatic logic [31:0] rw_reset(int index);
+    case (index)
+      3:       return 32'h0000_0203;
+      4:       return 32'd36;
+      5:       return 32'd108;
+      6:       return 32'd1204;
+      7:       return 32'd2300;
+      8:       return 32'd3396;
+      9:       return 32'h01;
+      10:      return 32'h03;
+      11:      return 32'h02;
+      12:      return 32'h03;
+      default: return 32'd0;
+    endcase
+  endfunction
+
+  function automatic logic [31:0] merge(logic [31:0] old, logic [31:0] data, logic [3:0] strb);
+    logic [31:0] result = old;
+    for (int b = 0; b < 4; b++)
+      if (strb[b])
+        result[8*b +: 8] = data[8*b +: 8];
+    return result;
+  endfunction
+
+  // =========================================================================
+  // Clocks, resets and the design
+  // =========================================================================
+
+  string test        = "workload";
+  real   core_period = 0.70922;
+  real   dmd_period  = 1.01725;
+  real   rx_period   = 32.55208;
+  int    rx_ps       = 0;
+
+  logic clk_core  = 1'b0;
+  logic clk_dmd   = 1'b0;
+  logic clk_rx    = 1'b0;
+  logic clk_scan  = 1'b0;
+  logic scan_mode = 1'b0;
+  logic scan_en   = 1'b0;
+  logic [11:0] scan_in = '0;
+  wire  [11:0] scan_out;
+
+  logic rst_core_n = 1'b1;
+  logic rst_cfg_n  = 1'b1;
+  logic rst_rx_n   = 1'b1;
+  logic rst_dmd_n  = 1'b1;
+
+  logic [127:0] rx_data  = '0;
+  logic         rx_valid = 1'b0;
+  logic         rx_last  = 1'b0;
+
+  wire  [127:0] ho_data;
+  wire          ho_valid;
+  wire          ho_first;
+  wire          ho_last;
+  wire          ho_ready;
+
+  logic [11:0]  axi_awaddr  = '0;
+  logic         axi_awvalid = 1'b0;
+  wire          axi_awready;
+  logic [31:0]  axi_wdata   = '0;
+  logic [3:0]   axi_wstrb   = '0;
+  logic         axi_wvalid  = 1'b0;
+  wire          axi_wready;
+  wire  [1:0]   axi_bresp;
+  wire          axi_bvalid;
+  logic         axi_bready  = 1'b1;
+  logic [11:0]  axi_araddr  = '0;
+  logic         axi_arvalid = 1'b0;
+  wire          axi_arready;
+  wire  [31:0]  axi_rdata;
+  wire  [1:0]   axi_rresp;
+  wire          axi_rvalid;
+  logic         axi_rready  = 1'b1;
+  wire          cfg_irq;
+  wire          cfg_phase;
+
+  pwe dut (
+    .clk_core    (clk_core),
+    .rst_core_n  (rst_core_n),
+    .rst_cfg_n   (rst_cfg_n),
+    .clk_rx      (clk_rx),
+    .rst_rx_n    (rst_rx_n),
+    .rx_data     (rx_data),
+    .rx_valid    (rx_valid),
+    .rx_last     (rx_last),
+    .clk_dmd     (clk_dmd),
+    .rst_dmd_n   (rst_dmd_n),
+    .ho_data     (ho_data),
+    .ho_valid    (ho_valid),
+    .ho_first    (ho_first),
+    .ho_last     (ho_last),
+    .ho_ready    (ho_ready),
+    .axi_awaddr  (axi_awaddr),
+    .axi_awvalid (axi_awvalid),
+    .axi_awready (axi_awready),
+    .axi_wdata   (axi_wdata),
+    .axi_wstrb   (axi_wstrb),
+    .axi_wvalid  (axi_wvalid),
+    .axi_wready  (axi_wready),
+    .axi_bresp   (axi_bresp),
+    .axi_bvalid  (axi_bvalid),
+    .axi_bready  (axi_bready),
+    .axi_araddr  (axi_araddr),
+    .axi_arvalid (axi_arvalid),
+    .axi_arready (axi_arready),
+    .axi_rdata   (axi_rdata),
+    .axi_rresp   (axi_rresp),
+    .axi_rvalid  (axi_rvalid),
+    .axi_rready  (axi_rready),
+    .cfg_irq     (cfg_irq),
+    .cfg_phase   (cfg_phase),
+    .clk_scan    (clk_scan),
+    .scan_mode   (scan_mode),
+    .scan_en     (scan_en),
+    .scan_in     (scan_in),
+    .scan_out    (scan_out)
+  );
+
+  pwe_tb_link u_link (
+    .clk_dmd   (clk_dmd),
+    .rst_dmd_n (rst_dmd_n),
+    .ho_data   (ho_data),
+    .ho_valid  (ho_valid),
+    .ho_first  (ho_first),
+    .ho_last   (ho_last),
+    .ho_ready  (ho_ready)
+  );
+
+  // =========================================================================
+  // Scoreboard
+  // =========================================================================
+
+  int failures = 0;
+  int prints   = 0;
+
+  function automatic void fail(string text);
+    failures++;
+    if (prints < 40)
+      $display("FAIL %0.3f ns: %s", $realtime, text);
+    prints++;
+  endfunction
+
+  function automatic void note(string text);
+    $display("NOTE %0.3f ns: %s", $realtime, text);
+  endfunction
+
+  task automatic finish_run();
+    int total;
+    total = failures + u_link.errors;
+    if (total == 0) begin
+      $display("BENCH PASS");
+    end else begin
+      $display("BENCH FAIL: %0d failures, %0d of them on the link", total, u_link.errors);
+      $error("BENCH FAIL");
+    end
+    $finish;
+  endtask
+
+  task automatic fatal(string text);
+    fail(text);
+    finish_run();
+  endtask
+
+  // =========================================================================
+  // clk_cfg monitor
+  // =========================================================================
+
+  // Outputs are sampled on the falling clk_core edge, so each sample holds
+  // what the design presents at the next rising edge.
+  typedef struct packed {
+    logic        awready;
+    logic        wready;
+    logic        arready;
+    logic        bvalid;
+    logic [1:0]  bresp;
+    logic        rvalid;
+    logic [1:0]  rresp;
+    logic [31:0] rdata;
+    logic        irq;
+  } cfg_outputs_t;
+
+  cfg_outputs_t s;
+  cfg_outputs_t middle;
+  bit           middle_valid = 1'b0;
+
+  bit          phase_q      = 1'b0;
+  logic        phase_prev   = 1'b0;
+  bit          cfg_active   = 1'b0;
+  int          cfg_low      = 0;
+  int          cfg_high     = 0;
+  int          cfg_restart  = 0;
+  int unsigned cfg_cycle    = 0;
+
+  bit s_aw_hs = 1'b0;
+  bit s_w_hs  = 1'b0;
+  bit s_ar_hs = 1'b0;
+  bit s_b_hs  = 1'b0;
+  bit s_r_hs  = 1'b0;
+
+  int          b_pending = 0;
+  int          r_pending = 0;
+  int unsigned aw_count  = 0;
+  int unsigned b_count   = 0;
+  bit          b_wait    = 1'b0;
+  bit          r_wait    = 1'b0;
+  logic [1:0]  b_held    = '0;
+  logic [33:0] r_held    = '0;
+
+  function automatic void edge_checks();
+    s_aw_hs = axi_awvalid && s.awready;
+    s_w_hs  = axi_wvalid && s.wready;
+    s_ar_hs = axi_arvalid && s.arready;
+    s_b_hs  = s.bvalid && axi_bready;
+    s_r_hs  = s.rvalid && axi_rready;
+
+    if ($isunknown({s.awready, s.wready, s.arready, s.bvalid, s.rvalid, s.irq}))
+      fail("AXI4-Lite handshake or cfg_irq unknown");
+    if (s.bvalid && $isunknown(s.bresp))
+      fail("axi_bresp unknown");
+    if (s.rvalid && $isunknown({s.rresp, s.rdata}))
+      fail("axi_rdata or axi_rresp unknown");
+
+    // first clk_cfg edges after a configuration reset
+    if (cfg_restart <= 2 && (s.awready || s.wready || s.arready))
+      fail($sformatf("AXI4-Lite ready at clk_cfg edge %0d after the configuration reset", cfg_restart));
+
+    if (s_aw_hs != s_w_hs)
+      fail("write address and write data not accepted together");
+
+    // write response
+    if (b_wait && (s.bvalid !== 1'b1 || s.bresp !== b_held))
+      fail("write response changed before it was taken");
+    if (s.bvalid && b_pending == 0)
+      fail("axi_bvalid without an accepted write");
+    b_pending = b_pending + int'(s_aw_hs) - int'(s_b_hs && b_pending > 0);
+    aw_count += int'(s_aw_hs);
+    b_count += int'(s_b_hs);
+    if (b_pending > 1)
+      fail("more than one write response outstanding");
+    b_wait = s.bvalid && !axi_bready;
+    b_held = s.bresp;
+
+    // read response
+    if (r_wait && (s.rvalid !== 1'b1 || {s.rresp, s.rdata} !== r_held))
+      fail("read response changed before it was taken");
+    if (s.rvalid && r_pending == 0)
+      fail("axi_rvalid without an accepted read");
+    r_pending = r_pending + int'(s_ar_hs) - int'(s_r_hs && r_pending > 0);
+    if (r_pending > 1)
+      fail("more than one read response outstanding");
+    r_wait = s.rvalid && !axi_rready;
+    r_held = {s.rresp, s.rdata};
+  endfunction
+
+  always @(negedge clk_core) begin
+    cfg_outputs_t now;
+    now = '{axi_awready, axi_wready, axi_arready, axi_bvalid, axi_bresp, axi_rvalid, axi_rresp, axi_rdata,
+            cfg_irq};
+    if (!rst_cfg_n) begin
+      if (cfg_low > 0) begin
+        if (cfg_phase !== 1'b0)
+          fail("cfg_phase not low while rst_cfg_n is low");
+        if ({now.awready, now.wready, now.arready} !== 3'b000)
+          fail("AXI4-Lite ready while rst_cfg_n is low");
+        if ({now.bvalid, now.rvalid} !== 2'b00)
+          fail("AXI4-Lite response valid while rst_cfg_n is low");
+        if (now.irq !== 1'b0)
+          fail("cfg_irq high while rst_cfg_n is low");
+      end
+      cfg_low++;
+      cfg_high = 0;
+      cfg_active = 1'b1;
+      cfg_restart = 0;
+      middle_valid = 1'b0;
+      b_pending = 0;
+      r_pending = 0;
+      b_count = aw_count;
+      b_wait = 1'b0;
+      r_wait = 1'b0;
+      phase_prev = 1'b0;
+      phase_q = 1'b0;
+    end else begin
+      cfg_low = 0;
+      cfg_high++;
+      if (cfg_active) begin
+        if ($isunknown(cfg_phase))
+          fail("cfg_phase unknown");
+        else if (cfg_phase && phase_prev)
+          fail("cfg_phase high in two clk_core cycles in a row");
+        else if (cfg_high > 10 && cfg_phase == phase_prev)
+          fail("cfg_phase does not alternate");
+        if (cfg_phase === 1'b1) begin
+          if (middle_valid && now !== middle)
+            fail("clk_cfg output moved on a clk_core edge that is not a clk_cfg edge");
+          cfg_restart++;
+          s = now;
+          edge_checks();
+        end else begin
+          middle = now;
+          middle_valid = 1'b1;
+        end
+      end
+      phase_prev = cfg_phase;
+      phase_q = cfg_phase === 1'b1;
+    end
+  end
+
+  always @(posedge clk_core)
+    if (phase_q)
+      cfg_cycle++;
+
+  // =========================================================================
+  // AXI4-Lite master on clk_cfg edges
+  // =========================================================================
+
+  int unsigned aw_cycle = 0;
+  int unsigned ar_cycle = 0;
+  logic        ar_irq   = 1'b0;
+
+  // Returns just after a rising clk_cfg edge, when new values may be driven.
+  task automatic cfg_step();
+    do
+      @(posedge clk_core);
+    while (!phase_q);
+    #0.1;
+  endtask
+
+  task automatic cfg_wait(int cycles);
+    repeat (cycles)
+      cfg_step();
+  endtask
+
+  task automatic idle_write_channel();
+    axi_awvalid = 1'b0;
+    axi_wvalid  = 1'b0;
+    axi_awaddr  = 12'($urandom);
+    axi_wdata   = $urandom;
+    axi_wstrb   = 4'($urandom);
+  endtask
+
+  task automatic wait_write_accept(string what);
+    int steps = 0;
+    do begin
+      cfg_step();
+      steps++;
+      if (steps > 300)
+        fatal({"write not accepted: ", what});
+    end while (!s_aw_hs);
+    aw_cycle = cfg_cycle;
+  endtask
+
+  task automatic wait_write_response(string what, output logic [1:0] resp);
+    int steps = 0;
+    do begin
+      cfg_step();
+      steps++;
+      if (steps > 300)
+        fatal({"no write response: ", what});
+    end while (!s_b_hs);
+    resp = s.bresp;
+  endtask
+
+  task automatic wait_responses();
+    int steps = 0;
+    while (b_count != aw_count) begin
+      cfg_step();
+      steps++;
+      if (steps > 300)
+        fatal("write responses missing");
+    end
+  endtask
+
+  task automatic present_write(logic [11:0] addr, logic [31:0] data, logic [3:0] strb);
+    axi_awaddr  = addr;
+    axi_wdata   = data;
+    axi_wstrb   = strb;
+    axi_awvalid = 1'b1;
+    axi_wvalid  = 1'b1;
+  endtask
+
+  task automatic axi_write(logic [11:0] addr, logic [31:0] data, logic [3:0] strb, output logic [1:0] resp);
+    string what;
+    what = $sformatf("write of %h", addr);
+    cfg_step();
+    present_write(addr, data, strb);
+    wait_write_accept(what);
+    idle_write_channel();
+    wait_write_response(what, resp);
+  endtask
+
+  task automatic present_read(logic [11:0] addr);
+    axi_araddr  = addr;
+    axi_arvalid = 1'b1;
+  endtask
+
+  task automatic wait_read(logic [11:0] addr, output logic [31:0] data, output logic [1:0] resp);
+    int steps = 0;
+    do begin
+      cfg_step();
+      steps++;
+      if (steps > 300)
+        fatal($sformatf("read of %h not accepted", addr));
+    end while (!s_ar_hs);
+    ar_cycle = cfg_cycle;
+    ar_irq = s.irq;
+    axi_arvalid = 1'b0;
+    axi_araddr = 12'($urandom);
+    steps = 0;
+    do begin
+      cfg_step();
+      steps++;
+      if (steps > 300)
+        fatal($sformatf("no read response from %h", addr));
+    end while (!s_r_hs);
+    data = s.rdata;
+    resp = s.rresp;
+  endtask
+
+  task automatic axi_read(logic [11:0] addr, output logic [31:0] data, output logic [1:0] resp);
+    cfg_step();
+    present_read(addr);
+    wait_read(addr, data, resp);
+  endtask
+
+  task automatic write_reg(logic [11:0] addr, logic [31:0] data);
+    logic [1:0] resp;
+    axi_write(addr, data, 4'hF, resp);
+    if (resp !== OKAY)
+      fail($sformatf("write of %h to %h answered %0d", data, addr, resp));
+  endtask
+
+  task automatic read_reg(logic [11:0] addr, output logic [31:0] data);
+    logic [1:0] resp;
+    axi_read(addr, data, resp);
+    if (resp !== OKAY)
+      fail($sformatf("read of %h answered %0d", addr, resp));
+  endtask
+
+  task automatic expect_reg(logic [11:0] addr, logic [31:0] expected, string what);
+    logic [31:0] data;
+    read_reg(addr, data);
+    if (data !== expected)
+      fail($sformatf("%s: register %h reads %h, expected %h", what, addr, data, expected));
+  endtask
+
+  // =========================================================================
+  // Sample source on clk_rx
+  // =========================================================================
+
+  typedef struct packed {
+    logic [127:0] data;
+    logic         valid;
+    logic         last;
+  } rx_beat_t;
+
+  rx_beat_t rx_queue [$];
+  bit       rx_noise     = 1'b0;
+  bit       noise_between = 1'b0;
+  bit       rx_mark      = 1'b0;
+  int       rx_bursts    = 0;
+  realtime  rx_last_time = 0.0;
+
+  function automatic logic [127:0] random_word();
+    return {$urandom, $urandom, $urandom, $urandom};
+  endfunction
+
+  // Beats change on the falling edge, half a period ahead of the rising
+  // edge that takes them.
+  always @(negedge clk_rx) begin
+    rx_beat_t beat;
+    if (rx_queue.size() != 0) begin
+      beat = rx_queue.pop_front();
+      rx_data  = beat.data;
+      rx_valid = beat.valid;
+      rx_last  = beat.last;
+      rx_mark  = beat.valid && beat.last;
+    end else begin
+      rx_data  = random_word();
+      rx_valid = rx_noise ? 1'($urandom) : 1'b0;
+      rx_last  = 1'($urandom);
+      rx_mark  = 1'b0;
+    end
+  end
+
+  always @(posedge clk_rx) begin
+    if (rx_mark) begin
+      rx_last_time = $realtime;
+      rx_bursts++;
+    end
+  end
+
+  function automatic void push_gap(int gap_percent);
+    while ($urandom_range(0, 99) < gap_percent)
+      rx_queue.push_back({random_word(), 1'b0, 1'($urandom)});
+  endfunction
+
+  task automatic wait_rx_drained();
+    while (rx_queue.size() != 0)
+      @(posedge clk_rx);
+    repeat (2)
+      @(posedge clk_rx);
+  endtask
+
+  // =========================================================================
+  // Test cases
+  // =========================================================================
+
+  logic [127:0] burst_words  [0:BURST-1];
+  logic [31:0]  config_words [0:CONFIG_REGS-1];
+  logic [31:0]  result_words [0:1];
+  string        case_name      = "";
+  bit           case_saturated = 1'b0;
+
+  function automatic bit readable(string path);
+    int fd;
+    fd = $fopen(path, "r");
+    if (fd == 0)
+      return 1'b0;
+    $fclose(fd);
+    return 1'b1;
+  endfunction
+
+  task automatic load_case(string name);
+    string        dir;
+    logic [127:0] header;
+    dir = {"tests/cases/", name, "/"};
+    foreach (burst_words[i])
+      burst_words[i] = 'x;
+    foreach (config_words[i])
+      config_words[i] = 'x;
+    result_words[0] = 'x;
+    result_words[1] = 'x;
+    if (!readable({dir, "burst.hex"}) || !readable({dir, "config.hex"}) || !readable({dir, "expect.hex"})
+        || !readable({dir, "results.hex"}))
+      fatal({"test case missing: ", dir});
+    $readmemh({dir, "burst.hex"}, burst_words);
+    $readmemh({dir, "config.hex"}, config_words);
+    $readmemh({dir, "results.hex"}, result_words);
+    u_link.load({dir, "expect.hex"});
+    if ($isunknown(burst_words[BURST-1]) || $isunknown(config_words[CONFIG_REGS-1])
+        || $isunknown(result_words[1]) || $isunknown(u_link.expect_words[WORDS-1]))
+      fatal({"test case incomplete: ", dir});
+    header = u_link.expect_words[0];
+    case_saturated = header[112];
+    if (header[15:0] !== 16'h5057 || header[31:16] !== 16'h0 || {header[63:48], header[47:32]} !== result_words[0]
+        || header[95:64] !== result_words[1])
+      fail({"header and results disagree in test case ", name});
+    case_name = name;
+  endtask
+
+  // =========================================================================
+  // Occasion steps
+  // =========================================================================
+
+  logic [31:0] irq_enable    = '0;
+  logic [31:0] res_delay     = '0;
+  logic [31:0] res_freq      = '0;
+  logic [31:0] res_count     = '0;
+  bit          res_known     = 1'b1;
+  int          messages_base = 0;
+
+  task automatic write_config();
+    for (int i = 0; i < CONFIG_REGS; i++)
+      write_reg(12'(REG_CELL + 4 * i), config_words[i]);
+    for (int i = 0; i < CONFIG_REGS; i++)
+      expect_reg(12'(REG_CELL + 4 * i), config_words[i] & rw_mask(i + 1), "configuration");
+  endtask
+
+  task automatic write_irq_enable(logic [31:0] value);
+    write_reg(REG_IRQ_EN, value);
+    irq_enable = value & EV_ALL;
+  endtask
+
+  task automatic clear_events();
+    write_reg(REG_EVENT, EV_ALL);
+    expect_reg(REG_EVENT, 32'h0, "events after clearing");
+  endtask
+
+  task automatic wait_status(logic [31:0] mask, logic [31:0] value, string what);
+    logic [31:0] status;
+    for (int tries = 0; tries < 400; tries++) begin
+      read_reg(REG_STATUS, status);
+      if ((status & mask) == value)
+        return;
+    end
+    fatal({"STATUS never showed ", what});
+  endtask
+
+  task automatic wait_event(logic [31:0] bits, output logic [31:0] events, input string what);
+    for (int tries = 0; tries < 400; tries++) begin
+      read_reg(REG_EVENT, events);
+      if ((events & bits) == bits)
+        return;
+    end
+    fatal({"EVENT never showed ", what});
+  endtask
+
+  task automatic expect_status(logic [31:0] mask, logic [31:0] value, string what);
+    logic [31:0] status;
+    read_reg(REG_STATUS, status);
+    if ((status & mask) !== value)
+      fail($sformatf("%s: STATUS %h, expected %h in the bits %h", what, status, value, mask));
+  endtask
+
+  task automatic check_event(logic [31:0] expected, logic [31:0] ignore, string what);
+    logic [31:0] events;
+    read_reg(REG_EVENT, events);
+    if ((events & ~ignore) !== (expected & ~ignore))
+      fail($sformatf("%s: EVENT %h, expected %h", what, events, expected));
+  endtask
+
+  // cfg_irq is compared on a read of EVENT that returns the same value as
+  // the read before it, so no event arrived in between.
+  task automatic check_irq(string what);
+    logic [31:0] first;
+    logic [31:0] second;
+    read_reg(REG_EVENT, first);
+    for (int tries = 0; tries < 8; tries++) begin
+      read_reg(REG_EVENT, second);
+      if (second === first) begin
+        if (ar_irq !== |(second & irq_enable))
+          fail($sformatf("%s: cfg_irq %b with EVENT %h and IRQ_EN %h", what, ar_irq, second, irq_enable));
+        return;
+      end
+      first = second;
+    end
+    fail({what, ": EVENT kept changing"});
+  endtask
+
+  task automatic arm(output logic [1:0] resp);
+    rx_noise = 1'b0;
+    repeat (3)
+      @(posedge clk_rx);
+    axi_write(REG_CTRL, 32'h1, 4'hF, resp);
+  endtask
+
+  task automatic arm_expect_armed();
+    logic [1:0] resp;
+    arm(resp);
+    if (resp !== OKAY)
+      fail($sformatf("arm answered %0d", resp));
+    wait_status(ST_ARMED, ST_ARMED, "ARMED after an arm");
+  endtask
+
+  task automatic queue_burst(int prefix, int gap_percent, int count);
+    for (int i = 0; i < prefix; i++) begin
+      push_gap(gap_percent);
+      rx_queue.push_back({random_word(), 1'b1, 1'b0});
+    end
+    for (int p = 0; p < count; p++) begin
+      push_gap(gap_percent);
+      rx_queue.push_back({burst_words[p], 1'b1, p == count - 1});
+    end
+  endtask
+
+  task automatic start_occasion(string name, int prefix, int gap_percent);
+    if (name != case_name)
+      load_case(name);
+    write_config();
+    clear_events();
+    messages_base = u_link.messages;
+    u_link.open = 1'b1;
+    u_link.header_marked = 1'b0;
+    arm_expect_armed();
+    expect_reg(REG_STATUS, ST_ARMED, "STATUS during capture");
+    if (res_known) begin
+      expect_reg(REG_RES_DELAY, res_delay, "RES_DELAY kept during capture");
+      expect_reg(REG_RES_FREQ, res_freq, "RES_FREQ kept during capture");
+    end
+    queue_burst(prefix, gap_percent, BURST);
+  endtask
+
+  task automatic wait_rx_last(int bursts);
+    realtime limit;
+    limit = $realtime + (rx_queue.size() + 20) * rx_period;
+    while (rx_bursts < bursts) begin
+      @(posedge clk_rx);
+      if ($realtime > limit)
+        fatal("burst not sent");
+    end
+  endtask
+
+  task automatic wait_replay_status();
+    #2000.0;
+    expect_reg(REG_STATUS, ST_REPLAY, "STATUS during pass 1");
+  endtask
+
+  task automatic wait_message(realtime timeout_ns);
+    realtime limit;
+    limit = $realtime + timeout_ns;
+    while (u_link.messages <= messages_base) begin
+      @(posedge clk_dmd);
+      if ($realtime > limit)
+        fatal($sformatf("no complete message within %0.0f ns", timeout_ns));
+    end
+  endtask
+
+  task automatic finish_occasion(logic [31:0] extra_events, logic [31:0] ignore);
+    logic [31:0] events;
+    logic [31:0] expected;
+    rx_noise = noise_between;
+    wait_message((rx_queue.size() + 50) * rx_period + 80000.0);
+    wait_event(EV_DONE, events, "DONE");
+    expected = EV_DONE | EV_CAPTURED | (case_saturated ? EV_SATURATED : 32'h0) | extra_events;
+    if ((events & ~ignore) !== (expected & ~ignore))
+      fail($sformatf("EVENT %h after the message, expected %h", events, expected));
+    check_irq("after DONE");
+    expect_reg(REG_STATUS, 32'h0, "STATUS after DONE");
+    expect_reg(REG_RES_DELAY, result_words[0], {"RES_DELAY of ", case_name});
+    expect_reg(REG_RES_FREQ, result_words[1], {"RES_FREQ of ", case_name});
+    expect_reg(REG_RES_COUNT, 32'(u_link.occasion - 16'd1), "RES_COUNT");
+    res_delay = result_words[0];
+    res_freq = result_words[1];
+    res_known = 1'b1;
+    clear_events();
+    check_irq("after clearing DONE");
+  endtask
+
+  task automatic occasion(string name, int prefix, int gap_percent);
+    start_occasion(name, prefix, gap_percent);
+    finish_occasion(32'h0, 32'h0);
+  endtask
+
+  // =========================================================================
+  // Resets
+  // =========================================================================
+
+  task automatic core_edge();
+    @(posedge clk_core);
+    #0.2;
+  endtask
+
+  // Releases the four resets in the order given by a permutation number
+  // (0 to 23) after asserting them together.
+  task automatic power_on(int order, bit access = 1'b0);
+    int domains [4];
+    int pool [$];
+    int pick;
+    pool = '{0, 1, 2, 3};
+    pick = order;
+    for (int k = 0; k < 4; k++) begin
+      int radix = 4 - k;
+      int fact = 1;
+      for (int f = 1; f < radix; f++)
+        fact *= f;
+      domains[k] = pool[pick / fact];
+      pool.delete(pick / fact);
+      pick = pick % fact;
+    end
+
+    core_edge();
+    rst_core_n = 1'b0;
+    rst_cfg_n  = 1'b0;
+    rst_rx_n   = 1'b0;
+    rst_dmd_n  = 1'b0;
+    if (access) begin
+      present_read(REG_ID);
+      present_write(REG_IRQ_EN, EV_EARLY_LAST, 4'hF);
+    end
+    u_link.open = 1'b0;
+    u_link.occasion = FIRST_OCCASION;
+    irq_enable = '0;
+    res_delay = '0;
+    res_freq = '0;
+    res_count = '0;
+    res_known = 1'b1;
+    repeat (2)
+      @(posedge clk_rx);
+    repeat (4)
+      @(posedge clk_dmd);
+
+    for (int k = 0; k < 4; k++) begin
+      repeat ($urandom_range(1, 6))
+        @(posedge clk_core);
+      #0.2;
+      case (domains[k])
+        0: rst_core_n = 1'b1;
+        1: rst_cfg_n  = 1'b1;
+        2: rst_rx_n   = 1'b1;
+        default: rst_dmd_n = 1'b1;
+      endcase
+    end
+    repeat (3)
+      @(posedge clk_rx);
+  endtask
+
+  task automatic wait_core_ready();
+    wait_status(ST_CORE_RESET, 32'h0, "the end of the core reset");
+  endtask
+
+  // =========================================================================
+  // Register checks
+  // =========================================================================
+
+  task automatic check_reset_values(string what);
+    expect_reg(REG_ID, ID_VALUE, what);
+    expect_reg(REG_CTRL, 32'h0, what);
+    expect_reg(REG_EVENT, 32'h0, what);
+    for (int i = 0; i < RW_REGS; i++)
+      expect_reg(rw_addr(i), rw_reset(i), what);
+  endtask
+
+  task automatic check_rw_registers();
+    logic [31:0] shadow [RW_REGS];
+    logic [31:0] data;
+    logic [3:0]  strb;
+    for (int i = 0; i < RW_REGS; i++) begin
+      shadow[i] = rw_reset(i);
+      write_reg(rw_addr(i), 32'hFFFF_FFFF);
+      expect_reg(rw_addr(i), rw_mask(i), "all ones");
+      write_reg(rw_addr(i), 32'h0);
+      expect_reg(rw_addr(i), 32'h0, "all zeros");
+      shadow[i] = 32'h0;
+      for (int b = 0; b < 4; b++) begin
+        logic [1:0] resp;
+        axi_write(rw_addr(i), 32'hFFFF_FFFF, 4'(1 << b), resp);
+        if (resp !== OKAY)
+          fail("strobed write not OKAY");
+        shadow[i] = merge(shadow[i], 32'hFFFF_FFFF, 4'(1 << b)) & rw_mask(i);
+        expect_reg(rw_addr(i), shadow[i], $sformatf("byte %0d strobe", b));
+      end
+      for (int k = 0; k < 4; k++) begin
+        logic [1:0] resp;
+        data = $urandom;
+        strb = 4'($urandom);
+        axi_write(rw_addr(i), data, strb, resp);
+        if (resp !== OKAY)
+          fail("strobed write not OKAY");
+        shadow[i] = merge(shadow[i], data, strb) & rw_mask(i);
+        expect_reg(rw_addr(i), shadow[i], $sformatf("random strobe %b", strb));
+      end
+    end
+
+    // unaligned and unmapped addresses
+    for (int k = 0; k < 16; k++) begin
+      logic [11:0] addr;
+      logic [1:0]  resp;
+      case (k)
+        0: addr = 12'h001;
+        1: addr = 12'h002;
+        2: addr = 12'h003;
+        3: addr = 12'h015;
+        4: addr = 12'h026;
+        5: addr = 12'h053;
+        6: addr = 12'h054;
+        7: addr = 12'h058;
+        8: addr = 12'h05C;
+        9: addr = 12'h06C;
+        10: addr = 12'h070;
+        11: addr = 12'h080;
+        12: addr = 12'h100;
+        13: addr = 12'h414;
+        14: addr = 12'h800;
+        default: addr = 12'hFFC;
+      endcase
+      axi_write(addr, $urandom, 4'hF, resp);
+      if (resp !== SLVERR)
+        fail($sformatf("write to %h answered %0d, expected SLVERR", addr, resp));
+      axi_read(addr, data, resp);
+      if (resp !== SLVERR || data !== 32'h0)
+        fail($sformatf("read of %h gave %h with response %0d, expected 0 with SLVERR", addr, data, resp));
+    end
+    for (int i = 0; i < RW_REGS; i++)
+      expect_reg(rw_addr(i), shadow[i], "kept after SLVERR writes");
+
+    // read-only registers ignore writes
+    for (int k = 0; k < 6; k++) begin
+      logic [11:0] addr;
+      logic [31:0] previous;
+      logic [1:0]  resp;
+      case (k)
+        0: addr = REG_ID;
+        1: addr = REG_STATUS;
+        2: addr = REG_RES_DELAY;
+        3: addr = REG_RES_FREQ;
+        4: addr = REG_RES_COUNT;
+        default: addr = REG_CTRL;
+      endcase
+      read_reg(addr, previous);
+      axi_write(addr, (addr == REG_CTRL) ? 32'hFFFF_FFFE : $urandom, 4'hF, resp);
+      if (resp !== OKAY)
+        fail($sformatf("write to register %h answered %0d", addr, resp));
+      expect_reg(addr, previous, "read-only register after a write");
+    end
+    expect_reg(REG_EVENT, 32'h0, "no event from writes");
+    expect_reg(REG_STATUS, 32'h0, "CTRL write without ARM");
+
+    for (int i = 0; i < RW_REGS; i++)
+      write_reg(rw_addr(i), rw_reset(i));
+    irq_enable = '0;
+  endtask
+
+  // A write and a read of one register are presented together. When they
+  // are accepted on the same edge the read returns the older value.
+  task automatic check_same_cycle(logic [11:0] addr, logic [31:0] mask);
+    logic [31:0] previous;
+    logic [31:0] updated;
+    logic [31:0] data;
+    logic [1:0]  wresp;
+    logic [1:0]  rresp;
+    read_reg(addr, previous);
+    updated = ~previous & mask;
+    cfg_step();
+    present_write(addr, updated, 4'hF);
+    present_read(addr);
+    fork
+      begin
+        wait_write_accept("same-cycle write");
+        idle_write_channel();
+        wait_write_response("same-cycle write", wresp);
+      end
+      wait_read(addr, data, rresp);
+    join
+    if (wresp !== OKAY || rresp !== OKAY)
+      fail("same-cycle write and read not OKAY");
+    if (aw_cycle == ar_cycle) begin
+      if (data !== previous)
+        fail($sformatf("read in the cycle of a write returned %h, expected the old %h", data, previous));
+    end else begin
+      note("write and read of one register accepted on different edges");
+      if (data !== ((ar_cycle < aw_cycle) ? previous : updated))
+        fail("read around a write returned neither order's value");
+    end
+    expect_reg(addr, updated, "after the same-cycle write");
+    if (addr == REG_IRQ_EN)
+      irq_enable = updated & EV_ALL;
+  endtask
+
+  task automatic check_channel_order();
+    logic [1:0]  resp;
+    logic [31:0] data;
+    logic [31:0] value;
+
+    // address ahead of data, then data ahead of address
+    for (int order = 0; order < 2; order++) begin
+      value = 32'(order ? 700 : 900);
+      cfg_step();
+      axi_awaddr = REG_WIN3;
+      axi_wdata = value;
+      axi_wstrb = 4'hF;
+      if (order == 0)
+        axi_awvalid = 1'b1;
+      else
+        axi_wvalid = 1'b1;
+      cfg_wait(3);
+      if (s_aw_hs || s_w_hs)
+        fail("one write channel accepted alone");
+      axi_awvalid = 1'b1;
+      axi_wvalid = 1'b1;
+      wait_write_accept("split write");
+      idle_write_channel();
+      wait_write_response("split write", resp);
+      if (resp !== OKAY)
+        fail("split write not OKAY");
+      expect_reg(REG_WIN3, value, "split write");
+    end
+
+    // a second write waits while the first response is held
+    cfg_step();
+    axi_bready = 1'b0;
+    present_write(REG_GUARD, 32'd17, 4'hF);
+    wait_write_accept("first held write");
+    present_write(REG_GUARD, 32'd33, 4'hF);
+    cfg_wait(6);
+    axi_bready = 1'b1;
+    wait_write_accept("second held write");
+    idle_write_channel();
+    wait_write_response("second held write", resp);
+    if (resp !== OKAY)
+      fail("held write not OKAY");
+    expect_reg(REG_GUARD, 32'd33, "second held write");
+
+    // a second read waits while the first response is held
+    cfg_step();
+    axi_rready = 1'b0;
+    present_read(REG_GUARD);
+    do
+      cfg_step();
+    while (!s_ar_hs);
+    present_read(REG_ID);
+    cfg_wait(6);
+    axi_rready = 1'b1;
+    if (!s.rvalid || s.rdata !== 32'd33)
+      fail("held read response lost");
+    wait_read(REG_ID, data, resp);
+    if (data !== ID_VALUE || resp !== OKAY)
+      fail("second held read");
+    write_reg(REG_GUARD, 32'd36);
+    write_reg(REG_WIN3, 32'd3396);
+  endtask
+
+  // =========================================================================
+  // Event clear against event set
+  // =========================================================================
+
+  // A refused arm sets its event a fixed number of clk_cfg edges after the
+  // write. Reads find that edge, then a clear is placed on each edge around
+  // it. The arm is refused as busy or, with CELL at 1008, as a bad
+  // configuration.
+  task automatic check_set_wins(logic [31:0] bit_mask, string name);
+    int          latency = -1;
+    int          offset;
+    bit          seen = 1'b0;
+    bit          reached = 1'b0;
+    logic [31:0] data;
+    logic [1:0]  resp;
+
+    for (int k = 1; k <= 16; k++) begin
+      clear_events();
+      cfg_step();
+      present_write(REG_CTRL, 32'h1, 4'hF);
+      wait_write_accept("refused arm");
+      idle_write_channel();
+      if (k > 1)
+        cfg_wait(k - 1);
+      present_read(REG_EVENT);
+      wait_read(REG_EVENT, data, resp);
+      wait_responses();
+      offset = int'(ar_cycle - aw_cycle);
+      if ((data & bit_mask) == 0 && offset > latency)
+        latency = offset;
+      if ((data & bit_mask) != 0)
+        seen = 1'b1;
+    end
+    if (!seen) begin
+      fail($sformatf("%s not seen within 16 clk_cfg edges of a refused arm", name));
+      return;
+    end
+    if (latency < 0)
+      latency = 0;
+
+    for (int k = 1; k <= 10; k++) begin
+      int unsigned arm_cycle;
+      clear_events();
+      cfg_step();
+      present_write(REG_CTRL, 32'h1, 4'hF);
+      wait_write_accept("refused arm");
+      arm_cycle = aw_cycle;
+      idle_write_channel();
+      if (k > 1)
+        cfg_wait(k - 1);
+      present_write(REG_EVENT, bit_mask, 4'hF);
+      wait_write_accept("event clear");
+      idle_write_channel();
+      wait_responses();
+      if (s.bresp !== OKAY)
+        fail("event clear not OKAY");
+      offset = int'(aw_cycle - arm_cycle);
+      cfg_wait(4);
+      read_reg(REG_EVENT, data);
+      if (offset == latency)
+        reached = 1'b1;
+      if (((data & bit_mask) != 0) !== (offset <= latency))
+        fail($sformatf("%s is %b after a clear %0d edges after the arm (set on edge %0d)", name,
+                       (data & bit_mask) != 0, offset, latency));
+    end
+    if (reached)
+      note($sformatf("clear and set of %s met on clk_cfg edge %0d after the arm", name, latency));
+    else
+      note($sformatf("%s is set on clk_cfg edge %0d after the arm, where no clear can meet it", name, latency));
+  endtask
+
+  // EARLY_LAST comes from the core. A clear with a read in the same cycle
+  // is moved over its arrival: a read of zero followed by a lost event
+  // means the clear won.
+  task automatic check_clear_against_core_event();
+    logic [31:0] first;
+    logic [31:0] final_events;
+    logic [1:0]  resp;
+    logic [1:0]  rresp;
+    int          early = 0;
+    int          late = 0;
+    bit          same_edge;
+    for (int k = 0; k < 16; k++) begin
+      clear_events();
+      arm_expect_armed();
+      @(negedge clk_rx);
+      cfg_step();
+      queue_burst(0, 0, 1);
+      cfg_wait(k);
+      present_write(REG_EVENT, EV_EARLY_LAST, 4'hF);
+      present_read(REG_EVENT);
+      fork
+        begin
+          wait_write_accept("clear of EARLY_LAST");
+          idle_write_channel();
+          wait_write_response("clear of EARLY_LAST", resp);
+        end
+        wait_read(REG_EVENT, first, rresp);
+      join
+      same_edge = aw_cycle == ar_cycle;
+      cfg_wait(30);
+      read_reg(REG_EVENT, final_events);
+      if (!same_edge) begin
+        note("clear and read of EVENT accepted on different edges");
+      end else if (!first[2] && !final_events[2]) begin
+        fail($sformatf("EARLY_LAST lost to a clear %0d clk_cfg edges after the last sample", k));
+      end else if (first[2]) begin
+        late++;
+      end else begin
+        early++;
+      end
+    end
+    if (early == 0 || late == 0)
+      note($sformatf("clears swept %0d before and %0d after EARLY_LAST", early, late));
+    clear_events();
+  endtask
+
+  // =========================================================================
+  // Runs
+  // =========================================================================
+
+  task automatic run_workload();
+    realtime capture_start;
+    realtime warmup [2];
+    realtime header_delay;
+    power_on(9);
+    wait_core_ready();
+    expect_reg(REG_ID, ID_VALUE, "ID");
+    write_irq_enable(EV_DONE);
+    for (int k = 0; k < 2; k++) begin
+      start_occasion("nominal", 0, 0);
+      capture_start = $realtime;
+      wait_rx_last(k + 1);
+      wait_replay_status();
+      finish_occasion(32'h0, 32'h0);
+      warmup[k] = u_link.last_time - rx_last_time;
+      header_delay = u_link.header_time - rx_last_time;
+      if (k == 0) begin
+        $display("FIGURE capture_start_ns %0d", longint'(capture_start));
+        $display("FIGURE idle_end_ns %0d", longint'(rx_last_time));
+        $display("FIGURE replay_start_ns %0d", longint'(rx_last_time) + 1);
+        $display("FIGURE replay_end_ns %0d", longint'(u_link.header_time));
+        $display("FIGURE warmup_ns %0d", longint'(warmup[k]));
+        $display("FIGURE pass_cycles %0d", longint'(header_delay / core_period / 2.0));
+      end
+      note($sformatf("occasion %0d: warm-up %0.1f ns, header %0.1f ns after the last sample", k + 1, warmup[k],
+                     header_delay));
+    end
+    if (warmup[0] > 60000.0)
+      fail("warm-up far beyond its budget");
+  endtask
+
+  task automatic run_case(string name, int prefix, int gap_percent, int ready_mode);
+    power_on(3);
+    wait_core_ready();
+    rx_noise = 1'b1;
+    write_irq_enable(EV_DONE | EV_SATURATED);
+    u_link.ready_mode = ready_mode;
+    occasion(name, prefix, gap_percent);
+    u_link.ready_mode = 0;
+  endtask
+
+  // Configuration writes land during capture and replay. The occasion
+  // keeps the copy made at its arm.
+  task automatic scramble_config();
+    for (int i = 1; i < RW_REGS; i++) begin
+      logic [31:0] value;
+      value = $urandom & rw_mask(i);
+      write_reg(rw_addr(i), value);
+      expect_reg(rw_addr(i), value, "configuration written while busy");
+    end
+  endtask
+
+  task automatic run_long_prefix();
+    power_on(17);
+    wait_core_ready();
+    write_irq_enable(EV_ALL);
+    start_occasion("long_prefix", 200, 0);
+    repeat (300)
+      @(posedge clk_rx);
+    scramble_config();
+    wait_rx_last(1);
+    wait_replay_status();
+    scramble_config();
+    finish_occasion(32'h0, 32'h0);
+    occasion("long_prefix", 0, 5);
+  endtask
+
+  task automatic run_margins();
+    power_on(5);
+    wait_core_ready();
+    write_irq_enable(EV_SATURATED);
+    occasion("margin_low", 0, 0);
+    occasion("margin_high", 0, 0);
+    occasion("margin_exact", 0, 0);
+  endtask
+
+  task automatic early_last(int count, string what);
+    logic [31:0] events;
+    clear_events();
+    arm_expect_armed();
+    queue_burst(0, 0, count);
+    wait_rx_drained();
+    wait_event(EV_EARLY_LAST, events, {"EARLY_LAST ", what});
+    if ((events & ~EV_CAPTURED) !== EV_EARLY_LAST)
+      fail($sformatf("EVENT %h after %s", events, what));
+    expect_reg(REG_STATUS, 32'h0, {"STATUS after ", what});
+    cfg_wait(100);
+    expect_reg(REG_STATUS, 32'h0, {"no replay after ", what});
+    clear_events();
+  endtask
+
+  task automatic bad_config(int kind);
+    logic [11:0] addr [2];
+    logic [31:0] value [2];
+    logic [31:0] events;
+    logic [1:0]  resp;
+    bit          good;
+    good = 1'b0;
+    addr[1] = REG_CELL;
+    value[1] = 32'd0;
+    case (kind)
+      0: begin addr[0] = REG_WIN0; value[0] = 32'd10; end
+      1: begin addr[0] = REG_WIN0; value[0] = 32'd63; end
+      2: begin addr[0] = REG_WIN3; value[0] = 32'd3521; end
+      3: begin addr[0] = REG_WIN0; value[0] = 32'd8191; end
+      4: begin addr[0] = REG_WIN1; value[0] = 32'd108; end
+      5: begin addr[0] = REG_WIN2; value[0] = 32'd1204; end
+      6: begin addr[0] = REG_WIN2; value[0] = 32'd1000; end
+      7: begin addr[0] = REG_WIN3; value[0] = 32'd2300; end
+      8: begin addr[0] = REG_CELL; value[0] = 32'd1008; end
+      9: begin addr[0] = REG_CELL; value[0] = 32'd1023; end
+      10: begin addr[0] = REG_WIN0; value[0] = 32'd64; good = 1'b1; end
+      11: begin addr[0] = REG_WIN3; value[0] = 32'd3520; good = 1'b1; end
+      12: begin addr[0] = REG_CELL; value[0] = 32'd1007; good = 1'b1; end
+      default: begin addr[0] = REG_WIN1; value[0] = 32'd109; good = 1'b1; end
+    endcase
+
+    for (int i = 5; i < 9; i++)
+      write_reg(rw_addr(i), rw_reset(i));
+    write_reg(REG_CELL, 32'd0);
+    write_reg(addr[0], value[0]);
+    clear_events();
+    if (good) begin
+      arm_expect_armed();
+      queue_burst(0, 0, 1);
+      wait_rx_drained();
+      wait_event(EV_EARLY_LAST, events, "EARLY_LAST after a boundary arm");
+      if ((events & ~EV_CAPTURED) !== EV_EARLY_LAST)
+        fail($sformatf("EVENT %h after a boundary arm (%0d)", events, kind));
+    end else begin
+      arm(resp);
+      if (resp !== OKAY)
+        fail($sformatf("refused arm answered %0d", resp));
+      wait_event(EV_BAD_CONFIG, events, "BAD_CONFIG");
+      if (events !== EV_BAD_CONFIG)
+        fail($sformatf("EVENT %h after a bad configuration (%0d)", events, kind));
+      expect_reg(REG_STATUS, 32'h0, "STATUS after a bad configuration");
+      queue_burst(0, 0, 3);
+      wait_rx_drained();
+      cfg_wait(20);
+      check_event(EV_BAD_CONFIG, 32'h0, "no capture after a bad configuration");
+      expect_reg(REG_STATUS, 32'h0, "STATUS after samples");
+    end
+    clear_events();
+  endtask
+
+  task automatic run_errors();
+    logic [1:0]  resp;
+    logic [31:0] events;
+    power_on(20);
+    wait_core_ready();
+    write_irq_enable(EV_EARLY_LAST | EV_BAD_CONFIG);
+    load_case("nominal");
+    write_config();
+
+    early_last(1, "one word");
+    early_last(BURST - 1, "4,607 words");
+
+    for (int kind = 0; kind < 14; kind++)
+      bad_config(kind);
+
+    // exactly 4,608 words, with refused arms in capture, replay and hand-off
+    start_occasion("nominal", 0, 0);
+    u_link.ready_mode = 3;
+    repeat (100)
+      @(posedge clk_rx);
+    arm(resp);
+    if (resp !== OKAY)
+      fail("arm while armed not OKAY");
+    wait_event(EV_ARM_BUSY, events, "ARM_BUSY in capture");
+    expect_reg(REG_STATUS, ST_ARMED, "capture goes on after ARM_BUSY");
+    write_reg(REG_EVENT, EV_ARM_BUSY);
+    wait_rx_last(rx_bursts + 1);
+    #2000.0;
+    arm(resp);
+    wait_event(EV_ARM_BUSY, events, "ARM_BUSY in replay");
+    expect_reg(REG_STATUS, ST_REPLAY, "replay goes on after ARM_BUSY");
+    write_reg(REG_EVENT, EV_ARM_BUSY);
+    while (!u_link.header_marked)
+      @(posedge clk_dmd);
+    repeat (50)
+      @(posedge clk_dmd);
+    wait_status(ST_HANDOFF | ST_ARMED, ST_HANDOFF, "HANDOFF while the link stalls");
+    arm(resp);
+    wait_event(EV_ARM_BUSY, events, "ARM_BUSY in hand-off");
+    u_link.ready_mode = 0;
+    finish_occasion(EV_ARM_BUSY, 32'h0);
+  endtask
+
+  task automatic run_axi();
+    logic [31:0] events;
+    logic [1:0]  resp;
+    power_on(0);
+    wait_core_ready();
+    check_reset_values("reset value");
+    expect_reg(REG_STATUS, 32'h0, "reset value");
+    expect_reg(REG_RES_DELAY, 32'h0, "reset value");
+    expect_reg(REG_RES_FREQ, 32'h0, "reset value");
+    expect_reg(REG_RES_COUNT, 32'h0, "reset value");
+    check_irq("after reset");
+    check_rw_registers();
+    check_same_cycle(REG_IRQ_EN, 32'h7F);
+    check_same_cycle(REG_NCO_INC, 32'hFFFF_FFFF);
+    check_channel_order();
+
+    // each event with each enable
+    write_irq_enable(EV_ALL);
+    check_irq("no event");
+    write_reg(REG_CELL, 32'd1008);
+    arm(resp);
+    wait_event(EV_BAD_CONFIG, events, "BAD_CONFIG");
+    check_irq("BAD_CONFIG");
+    write_irq_enable(EV_ALL & ~EV_BAD_CONFIG);
+    check_irq("BAD_CONFIG masked");
+    write_reg(REG_CELL, 32'd0);
+    arm_expect_armed();
+    arm(resp);
+    wait_event(EV_ARM_BUSY, events, "ARM_BUSY");
+    for (int b = 0; b < 7; b++) begin
+      write_irq_enable(32'(1 << b));
+      check_irq($sformatf("enable bit %0d", b));
+    end
+    check_set_wins(EV_ARM_BUSY, "ARM_BUSY");
+    write_irq_enable(EV_ALL);
+    queue_burst(0, 0, 1);
+    wait_rx_drained();
+    wait_event(EV_EARLY_LAST, events, "EARLY_LAST");
+    check_irq("EARLY_LAST");
+    check_clear_against_core_event();
+    write_reg(REG_CELL, 32'd1008);
+    check_set_wins(EV_BAD_CONFIG, "BAD_CONFIG");
+    write_reg(REG_EVENT, EV_ALL);
+    queue_burst(0, 0, 1);
+    cfg_wait(40);
+    write_reg(REG_CELL, 32'd0);
+    arm_expect_armed();
+    queue_burst(0, 0, 1);
+    wait_rx_drained();
+    wait_event(EV_EARLY_LAST, events, "EARLY_LAST");
+    write_reg(REG_CELL, 32'd1008);
+    arm(resp);
+    wait_event(EV_BAD_CONFIG, events, "BAD_CONFIG when idle");
+    write_reg(REG_CELL, 32'd0);
+    write_reg(REG_EVENT, 32'hFFFF_FF80);
+    check_event(EV_EARLY_LAST | EV_BAD_CONFIG, EV_CAPTURED | EV_ARM_BUSY, "writes of zeros and unused bits");
+    write_reg(REG_EVENT, EV_BAD_CONFIG);
+    check_event(EV_EARLY_LAST, EV_CAPTURED | EV_ARM_BUSY, "BAD_CONFIG cleared alone");
+    write_irq_enable(EV_BAD_CONFIG);
+    check_irq("cleared event enabled");
+    write_irq_enable(EV_EARLY_LAST);
+    check_irq("one event left");
+    write_reg(REG_EVENT, EV_EARLY_LAST | EV_CAPTURED | EV_ARM_BUSY);
+    check_event(32'h0, 32'h0, "all cleared");
+    check_irq("all cleared");
+
+    // receive reset ends an armed capture
+    arm_expect_armed();
+    queue_burst(20, 0, 0);
+    wait_rx_drained();
+    @(posedge clk_rx);
+    #0.2;
+    rst_rx_n = 1'b0;
+    repeat (3)
+      @(posedge clk_rx);
+    #0.2;
+    rst_rx_n = 1'b1;
+    wait_event(EV_RX_RESET, events, "RX_RESET");
+    if ((events & ~EV_CAPTURED) !== EV_RX_RESET)
+      fail($sformatf("EVENT %h after a receive reset", events));
+    check_irq("RX_RESET");
+    expect_reg(REG_STATUS, 32'h0, "STATUS after a receive reset");
+    clear_events();
+    check_irq("cleared");
+  endtask
+
+  task automatic run_backpressure();
+    power_on(11);
+    wait_core_ready();
+    write_irq_enable(EV_DONE);
+    u_link.ready_mode = 3;
+    start_occasion("nominal", 0, 0);
+    wait_rx_last(1);
+    while (!u_link.header_marked)
+      @(posedge clk_dmd);
+    repeat (3000)
+      @(posedge clk_dmd);
+    wait_status(ST_HANDOFF | ST_ARMED, ST_HANDOFF, "HANDOFF while the link stalls");
+    u_link.ready_mode = 1;
+    while (u_link.position < 200)
+      @(posedge clk_dmd);
+    u_link.ready_mode = 2;
+    finish_occasion(32'h0, 32'h0);
+    u_link.ready_mode = 1;
+    occasion("nominal", 0, 0);
+    u_link.ready_mode = 0;
+  endtask
+
+  task automatic run_resets();
+    logic [31:0] events;
+    logic [31:0] previous;
+    logic [31:0] data;
+    logic [1:0]  resp;
+    logic [1:0]  rresp;
+    int          taken;
+    int          cuts;
+
+    power_on(23);
+    wait_core_ready();
+    write_irq_enable(EV_DONE);
+    occasion("nominal", 0, 0);
+
+    // core reset during pass 1
+    start_occasion("nominal", 0, 0);
+    wait_rx_last(rx_bursts + 1);
+    wait_replay_status();
+    read_reg(REG_EVENT, previous);
+    u_link.open = 1'b0;
+    core_edge();
+    rst_core_n = 1'b0;
+    cfg_wait(6);
+    expect_reg(REG_STATUS, ST_CORE_RESET, "STATUS in a core reset");
+    axi_write(REG_CTRL, 32'h1, 4'hF, resp);
+    if (resp !== SLVERR)
+      fail($sformatf("CTRL write in a core reset answered %0d", resp));
+    write_reg(REG_SEED0, 32'h1234_5678);
+    expect_reg(REG_SEED0, 32'h1234_5678, "register written in a core reset");
+    expect_reg(REG_EVENT, previous, "EVENT kept in a core reset");
+    expect_reg(REG_RES_DELAY, 32'h0, "RES_DELAY cleared by a core reset");
+    expect_reg(REG_RES_FREQ, 32'h0, "RES_FREQ cleared by a core reset");
+    expect_reg(REG_RES_COUNT, 32'h0, "RES_COUNT cleared by a core reset");
+    res_known = 1'b0;
+    cfg_step();
+    rst_core_n = 1'b1;
+    u_link.occasion = FIRST_OCCASION;
+    present_write(REG_CTRL, 32'h1, 4'hF);
+    present_read(REG_STATUS);
+    fork
+      begin
+        wait_write_accept("CTRL write after a core reset");
+        idle_write_channel();
+        wait_write_response("CTRL write after a core reset", resp);
+      end
+      wait_read(REG_STATUS, data, rresp);
+    join
+    if (resp !== SLVERR || data !== ST_CORE_RESET)
+      fail($sformatf("CTRL write on the first cycle after a core reset answered %0d with STATUS %h", resp, data));
+    wait_core_ready();
+    expect_reg(REG_STATUS, 32'h0, "STATUS after a core reset");
+    occasion("nominal", 0, 0);
+
+    // core reset during hand-off, with a word held on the link
+    u_link.ready_mode = 1;
+    start_occasion("nominal", 0, 0);
+    while (u_link.position < 100)
+      @(posedge clk_dmd);
+    u_link.ready_mode = 3;
+    repeat (20)
+      @(posedge clk_dmd);
+    expect_status(ST_ARMED | ST_HANDOFF | ST_CORE_RESET, ST_HANDOFF, "STATUS in hand-off");
+    u_link.open = 1'b0;
+    u_link.cut_allowed = 1'b1;
+    core_edge();
+    rst_core_n = 1'b0;
+    repeat (30)
+      @(posedge clk_core);
+    #0.2;
+    rst_core_n = 1'b1;
+    u_link.occasion = FIRST_OCCASION;
+    taken = u_link.words_taken;
+    repeat (20)
+      @(posedge clk_dmd);
+    u_link.ready_mode = 0;
+    repeat (400)
+      @(posedge clk_dmd);
+    if (u_link.words_taken - taken > 1)
+      fail($sformatf("%0d words left the link after a core reset", u_link.words_taken - taken));
+    wait_core_ready();
+    occasion("nominal", 0, 0);
+    u_link.cut_allowed = 1'b0;
+
+    // configuration reset during capture, with an access held across it
+    write_irq_enable(EV_ALL);
+    start_occasion("nominal", 0, 0);
+    repeat (1000)
+      @(posedge clk_rx);
+    core_edge();
+    rst_cfg_n = 1'b0;
+    repeat (4)
+      @(posedge clk_core);
+    #0.2;
+    present_read(REG_WIN0);
+    present_write(REG_IRQ_EN, EV_DONE, 4'hF);
+    repeat (20)
+      @(posedge clk_core);
+    #0.2;
+    rst_cfg_n = 1'b1;
+    fork
+      begin
+        wait_write_accept("write after a configuration reset");
+        idle_write_channel();
+        wait_write_response("write after a configuration reset", resp);
+      end
+      wait_read(REG_WIN0, data, rresp);
+    join
+    if (resp !== OKAY || rresp !== OKAY || data !== rw_reset(5))
+      fail($sformatf("access after a configuration reset: %0d, %0d, WIN0 %h", resp, rresp, data));
+    irq_enable = EV_DONE;
+    expect_reg(REG_IRQ_EN, EV_DONE, "IRQ_EN written after a configuration reset");
+    for (int i = 1; i < RW_REGS; i++)
+      expect_reg(rw_addr(i), rw_reset(i), "configuration after its reset");
+    expect_reg(REG_RES_DELAY, res_delay, "RES_DELAY kept in a configuration reset");
+    expect_reg(REG_RES_FREQ, res_freq, "RES_FREQ kept in a configuration reset");
+    expect_reg(REG_RES_COUNT, 32'(u_link.occasion - 16'd1), "RES_COUNT kept in a configuration reset");
+    expect_reg(REG_STATUS, ST_ARMED, "capture goes on in a configuration reset");
+    res_known = 1'b0;
+    wait_message((rx_queue.size() + 50) * rx_period + 80000.0);
+    cfg_wait(20);
+    check_event(32'h0, EV_DONE | EV_CAPTURED, "events after a configuration reset");
+    expect_reg(REG_STATUS, 32'h0, "STATUS after the message");
+    occasion("nominal", 0, 0);
+
+    // receive reset during capture, then a sample on the first edge after it
+    start_occasion("nominal", 0, 0);
+    u_link.open = 1'b0;
+    repeat (1500)
+      @(posedge clk_rx);
+    #0.2;
+    rst_rx_n = 1'b0;
+    repeat (4)
+      @(posedge clk_rx);
+    rx_queue.delete();
+    wait_event(EV_RX_RESET, events, "RX_RESET");
+    if ((events & ~EV_CAPTURED) !== EV_RX_RESET)
+      fail($sformatf("EVENT %h after a receive reset", events));
+    expect_reg(REG_STATUS, 32'h0, "STATUS after a receive reset");
+    @(posedge clk_rx);
+    #0.2;
+    rst_rx_n = 1'b1;
+    rx_queue.push_back({random_word(), 1'b1, 1'b1});
+    wait_rx_drained();
+    cfg_wait(20);
+    check_event(EV_RX_RESET, EV_CAPTURED, "sample after a receive reset");
+    expect_reg(REG_STATUS, 32'h0, "idle after a receive reset");
+
+    // demodulator reset mid-message, with ho_ready low and then high
+    cuts = u_link.cuts;
+    u_link.ready_mode = 1;
+    u_link.cut_allowed = 1'b1;
+    start_occasion("nominal", 0, 0);
+    while (u_link.position < 150)
+      @(posedge clk_dmd);
+    u_link.ready_mode = 3;
+    repeat (5)
+      @(posedge clk_dmd);
+    #0.2;
+    rst_dmd_n = 1'b0;
+    repeat (10)
+      @(posedge clk_dmd);
+    #0.2;
+    rst_dmd_n = 1'b1;
+    u_link.ready_mode = 0;
+    while (u_link.position < 300)
+      @(posedge clk_dmd);
+    #0.2;
+    rst_dmd_n = 1'b0;
+    repeat (10)
+      @(posedge clk_dmd);
+    #0.2;
+    rst_dmd_n = 1'b1;
+    finish_occasion(32'h0, 32'h0);
+    u_link.cut_allowed = 1'b0;
+    if (u_link.cuts - cuts != 2)
+      fail($sformatf("%0d messages cut by two demodulator resets", u_link.cuts - cuts));
+  endtask
+
+  task automatic run_power_on();
+    logic [31:0] events;
+    logic [31:0] data;
+    logic [1:0]  resp;
+    logic [1:0]  rresp;
+    for (int order = 0; order < 24; order++) begin
+      power_on(order, 1'b1);
+      fork
+        begin
+          wait_write_accept("write after power-on");
+          idle_write_channel();
+          wait_write_response("write after power-on", resp);
+        end
+        wait_read(REG_ID, data, rresp);
+      join
+      if (resp !== OKAY || rresp !== OKAY || data !== ID_VALUE)
+        fail($sformatf("order %0d: first access gave %0d, %0d, ID %h", order, resp, rresp, data));
+      irq_enable = EV_EARLY_LAST;
+      expect_reg(REG_EVENT, 32'h0, "EVENT after power-on");
+      wait_core_ready();
+      arm_expect_armed();
+      queue_burst(0, 0, 1);
+      wait_rx_drained();
+      wait_event(EV_EARLY_LAST, events, "EARLY_LAST after power-on");
+      if ((events & ~EV_CAPTURED) !== EV_EARLY_LAST)
+        fail($sformatf("order %0d: EVENT %h", order, events));
+      check_irq("after power-on");
+    end
+    write_irq_enable(EV_DONE);
+    clear_events();
+    occasion("nominal", 0, 0);
+  endtask
+
+  // =========================================================================
+  // Main sequence and watchdog
+  // =========================================================================
+
+  initial begin
+    void'($value$plusargs("test=%s", test));
+    void'($value$plusargs("period_ns=%f", core_period));
+    if ($value$plusargs("rx_ps=%d", rx_ps))
+      rx_period = rx_ps / 1000.0;
+    else if (test != "workload")
+      rx_period = 5.0;
+    noise_between = test != "workload";
+    $display("test %s: clk_core %0.5f ns, clk_dmd %0.5f ns, clk_rx %0.5f ns", test, core_period, dmd_period,
+             rx_period);
+
+    fork
+      forever #(core_period / 2.0) clk_core = ~clk_core;
+      begin
+        #0.3;
+        forever #(dmd_period / 2.0) clk_dmd = ~clk_dmd;
+      end
+      begin
+        #1.1;
+        forever #(rx_period / 2.0) clk_rx = ~clk_rx;
+      end
+      begin
+        #2000000.0;
+        fatal("watchdog: the run did not finish");
+      end
+    join_none
+
+    case (test)
+      "workload":     run_workload();
+      "long_prefix":  run_long_prefix();
+      "sparse":       run_case("sparse", 300, 30, 1);
+      "two_path":     run_case("two_path", 3700, 0, 0);
+      "margins":      run_margins();
+      "errors":       run_errors();
+      "axi":          run_axi();
+      "backpressure": run_backpressure();
+      "resets":       run_resets();
+      "power_on":     run_power_on();
+      default:        fatal({"unknown test ", test});
+    endcase
+    cfg_wait(10);
+    finish_run();
+  end
+
+endmodule
