@@ -167,8 +167,20 @@ module pwe_clkctl
     .Y (clk_divided)
   );
 
+  // The divider is clocked early as the source of clk_cfg, so the port
+  // takes the phase from a copy of it on an ordinary leaf of the tree.
+  logic phase_divider;
+
+  always_ff @(posedge clk_aon or negedge rst_div_sync_n) begin
+    if (!rst_div_sync_n) begin
+      phase_divider <= 1'b0;
+    end else begin
+      phase_divider <= ~phase_divider;
+    end
+  end
+
   // clk_cfg rises at the edge that sets the divider
-  assign cfg_phase = rst_div_sync_n & ~cfg_divider;
+  assign cfg_phase = rst_div_sync_n & ~phase_divider;
 
   // -------------------------------------------------------------------------
   // Event stretchers

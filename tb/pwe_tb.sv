@@ -1550,6 +1550,7 @@ module pwe_tb;
     u_link.cut_allowed = 1'b1;
     core_edge();
     rst_core_n = 1'b0;
+    res_known = 1'b0;
     repeat (30)
       @(posedge clk_core);
     #0.2;
