@@ -221,6 +221,32 @@ final: $(BUILD)/final/$(DESIGN).odb
 gds: $(BUILD)/final/$(DESIGN).gds
 
 # ---------------------------------------------------------------------------
+# Views for the top: abstract, parasitics and one timing view per corner
+# ---------------------------------------------------------------------------
+
+TYPICAL_CELL_LIBS = $(subst _SS_,_TT_,$(SLOW_CELL_LIBS))
+VIEW_DIR          = $(BUILD)/views
+
+# Each corner is written in a session of its own, since a session with several corners gives every view the
+# slow corner's clock-to-output.
+define write_view
+	VIEW_LIBS="$(2) $(MEMORY_LIBS)" VIEW_CORNER=$(1) VIEW_LIB=$(VIEW_DIR)/$(DESIGN)_$(1).lib \
+	VIEW_SPEF=$(VIEW_DIR)/$(DESIGN)_$(1).spef STAGE_DB=$(BUILD)/final/$(DESIGN).odb VIEW_SDC=$(FUNC_SDC) \
+	VIEW_RC=flow/final_rc.tcl PLATFORM_DIR=$(PLATFORM_DIR) $(3) \
+	  $(LAYOUT_SCRIPT) flow/write_views.tcl > $(VIEW_DIR)/$(1).log 2>&1 || { tail -20 $(VIEW_DIR)/$(1).log; exit 1; }
+endef
+
+$(VIEW_DIR)/$(DESIGN).lef: $(BUILD)/final/$(DESIGN).odb flow/write_views.tcl $(FUNC_SDC)
+	@mkdir -p $(@D)
+	$(call write_view,ss,$(SLOW_CELL_LIBS),VIEW_LEF=$@)
+	$(call write_view,tt,$(TYPICAL_CELL_LIBS),)
+	$(call write_view,ff,$(FAST_CELL_LIBS),)
+	cp $(VIEW_DIR)/$(DESIGN)_ss.spef $(BUILD)/final/$(DESIGN).spef
+
+.PHONY: views
+views: $(VIEW_DIR)/$(DESIGN).lef $(BUILD)/final/$(DESIGN).gds
+
+# ---------------------------------------------------------------------------
 # Checks
 # ---------------------------------------------------------------------------
 
