@@ -147,7 +147,7 @@ define save_stage
 endef
 
 CTS_INPUTS = $(BUILD)/place/$(DESIGN).odb flow/config.mk flow/cts_prepare.tcl flow/cts_repair.tcl tools/clock_tree.mk \
-             flow/write_def.tcl tools/tools.mk
+             flow/shift_hold.tcl $(SHIFT_SDC) flow/write_def.tcl tools/tools.mk
 
 $(BUILD)/cts/inputs.sha: $(BUILD)/place/$(DESIGN).odb FORCE
 	$(call stamp,$@,$(CTS_INPUTS),$(LAYOUT_DONT_USE_CELLS) $(CTS_ARGS))
@@ -155,7 +155,13 @@ $(BUILD)/cts/inputs.sha: $(BUILD)/place/$(DESIGN).odb FORCE
 $(BUILD)/cts/$(DESIGN).odb: $(BUILD)/cts/inputs.sha
 	cp $(BUILD)/place/$(DESIGN).odb $(FLOW_RESULTS)/3_place.odb
 	$(FLOW_MAKE) do-cts
-	$(call save_stage,4_cts,$(@D))
+	cp $(FLOW_RESULTS)/4_cts.odb $@
+	cp $(FLOW_RESULTS)/4_cts.sdc $(@D)/$(DESIGN).sdc
+	STAGE_DB=$@ HOLD_SDC=$(SHIFT_SDC) PLATFORM_DIR=$(PLATFORM_DIR) \
+	HOLD_SLOW_LIBS="$(SLOW_CELL_LIBS) $(MEMORY_LIBS)" HOLD_FAST_LIBS="$(FAST_CELL_LIBS) $(MEMORY_LIBS)" \
+	  $(LAYOUT_SCRIPT) flow/shift_hold.tcl > $(@D)/shift_hold.log 2>&1 || { tail -20 $(@D)/shift_hold.log; exit 1; }
+	@grep "shift_hold:" $(@D)/shift_hold.log
+	STAGE_DB=$@ STAGE_DEF=$(@D)/$(DESIGN).def $(LAYOUT_SCRIPT) flow/write_def.tcl > $(@D)/write_def.log
 
 .PHONY: cts
 cts: $(BUILD)/cts/$(DESIGN).odb
@@ -265,9 +271,11 @@ signoff: $(BUILD)/final/$(DESIGN).gds
 	status=0; $(SIGNOFF_RUN) signoff/$(DESIGN).toml || status=1; \
 	$(MAKE) --no-print-directory -k own-checks || status=1; exit $$status
 
-picture: $(BUILD)/place/$(DESIGN).odb
+picture: $(BUILD)/place/$(DESIGN).odb $(BUILD)/final/$(DESIGN).odb
 	PICTURE_LEFS="$(TECH_LEF) $(CELL_LEFS) $(MEMORY_LEFS)" PICTURE_DEF=$(BUILD)/place/$(DESIGN).def \
 	PICTURE_PNG=doc/layout_placed.png $(PICTURE_SCRIPT) flow/picture.py
+	PICTURE_LEFS="$(TECH_LEF) $(CELL_LEFS) $(MEMORY_LEFS)" PICTURE_DEF=$(BUILD)/final/$(DESIGN).def \
+	PICTURE_PNG=doc/layout.png $(PICTURE_SCRIPT) flow/picture.py
 
 # Constraints, macros, supplies, wiring and extracted slack of the routed database, read afresh on every call.
 route-checks: $(BUILD)/route/$(DESIGN).odb

@@ -437,13 +437,17 @@ state and ring) is gated by an enable that is raised for each captured
 sample, for each arm command and during a replay. The replay branch
 (sequencer, lanes, channel store, solver, the hand-off write side) is
 gated while the replay is idle. Every event that must reach a gated
-branch raises that branch's enable in the same cycle. Both gates are
+branch raises that branch's enable in the same cycle. Both gates also
+open while the core is in reset, so that every flip-flop of a gated
+branch takes its reset value on a clock edge as well. Both gates are
 clock-gate cells at the root, and ``scan_mode`` drives their test enable.
 
 The divider toggles on the ungated clk_core and feeds a buffer cell
 ``u_clkctl/u_div_buf``, on whose output the generated clock clk_cfg is
 defined. ``cfg_phase`` is high in the clk_core cycle that ends on a rising
-edge of clk_cfg, and low while the divider is held in reset.
+edge of clk_cfg, and low while the divider is held in reset. It comes
+from a copy of the divider on an ordinary leaf of the tree, because the
+divider itself is clocked early as the source of clk_cfg.
 
 The insertion budget is about 80 ps for the mux and gate at the root and
 300 ps for the tree. The macro clock pins are scheduled about 25 ps early
@@ -473,8 +477,8 @@ The modes are ``func`` (``scan_mode`` and ``scan_en`` low) and ``shift``
 through the four root muxes, and twelve chains from ``scan_in[11:0]`` to
 ``scan_out[11:0]`` are balanced within 10%. A chain that passes from one
 tree to another passes through a lockup latch clocked by the launching
-tree. Reset and crossing synchronizers are not scanned, and no chain ends
-on a synchronizer's first stage. Mode pins change only while the clocks
+tree. Reset and crossing synchronizers and the divider are not scanned,
+and no chain ends on a synchronizer's first stage. Mode pins change only while the clocks
 are stopped. In the RTL the scan outputs are tied low and the chains are
 stitched after placement.
 
@@ -489,8 +493,8 @@ The ring takes the west part of the core in two rows of nine macros,
 flush with the north and south core edges, built of back-to-back pairs
 whose pin edges face shared channels. The band between the rows holds
 capture, the read mux, the sequencer and the clock controller. The
-lane's eight register files stand in two rows of four at the north-east
-and south-east, and the lane logic runs west to east between them. The
+lane's eight register files stand in two rows of four at the north-east,
+and the lane logic runs west to east below them. The
 channel store stands as three stacks of four macros between the
 estimators and the hand-off unit at the east edge.
 

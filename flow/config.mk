@@ -83,6 +83,10 @@ export MEMORY_CLOCK_LEVELS = 2
 
 # Repair margins (ps)
 export HOLD_SLACK_MARGIN  = 5
+
+# Routed wires ran up to two thirds over the slew that placement estimated on a few long nets.
+export SLEW_MARGIN = 20
+export CAP_MARGIN  = 20
 export SETUP_SLACK_MARGIN = 0
 
 # ---------------------------------------------------------------------------

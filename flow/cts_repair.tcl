@@ -146,6 +146,26 @@ estimate_parasitics -placement
 
 repair_timing_helper -setup
 
+# Every switching input port meets a buffer first; repair may have taken the port buffer of a net that
+# feeds only a few pins.
+set port_buffers 0
+foreach port [$block getBTerms] {
+  if {[$port getIoType] ne "INPUT" || [$port getSigType] ne "SIGNAL"} continue
+  set net [$port getNet]
+  if {$net eq "NULL" || [string match clk_* [$port getName]]} continue
+  set unbuffered 0
+  foreach iterm [$net getITerms] {
+    if {![string match BUF* [[[$iterm getInst] getMaster] getName]]} {
+      set unbuffered 1
+    }
+  }
+  if {$unbuffered} {
+    insert_buffer -net [$net getName] -buffer_cell BUFx2_ASAP7_75t_R \
+      -buffer_name port_buffer_[incr port_buffers] -net_name port_net_$port_buffers
+  }
+}
+puts "cts_repair: $port_buffers input port buffers added"
+
 set before [dict create]
 foreach inst [$block getInsts] {
   dict set before [$inst getName] 1

@@ -405,6 +405,7 @@ module pwe
     .count         (handoff_count),
     .clk_dmd       (clk_dmd_tree),
     .rst_dmd_n     (rst_dmd_sync_n),
+    .scan_mode     (scan_mode),
     .ho_data       (ho_data),
     .ho_valid      (ho_valid),
     .ho_first      (ho_first),

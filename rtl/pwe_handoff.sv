@@ -29,6 +29,7 @@ module pwe_handoff
   // demodulator side
   input  logic               clk_dmd,
   input  logic               rst_dmd_n,
+  input  logic               scan_mode,
   output logic [127:0]       ho_data,
   output logic               ho_valid,
   output logic               ho_first,
@@ -321,9 +322,18 @@ module pwe_handoff
   // -------------------------------------------------------------------------
 
   // A core reset clears the read pointers at once, so that a write pointer
-  // returning to zero never looks like new words. Its release is safe
-  // because the core writes nothing for many cycles after reset.
-  assign fifo_dmd_rst_n = rst_dmd_n & rst_n;
+  // returning to zero never looks like new words; its release is
+  // synchronized to clk_dmd.
+  logic core_rst_dmd_n;
+
+  pwe_reset_sync u_core_reset_sync (
+    .clk        (clk_dmd),
+    .rst_n      (rst_n),
+    .scan_mode  (scan_mode),
+    .rst_sync_n (core_rst_dmd_n)
+  );
+
+  assign fifo_dmd_rst_n = rst_dmd_n & core_rst_dmd_n;
 
   logic [PTR_W-1:0] fetch_ptr;
   logic [PTR_W-1:0] taken_ptr;

@@ -88,3 +88,78 @@ input_ns = [0.0, 4.0]
 output_ns = [0.0, 4.0]
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 4
+
+# ---------------------------------------------------------------------------
+# Scan, added after synthesis
+# ---------------------------------------------------------------------------
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan chains are stitched after the first global placement; functional mode holds the shift enable low"
+
+[[allow]]
+what = "latch"
+names = ["scan_lockup_*"]
+reason = "lockup latches where a scan chain passes from one clock tree to another"
+
+# ---------------------------------------------------------------------------
+# Crossings
+# ---------------------------------------------------------------------------
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_capture.sample_toggle", "u_handoff.dmd_alive", "u_handoff.last_taken", "u_handoff.taken_gray", "u_handoff.write_gray"]
+reason = "receive sample toggle; Gray pointers and link state of the hand-off FIFO"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_rx_n"]
+to = ["u_clkctl.u_rst_rx.release_stage1", "u_clkctl.u_rst_rx.release_stage2"]
+reason = "receive reset synchronizer"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_dmd_n"]
+to = ["u_clkctl.u_rst_dmd.release_stage1", "u_clkctl.u_rst_dmd.release_stage2"]
+reason = "demodulator reset synchronizer"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_core_n"]
+to = ["u_clkctl.u_rst_core.release_stage1", "u_clkctl.u_rst_core.release_stage2"]
+reason = "core reset synchronizer"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_cfg_n"]
+to = ["u_clkctl.u_rst_cfg.release_stage1", "u_clkctl.u_rst_cfg.release_stage2", "u_clkctl.u_rst_div.release_stage1", "u_clkctl.u_rst_div.release_stage2"]
+reason = "configuration reset synchronizers, one on the ungated core clock for the divider and one on clk_cfg"
+
+[[crossing]]
+scheme = "reset"
+from = ["u_clkctl.u_rst_core.release_stage2"]
+to = ["u_handoff.u_core_reset_sync.release_stage1", "u_handoff.u_core_reset_sync.release_stage2"]
+reason = "the core reset empties the clk_dmd side of the hand-off FIFO through its own synchronizer"
+
+[[crossing]]
+scheme = "reset"
+from = ["u_clkctl.u_rst_rx.release_stage2"]
+reason = "the receive reset state enters the core through the capture's synchronizer"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_capture.sample_data", "u_capture.sample_last"]
+reason = "sample register held for a whole clk_rx cycle; written into the ring only after the toggle synchronizer shows it"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_handoff.fifo_data", "u_handoff.fifo_first", "u_handoff.fifo_last"]
+reason = "FIFO words read on clk_dmd only behind the synchronized Gray write pointer"
+
+[[crossing]]
+scheme = "other"
+from = ["u_handoff.ho_data*"]
+to = ["scan_out"]
+reason = "the last scan chain ends on a hand-off output flip-flop; scan_out carries no data in functional mode"

@@ -28,6 +28,7 @@ module pwe_handoff_tb;
   logic [15:0]        count;
   logic               clk_dmd = 1'b0;
   logic               rst_dmd_n = 1'b0;
+  logic               scan_mode = 1'b0;
   logic [127:0]       ho_data;
   logic               ho_valid;
   logic               ho_first;
