@@ -316,9 +316,10 @@ equivalence: $(BUILD)/route/$(DESIGN).odb
 	  $(LAYOUT_SCRIPT) flow/write_def.tcl > $(BUILD)/route/write_verilog.log
 	$(EQUIVALENCE_RUN) $(BUILD)/route/$(DESIGN).v --scan
 
-clock-report: $(BUILD)/final/$(DESIGN).odb
+clock-report: $(BUILD)/final/$(DESIGN).odb $(VIEW_DIR)/$(DESIGN).lef
 	@mkdir -p $(BUILD)/reports
-	CLOCK_DB=$< CLOCK_SDC=$(FUNC_SDC) CLOCK_REPORT=$(BUILD)/reports/clock_report.txt \
+	CLOCK_DB=$< CLOCK_SDC=$(FUNC_SDC) CLOCK_SPEF=$(BUILD)/final/$(DESIGN).spef \
+	CLOCK_REPORT=$(BUILD)/reports/clock_report.txt \
 	  $(LAYOUT_SCRIPT) scripts/clock_report.tcl
 
 cell-shares: $(BUILD)/final/$(DESIGN).odb

@@ -77,7 +77,7 @@ proc distance {inst x y} {
 # Memory clock pins onto the register tree
 # ---------------------------------------------------------------------------
 
-# Each memory clock pin gets a buffer of its own, a copy of the nearest leaf repeater. It is fed from the
+# Each memory clock pin gets a repeater of its own beside the nearest leaf repeater. It is fed from the
 # input of the repeater that stands MEMORY_CLOCK_LEVELS levels above the registers on the way to that leaf.
 # With two levels the memory skips one repeater delay of its registers' path, less its own long wire, which
 # is the lead that the clock plan schedules at the slow corner. The buffer stands beside the repeater that
@@ -110,15 +110,24 @@ foreach entry $::memory_clock_pins {
     }
   }
   set beside $nearest
+  set inversions [string match INV* [[$nearest getMaster] getName]]
   for {set level 1} {$level < $::env(MEMORY_CLOCK_LEVELS)} {incr level} {
     set upper [[[input_iterm $beside] getNet] getFirstOutput]
     if {$upper eq "NULL" || ![is_repeater [$upper getInst]]} break
     set beside [$upper getInst]
+    incr inversions [string match INV* [[$beside getMaster] getName]]
   }
   set feed [[input_iterm $beside] getNet]
 
   incr count
-  set buffer [odb::dbInst_create $block [$nearest getMaster] "memory_clock_buffer_$count"]
+  # The new cell keeps the polarity of the repeaters that it parallels: a buffer over an even number of
+  # inverters, an inverter over an odd one.
+  if {$inversions % 2} {
+    set master [[ord::get_db] findMaster INVx8_ASAP7_75t_SL]
+  } else {
+    set master [[ord::get_db] findMaster BUFx12f_ASAP7_75t_SL]
+  }
+  set buffer [odb::dbInst_create $block $master "memory_clock_buffer_$count"]
   $buffer setLocation {*}[$beside getLocation]
   $buffer setPlacementStatus PLACED
   set net [odb::dbNet_create $block "memory_clock_$count"]
@@ -128,6 +137,7 @@ foreach entry $::memory_clock_pins {
   $iterm connect $net
 }
 global_connect
+set_dont_touch [get_cells memory_clock_buffer_*]
 puts "cts_repair: $count memory clock pins on buffers of their own, $direct on their branch net"
 
 # ---------------------------------------------------------------------------

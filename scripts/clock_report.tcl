@@ -96,6 +96,8 @@ proc has_clock {pin} {
 
 # Walk the clock network forward from a net. Clock gates name the branch below them, buffers, inverters and
 # muxes pass the clock on, and register and macro clock pins end the walk as sinks.
+set ::divider_pin ""
+
 proc walk_net {net branch} {
   global visited sinks other_loads
   if {[info exists visited($net)]} return
@@ -121,6 +123,9 @@ proc walk_net {net branch} {
           walk_net [get_nets -of_objects $out] $gate_branch
         }
       }
+    } elseif {[get_property $pin is_register_clock] && [string match *cfg_divider* [get_full_name $cell]]} {
+      # The divider is the source of clk_cfg and is clocked early on purpose; it is no sink of clk_core.
+      set ::divider_pin [get_full_name $pin]
     } elseif {[get_property $pin is_register_clock]} {
       lappend sinks [list $branch flop $pin]
     } else {
@@ -200,7 +205,7 @@ proc measure_corner {corner out_file} {
     }
     set missed 0
     foreach pin [all_registers -clock_pins -clock $clock] {
-      if {![dict exists $reached [get_full_name $pin]]} {
+      if {![dict exists $reached [get_full_name $pin]] && [get_full_name $pin] ne $::divider_pin} {
         incr missed
         puts "unreached [get_full_name $pin]"
       }
