@@ -9,9 +9,10 @@ set block [ord::get_db_block]
 # ---------------------------------------------------------------------------
 
 # A repeater of the tree has one signal input and one signal output.
+# Buffers and inverters only: a scan lockup latch on a leaf net also has one signal input and one output.
 proc is_repeater {inst} {
   set master [$inst getMaster]
-  if {[$master isBlock]} { return 0 }
+  if {[$master isBlock] || ![regexp {^(BUF|INV)} [$master getName]]} { return 0 }
   set inputs 0
   set outputs 0
   foreach mterm [$master getMTerms] {
