@@ -171,15 +171,15 @@ foreach inst [$block getInsts] {
       error "scan_stitch: ${name}_scan_mux does not feed D of $name"
     }
   } else {
-    if {[string match *sync_stage* $name] || [string match *u_rst_* $name]} {
+    if {[string match *sync_stage* $name] || [string match *u_rst_* $name] || [string match *cfg_divider* $name]} {
       incr synchronizers
     } else {
       lappend unscanned $name
     }
     continue
   }
-  if {[string match *sync_stage* $name] || [string match *u_rst_* $name]} {
-    error "scan_stitch: synchronizer flop $name has a scan input"
+  if {[string match *sync_stage* $name] || [string match *u_rst_* $name] || [string match *cfg_divider* $name]} {
+    error "scan_stitch: synchronizer or divider flop $name has a scan input"
   }
 
   set output [$inst findITerm QN]

@@ -51,7 +51,9 @@ foreach inst $flops {
   set name   [$inst getName]
   set master [[$inst getMaster] getName]
 
-  if {[string match *sync_stage1* $name] || [string match *sync_stage2* $name] || [string match *u_rst_* $name]} {
+  # Synchronizers stay plain flops, and so does the clock divider, whose output is the source of clk_cfg.
+  if {[string match *sync_stage1* $name] || [string match *sync_stage2* $name] || [string match *u_rst_* $name]
+      || [string match *cfg_divider* $name]} {
     incr skipped
     continue
   }
