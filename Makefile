@@ -5,7 +5,8 @@
 DESIGN      ?= pwe
 DESIGN_JSON ?= design.json
 BUILD       ?= build/$(DESIGN)
-NUM_CORES   ?= 4
+# Layout results repeat exactly only at one thread count; the recorded layout was built with twelve.
+NUM_CORES   ?= 12
 
 FLOW_WORK    = $(BUILD)/flow
 FLOW_RESULTS = $(FLOW_WORK)/results/asap7/$(DESIGN)/base

@@ -7,7 +7,8 @@ First whole sign-off run
 =============================
 
 The sign-off command ran on the routed one-lane layout of commit
-``b31eab9`` (``signoff run signoff/pwe.toml``, 22 minutes). It returned
+``b31eab9``, with the scan scripts of commit ``88782e2`` already in the
+work tree (``signoff run signoff/pwe.toml``, 22 minutes). It returned
 SIGNOFF FAIL with 22 checks passed and seven failed.
 
 The main figures of the run are listed below.

@@ -39,7 +39,16 @@ Run   Design   Stage reached                    WNS (ps)   TNS (ps)   Hold WNS  
 14    stub     GDS, divider path in SLVT        -14.3      -157       8.3       0         0        7,256     2026-12-22-divider-path
 15    stub     GDS, tree skew bound 20 ps       -8.4       -22.7      7.4       0         0        7,253     2026-12-22-divider-path
 16    1 lane   GDS, tree skew bound 20 ps       2.6        0.0        7.0       0         0        13,596    2026-12-22-divider-path
+17    1 lane   GDS, whole sign-off              8.1        0.0        6.8       0         0        13,640    2026-12-22-first-signoff
+18    1 lane   route, shift hold after tree     11.2       0.0        4.0       0         0        n/a       2026-12-22-first-signoff
+19    1 lane   GDS, whole sign-off              5.8        0.0        3.3       0         0        13,617    2026-12-22-final-signoff
 ====  =======  ===============================  =========  =========  ========  ========  =======  ========  ==========================================
+
+Runs 17 to 19 are the repository's RTL with scan chains stitched. Run 18
+failed its routed checks on 148 unconstrained pins of two channel-store
+macros, whose clock had been copied through an inverter. Its setup and hold
+figures are from the routed checks, as are those of run 19, whose sign-off
+figures are in its record.
 
 Runs 10 to 13 are the repository's RTL at one lane, about 79,000 synthesized
 cells and 38 memories, taken through a copy of the floorplan script that skips
