@@ -76,7 +76,8 @@ options=(--top "$bench_top" --timescale 1ns/1ps --timescale-override 1ns/1ps -no
 # the runs that stop at the end of each window.
 poppy sim -f "$out/netlist.f" "${options[@]}" $plusargs > "$out/workload.log" 2>&1 \
   || fail "the workload failed on the netlist, see $out/workload.log"
-[ "$(tail -1 "$out/workload.log")" = "BENCH PASS" ] \
+# The simulator may print its own warnings after the bench's last line.
+grep -qx "BENCH PASS" "$out/workload.log" && ! grep -q "BENCH FAIL" "$out/workload.log" \
   || fail "the workload did not pass on the netlist, see $out/workload.log"
 
 figure() {
