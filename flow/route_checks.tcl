@@ -49,6 +49,14 @@ foreach query {get_ports get_pins get_cells get_nets get_clocks get_lib_cells} {
   rename $query {}
   rename ::checked_$query $query
 }
+
+# The scan input's setup check holds only while the shift enable is high, which functional mode holds low.
+# The layout tool's timer does not read that condition, so this session drops the check, as sign-off's timer
+# does; shift mode keeps it.
+if {[string match *func* $::env(CHECK_SDC)]} {
+  set scan_flops [get_cells -quiet -hierarchical -filter "ref_name =~ SDFH*"]
+  set_false_path -setup -to [get_pins -quiet -of_objects $scan_flops -filter "name == SI"]
+}
 foreach query $::empty_queries {
   puts "route_checks: matches nothing: $query"
 }

@@ -47,8 +47,8 @@ Run   Design   Stage reached                    WNS (ps)   TNS (ps)   Hold WNS  
 Runs 17 to 19 are the repository's RTL with scan chains stitched. Run 18
 failed its routed checks on 148 unconstrained pins of two channel-store
 macros, whose clock had been copied through an inverter. Its setup and hold
-figures are from the routed checks, as are those of run 19, whose sign-off
-figures are in its record.
+figures are from the routed checks, and those of run 19 from the final
+report; its sign-off figures are in its record.
 
 Runs 10 to 13 are the repository's RTL at one lane, about 79,000 synthesized
 cells and 38 memories, taken through a copy of the floorplan script that skips
