@@ -330,9 +330,9 @@ cell-shares: $(BUILD)/final/$(DESIGN).odb
 
 idle-power: $(BUILD)/final/$(DESIGN).odb
 	$(POWER_SIM_RUN) --netlist $(BUILD)/final/$(DESIGN).v --design $(DESIGN_JSON) --out $(BUILD)/power
-	POWER_NETLIST=$(BUILD)/final/$(DESIGN).v POWER_CAPTURE=$(BUILD)/power/capture.saif \
+	POWER_NETLIST=$(BUILD)/final/$(DESIGN).v POWER_SPEF=$(BUILD)/final/$(DESIGN).spef POWER_CAPTURE=$(BUILD)/power/capture.saif \
 	POWER_REPLAY=$(BUILD)/power/replay.saif POWER_REPORT=$(BUILD)/reports/idle_power.txt \
-	  $(LAYOUT_SCRIPT) scripts/idle_power.tcl
+	  $(POWER_SCRIPT) scripts/idle_power.tcl
 
 own-checks: xcheck scan-sim clock-report cell-shares idle-power
 

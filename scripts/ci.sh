@@ -28,7 +28,7 @@ step() {
 
 # function: model, lock, design, bench and mutants
 step model make model-tests
-step function signoff run signoff/pwe.toml --only lock,design,bench,mutants --out build/ci/function
+step function signoff run signoff/pwe.toml --only lock,design,bench,coverage,mutants --out build/ci/function
 step xcheck make xcheck
 
 # layout at full size through detailed routing
