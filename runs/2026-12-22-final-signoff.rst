@@ -65,6 +65,8 @@ equivalence         routed netlist equal to the RTL, scan held off
 cell shares         SLVT 9.2% of cells; hold buffers 1.57% of cell area
 clock report        clk_core skew 64.0 ps at SS, 60.2 at TT, 59.9 at FF;
                     insertion at most 345.5 ps on clk_core, 308.3 on clk_cfg
+idle power          capture 1.46 mW, replay 59.02 mW of standard-cell power
+                    at TT with extracted parasitics: 2.48%
 ==================  ==========================================================
 
 The mutant run left eight survivors. Four are in control logic: a lost
