@@ -1,7 +1,7 @@
 # Embroidery-PWE paging warm-up engine: limits from the specification
 kind = "block"
 kit = "asap7"
-cells = 160000                  # ceiling: twice the planned size of about 80,000 cells at two lanes
+cells = 160000                  # ceiling: twice the planned size of about 80,000 cells
 
 [limits]
 ir_drop_pct = 3                 # static drop per rail
@@ -75,3 +75,8 @@ load_ff = 4
 [[goal]]
 figure = "bench_warmup_ns"
 max = 35000
+
+# outline at RTL freeze: 3:2 at 63% starting utilization of the one-lane netlist
+[[goal]]
+figure = "die_area_um2"
+max = 77700
