@@ -64,13 +64,14 @@ module pwe_estimator
     return x;
   endfunction
 
-  // each table holds the sequence twice, so a sum of two indices below 127 needs no modulo
+  // Each table holds the sequence twice, so a sum of two indices below 127 needs no modulo. The last two of
+  // the 256 entries that the 8-bit index can address continue the sequence, so no read returns x.
   localparam logic [126:0] PSS_X  = m_sequence(7'b1110110, 4);
   localparam logic [126:0] SSS_X0 = m_sequence(7'b0000001, 4);
   localparam logic [126:0] SSS_X1 = m_sequence(7'b0000001, 1);
-  localparam logic [253:0] PSS_TABLE  = {PSS_X, PSS_X};
-  localparam logic [253:0] SSS_TABLE0 = {SSS_X0, SSS_X0};
-  localparam logic [253:0] SSS_TABLE1 = {SSS_X1, SSS_X1};
+  localparam logic [255:0] PSS_TABLE  = {PSS_X[1:0], PSS_X, PSS_X};
+  localparam logic [255:0] SSS_TABLE0 = {SSS_X0[1:0], SSS_X0, SSS_X0};
+  localparam logic [255:0] SSS_TABLE1 = {SSS_X1[1:0], SSS_X1, SSS_X1};
 
   // v div 3 for v below 2048
   function automatic logic [9:0] div3(input logic [9:0] v);
