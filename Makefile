@@ -5,8 +5,8 @@
 DESIGN      ?= pwe
 DESIGN_JSON ?= design.json
 BUILD       ?= build/$(DESIGN)
-# Layout results repeat exactly only at one thread count; the recorded layout was built with twelve.
-NUM_CORES   ?= 12
+# Layout results repeat exactly only at one thread count; the recorded layout was built with eight.
+NUM_CORES   ?= 8
 
 FLOW_WORK    = $(BUILD)/flow
 FLOW_RESULTS = $(FLOW_WORK)/results/asap7/$(DESIGN)/base
@@ -94,8 +94,9 @@ synth: $(BUILD)/synth/$(DESIGN).v
 FLOORPLAN_INPUTS = $(BUILD)/synth/$(DESIGN).v $(BUILD)/synth/$(DESIGN).sdc flow/config.mk flow/floorplan.py \
                    flow/pdn.tcl flow/tapcell.tcl flow/scan_swap.tcl flow/write_def.tcl tools/tools.mk
 
-# Only for a trial netlist much smaller than the design: the cell area that sizes the outline.
-FLOORPLAN_CELL_AREA ?=
+# The cell area that sizes the outline: that of the one-lane netlist at the RTL freeze, so that a later netlist
+# change keeps the outline at 340.254 x 228.150 um.
+FLOORPLAN_CELL_AREA ?= 11503.6
 
 $(BUILD)/floorplan/inputs.sha: $(BUILD)/synth/$(DESIGN).v FORCE
 	$(call stamp,$@,$(FLOORPLAN_INPUTS),$(FLOORPLAN_CELL_AREA) $(LAYOUT_DONT_USE_CELLS))
@@ -148,17 +149,24 @@ define save_stage
 endef
 
 CTS_INPUTS = $(BUILD)/place/$(DESIGN).odb flow/config.mk flow/cts_prepare.tcl flow/cts_repair.tcl tools/clock_tree.mk \
-             flow/shift_hold.tcl $(SHIFT_SDC) flow/write_def.tcl tools/tools.mk
+             flow/func_hold.tcl flow/shift_hold.tcl $(FUNC_SDC) $(SHIFT_SDC) flow/write_def.tcl tools/tools.mk
+
+# Hold slack kept in hand by every hold repair (ps)
+HOLD_MARGIN = 5
 
 $(BUILD)/cts/inputs.sha: $(BUILD)/place/$(DESIGN).odb FORCE
-	$(call stamp,$@,$(CTS_INPUTS),$(LAYOUT_DONT_USE_CELLS) $(CTS_ARGS))
+	$(call stamp,$@,$(CTS_INPUTS),$(LAYOUT_DONT_USE_CELLS) $(CTS_ARGS) $(HOLD_MARGIN))
 
 $(BUILD)/cts/$(DESIGN).odb: $(BUILD)/cts/inputs.sha
 	cp $(BUILD)/place/$(DESIGN).odb $(FLOW_RESULTS)/3_place.odb
 	$(FLOW_MAKE) do-cts
 	cp $(FLOW_RESULTS)/4_cts.odb $@
 	cp $(FLOW_RESULTS)/4_cts.sdc $(@D)/$(DESIGN).sdc
-	STAGE_DB=$@ HOLD_SDC=$(SHIFT_SDC) PLATFORM_DIR=$(PLATFORM_DIR) \
+	STAGE_DB=$@ HOLD_SDC=$(FUNC_SDC) PLATFORM_DIR=$(PLATFORM_DIR) HOLD_MARGIN=$(HOLD_MARGIN) \
+	HOLD_FAST_LIBS="$(FAST_CELL_LIBS) $(MEMORY_LIBS)" \
+	  $(LAYOUT_SCRIPT) flow/func_hold.tcl > $(@D)/func_hold.log 2>&1 || { tail -20 $(@D)/func_hold.log; exit 1; }
+	@grep "func_hold:" $(@D)/func_hold.log
+	STAGE_DB=$@ HOLD_SDC=$(SHIFT_SDC) PLATFORM_DIR=$(PLATFORM_DIR) HOLD_MARGIN=$(HOLD_MARGIN) \
 	HOLD_SLOW_LIBS="$(SLOW_CELL_LIBS) $(MEMORY_LIBS)" HOLD_FAST_LIBS="$(FAST_CELL_LIBS) $(MEMORY_LIBS)" \
 	  $(LAYOUT_SCRIPT) flow/shift_hold.tcl > $(@D)/shift_hold.log 2>&1 || { tail -20 $(@D)/shift_hold.log; exit 1; }
 	@grep "shift_hold:" $(@D)/shift_hold.log
@@ -201,16 +209,58 @@ grt: $(BUILD)/grt/$(DESIGN).odb
 route: $(BUILD)/route/$(DESIGN).odb
 
 # ---------------------------------------------------------------------------
+# Repair on the routed database
+# ---------------------------------------------------------------------------
+
+# Shift-mode hold first, then functional hold at the fast corner, setup, and slew and capacitance, each on
+# extracted wires with only the touched nets routed again. Nothing later in the flow repairs timing, so no
+# round can be undone.
+ECO_INPUTS     = $(BUILD)/route/$(DESIGN).odb flow/config.mk flow/eco.tcl flow/global_route_layers.tcl \
+                 $(FUNC_SDC) $(SHIFT_SDC) tools/tools.mk
+ECO_FILL_CELLS = $(foreach flavor,$(FLAVORS),$(foreach cell,FILLERxp5 FILLER DECAPx1 DECAPx2 DECAPx4 DECAPx6 DECAPx10, \
+                   $(cell)_ASAP7_75t_$(flavor)))
+ECO_SETTINGS   = ECO_SLEW_MARGIN=10 ECO_CAP_MARGIN=10 ECO_SETUP_MARGIN=5
+
+define eco_round
+	STAGE_DB=$(@D)/work.odb ECO_ACTION=$(1) ECO_SDC=$(2) ECO_CORNERS="$(3)" ECO_HOLD_MARGIN=$(HOLD_MARGIN) \
+	ECO_REPORT=$(@D)/eco_$(1)_$(basename $(notdir $(2))).rpt ECO_DRC=$(@D)/eco_$(1)_drc.rpt \
+	ECO_SLOW_LIBS="$(SLOW_CELL_LIBS) $(MEMORY_LIBS)" ECO_FAST_LIBS="$(FAST_CELL_LIBS) $(MEMORY_LIBS)" \
+	ECO_LAYERS_TCL=flow/global_route_layers.tcl PLATFORM_DIR=$(PLATFORM_DIR) RCX_RULES=$(PLATFORM_DIR)/rcx_patterns.rules \
+	MIN_ROUTING_LAYER=M2 MAX_ROUTING_LAYER=M7 MIN_CLK_ROUTING_LAYER=M4 FILL_CELLS="$(strip $(ECO_FILL_CELLS))" \
+	$(ECO_SETTINGS) $(LAYOUT_SCRIPT) flow/eco.tcl > $(@D)/eco_$(1)_$(basename $(notdir $(2))).log 2>&1 || \
+	  { tail -20 $(@D)/eco_$(1)_$(basename $(notdir $(2))).log; exit 1; }
+	@sed 's/^/eco $(1) $(basename $(notdir $(2))): /' $(@D)/eco_$(1)_$(basename $(notdir $(2))).rpt
+endef
+
+$(BUILD)/eco/inputs.sha: $(BUILD)/route/$(DESIGN).odb FORCE
+	$(call stamp,$@,$(ECO_INPUTS),$(ECO_SETTINGS) $(HOLD_MARGIN) $(LAYOUT_DONT_USE_CELLS))
+
+$(BUILD)/eco/$(DESIGN).odb: $(BUILD)/eco/inputs.sha
+	@mkdir -p $(@D)
+	cp $(BUILD)/route/$(DESIGN).odb $(@D)/work.odb
+	$(call eco_round,hold,$(SHIFT_SDC),slow fast)
+	$(call eco_round,hold,$(FUNC_SDC),fast)
+	$(call eco_round,setup,$(FUNC_SDC),slow fast)
+	$(call eco_round,design,$(FUNC_SDC),slow fast)
+	cp $(@D)/eco_design_drc.rpt $(@D)/5_route_drc.rpt
+	cp $(BUILD)/route/$(DESIGN).sdc $(@D)/$(DESIGN).sdc
+	mv $(@D)/work.odb $@
+	STAGE_DB=$@ STAGE_DEF=$(@D)/$(DESIGN).def $(LAYOUT_SCRIPT) flow/write_def.tcl > $(@D)/write_def.log
+
+.PHONY: eco
+eco: $(BUILD)/eco/$(DESIGN).odb
+
+# ---------------------------------------------------------------------------
 # Final report, DEF and GDS
 # ---------------------------------------------------------------------------
 
-FINAL_INPUTS = $(BUILD)/route/$(DESIGN).odb flow/config.mk flow/final_rc.tcl flow/final_timing.tcl tools/tools.mk
+FINAL_INPUTS = $(BUILD)/eco/$(DESIGN).odb flow/config.mk flow/final_rc.tcl flow/final_timing.tcl tools/tools.mk
 
-$(BUILD)/final/inputs.sha: $(BUILD)/route/$(DESIGN).odb FORCE
+$(BUILD)/final/inputs.sha: $(BUILD)/eco/$(DESIGN).odb FORCE
 	$(call stamp,$@,$(FINAL_INPUTS),)
 
 $(BUILD)/final/$(DESIGN).odb: $(BUILD)/final/inputs.sha
-	cp $(BUILD)/route/$(DESIGN).odb $(FLOW_RESULTS)/5_route.odb
+	cp $(BUILD)/eco/$(DESIGN).odb $(FLOW_RESULTS)/5_route.odb
 	cp $(BUILD)/route/$(DESIGN).sdc $(FLOW_RESULTS)/5_route.sdc
 	$(FLOW_MAKE) do-finish
 	cp $(FLOW_RESULTS)/6_final.odb $@
@@ -279,15 +329,15 @@ picture: $(BUILD)/place/$(DESIGN).odb $(BUILD)/final/$(DESIGN).odb
 	PICTURE_PNG=doc/layout.png $(PICTURE_SCRIPT) flow/picture.py
 
 # Constraints, macros, supplies, wiring and extracted slack of the routed database, read afresh on every call.
-route-checks: $(BUILD)/route/$(DESIGN).odb
-	rm -f $(BUILD)/route/checks.rpt
-	STAGE_DB=$< CHECK_REPORT=$(BUILD)/route/checks.rpt CHECK_SDC=$(FUNC_SDC) CHECK_RC=flow/final_rc.tcl \
+route-checks: $(BUILD)/eco/$(DESIGN).odb
+	rm -f $(BUILD)/eco/checks.rpt
+	STAGE_DB=$< CHECK_REPORT=$(BUILD)/eco/checks.rpt CHECK_SDC=$(FUNC_SDC) CHECK_RC=flow/final_rc.tcl \
 	PLATFORM_DIR=$(PLATFORM_DIR) CHECK_SLOW_LIBS="$(SLOW_CELL_LIBS) $(MEMORY_LIBS)" \
 	CHECK_FAST_LIBS="$(FAST_CELL_LIBS) $(MEMORY_LIBS)" \
-	$(LAYOUT_SCRIPT) flow/route_checks.tcl > $(BUILD)/route/route_checks.log 2>&1 || \
-	  { tail -20 $(BUILD)/route/route_checks.log; rm -f $(BUILD)/route/checks.rpt; exit 1; }
-	python3 scripts/check_flow.py --design $(DESIGN) --checks $(BUILD)/route/checks.rpt \
-	  --drc $(BUILD)/route/5_route_drc.rpt --pending signoff/pending
+	$(LAYOUT_SCRIPT) flow/route_checks.tcl > $(BUILD)/eco/route_checks.log 2>&1 || \
+	  { tail -20 $(BUILD)/eco/route_checks.log; rm -f $(BUILD)/eco/checks.rpt; exit 1; }
+	python3 scripts/check_flow.py --design $(DESIGN) --checks $(BUILD)/eco/checks.rpt \
+	  --drc $(BUILD)/eco/5_route_drc.rpt --pending signoff/pending
 
 # The flow at full size through detailed routing, as CI runs it.
 ci-flow: check-floorplan early route-checks
@@ -312,10 +362,10 @@ scan-sim-place: $(BUILD)/place/$(DESIGN).odb
 scan-sim: $(BUILD)/final/$(DESIGN).odb
 	$(SCAN_SIM_RUN) $(BUILD)/final/$(DESIGN).v $(BUILD)/place/scan_chains.rpt $(BUILD)/scan_sim
 
-equivalence: $(BUILD)/route/$(DESIGN).odb
-	STAGE_DB=$< STAGE_DEF=$(BUILD)/route/$(DESIGN).def STAGE_VERILOG=$(BUILD)/route/$(DESIGN).v \
-	  $(LAYOUT_SCRIPT) flow/write_def.tcl > $(BUILD)/route/write_verilog.log
-	$(EQUIVALENCE_RUN) $(BUILD)/route/$(DESIGN).v --scan
+equivalence: $(BUILD)/eco/$(DESIGN).odb
+	STAGE_DB=$< STAGE_DEF=$(BUILD)/eco/$(DESIGN).def STAGE_VERILOG=$(BUILD)/eco/$(DESIGN).v \
+	  $(LAYOUT_SCRIPT) flow/write_def.tcl > $(BUILD)/eco/write_verilog.log
+	$(EQUIVALENCE_RUN) $(BUILD)/eco/$(DESIGN).v --scan
 
 clock-report: $(BUILD)/final/$(DESIGN).odb $(VIEW_DIR)/$(DESIGN).lef
 	@mkdir -p $(BUILD)/reports

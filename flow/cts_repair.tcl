@@ -1,5 +1,5 @@
 # ===========================================================================
-# cts_repair.tcl : memory clocks, propagated constraints and timing repair
+# cts_repair.tcl : memory clocks, propagated constraints and setup repair
 # ===========================================================================
 
 set block [ord::get_db_block]
@@ -152,6 +152,81 @@ read_sdc $::env(PWE_SDC_FILE)
 estimate_parasitics -placement
 
 # ---------------------------------------------------------------------------
+# Gated branches
+# ---------------------------------------------------------------------------
+
+# The tree builder balances the two gated branches of clk_core against each other only coarsely, and the ring
+# branch, which spans the ring memories, comes out about a repeater later than the replay branch. The earlier
+# branch gets buffers between its gate and its tree until the mean arrivals at their registers lie within
+# half a buffer, which takes that offset out of the domain's skew.
+proc branch_flops {gate} {
+  set block [ord::get_db_block]
+  set pins  {}
+  set queue [list [[[$block findInst $gate] findITerm GCLK] getNet]]
+  while {[llength $queue]} {
+    set net   [lindex $queue 0]
+    set queue [lrange $queue 1 end]
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} continue
+      set inst [$iterm getInst]
+      if {[::is_repeater $inst]} {
+        lappend queue [[::output_iterm $inst] getNet]
+      } elseif {[[$inst getMaster] isSequential] && [[$iterm getMTerm] getName] eq "CLK"} {
+        lappend pins [$inst getName]/CLK
+      }
+    }
+  }
+  return $pins
+}
+
+proc mean_arrival {pins} {
+  set total 0.0
+  set count 0
+  foreach pin $pins {
+    set arrival [get_property [get_pins $pin] arrival_max_rise]
+    if {[string is double -strict $arrival]} {
+      set total [expr {$total + $arrival}]
+      incr count
+    }
+  }
+  if {$count < [llength $pins] / 2} {
+    error "cts_repair: $count of [llength $pins] registers have a clock arrival"
+  }
+  return [expr {$total / $count}]
+}
+
+set gates       {u_clkctl.u_gate_ring.u_cell u_clkctl.u_gate_replay.u_cell}
+set branch_pins [dict create]
+foreach gate $gates {
+  dict set branch_pins $gate [branch_flops $gate]
+}
+set branch_buffers 0
+set step 0.0
+while {$branch_buffers < 6} {
+  set ring   [mean_arrival [dict get $branch_pins u_clkctl.u_gate_ring.u_cell]]
+  set replay [mean_arrival [dict get $branch_pins u_clkctl.u_gate_replay.u_cell]]
+  puts [format "cts_repair: ring branch %.1f ps, replay branch %.1f ps" $ring $replay]
+  set early [expr {$ring < $replay ? "u_clkctl.u_gate_ring.u_cell" : "u_clkctl.u_gate_replay.u_cell"}]
+  if {abs($ring - $replay) < max(5.0, 0.5 * $step)} break
+  set gate [$block findInst $early]
+  set location [lmap value [$gate getLocation] {expr {$value / double([$block getDbUnitsPerMicron])}}]
+  unset_dont_touch [get_cells $early]
+  set buffer [insert_buffer -net [[[$gate findITerm GCLK] getNet] getName] -buffer_cell BUFx12f_ASAP7_75t_SL \
+                -buffer_name branch_delay -net_name branch_delay_net -location $location]
+  set_dont_touch [get_cells $early]
+  set_dont_touch [get_cells [$buffer getName]]
+  incr branch_buffers
+  estimate_parasitics -placement
+  set step [expr {abs(abs($ring - $replay) - abs([mean_arrival [dict get $branch_pins u_clkctl.u_gate_ring.u_cell]] - \
+                   [mean_arrival [dict get $branch_pins u_clkctl.u_gate_replay.u_cell]]))}]
+}
+puts "cts_repair: $branch_buffers branch buffers added"
+
+# Port delays count from the arrivals that the buffers moved.
+read_sdc $::env(PWE_SDC_FILE)
+estimate_parasitics -placement
+
+# ---------------------------------------------------------------------------
 # Timing repair
 # ---------------------------------------------------------------------------
 
@@ -176,34 +251,6 @@ foreach port [$block getBTerms] {
   }
 }
 puts "cts_repair: $port_buffers input port buffers added"
-
-set before [dict create]
-foreach inst [$block getInsts] {
-  dict set before [$inst getName] 1
-}
-repair_timing_helper -hold
-
-# Hold buffer share
-set hold_area 0.0
-set hold_count 0
-set cell_area 0.0
-set dbu [expr {double([$block getDbUnitsPerMicron])}]
-foreach inst [$block getInsts] {
-  set master [$inst getMaster]
-  if {[$master isBlock] || [$master getType] ne "CORE"} continue
-  set area [expr {[$master getWidth] * [$master getHeight] / $dbu / $dbu}]
-  set cell_area [expr {$cell_area + $area}]
-  if {![dict exists $before [$inst getName]]} {
-    set hold_area [expr {$hold_area + $area}]
-    incr hold_count
-  }
-}
-set report [open $::env(REPORTS_DIR)/4_hold_buffers.rpt w]
-puts $report [format "hold buffers          %8d" $hold_count]
-puts $report [format "hold buffer area um2  %10.1f" $hold_area]
-puts $report [format "cell area um2         %10.1f" $cell_area]
-puts $report [format "hold buffer share pct %8.2f" [expr {100.0 * $hold_area / $cell_area}]]
-close $report
 
 detailed_placement
 check_placement -verbose

@@ -1,0 +1,152 @@
+# ===========================================================================
+# eco.tcl : repair on the routed database with incremental routing
+# ===========================================================================
+
+# One round of repair on the routed and extracted design, for one mode and set of corners: ECO_ACTION design
+# mends slew and capacitance, hold and setup mend timing. Only new and resized cells move, and only their nets are
+# routed again.
+
+# Functional hold is judged at the fast corner alone, where the divided clock's latency is not mixed with the
+# slow corner's (see func_hold.tcl).
+set corners $::env(ECO_CORNERS)
+define_corners {*}$corners
+foreach corner $corners {
+  set libs [dict get [dict create slow $::env(ECO_SLOW_LIBS) fast $::env(ECO_FAST_LIBS)] $corner]
+  foreach lib $libs {
+    read_liberty -corner $corner $lib
+  }
+}
+read_db $::env(STAGE_DB)
+
+set ::clock_tree_built 1
+read_sdc $::env(ECO_SDC)
+source $::env(PLATFORM_DIR)/setRC.tcl
+source $::env(ECO_LAYERS_TCL)
+
+set block  [ord::get_db_block]
+set action $::env(ECO_ACTION)
+set report [open $::env(ECO_REPORT) w]
+
+proc extract {} {
+  define_process_corner -ext_model_index 0 X
+  extract_parasitics -ext_model_file $::env(RCX_RULES)
+}
+
+# ---------------------------------------------------------------------------
+# Timing before
+# ---------------------------------------------------------------------------
+
+extract
+report_check_types -max_slew -max_capacitance -violators
+puts $report [format "%-28s %8.1f" "before hold slack ps" [worst_slack -min]]
+puts $report [format "%-28s %8.1f" "before setup slack ps" [worst_slack -max]]
+puts $report [format "%-28s %8d" "before slew violations" [sta::max_slew_violation_count]]
+puts $report [format "%-28s %8d" "before cap violations" [sta::max_capacitance_violation_count]]
+
+# ---------------------------------------------------------------------------
+# Edits
+# ---------------------------------------------------------------------------
+
+set masters [dict create]
+foreach inst [$block getInsts] {
+  dict set masters [$inst getName] [[$inst getMaster] getName]
+}
+
+remove_fillers
+global_route -start_incremental
+
+# Fixed cells stay where they stand; new and resized cells are legalised around them.
+set locked {}
+foreach inst [$block getInsts] {
+  if {[$inst getPlacementStatus] eq "PLACED"} {
+    lappend locked $inst
+  }
+}
+
+switch $action {
+  design {
+    # scan_mode and scan_en are constant in functional mode, so repair passes over their nets, but their
+    # slew is still checked. The case analysis is lifted for the repair alone.
+    unset_case_analysis [get_ports scan_mode]
+    unset_case_analysis [get_ports scan_en]
+    repair_design -slew_margin $::env(ECO_SLEW_MARGIN) -cap_margin $::env(ECO_CAP_MARGIN)
+    set_case_analysis 0 [get_ports scan_mode]
+    set_case_analysis 0 [get_ports scan_en]
+  }
+  hold {
+    repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -skip_vt_swap -skip_crit_vt_swap
+  }
+  setup {
+    # Hold buffers stay, the clock trees are left as they are and only cells of failing paths change, so that
+    # the rounds before hold.
+    repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -skip_buffer_removal -skip_last_gasp -few_cells \
+      -skip_vt_swap -skip_crit_vt_swap
+  }
+  default {
+    error "eco: unknown ECO_ACTION $action"
+  }
+}
+
+set added 0
+set resized 0
+set changed {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {![dict exists $masters $name]} {
+    incr added
+    lappend changed $inst
+  } elseif {[dict get $masters $name] ne [[$inst getMaster] getName]} {
+    incr resized
+    lappend changed $inst
+  }
+}
+foreach inst $locked {
+  if {$inst ni $changed} {
+    $inst setPlacementStatus LOCKED
+  }
+}
+detailed_placement
+foreach inst $locked {
+  if {[$inst getPlacementStatus] eq "LOCKED"} {
+    $inst setPlacementStatus PLACED
+  }
+}
+check_placement
+
+# The nets of every new or resized cell lose their wires and are routed again.
+set rerouted [dict create]
+foreach inst $changed {
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [$net isSpecial]} continue
+    if {[dict exists $rerouted [$net getName]]} continue
+    dict set rerouted [$net getName] 1
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+      odb::dbWire_destroy $wire
+    }
+  }
+}
+global_route -end_incremental
+detailed_route -output_drc $::env(ECO_DRC) -bottom_routing_layer $::env(MIN_ROUTING_LAYER) \
+  -top_routing_layer $::env(MAX_ROUTING_LAYER) -verbose 0
+filler_placement $::env(FILL_CELLS)
+check_placement
+global_connect
+
+# ---------------------------------------------------------------------------
+# Timing after
+# ---------------------------------------------------------------------------
+
+extract
+report_check_types -max_slew -max_capacitance -violators
+puts $report [format "%-28s %8d" "cells added" $added]
+puts $report [format "%-28s %8d" "cells resized" $resized]
+puts $report [format "%-28s %8d" "nets routed again" [dict size $rerouted]]
+puts $report [format "%-28s %8.1f" "after hold slack ps" [worst_slack -min]]
+puts $report [format "%-28s %8.1f" "after setup slack ps" [worst_slack -max]]
+puts $report [format "%-28s %8d" "after slew violations" [sta::max_slew_violation_count]]
+puts $report [format "%-28s %8d" "after cap violations" [sta::max_capacitance_violation_count]]
+close $report
+
+write_db $::env(STAGE_DB)
