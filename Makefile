@@ -278,30 +278,104 @@ final: $(BUILD)/final/$(DESIGN).odb
 gds: $(BUILD)/final/$(DESIGN).gds
 
 # ---------------------------------------------------------------------------
-# Views for the top: abstract, parasitics and one timing view per corner
+# Views for the top: layout, abstract, netlist, and timing, parasitics and constraints per corner
 # ---------------------------------------------------------------------------
 
 TYPICAL_CELL_LIBS = $(subst _SS_,_TT_,$(SLOW_CELL_LIBS))
 VIEW_DIR          = $(BUILD)/views
+VIEW_WORK         = $(VIEW_DIR)/work
+VIEW_CORNERS      = ss tt ff
+VIEW_LIBS_ss      = $(SLOW_CELL_LIBS) $(MEMORY_LIBS)
+VIEW_LIBS_tt      = $(TYPICAL_CELL_LIBS) $(MEMORY_LIBS)
+VIEW_LIBS_ff      = $(FAST_CELL_LIBS) $(MEMORY_LIBS)
 
-# Each corner is written in a session of its own, since a session with several corners gives every view the
-# slow corner's clock-to-output.
+# The timing model is written from the functional constraints without set_driving_cell, so that the clock
+# ports' driver stays out of its arcs.
+$(VIEW_WORK)/func_model.sdc: $(FUNC_SDC)
+	@mkdir -p $(@D)
+	sed '/^ *set_driving_cell/d' $< > $@
+
+# Each corner is written in sessions of its own, since a session with several corners gives every view the
+# slow corner's clock-to-output. The constraints for the top read the parasitics that the first one wrote.
 define write_view
-	VIEW_LIBS="$(2) $(MEMORY_LIBS)" VIEW_CORNER=$(1) VIEW_LIB=$(VIEW_DIR)/$(DESIGN)_$(1).lib \
-	VIEW_SPEF=$(VIEW_DIR)/$(DESIGN)_$(1).spef STAGE_DB=$(BUILD)/final/$(DESIGN).odb VIEW_SDC=$(FUNC_SDC) \
-	VIEW_RC=flow/final_rc.tcl PLATFORM_DIR=$(PLATFORM_DIR) $(3) \
-	  $(LAYOUT_SCRIPT) flow/write_views.tcl > $(VIEW_DIR)/$(1).log 2>&1 || { tail -20 $(VIEW_DIR)/$(1).log; exit 1; }
+	VIEW_LIBS="$(VIEW_LIBS_$(1))" VIEW_CORNER=$(1) VIEW_LIB=$(VIEW_DIR)/$(DESIGN)_$(1).lib \
+	VIEW_SPEF=$(VIEW_DIR)/$(DESIGN)_$(1).spef STAGE_DB=$(BUILD)/final/$(DESIGN).odb VIEW_SDC=$(VIEW_WORK)/func_model.sdc \
+	VIEW_RC=flow/final_rc.tcl PLATFORM_DIR=$(PLATFORM_DIR) $(2) \
+	  $(LAYOUT_SCRIPT) flow/write_views.tcl > $(VIEW_WORK)/$(1).log 2>&1 || { tail -20 $(VIEW_WORK)/$(1).log; exit 1; }
+	$(call write_constraints,$(1),func,$(FUNC_SDC))
+	$(call write_constraints,$(1),shift,$(SHIFT_SDC))
 endef
 
-$(VIEW_DIR)/$(DESIGN).lef: $(BUILD)/final/$(DESIGN).odb flow/write_views.tcl $(FUNC_SDC)
-	@mkdir -p $(@D)
-	$(call write_view,ss,$(SLOW_CELL_LIBS),VIEW_LEF=$@)
-	$(call write_view,tt,$(TYPICAL_CELL_LIBS),)
-	$(call write_view,ff,$(FAST_CELL_LIBS),)
-	cp $(VIEW_DIR)/$(DESIGN)_ss.spef $(BUILD)/final/$(DESIGN).spef
+define write_constraints
+	VIEW_LIBS="$(VIEW_LIBS_$(1))" VIEW_CORNER=$(1) VIEW_SPEF=$(VIEW_DIR)/$(DESIGN)_$(1).spef \
+	STAGE_DB=$(BUILD)/final/$(DESIGN).odb VIEW_MODE_SDC=$(3) VIEW_OUT_SDC=$(VIEW_DIR)/$(DESIGN)_$(2)_$(1).sdc \
+	  $(LAYOUT_SCRIPT) flow/write_constraints.tcl > $(VIEW_WORK)/$(2)_$(1).log 2>&1 || \
+	  { tail -20 $(VIEW_WORK)/$(2)_$(1).log; exit 1; }
+endef
 
-.PHONY: views
-views: $(VIEW_DIR)/$(DESIGN).lef $(BUILD)/final/$(DESIGN).gds
+# The abstract is moved in last, so that it stands only when every corner has been written.
+$(VIEW_DIR)/$(DESIGN).lef: $(BUILD)/final/$(DESIGN).odb $(VIEW_WORK)/func_model.sdc $(FUNC_SDC) $(SHIFT_SDC) \
+                           flow/write_views.tcl flow/write_constraints.tcl flow/final_rc.tcl
+	$(call write_view,ss,VIEW_LEF=$(VIEW_WORK)/$(DESIGN).lef)
+	$(call write_view,tt,)
+	$(call write_view,ff,)
+	cp $(VIEW_DIR)/$(DESIGN)_ss.spef $(BUILD)/final/$(DESIGN).spef
+	mv $(VIEW_WORK)/$(DESIGN).lef $@
+
+$(VIEW_DIR)/$(DESIGN).gds: $(BUILD)/final/$(DESIGN).gds
+	cp $< $@
+
+$(VIEW_DIR)/$(DESIGN).v: $(BUILD)/final/$(DESIGN).odb
+	cp $(BUILD)/final/$(DESIGN).v $@
+
+VIEW_FILES = $(VIEW_DIR)/$(DESIGN).lef $(VIEW_DIR)/$(DESIGN).gds $(VIEW_DIR)/$(DESIGN).v
+
+# ---------------------------------------------------------------------------
+# Read-back of the views
+# ---------------------------------------------------------------------------
+
+VIEW_CHECK = $(VIEW_WORK)/check
+
+# Abstract, one timing view and the stub top; at SS and FF also the model's port timing.
+define read_view
+	CHECK_REPORT=$(VIEW_CHECK)/views_$(1).txt CHECK_NETLIST=$(VIEW_DIR)/$(DESIGN).v CHECK_TECH_LEF=$(TECH_LEF) \
+	CHECK_LEF=$(VIEW_DIR)/$(DESIGN).lef CHECK_LIB=$(VIEW_DIR)/$(DESIGN)_$(1).lib CHECK_SDC=$(VIEW_DIR)/$(DESIGN)_func_$(1).sdc \
+	$(if $(filter ss ff,$(1)),CHECK_PORT_TIMING=$(VIEW_CHECK)/port_timing_model_$(1)) \
+	  $(LAYOUT_SCRIPT) scripts/read_views.tcl > $(VIEW_CHECK)/views_$(1).log 2>&1 || \
+	  { tail -20 $(VIEW_CHECK)/views_$(1).log; exit 1; }
+endef
+
+# One set of constraints on the final netlist with one corner's parasitics: $(1) corner, $(2) name, $(3) file.
+define read_constraints
+	CHECK_REPORT=$(VIEW_CHECK)/$(2)_$(1).txt CHECK_LIBS="$(VIEW_LIBS_$(1))" CHECK_NETLIST=$(VIEW_DIR)/$(DESIGN).v \
+	CHECK_SPEF=$(VIEW_DIR)/$(DESIGN)_$(1).spef CHECK_SDC=$(3) $(4) \
+	  $(LAYOUT_SCRIPT) scripts/read_constraints.tcl > $(VIEW_CHECK)/$(2)_$(1).log 2>&1 || \
+	  { tail -20 $(VIEW_CHECK)/$(2)_$(1).log; exit 1; }
+endef
+
+# Every view is read back: the written constraints against the block's own at each corner, and the SS and FF
+# models against the block's own timing at its ports, from the same constraints as the models.
+define read_corner
+	$(call read_view,$(1))
+	$(call read_constraints,$(1),written_func,$(VIEW_DIR)/$(DESIGN)_func_$(1).sdc)
+	$(call read_constraints,$(1),written_shift,$(VIEW_DIR)/$(DESIGN)_shift_$(1).sdc)
+	$(call read_constraints,$(1),block_func,$(FUNC_SDC))
+	$(call read_constraints,$(1),block_shift,$(SHIFT_SDC))
+endef
+
+.PHONY: views views-check
+views-check: $(VIEW_FILES)
+	rm -rf $(VIEW_CHECK)
+	@mkdir -p $(VIEW_CHECK)
+	$(call read_corner,ss)
+	$(call read_corner,tt)
+	$(call read_corner,ff)
+	$(call read_constraints,ss,block_model,$(VIEW_WORK)/func_model.sdc,CHECK_PORT_TIMING=$(VIEW_CHECK)/port_timing_block_ss)
+	$(call read_constraints,ff,block_model,$(VIEW_WORK)/func_model.sdc,CHECK_PORT_TIMING=$(VIEW_CHECK)/port_timing_block_ff)
+	python3 scripts/check_views.py --views $(VIEW_DIR) --check $(VIEW_CHECK) --design $(DESIGN) \
+	  --corners $(VIEW_CORNERS) --report $(VIEW_CHECK)/views_check.txt
+
+views: views-check
 
 # ---------------------------------------------------------------------------
 # Checks

@@ -9,18 +9,76 @@ Embroidery-PWE integration notes
 1. Block
 ========
 
-``pwe`` is one flat hard block in ASAP7 with its supply on the M9 mesh
-(nets ``VDD`` and ``VSS``). Signals route on M1 to M7 inside it, so the
-top may route over it on M8 and above only where the mesh leaves room.
-The block's own static drop is budgeted at 3% per rail with every macro
-active. The drop of the top's grid comes on top of it, so the top must
-keep its own share below the modem's total.
+``pwe`` is one flat hard block in ASAP7, 340.254 um wide and 228.150 um
+high, with 404 signal port bits on its four edges and its supply on an M9
+mesh. It holds 38 of the kit's fake memories. The ports, registers and
+link behaviour are specified in the interface document, and the clocks
+and modes in the specification, section 7.
 
-2. Clocks
+Figures below name the run they come from. Run 19 is the last whole
+sign-off run, and the views read-back took the views that ``make views``
+wrote from the same routed layout. Both will be redone on the released
+layout.
+
+2. Pins
+=======
+
+Every signal pin is a 0.024 um by 0.084 um shape on the block's edge. The
+pins by side and layer are listed below, with their span along the edge
+measured from the block's origin (views read-back of run 19).
+
+=====  =====  ===========================================================  ======  =================
+Side   Layer  Ports                                                        Bits    Span (um)
+=====  =====  ===========================================================  ======  =================
+west   M4     ``rx_data``, ``rx_valid``, ``rx_last``, ``clk_rx``,          132     y 118.66 to 139.03
+              ``rst_rx_n``
+east   M4     ``ho_data``, ``ho_valid``, ``ho_first``, ``ho_last``,        134     y 115.78 to 211.70
+              ``ho_ready``, ``clk_dmd``, ``rst_dmd_n``
+north  M5     ``axi_*``, ``cfg_irq``, ``cfg_phase``, ``clk_core``,         111     x 225.60 to 266.71
+              ``rst_core_n``, ``rst_cfg_n``
+south  M5     ``scan_in``, ``scan_out``, ``scan_en``, ``scan_mode``,       27      x 19.39 to 329.78
+              ``clk_scan``
+=====  =====  ===========================================================  ======  =================
+
+3. Supply and drop
+==================
+
+``VDD`` and ``VSS`` are the block's M9 straps. Each net has 16 straps,
+1.6 um wide, 21.6 um apart and 223.848 um long (y 2.151 to 225.999 um).
+The first ``VSS`` strap starts at x 3.36 um and the first ``VDD`` strap
+at x 6.56 um. The top feeds them from above, from the pad layer through
+V9. The block's drop below was measured with every strap fed along its
+whole length, so feed points spaced further apart fall to the top's
+share.
+
+The static drop limit is shared between the levels, because their drops
+add. The block takes the share listed below, measured from its M9 straps
+to its cells with every ring macro active.
+
+==============================  ==========  ====================================
+Figure                          Run 19      Limit
+==============================  ==========  ====================================
+Block drop, each rail           1.69%       3% of the supply (the block's share)
+Power, workload at TT           106.6 mW
+Power of the memories, TT       95.3 mW
+==============================  ==========  ====================================
+
+The top's own drop, from its supply to the M9 straps, must stay within
+the modem's budget less the block's 3%.
+
+4. Routing over the block
+=========================
+
+Signals inside the block route on M1 to M7, and M8 and M9 carry the mesh.
+The abstract blocks every layer from M1 to M9 over the whole block, so
+the top routes no signal across it. The pad layer above M9 is free, and
+the top reaches the supply straps from there.
+
+5. Clocks
 =========
 
-The top provides four clocks, listed below. ``clk_cfg`` is made inside
-the block and never appears at its pins.
+The top provides four clocks. ``clk_cfg`` is made inside the block from
+``clk_core`` divided by two and never appears at its pins.
 
 ==========  ============  ====================================================
 Port        Period        Source and use
@@ -31,37 +89,177 @@ clk_dmd     1,017.25 ps   demodulator, asynchronous to clk_core
 clk_scan    10,000 ps     tester, shift mode only
 ==========  ============  ====================================================
 
-The AXI4-Lite master runs on clk_cfg, which is clk_core divided by two.
-It takes the phase from ``cfg_phase``: a clk_core cycle with
-``cfg_phase`` high ends on a rising clk_cfg edge. The master drives and
-samples the AXI4-Lite signals on those clk_core edges only, and must keep
-the 780 ps budget measured from them.
+Every port budget counts from the mean clock arrival at the block's
+registers. The top must therefore clock its own registers that exchange
+data with the block at the mean insertion delay below after the clock
+edge at the block's clock pin, and balance the block's clock pins as
+sinks of that insertion. The insertion counts from the block's clock pin,
+root mux and gates included, with the sign-off's driver (BUFx4) ahead of
+the pin. The clock report of run 19 gives these figures, in ps.
 
-3. Resets and modes
+======  ========  ================  =========  =========
+Corner  Clock     Insertion range   Mean       Skew
+======  ========  ================  =========  =========
+SS      clk_core  281.5 to 345.5    309.5      64.0
+SS      clk_cfg   302.9 to 308.3    306.5      5.4
+SS      clk_rx    216.9 to 225.7    224.5      8.8
+SS      clk_dmd   175.8 to 179.5    178.1      3.7
+TT      clk_core  210.8 to 271.0    231.7      60.2
+TT      clk_cfg   219.3 to 223.7    221.8      4.4
+TT      clk_rx    170.2 to 177.7    176.5      7.6
+TT      clk_dmd   131.8 to 135.8    134.3      4.0
+FF      clk_core  174.0 to 233.8    190.9      59.9
+FF      clk_cfg   173.6 to 177.7    175.8      4.1
+FF      clk_rx    144.9 to 152.1    150.7      7.1
+FF      clk_dmd   108.2 to 112.8    111.2      4.6
+======  ========  ================  =========  =========
+
+The clk_cfg figures count from the ``clk_core`` pin. The timing views
+give the shortest and longest clock path into the block instead of the
+mean, and the shortest ``clk_core`` path ends at the root clock gates and
+the divider register (88 ps at SS), which are no sinks to balance
+against.
+
+6. AXI4-Lite master and cfg_phase
+=================================
+
+The AXI4-Lite slave runs on clk_cfg. The master runs on clk_core and
+takes the phase from ``cfg_phase``, which is high in the clk_core cycle
+that ends on a rising clk_cfg edge. The master launches and samples the
+AXI4-Lite signals only on the clk_core edges that end a cycle with
+``cfg_phase`` high, so each transfer between master and block has two
+clk_core periods (one clk_cfg period) and the 780 ps budget counts from
+those edges.
+
+The timing views relate the AXI4-Lite pins and ``cfg_irq`` to
+``clk_core``. Against the views, the top must time the paths between the
+master and these pins as two-cycle paths on clk_core (setup multicycle 2,
+hold multicycle 1). With the netlist and the written constraints, clk_cfg
+is defined inside the block and no exception is needed. ``cfg_phase``
+itself is an ordinary clk_core output with a budget of 40% of clk_core.
+What ``cfg_phase`` and clk_cfg do during a configuration reset is given
+in the interface document, section 6.
+
+7. Resets and modes
 ===================
 
-Each reset is active low, may assert at any time and is released
-synchronously inside the block. They are independent (interface
-document, section 6). ``scan_mode`` and ``scan_en`` must be low in
-functional mode and change only while the clocks are stopped.
+The four resets ``rst_core_n``, ``rst_cfg_n``, ``rst_rx_n`` and
+``rst_dmd_n`` are active low, may assert at any time and are released
+through synchronizers inside the block. What each does alone is specified
+in the interface document, section 6.
 
-4. Hand-off views
-=================
+The modes are set by two static pins, listed below with what the top
+must hold in each.
 
-The views that ``make`` builds for the top are listed below. Figures that
-rest on the fake memories' typical-only timing are estimates.
+=====  ===============  =============  ==========================================================
+Mode   ``scan_mode``    ``scan_en``    The top holds
+=====  ===============  =============  ==========================================================
+func   0                0              both pins low; ``clk_scan`` may stop
+shift  1                1              both pins high, ``clk_scan`` at 100 MHz or less, the
+                                       functional inputs steady
+=====  ===============  =============  ==========================================================
 
-============================  =================================================
-View                          File after ``make views``
-============================  =================================================
-Layout                        ``build/pwe/final/pwe.gds``
-Abstract                      ``build/pwe/views/pwe.lef``
-Timing, one file per corner   ``build/pwe/views/pwe_{ss,tt,ff}.lib``
-Netlist                       ``build/pwe/final/pwe.v``
-Parasitics                    ``build/pwe/final/pwe.spef``
-Constraints by mode           ``constraints/func.sdc``, ``constraints/shift.sdc``
-============================  =================================================
+The mode pins change only while every clock is stopped. In shift mode
+the four root muxes pass ``clk_scan`` to every tree and the synchronized
+resets are held inactive inside the block, so the functional clocks and
+resets have no effect.
 
-Each timing view is written in a session with one corner loaded, because
-with several loaded the fast view takes the slow clock-to-output and
-hides hold misses at the top.
+8. Scan
+=======
+
+Twelve chains run from ``scan_in[11:0]`` to ``scan_out[11:0]`` on the
+south edge. The chains of run 19 are listed below.
+
+==============================  ====================================================
+Figure                          Run 19
+==============================  ====================================================
+Chains                          12, of 1,153 (chains 8 to 11) and 1,154 flip-flops
+Lockup latches                  3 (chain 0, clk_rx to clk_core; chain 11, clk_core
+                                to clk_cfg and clk_cfg to clk_dmd)
+Chain polarity                  chains 8 to 11 invert from ``scan_in`` to ``scan_out``
+Shift hold, SS and FF           -186.6 and -153.0 ps, an open sign-off item
+==============================  ====================================================
+
+Chain 11 ends on a hand-off output register, so ``scan_out[11]`` toggles
+with ``ho_data`` in functional mode. The top must not use any
+``scan_out`` in functional mode.
+
+9. Port budgets
+===============
+
+The budgets of the specification are listed below. Each counts from the
+mean clock arrival at the block's registers (section 5), and every
+minimum delay is 0.
+
+=========  ==================  ========  ==================  ==================
+Interface  Ports               Clock     Input delay (max)   Output delay (max)
+=========  ==================  ========  ==================  ==================
+rx\_       samples             clk_rx    16,300 ps (50%)
+ho\_       hand-off link       clk_dmd   400 ps (40%)        400 ps (40%)
+axi\_      AXI4-Lite           clk_cfg   780 ps (55%)        780 ps (55%)
+cfg_irq    interrupt           clk_cfg                       567.4 ps (40%)
+cfg_phase  divider phase       clk_core                      283.7 ps (40%)
+scan\_     chains, func mode   clk_core  283.7 ps (40%)      283.7 ps (40%)
+scan\_     chains, shift mode  clk_scan  4,000 ps (40%)      4,000 ps (40%)
+=========  ==================  ========  ==================  ==================
+
+The block's own timing at its ports is listed below, with every port
+delay at zero against the clock at the block's pin (views read-back of
+run 19, in ps). Setup and hold are the times before and after the clock
+edge for which an input must be stable, taken at SS and FF. The
+clock-to-output figures are the latest at SS and the earliest at FF. The
+AXI4-Lite and ``cfg_`` figures count from a ``clk_core`` edge.
+
+=========  ========  ========  ===================  ===================
+Interface  Setup     Hold      Clock-to-output      Clock-to-output
+           SS        FF        longest, SS          shortest, FF
+=========  ========  ========  ===================  ===================
+rx\_       245.9     118.5
+ho\_       269.2     56.6      559.3                221.3
+axi\_      201.9     150.5     788.9                300.4
+cfg\_                          742.3                264.5
+=========  ========  ========  ===================  ===================
+
+10. Views
+=========
+
+``make views`` writes the views below into ``build/pwe/views`` from the
+final layout and reads every one of them back (``make views-check`` runs
+the read-back alone). Each timing view and each set of constraints is
+written in a session with that corner alone loaded.
+
+====================  ==================================  ===========================================
+View                  Files                               Estimated or left out
+====================  ==================================  ===========================================
+Layout                ``pwe.gds``                         the 38 memories are empty cells, since the
+                                                          kit's fake memories have no layout
+Abstract              ``pwe.lef``                         antenna figures of the pins
+Netlist               ``pwe.v``                           none
+Timing, func mode     ``pwe_ss.lib``, ``pwe_tt.lib``,     memory timing, from typical-only views with
+                      ``pwe_ff.lib``                      a 10% derate at every corner
+Parasitics            ``pwe_ss.spef``, ``pwe_tt.spef``,   the kit has one set of extraction rules,
+                      ``pwe_ff.spef``                     so the three carry the same wires
+Constraints           ``pwe_func_{ss,tt,ff}.sdc``,        none
+                      ``pwe_shift_{ss,tt,ff}.sdc``
+====================  ==================================  ===========================================
+
+The timing views hold setup and hold checks with the block's derates
+already in them, but their delay arcs carry no derate. The top must
+derate the block's instance by 5% early and late, as it does every cell.
+Without the derate, the views make the outputs at SS up to 37 ps faster
+at their latest and up to 30 ps slower at their earliest than they are,
+which is optimistic for both setup and hold at the top. With it, they
+stay within 1.1 ps of the block's own timing (views read-back of
+run 19).
+
+The constraints are written from the block's own, one file for each mode
+and corner, with every port delay as a number and no file read from
+outside. A port delay counts from the clock edge at the block's clock
+pin and includes the block's insertion at that corner. Delays against
+clk_cfg count from its edge at the divider buffer's output
+(``u_clkctl.u_div_buf/Y``), where it is defined. The driving cells and
+loads are those of the block's sign-off, for the top to replace. Inputs
+time exactly as with the block's own constraints. Outputs time up to
+40 ps more pessimistically (views read-back of run 19), because a number
+cannot take the credit for the clock path that an output register shares
+with the register that the block's own constraints count from.

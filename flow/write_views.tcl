@@ -8,19 +8,10 @@ foreach lib $::env(VIEW_LIBS) {
 read_db $::env(STAGE_DB)
 
 # ---------------------------------------------------------------------------
-# Constraints
-# ---------------------------------------------------------------------------
-
-set ::clock_tree_built 1
-read_sdc $::env(VIEW_SDC)
-
-# The top drives the clock ports itself, so their driving cell stays out of every arc of the model.
-set_drive 0 [get_ports {clk_core clk_rx clk_dmd clk_scan}]
-
-# ---------------------------------------------------------------------------
 # Parasitics
 # ---------------------------------------------------------------------------
 
+# The kit has one set of extraction rules, so every corner's file carries the same wires.
 source $::env(PLATFORM_DIR)/setRC.tcl
 source $::env(VIEW_RC)
 extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
@@ -28,10 +19,32 @@ write_spef $::env(VIEW_SPEF)
 read_spef $::env(VIEW_SPEF)
 
 # ---------------------------------------------------------------------------
+# Constraints
+# ---------------------------------------------------------------------------
+
+# The functional constraints without set_driving_cell, so that no clock port driver enters the model's arcs.
+set ::clock_tree_built 1
+read_sdc $::env(VIEW_SDC)
+
+# ---------------------------------------------------------------------------
 # Views
 # ---------------------------------------------------------------------------
 
 write_timing_model -library_name pwe_$::env(VIEW_CORNER) $::env(VIEW_LIB)
+
+# The memories have typical views only, so every corner's model is an estimate. The file says so itself.
+set stream [open $::env(VIEW_LIB)]
+set text [read $stream]
+close $stream
+set note "memories timed from typical-only views with a 10% derate: an estimate"
+set count [regsub {comment : "[^"]*";} $text "comment : \"$note\";" text]
+if {$count != 1} {
+  error "write_views: no library comment in $::env(VIEW_LIB)"
+}
+set stream [open $::env(VIEW_LIB) w]
+puts -nonewline $stream $text
+close $stream
+
 if {[info exists ::env(VIEW_LEF)]} {
   write_abstract_lef -bloat_occupied_layers $::env(VIEW_LEF)
 }
