@@ -116,13 +116,12 @@ fi
 # Job
 # ---------------------------------------------------------------------------
 
-# An x of the RTL (a read past the end of a table, a default arm) may take any value in the netlist, as
-# synthesis was free to choose one; without x the stricter rule holds.
+# The netlist has to agree whatever an x of the reference holds (golden_x free). The reference's own x, such
+# as an unreachable default of a parallel case, are listed in the log for the reader.
 golden_x=free
 if grep -qE '^(x|undriven|full_case|parallel_case) ' "$work/in/findings.txt"; then
-  golden_x=dont_care
-  echo "eqcheck.sh: golden_x dont_care for $(grep -cE '^(x|undriven|full_case|parallel_case) ' \
-    "$work/in/findings.txt") findings of the reference"
+  echo "eqcheck.sh: the reference has these findings, proved with golden_x free:"
+  grep -E '^(x|undriven|full_case|parallel_case) ' "$work/in/findings.txt" | sed 's/^/  /'
 fi
 
 cd "$work"
