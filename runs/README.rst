@@ -42,9 +42,18 @@ Run   Design   Stage reached                    WNS (ps)   TNS (ps)   Hold WNS  
 17    1 lane   GDS, whole sign-off              8.1        0.0        6.8       0         0        13,640    2026-12-22-first-signoff
 18    1 lane   route, shift hold after tree     11.2       0.0        4.0       0         0        n/a       2026-12-22-first-signoff
 19    1 lane   GDS, whole sign-off              5.8        0.0        3.3       0         0        13,617    2026-12-22-final-signoff
+20    1 lane   GDS, scan delays, eco stage      -2.3       n/a        6.8       0         n/a      n/a       2026-12-22-closure
+21    1 lane   GDS, delays sized by hold miss   -7.0       -14.5      7.9       0         n/a      n/a       2026-12-22-closure
+22    1 lane   GDS, functional hold at FF       -7.2       -35.8      7.2       0         n/a      n/a       2026-12-22-closure
+23    1 lane   GDS, routed setup round          18.2       0.0        6.5       0         n/a      n/a       2026-12-22-closure
+24    1 lane   GDS, setup round, failing paths  7.3        0.0        7.2       0         n/a      n/a       2026-12-22-closure
+25    1 lane   GDS, gated branches balanced     11.3       0.0        7.7       0         0        13,724    2026-12-22-closure
 ====  =======  ===============================  =========  =========  ========  ========  =======  ========  ==========================================
 
-Runs 17 to 19 are the repository's RTL with scan chains stitched. Run 18
+Runs 20 to 25 are the RTL of the freeze with the estimator's sequence tables
+defined in full, built with eight threads; their final-report WNS and TNS are
+the clk_core group's, and the sign-off checks that ran on them are in their
+record. Runs 17 to 19 are the repository's RTL with scan chains stitched. Run 18
 failed its routed checks on 148 unconstrained pins of two channel-store
 macros, whose clock had been copied through an inverter. Its setup and hold
 figures are from the routed checks, and those of run 19 from the final
