@@ -195,23 +195,141 @@ below.
 6. Resets
 =========
 
-A reset of one domain alone behaves as follows. No port accepts a
-transfer while the logic behind it is in reset: ``axi_awready``,
-``axi_wready`` and ``axi_arready`` are low while the clk_cfg logic is in
-reset, and ``ho_valid`` is low while the clk_dmd logic is in reset.
+Each clock domain has its own active-low reset input. ``rst_rx_n`` and
+``rst_dmd_n`` act at once and are released through two flip-flops on their
+own clocks. ``rst_core_n`` and ``rst_cfg_n`` are first synchronized on the
+ungated clk_core, because clk_core and clk_cfg exchange the arm command,
+the configuration, status and events over timed paths. Before either of
+these two resets acts inside the block, the other domain stops taking
+commands from the domain that goes into reset and isolates the signals
+that come from it. No flip-flop then samples a signal that the reset
+changes, and no configuration copy is taken from registers that are being
+reset. The isolation is lifted one clk_core cycle after the synchronized
+release.
 
-* ``rst_core_n``: capture, replay and hand-off stop and return to idle.
-  The AXI4-Lite port keeps working. ``STATUS.CORE_RESET`` is high until the
-  core's reset has been released and synchronized into clk_cfg, and
-  during that time a write of ``CTRL`` answers SLVERR and arms nothing.
-  The ``RES_`` registers read zero, and the other registers keep their
-  values. The hand-off FIFO is emptied on
-  both sides. A word that the clk_dmd side already presents stays until
-  it is taken. The next message starts with a header.
+No port accepts a transfer while the logic behind it is in reset:
+``axi_awready``, ``axi_wready`` and ``axi_arready`` are low while the
+clk_cfg port logic is in reset, and ``ho_valid`` is low while the clk_dmd
+logic is in reset.
+
+6.1 Reset pulse
+---------------
+
+``rst_core_n`` and ``rst_cfg_n`` must each be held low for at least four
+clk_core cycles while clk_core runs, at power-on as well. The block asserts
+them inside only after synchronizing them, at the third rising clk_core
+edge after the fall, or the fourth when the input falls close to an edge.
+A shorter pulse, or one while clk_core is stopped, can be missed or take
+effect in part. Every clk_cfg flip-flop takes the reset through its
+asynchronous reset pin, from the input or from the clk_core side, so a
+configuration reset takes effect although it stops the divider and with
+it clk_cfg.
+
+6.2 Sequence
+------------
+
+The steps of the two synchronized resets are listed below. Edge ``n`` is
+the ``n``-th rising clk_core edge after the reset input changes. When the
+input changes within the setup and hold window of edge 1, every step from
+edge 2 on comes one edge later.
+
+=======  ============================================  ============================================
+Edge     ``rst_core_n`` falls                          ``rst_cfg_n`` falls
+=======  ============================================  ============================================
+at once  no effect                                     port logic, ``EVENT`` and ``cfg_irq`` reset,
+                                                       ``cfg_phase`` low
+2        request synchronized, the clk_cfg side        request synchronized, the core takes no arm
+         isolates the core                             command
+3        core logic in reset                           configuration registers in reset, last
+                                                       rising clk_cfg edge
+=======  ============================================  ============================================
+
+The release follows the steps below, with edges counted from the rise of
+the input.
+
+=======  ============================================  ============================================
+Edge     ``rst_core_n`` rises                          ``rst_cfg_n`` rises
+=======  ============================================  ============================================
+2        release synchronized
+4                                                      release synchronized
+5        core logic released
+6        isolation lifted                              first rising clk_cfg edge
+7                                                      configuration registers released
+8                                                      isolation lifted, the core takes arm
+                                                       commands again
+=======  ============================================  ============================================
+
+clk_cfg has no rising edge after edge 3 of the fall until edge 6 of the
+release, and ``cfg_phase`` is low from the fall until the clk_core cycle
+that ends on edge 6 of the release, in which it is high. The
+configuration registers thus see one clk_cfg edge while still in reset.
+
+6.3 AXI4-Lite port in a core reset
+----------------------------------
+
+The port keeps working through a core reset. While the clk_cfg side
+isolates the core, an accepted transfer is answered as follows:
+
+* a write of ``CTRL`` answers SLVERR and arms nothing;
+* ``STATUS`` reads ``0x00000008`` (``CORE_RESET`` alone);
+* ``RES_DELAY``, ``RES_FREQ`` and ``RES_COUNT`` read zero;
+* every other register is read and written as usual and answers OKAY.
+
+The core sets no ``EVENT`` bit during the isolation, and ``cfg_irq``
+follows the bits already set. The edges at which a transfer sees the
+isolation are given below. Edge ``k`` is the ``k``-th rising clk_cfg edge
+after the change of ``rst_core_n``, and a transfer counts at the edge on
+which its handshake completes.
+
+=====================================================  =============
+Transfer accepted                                      Sees
+=====================================================  =============
+before ``rst_core_n`` falls                            the core
+at edge 1 or 2 after the fall                          either
+from edge 3 after the fall to edge 2 after the rise    the isolation
+at edge 3 or 4 after the rise                          either
+from edge 5 after the rise on                          the core
+=====================================================  =============
+
+In the first clk_cfg cycle after ``rst_core_n`` rises the master
+therefore still sees the core in reset: a write of ``CTRL`` answers SLVERR
+and ``STATUS`` reads ``0x00000008``. A ``CTRL`` write answered OKAY before
+the isolation can arm capture, and the core reset then ends that capture,
+so the core is idle after every core reset. A core event raised at edge 1
+of the fall or later can be lost.
+
+6.4 AXI4-Lite port in a configuration reset
+-------------------------------------------
+
+When ``rst_cfg_n`` falls, the port logic is reset at once: ``axi_awready``,
+``axi_wready``, ``axi_arready``, ``axi_bvalid``, ``axi_rvalid``, ``cfg_irq``
+and ``cfg_phase`` fall. A response that the master has not taken is
+dropped. A transfer whose handshake meets the fall of ``rst_cfg_n`` may or
+may not take effect, since the master is reset by the same input.
+``EVENT``, ``IRQ_EN`` and the configuration registers return to their reset
+values.
+
+After the rise, rising clk_cfg edges are counted from the restart at edge
+6, which is clk_cfg edge 1. The ready outputs stay low through clk_cfg edge
+4, and a transfer that the master presents from the start is accepted at
+clk_cfg edge 5. A write then answers OKAY, and a read returns the reset
+value of a read-write register.
+
+6.5 Effect of each reset
+------------------------
+
+A reset of one domain alone has the effects below.
+
+* ``rst_core_n``: capture, replay and hand-off stop and return to idle. The
+  hand-off FIFO is emptied on both sides. A word that the clk_dmd side
+  already presents stays until it is taken. The next message starts with
+  a header. The registers keep their values, and the ``RES_`` registers
+  read zero from then on.
 * ``rst_cfg_n``: the read-write registers and ``EVENT`` return to their
-  reset values and ``cfg_irq`` falls. The divider stops, so clk_cfg and ``cfg_phase`` stop
-  until the reset is released. A running capture and replay continue with
-  the configuration copied at their arm, and their events are lost.
+  reset values and ``cfg_irq`` falls. The divider stops, so clk_cfg and
+  ``cfg_phase`` stop until the reset is released. A running capture and
+  replay continue with the configuration copied at their arm, and the
+  events that they raise while the clk_cfg logic is in reset are lost.
 * ``rst_rx_n``: the clk_rx sample register clears. If capture is armed it
   ends with ``RX_RESET`` and no replay starts.
 * ``rst_dmd_n``: the clk_dmd side of the FIFO and the output register

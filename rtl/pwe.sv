@@ -67,6 +67,7 @@ module pwe
   logic clk_dmd_tree;
   logic rst_core_sync_n;
   logic rst_cfg_sync_n;
+  logic rst_config_sync_n;
   logic rst_rx_sync_n;
   logic rst_dmd_sync_n;
 
@@ -75,33 +76,38 @@ module pwe
   logic replay_active;
   logic [6:0] event_strobe;
   logic [6:0] event_level;
+  logic       core_isolate;
+  logic       cfg_isolate;
 
   pwe_clkctl u_clkctl (
-    .clk_core        (clk_core),
-    .clk_rx          (clk_rx),
-    .clk_dmd         (clk_dmd),
-    .clk_scan        (clk_scan),
-    .scan_mode       (scan_mode),
-    .rst_core_n      (rst_core_n),
-    .rst_cfg_n       (rst_cfg_n),
-    .rst_rx_n        (rst_rx_n),
-    .rst_dmd_n       (rst_dmd_n),
-    .ring_wake       (ring_wake),
-    .replay_wake     (replay_wake),
-    .replay_active   (replay_active),
-    .event_strobe    (event_strobe),
-    .event_level     (event_level),
-    .clk_aon         (clk_aon),
-    .clk_ring        (clk_ring),
-    .clk_replay      (clk_replay),
-    .clk_cfg         (clk_cfg),
-    .clk_rx_tree     (clk_rx_tree),
-    .clk_dmd_tree    (clk_dmd_tree),
-    .rst_core_sync_n (rst_core_sync_n),
-    .rst_cfg_sync_n  (rst_cfg_sync_n),
-    .rst_rx_sync_n   (rst_rx_sync_n),
-    .rst_dmd_sync_n  (rst_dmd_sync_n),
-    .cfg_phase       (cfg_phase)
+    .clk_core          (clk_core),
+    .clk_rx            (clk_rx),
+    .clk_dmd           (clk_dmd),
+    .clk_scan          (clk_scan),
+    .scan_mode         (scan_mode),
+    .rst_core_n        (rst_core_n),
+    .rst_cfg_n         (rst_cfg_n),
+    .rst_rx_n          (rst_rx_n),
+    .rst_dmd_n         (rst_dmd_n),
+    .ring_wake         (ring_wake),
+    .replay_wake       (replay_wake),
+    .replay_active     (replay_active),
+    .event_strobe      (event_strobe),
+    .event_level       (event_level),
+    .clk_aon           (clk_aon),
+    .clk_ring          (clk_ring),
+    .clk_replay        (clk_replay),
+    .clk_cfg           (clk_cfg),
+    .clk_rx_tree       (clk_rx_tree),
+    .clk_dmd_tree      (clk_dmd_tree),
+    .rst_core_sync_n   (rst_core_sync_n),
+    .rst_cfg_sync_n    (rst_cfg_sync_n),
+    .rst_config_sync_n (rst_config_sync_n),
+    .rst_rx_sync_n     (rst_rx_sync_n),
+    .rst_dmd_sync_n    (rst_dmd_sync_n),
+    .core_isolate      (core_isolate),
+    .cfg_isolate       (cfg_isolate),
+    .cfg_phase         (cfg_phase)
   );
 
   // -------------------------------------------------------------------------
@@ -122,37 +128,38 @@ module pwe
   logic [15:0]        handoff_count;
 
   pwe_regs u_regs (
-    .clk         (clk_cfg),
-    .rst_n       (rst_cfg_sync_n),
-    .axi_awaddr  (axi_awaddr),
-    .axi_awvalid (axi_awvalid),
-    .axi_awready (axi_awready),
-    .axi_wdata   (axi_wdata),
-    .axi_wstrb   (axi_wstrb),
-    .axi_wvalid  (axi_wvalid),
-    .axi_wready  (axi_wready),
-    .axi_bresp   (axi_bresp),
-    .axi_bvalid  (axi_bvalid),
-    .axi_bready  (axi_bready),
-    .axi_araddr  (axi_araddr),
-    .axi_arvalid (axi_arvalid),
-    .axi_arready (axi_arready),
-    .axi_rdata   (axi_rdata),
-    .axi_rresp   (axi_rresp),
-    .axi_rvalid  (axi_rvalid),
-    .axi_rready  (axi_rready),
-    .cfg         (cfg_live),
-    .cmd_arm     (cmd_arm),
-    .core_rst_n  (rst_core_sync_n),
-    .st_armed    (capture_armed),
-    .st_replay   (replay_busy),
-    .st_handoff  (handoff_busy),
-    .event_level (event_level),
-    .res_delay   (solver_delay),
-    .res_shift   (solver_shift),
-    .res_dinc    (solver_dinc),
-    .res_count   (handoff_count),
-    .irq         (cfg_irq)
+    .clk          (clk_cfg),
+    .rst_n        (rst_cfg_sync_n),
+    .rst_config_n (rst_config_sync_n),
+    .axi_awaddr   (axi_awaddr),
+    .axi_awvalid  (axi_awvalid),
+    .axi_awready  (axi_awready),
+    .axi_wdata    (axi_wdata),
+    .axi_wstrb    (axi_wstrb),
+    .axi_wvalid   (axi_wvalid),
+    .axi_wready   (axi_wready),
+    .axi_bresp    (axi_bresp),
+    .axi_bvalid   (axi_bvalid),
+    .axi_bready   (axi_bready),
+    .axi_araddr   (axi_araddr),
+    .axi_arvalid  (axi_arvalid),
+    .axi_arready  (axi_arready),
+    .axi_rdata    (axi_rdata),
+    .axi_rresp    (axi_rresp),
+    .axi_rvalid   (axi_rvalid),
+    .axi_rready   (axi_rready),
+    .cfg          (cfg_live),
+    .cmd_arm      (cmd_arm),
+    .core_isolate (core_isolate),
+    .st_armed     (capture_armed),
+    .st_replay    (replay_busy),
+    .st_handoff   (handoff_busy),
+    .event_level  (event_level),
+    .res_delay    (solver_delay),
+    .res_shift    (solver_shift),
+    .res_dinc     (solver_dinc),
+    .res_count    (handoff_count),
+    .irq          (cfg_irq)
   );
 
   // -------------------------------------------------------------------------
@@ -183,6 +190,7 @@ module pwe
     .clk_ring      (clk_ring),
     .rst_core_n    (rst_core_sync_n),
     .cmd_arm       (cmd_arm),
+    .cfg_isolate   (cfg_isolate),
     .arm_event     (arm_event),
     .arm_accept    (arm_accept),
     .ring_wake     (ring_wake),

@@ -19,6 +19,7 @@ module pwe_capture
 
   // arm command from the register block, one clk_cfg cycle
   input  logic              cmd_arm,
+  input  logic              cfg_isolate,
   output logic              arm_event,
   input  logic              arm_accept,
 
@@ -70,8 +71,8 @@ module pwe_capture
   logic toggle_seen;
   logic rx_event;
   logic rx_running;
-  logic arm_command_q;
-  logic arm_command_q2;
+  logic arm_synced;
+  logic arm_seen;
 
   pwe_sync u_toggle_sync (
     .clk   (clk_aon),
@@ -88,15 +89,22 @@ module pwe_capture
     .q     (rx_running)
   );
 
+  // The configuration reset clears the arm command at any time, so it
+  // passes a synchronizer although clk_cfg is derived from clk_core.
+  pwe_sync u_arm_sync (
+    .clk   (clk_aon),
+    .rst_n (rst_core_n),
+    .d     (cmd_arm),
+    .q     (arm_synced)
+  );
+
   always_ff @(posedge clk_aon or negedge rst_core_n) begin
     if (!rst_core_n) begin
-      toggle_seen    <= 1'b0;
-      arm_command_q  <= 1'b0;
-      arm_command_q2 <= 1'b0;
+      toggle_seen <= 1'b0;
+      arm_seen    <= 1'b0;
     end else begin
-      toggle_seen    <= toggle_synced;
-      arm_command_q  <= cmd_arm;
-      arm_command_q2 <= arm_command_q;
+      toggle_seen <= toggle_synced;
+      arm_seen    <= arm_synced;
     end
   end
 
@@ -104,7 +112,8 @@ module pwe_capture
   // sample. Its data and last flag are then zero, and the reset, seen in the
   // same or the next cycle, aborts the capture, so no replay starts on it.
   assign rx_event  = toggle_synced ^ toggle_seen;
-  assign arm_event = arm_command_q & ~arm_command_q2;
+  // no arm command is taken while the configuration reset is under way
+  assign arm_event = arm_synced & ~arm_seen & ~cfg_isolate;
 
   // -------------------------------------------------------------------------
   // Ring side: arming, write slot, word count

@@ -35,8 +35,13 @@ module pwe_clkctl
   // synchronized resets
   output logic       rst_core_sync_n,
   output logic       rst_cfg_sync_n,
+  output logic       rst_config_sync_n,
   output logic       rst_rx_sync_n,
   output logic       rst_dmd_sync_n,
+
+  // isolation of the clk_core and clk_cfg crossings
+  output logic       core_isolate,
+  output logic       cfg_isolate,
 
   output logic       cfg_phase
 );
@@ -105,26 +110,85 @@ module pwe_clkctl
   );
 
   // -------------------------------------------------------------------------
-  // Reset synchronizers
+  // Core reset
   // -------------------------------------------------------------------------
 
-  logic rst_div_sync_n;
+  // The request is synchronized before it acts. The clk_cfg side isolates
+  // the core from the synchronized request on, and the core logic is reset
+  // one cycle later, because a path through a reset pin is not timed.
+  logic core_request_synced;
+  logic core_request_n;
+  logic core_lead_n;
+  logic core_ready;
+
+  pwe_sync u_rst_core_request (
+    .clk   (clk_aon),
+    .rst_n (1'b1),
+    .d     (rst_core_n),
+    .q     (core_request_synced)
+  );
+
+  assign core_request_n = core_request_synced | scan_mode;
+
+  always_ff @(posedge clk_aon) begin
+    core_lead_n <= core_request_n;
+    core_ready  <= core_request_n & rst_core_sync_n;
+  end
 
   pwe_reset_sync u_rst_core (
     .clk        (clk_aon),
-    .rst_n      (rst_core_n),
+    .rst_n      (core_lead_n),
     .scan_mode  (scan_mode),
     .rst_sync_n (rst_core_sync_n)
   );
 
-  // The divider's reset is released on the ungated core clock, because
-  // clk_cfg does not run until the divider does.
+  // lifted one cycle after the release
+  assign core_isolate = ~(core_request_n & core_ready);
+
+  // -------------------------------------------------------------------------
+  // Configuration reset
+  // -------------------------------------------------------------------------
+
+  // The port logic and cfg_phase take the reset at once. The request for
+  // the rest passes a second synchronizer, after which the core stops
+  // taking arm commands. One cycle later the configuration registers are
+  // reset from this side, because clk_cfg stops with them. They are
+  // released one clk_cfg edge after the divider restarts, so that they take
+  // their reset value on a clock edge as well and do not depend on a
+  // falling reset edge alone.
+  logic phase_release_n;
+  logic cfg_request_synced;
+  logic cfg_request_n;
+  logic cfg_lead_n;
+  logic cfg_restart_n;
+  logic config_hold_n;
+  logic cfg_ready;
+
   pwe_reset_sync u_rst_div (
     .clk        (clk_aon),
     .rst_n      (rst_cfg_n),
     .scan_mode  (scan_mode),
-    .rst_sync_n (rst_div_sync_n)
+    .rst_sync_n (phase_release_n)
   );
+
+  pwe_sync u_rst_cfg_request (
+    .clk   (clk_aon),
+    .rst_n (1'b1),
+    .d     (phase_release_n),
+    .q     (cfg_request_synced)
+  );
+
+  assign cfg_request_n = cfg_request_synced | scan_mode;
+
+  always_ff @(posedge clk_aon) begin
+    cfg_lead_n    <= cfg_request_n;
+    cfg_restart_n <= cfg_lead_n;
+    config_hold_n <= cfg_request_n & cfg_restart_n;
+    cfg_ready     <= cfg_request_n & config_hold_n;
+  end
+
+  assign rst_config_sync_n = config_hold_n | scan_mode;
+  assign cfg_isolate       = ~(cfg_request_n & cfg_ready);
 
   pwe_reset_sync u_rst_cfg (
     .clk        (clk_cfg),
@@ -132,6 +196,10 @@ module pwe_clkctl
     .scan_mode  (scan_mode),
     .rst_sync_n (rst_cfg_sync_n)
   );
+
+  // -------------------------------------------------------------------------
+  // Receive and demodulator resets
+  // -------------------------------------------------------------------------
 
   pwe_reset_sync u_rst_rx (
     .clk        (clk_rx_tree),
@@ -151,14 +219,12 @@ module pwe_clkctl
   // Divide by two
   // -------------------------------------------------------------------------
 
+  // The divider stops and starts through its data input, never through a
+  // reset, so clk_cfg has no shortened pulse.
   logic cfg_divider;
 
-  always_ff @(posedge clk_aon or negedge rst_div_sync_n) begin
-    if (!rst_div_sync_n) begin
-      cfg_divider <= 1'b0;
-    end else begin
-      cfg_divider <= ~cfg_divider;
-    end
+  always_ff @(posedge clk_aon) begin
+    cfg_divider <= cfg_lead_n & ~cfg_divider;
   end
 
   // generated clock clk_cfg is defined on this buffer's output
@@ -168,19 +234,20 @@ module pwe_clkctl
   );
 
   // The divider is clocked early as the source of clk_cfg, so the port
-  // takes the phase from a copy of it on an ordinary leaf of the tree.
-  logic phase_divider;
+  // takes the phase from a flip-flop on an ordinary leaf of the tree. It
+  // runs one cycle ahead of the divider, high in the cycle that ends on a
+  // rising clk_cfg edge, and drives cfg_phase alone for the port budget.
+  logic phase_flag;
 
-  always_ff @(posedge clk_aon or negedge rst_div_sync_n) begin
-    if (!rst_div_sync_n) begin
-      phase_divider <= 1'b0;
+  always_ff @(posedge clk_aon or negedge phase_release_n) begin
+    if (!phase_release_n) begin
+      phase_flag <= 1'b0;
     end else begin
-      phase_divider <= ~phase_divider;
+      phase_flag <= cfg_request_n & ~phase_flag;
     end
   end
 
-  // clk_cfg rises at the edge that sets the divider
-  assign cfg_phase = rst_div_sync_n & ~phase_divider;
+  assign cfg_phase = phase_flag;
 
   // -------------------------------------------------------------------------
   // Event stretchers

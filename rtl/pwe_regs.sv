@@ -7,6 +7,7 @@ module pwe_regs
 (
   input  logic               clk,
   input  logic               rst_n,
+  input  logic               rst_config_n,
 
   // AXI4-Lite slave
   input  logic [11:0]        axi_awaddr,
@@ -32,7 +33,7 @@ module pwe_regs
   output logic               cmd_arm,
 
   // core state, sampled on clk_cfg
-  input  logic               core_rst_n,
+  input  logic               core_isolate,
   input  logic               st_armed,
   input  logic               st_replay,
   input  logic               st_handoff,
@@ -89,23 +90,32 @@ module pwe_regs
   endfunction
 
   // -------------------------------------------------------------------------
-  // Core reset status
+  // Core isolation
   // -------------------------------------------------------------------------
 
-  logic core_running;
-  logic core_reset;
+  // The isolation rises one clk_core cycle before the core reset asserts
+  // and falls one cycle after its release, so these masks keep every core
+  // signal that the reset changes away from the clk_cfg flip-flops.
+  logic               armed_seen;
+  logic               replay_seen;
+  logic               handoff_seen;
+  logic [6:0]         events_seen;
+  logic signed [15:0] delay_seen;
+  logic signed [15:0] shift_seen;
+  logic signed [31:0] dinc_seen;
+  logic [15:0]        count_seen;
 
-  pwe_sync #(.WIDTH(1)) u_core_reset_sync (
-    .clk   (clk),
-    .rst_n (rst_n),
-    .d     (core_rst_n),
-    .q     (core_running)
-  );
-
-  assign core_reset = !core_running;
+  assign armed_seen   = st_armed & !core_isolate;
+  assign replay_seen  = st_replay & !core_isolate;
+  assign handoff_seen = st_handoff & !core_isolate;
+  assign events_seen  = event_level & {7{!core_isolate}};
+  assign delay_seen   = core_isolate ? 16'sd0 : res_delay;
+  assign shift_seen   = core_isolate ? 16'sd0 : res_shift;
+  assign dinc_seen    = core_isolate ? 32'sd0 : res_dinc;
+  assign count_seen   = core_isolate ? 16'd0 : res_count;
 
   // The port opens one cycle after reset so that the first decoded write
-  // already sees the synchronized core reset state.
+  // already sees the core isolation.
   logic port_open;
 
   always_ff @(posedge clk or negedge rst_n) begin
@@ -181,7 +191,7 @@ module pwe_regs
 
   assign write_index  = write_address[11:2];
   assign write_mapped = mapped(write_address);
-  assign write_error  = !write_mapped || (write_index == A_CTRL && core_reset);
+  assign write_error  = !write_mapped || (write_index == A_CTRL && core_isolate);
   assign write_do     = write_accept && !write_error;
 
   // -------------------------------------------------------------------------
@@ -206,16 +216,16 @@ module pwe_regs
     value = '0;
     case (index)
       A_ID:        value = ID_VALUE;
-      A_STATUS:    value = {28'd0, core_reset, st_handoff, st_replay, st_armed};
+      A_STATUS:    value = {28'd0, core_isolate, handoff_seen, replay_seen, armed_seen};
       A_EVENT:     value = {25'd0, event_q};
       A_IRQ_EN:    value = {25'd0, irq_en_q};
       A_CELL:      value = {22'd0, n_id_q};
       A_NCO_INC:   value = nco_inc_q;
       A_FILTER:    value = {12'd0, ho_shift_q, 4'd0, prod_shift_q, 5'd0, mu_q};
       A_GUARD:     value = {23'd0, guard_q};
-      A_RES_DELAY: value = {res_shift, res_delay};
-      A_RES_FREQ:  value = res_dinc;
-      A_RES_COUNT: value = {16'd0, res_count};
+      A_RES_DELAY: value = {shift_seen, delay_seen};
+      A_RES_FREQ:  value = dinc_seen;
+      A_RES_COUNT: value = {16'd0, count_seen};
       default: begin
         for (int s = 0; s < 4; s++) begin
           if (index == A_WIN0 + 10'(s)) begin
@@ -239,8 +249,11 @@ module pwe_regs
     write_value = merge(register_value(write_index), write_data, write_strobe);
   end
 
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
+  // The configuration registers take their reset from the clk_core side,
+  // after the core has stopped taking arm commands, so that no copy of them
+  // is taken while they change.
+  always_ff @(posedge clk or negedge rst_config_n) begin
+    if (!rst_config_n) begin
       irq_en_q     <= '0;
       n_id_q       <= '0;
       nco_inc_q    <= '0;
@@ -323,7 +336,7 @@ module pwe_regs
                        (write_data[6:0] & {7{write_strobe[0]}}) : 7'd0;
 
   // a core event in the clearing cycle wins
-  assign event_next = (event_q & ~event_clear) | event_level;
+  assign event_next = (event_q & ~event_clear) | events_seen;
 
   assign irq_en_next = (write_do && write_index == A_IRQ_EN) ?
                        write_value[6:0] : irq_en_q;
