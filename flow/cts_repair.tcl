@@ -200,14 +200,16 @@ set branch_pins [dict create]
 foreach gate $gates {
   dict set branch_pins $gate [branch_flops $gate]
 }
+# A BUFx12f on a branch root delays it by about 12 ps at the slow corner; the measured step replaces that.
 set branch_buffers 0
-set step 0.0
+set step 12.0
 while {$branch_buffers < 6} {
   set ring   [mean_arrival [dict get $branch_pins u_clkctl.u_gate_ring.u_cell]]
   set replay [mean_arrival [dict get $branch_pins u_clkctl.u_gate_replay.u_cell]]
   puts [format "cts_repair: ring branch %.1f ps, replay branch %.1f ps" $ring $replay]
+  if {abs($ring - $replay) < 0.5 * $step} break
   set early [expr {$ring < $replay ? "u_clkctl.u_gate_ring.u_cell" : "u_clkctl.u_gate_replay.u_cell"}]
-  if {abs($ring - $replay) < max(5.0, 0.5 * $step)} break
+  set before [expr {min($ring, $replay)}]
   set gate [$block findInst $early]
   set location [lmap value [$gate getLocation] {expr {$value / double([$block getDbUnitsPerMicron])}}]
   unset_dont_touch [get_cells $early]
@@ -217,8 +219,7 @@ while {$branch_buffers < 6} {
   set_dont_touch [get_cells [$buffer getName]]
   incr branch_buffers
   estimate_parasitics -placement
-  set step [expr {abs(abs($ring - $replay) - abs([mean_arrival [dict get $branch_pins u_clkctl.u_gate_ring.u_cell]] - \
-                   [mean_arrival [dict get $branch_pins u_clkctl.u_gate_replay.u_cell]]))}]
+  set step [expr {[mean_arrival [dict get $branch_pins $early]] - $before}]
 }
 puts "cts_repair: $branch_buffers branch buffers added"
 
