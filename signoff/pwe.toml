@@ -128,7 +128,7 @@ reason = "demodulator reset synchronizer"
 [[crossing]]
 scheme = "reset"
 from = ["rst_core_n"]
-to = ["u_clkctl.u_rst_core_request.sync_stage1", "u_clkctl.u_rst_core_request.sync_stage2"]
+to = ["u_clkctl.u_rst_core_request.sync_stage1"]
 reason = "core reset request synchronizer; the core reset and the isolation of the clk_cfg side act only after it"
 
 [[crossing]]
