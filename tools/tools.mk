@@ -55,6 +55,7 @@ SCAN_SIM_RUN    = $(TOOLS_DIR)scan_sim.sh
 XCHECK_RUN      = $(TOOLS_DIR)xcheck.sh
 POWER_SIM_RUN   = $(TOOLS_DIR)power_sim.sh
 EQUIVALENCE_RUN = $(TOOLS_DIR)eqcheck.sh
+SDF_SIM_RUN     = $(TOOLS_DIR)sdf_sim.sh
 
 # The idle-power script reads report_power's JSON through Tcl's json package, which the layout tool's Tcl
 # lacks, so OpenROAD runs it.

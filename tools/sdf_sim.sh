@@ -1,0 +1,213 @@
+#!/usr/bin/env bash
+# ===========================================================================
+# sdf_sim.sh : testbench on the routed netlist with layout delays
+# ===========================================================================
+
+set -u
+
+usage="usage: tools/sdf_sim.sh --netlist V --sdf SDF --arrivals TXT --out DIR [--design JSON] [--runs 'NAME ...']
+       [--period NS] [--delays max|min] [--seed N] [--jobs N]"
+
+repo=$(cd "$(dirname "$0")/.." && pwd)
+design=$repo/design.json
+netlist=""
+sdf=""
+arrivals=""
+out=""
+runs="axi long_prefix"
+delays=max
+seed=1
+jobs=3
+wall_s=${SDF_SIM_WALL_S:-3600}
+kit_models=${KIT_MODELS:-${FLOW_HOME:-/opt/orfs/flow}/platforms/asap7/verilog/stdcell}
+
+# The testbench samples the clk_cfg outputs half a clk_core period after each clk_cfg edge. At the slow corner
+# the routed outputs settle up to about 430 ps after their registers' clock, inside the 638 ps that the port
+# budget leaves but after that sample point at 709 ps, so the timed runs use a 1 ns clk_core.
+period=1.0
+
+while [ $# -gt 0 ]; do
+  case "$1" in
+    --netlist)  netlist=$2; shift ;;
+    --sdf)      sdf=$2; shift ;;
+    --arrivals) arrivals=$2; shift ;;
+    --out)      out=$2; shift ;;
+    --design)   design=$2; shift ;;
+    --runs)     runs=$2; shift ;;
+    --period)   period=$2; shift ;;
+    --delays)   delays=$2; shift ;;
+    --seed)     seed=$2; shift ;;
+    --jobs)     jobs=$2; shift ;;
+    *)          echo "$usage"; echo "SDF SIM FAIL"; exit 2 ;;
+  esac
+  shift
+done
+
+fail() {
+  echo "sdf_sim: $*"
+  echo "SDF SIM FAIL"
+  exit 1
+}
+
+# ---------------------------------------------------------------------------
+# Inputs
+# ---------------------------------------------------------------------------
+
+[ -n "$netlist" ] && [ -n "$sdf" ] && [ -n "$arrivals" ] && [ -n "$out" ] || { echo "$usage"; fail "missing option"; }
+command -v poppy > /dev/null || fail "poppy is not on PATH"
+command -v python3 > /dev/null || fail "python3 is not on PATH"
+for file in "$netlist" "$sdf" "$arrivals" "$design" "$repo/tb/pwe_layout.sv" "$repo/tb/pwe_tb_trace.sv" \
+            "$repo/scripts/compare_trace.py"; do
+  [ -s "$file" ] || fail "missing or empty input $file"
+done
+[ -n "$runs" ] || fail "no run named"
+case "$delays" in max|min) ;; *) fail "--delays takes max or min" ;; esac
+ls "$kit_models"/asap7sc7p5t_*.v > /dev/null 2>&1 || fail "no cell models in $kit_models"
+
+arrival() {
+  awk -v clock="$1" '$1 == clock && $2 ~ /^[0-9.]+$/ && $2 > 0 { print $2; found = 1 } END { exit !found }' "$arrivals"
+}
+core_arrival=$(arrival clk_core) || fail "no clk_core arrival in $arrivals"
+dmd_arrival=$(arrival clk_dmd) || fail "no clk_dmd arrival in $arrivals"
+
+design_dir=$(cd "$(dirname "$design")" && pwd)
+read_design() {
+  python3 -c 'import json, sys; d = json.load(open(sys.argv[1])); print("\n".join(eval(sys.argv[2])))' "$design" "$1"
+}
+bench_top=$(read_design '[d["bench"]["top"]]') || fail "no bench top in $design"
+rtl_files=$(read_design 'd["files"]') || fail "no RTL files in $design"
+bench_files=$(read_design 'd["bench"]["files"]') || fail "no bench files in $design"
+macros=$(read_design '[",".join(d["macros"])]') || fail "no macros in $design"
+
+mkdir -p "$out" || fail "cannot make $out"
+out=$(cd "$out" && pwd)
+rm -rf "$out/cells"
+mkdir "$out/cells"
+
+# ---------------------------------------------------------------------------
+# Cell models and netlist
+# ---------------------------------------------------------------------------
+
+# The kit models only the RVT cells, so renamed copies serve for the LVT and SLVT cells.
+for model in "$kit_models"/asap7sc7p5t_*.v; do
+  cp "$model" "$out/cells/R_$(basename "$model")"
+  for flavour in L SL; do
+    sed "s/_ASAP7_75t_R\b/_ASAP7_75t_$flavour/g" "$model" > "$out/cells/${flavour}_$(basename "$model")"
+  done
+done
+
+# The netlist sits under a wrapper of the design's name that moves the port clocks.
+sed 's/^module pwe (/module pwe_layout (/' "$netlist" > "$out/pwe_layout.v"
+[ "$(grep -c '^module pwe_layout (' "$out/pwe_layout.v")" -eq 1 ] || fail "no module pwe in $netlist"
+
+# ---------------------------------------------------------------------------
+# File lists
+# ---------------------------------------------------------------------------
+
+: > "$out/rtl.f"
+: > "$out/layout.f"
+ls "$out"/cells/*.v >> "$out/layout.f"
+for file in $bench_files; do
+  path=$design_dir/$file
+  [ -f "$path" ] || fail "missing bench source $path"
+  echo "$path" >> "$out/rtl.f"
+  # the kit's own models stand in for the cells that the RTL instantiates
+  grep -qE '^\s*module\s+\w+_ASAP7_75t_' "$path" || echo "$path" >> "$out/layout.f"
+done
+for file in $rtl_files; do
+  [ -f "$design_dir/$file" ] || fail "missing RTL source $design_dir/$file"
+  echo "$design_dir/$file" >> "$out/rtl.f"
+done
+{ echo "$out/pwe_layout.v"; echo "$repo/tb/pwe_layout.sv"; } >> "$out/layout.f"
+echo "$repo/tb/pwe_tb_trace.sv" | tee -a "$out/rtl.f" >> "$out/layout.f"
+
+# ---------------------------------------------------------------------------
+# Runs
+# ---------------------------------------------------------------------------
+
+# Both sides run from the repository, where the testbench finds its test cases. Timing checks are reported
+# but leave their notifiers at rest, since the synchronizers meet asynchronous edges by design.
+cd "$repo" || fail "cannot enter $repo"
+common=(--top "$bench_top" --top pwe_tb_trace --timescale 1ns/1ps --threads 1 --seed "$seed" "+period_ns=$period")
+
+simulate() {
+  local side=$1 run=$2 start=$SECONDS status
+  if [ "$side" = rtl ]; then
+    timeout "$wall_s" poppy sim -f "$out/rtl.f" "${common[@]}" "+test=$run" > "$out/rtl_$run.log" 2>&1
+  else
+    rm -f "$out/layout_${run}_checks.txt"
+    timeout "$wall_s" poppy sim -f "$out/layout.f" "${common[@]}" --timescale-override 1ns/1ps \
+      -sdf "$delays:$bench_top.dut.u_layout=$sdf" -sdf_macro "$macros" +no_notifier \
+      -tchk_report "$out/layout_${run}_checks.txt" "+test=$run" \
+      "+core_arrival_ps=$core_arrival" "+dmd_arrival_ps=$dmd_arrival" > "$out/layout_$run.log" 2>&1
+  fi
+  status=$?
+  echo "$status $((SECONDS - start))" > "$out/${side}_$run.status"
+}
+
+for run in $runs; do
+  while [ "$(jobs -rp | wc -l)" -ge "$jobs" ]; do
+    wait -n
+  done
+  simulate rtl "$run" &
+  while [ "$(jobs -rp | wc -l)" -ge "$jobs" ]; do
+    wait -n
+  done
+  simulate layout "$run" &
+done
+wait
+
+# ---------------------------------------------------------------------------
+# Results
+# ---------------------------------------------------------------------------
+
+misses=0
+summary="$out/summary.txt"
+printf "%-14s %-10s %-10s %8s %8s %11s %11s  %s\n" run rtl layout "rtl s" "layout s" violations "off synch." trace \
+  > "$summary"
+for run in $runs; do
+  read -r rtl_status rtl_time < "$out/rtl_$run.status"
+  read -r layout_status layout_time < "$out/layout_$run.status"
+  rtl_verdict=$(grep -m1 -E "^BENCH (PASS|FAIL)" "$out/rtl_$run.log" | cut -c1-10)
+  layout_verdict=$(grep -m1 -E "^BENCH (PASS|FAIL)" "$out/layout_$run.log" | cut -c1-10)
+  [ "$rtl_status" -eq 0 ] || rtl_verdict="exit $rtl_status"
+  [ "$layout_status" -eq 0 ] || layout_verdict="exit $layout_status"
+
+  # Setup and hold misses are expected on the first stage of a synchronizer and in the reset synchronizers,
+  # whose inputs are asynchronous, and within 2 ns of a reset port falling, because the kit's flip-flops
+  # also check their data while the reset holds them. Any other one is a timing fault of the layout.
+  checks=$out/layout_${run}_checks.txt
+  if [ -f "$checks" ]; then
+    violations=$(awk 'NR > 1' "$checks" | wc -l)
+    awk -F'\t' '
+      FNR == NR { if ($0 ~ /^RESET [0-9]+$/) { split($0, field, " "); reset[++resets] = field[2] } next }
+      FNR > 1 && $2 !~ /\.sync_stage1(\[|\$)/ && $2 !~ /\.release_stage[12]\$/ {
+        for (i = 1; i <= resets; i++) if ($1 >= reset[i] && $1 <= reset[i] + 2000) next
+        print
+      }' "$out/layout_$run.log" "$checks" > "$out/layout_${run}_faults.txt"
+    faults=$(wc -l < "$out/layout_${run}_faults.txt")
+  else
+    violations="none"
+    faults="no report"
+  fi
+
+  python3 "$repo/scripts/compare_trace.py" --reference "$out/rtl_$run.log" --candidate "$out/layout_$run.log" \
+    --name "$run" > "$out/compare_$run.txt" 2>&1
+  trace_status=$?
+  trace=$([ $trace_status -eq 0 ] && echo same || echo differ)
+
+  printf "%-14s %-10s %-10s %8s %8s %11s %11s  %s\n" "$run" "${rtl_verdict:-none}" "${layout_verdict:-none}" \
+    "$rtl_time" "$layout_time" "$violations" "$faults" "$trace" >> "$summary"
+  if [ "$rtl_verdict" != "BENCH PASS" ] || [ "$layout_verdict" != "BENCH PASS" ] || [ "$faults" != 0 ] \
+     || [ $trace_status -ne 0 ]; then
+    misses=$((misses + 1))
+  fi
+done
+
+cat "$summary"
+for run in $runs; do
+  grep -h "^MISS" "$out/compare_$run.txt"
+done
+echo "delays $delays from $sdf, clk_core $period ns, seed $seed"
+[ "$misses" -eq 0 ] || fail "$misses of the runs differ or failed, see $out"
+echo "SDF SIM PASS"
