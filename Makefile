@@ -464,6 +464,31 @@ own-checks: xcheck scan-sim clock-report cell-shares idle-power
 ci:
 	bash scripts/ci.sh
 
+# ---------------------------------------------------------------------------
+# Timed simulation of the routed netlist
+# ---------------------------------------------------------------------------
+
+# The layout and the run folder may lie outside the build, for a run beside it.
+SDF_LAYOUT ?= $(BUILD)/final
+SDF_SIM    ?= $(BUILD)/sdf_sim
+SDF_RUNS   ?= axi long_prefix
+
+# The slow corner's parasitics come with the views.
+$(BUILD)/final/$(DESIGN).spef: $(VIEW_DIR)/$(DESIGN).lef
+
+$(SDF_SIM)/$(DESIGN)_ss.sdf: $(SDF_LAYOUT)/$(DESIGN).odb $(SDF_LAYOUT)/$(DESIGN).spef flow/write_sdf.tcl $(FUNC_SDC)
+	@mkdir -p $(@D)
+	SDF_LIBS="$(SLOW_CELL_LIBS) $(MEMORY_LIBS)" STAGE_DB=$< SDF_SDC=$(FUNC_SDC) \
+	SDF_SPEF=$(SDF_LAYOUT)/$(DESIGN).spef SDF_FILE=$@ SDF_ARRIVALS=$(@D)/arrivals_ss.txt \
+	  $(LAYOUT_SCRIPT) flow/write_sdf.tcl > $(@D)/write_sdf.log 2>&1 || \
+	  { tail -20 $(@D)/write_sdf.log; rm -f $@; exit 1; }
+
+# Testbench runs on the RTL and on the netlist with the slow corner's delays, their port traces compared.
+.PHONY: sdf-sim
+sdf-sim: $(SDF_SIM)/$(DESIGN)_ss.sdf
+	$(SDF_SIM_RUN) --netlist $(SDF_LAYOUT)/$(DESIGN).v --sdf $< --arrivals $(SDF_SIM)/arrivals_ss.txt \
+	  --design $(DESIGN_JSON) --out $(SDF_SIM) --runs "$(SDF_RUNS)"
+
 .PHONY: clean
 clean:
 	rm -rf $(BUILD) build/early

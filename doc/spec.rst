@@ -445,28 +445,122 @@ clock-gate cells at the root, and ``scan_mode`` drives their test enable.
 The divider toggles on the ungated clk_core and feeds a buffer cell
 ``u_clkctl/u_div_buf``, on whose output the generated clock clk_cfg is
 defined. ``cfg_phase`` is high in the clk_core cycle that ends on a rising
-edge of clk_cfg, and low while the divider is held in reset. It comes
-from a copy of the divider on an ordinary leaf of the tree, because the
-divider itself is clocked early as the source of clk_cfg.
+edge of clk_cfg, and low while a configuration reset stops the divider. It
+comes from a flip-flop on an ordinary leaf of the tree that runs one cycle
+ahead of the divider, because the divider itself is clocked early as the
+source of clk_cfg.
 
 The insertion budget is about 80 ps for the mux and gate at the root and
 300 ps for the tree. The macro clock pins are scheduled about 25 ps early
 at the slow corner and the flip-flops are balanced within 30 ps, so every
 sink of a domain lies within 60 ps (reference document "A Multilevel Low
 Power Clock Network Driven Placement", section 3.4). The clk_cfg tree is
-balanced to the gated clk_core branches.
+balanced to the gated clk_core branches. The tree builder balances the
+two gated branches against each other only coarsely, and the ring branch,
+which spans the ring memories, comes out about one repeater later. The
+earlier branch therefore gets buffers between its gate and its tree
+until the mean arrivals at the two branches' registers agree within half
+a buffer.
 
-7.3 Resets
+Because the trees are balanced, the crossings between clk_core and
+clk_cfg are ordinary synchronous paths of one clk_core cycle. A value that
+a clk_core register launches on clk_core edge N is taken by the clk_cfg
+registers on the first rising clk_cfg edge after N, never on N itself.
+That is edge N+1 when ``cfg_phase`` is high in the cycle from N to N+1,
+and edge N+2 when it is low, since N was then a rising clk_cfg edge
+itself. A value that a clk_cfg register launches is taken by the clk_core
+registers on the next clk_core edge. Every core event is held for two
+clk_core cycles (``event_level``), so that one rising clk_cfg edge always
+samples it.
+
+A zero-delay simulation of the RTL clocks the clk_cfg registers after
+the clk_core registers of the same edge, because clk_cfg comes from a
+register. There a value launched on a clk_core edge that is also a
+rising clk_cfg edge is taken on that edge, one clk_cfg cycle early. The
+testbench's own checks pass with either edge: the runs ``axi``,
+``long_prefix``, ``power_on`` and ``errors`` pass on the routed netlist
+with the slow corner's delays as on the RTL. The timed netlist
+run (``make sdf-sim``) compares the port traces of the RTL and of the
+routed netlist with the slow corner's delays, and it fails at present.
+In run ``axi`` 14 rises of ``cfg_irq`` and one read of ``EVENT`` come one
+clk_cfg edge later on the netlist than in the RTL, while every write and
+response falls on the same edge. Taking clk_cfg from a clock gate on
+clk_core would make the RTL simulation take the hardware's edge. That
+change is not made in this release.
+
+7.3 Shift-mode clocking
+-----------------------
+
+In shift mode one clock, clk_scan, drives all four trees, so every
+crossing and every chain that passes between trees becomes a path of one
+clock. The trees differ in length. The clk_core tree, with its gate and
+its many sinks, is the longest, and the clk_rx, clk_dmd and clk_cfg trees
+would reach their registers 150 to 200 ps earlier. The clk_rx sample
+register launches the ring memories' write data, and a memory input
+needs about 50 ps of hold, so without correction these paths alone
+would need hold buffers on some 2,000 endpoints.
+
+Each of the three shorter trees therefore receives a chain of delay
+buffers (``BUFx2``) on its clk_scan branch, between the scan clock's
+distribution and its root mux. The functional clock does not pass
+through the chain, so functional insertion is unchanged. The chain
+lengths are set by the layout flow after the tree is built. The chain
+first grows until the tree's median arrival at the slow corner reaches
+that of the clk_core tree, and then by one buffer at a time as long as
+each buffer lowers the total shift-mode hold miss. Data runs both ways
+between the trees, so the chain stops where the misses into and out of
+the tree weigh least. The table below gives the chains and the median
+arrivals from the ``clk_scan`` port at the slow corner, on the placed
+tree with estimated wires, of the layout in the README.
+
+==========  ==============  ===================  ===================
+Tree        Delay buffers   Median before (ps)   Median after (ps)
+==========  ==============  ===================  ===================
+clk_core    0               548                  548
+clk_cfg     9               342                  567
+clk_rx      17              379                  799
+clk_dmd     8               377                  578
+==========  ==============  ===================  ===================
+
+The clk_rx tree ends latest because its registers mostly launch into the
+clk_core tree's memories, and few paths run the other way. The hold
+misses that remain are repaired after the tree, and again on the routed
+and extracted database, by hold buffers. Shift mode runs at 10 ns, so the
+chains cost no setup margin.
+
+7.4 Resets
 ----------
 
-Each domain has an active-low reset with asynchronous assertion and
-release synchronized by two flip-flops on its own clock: ``rst_core_n``,
-``rst_cfg_n``, ``rst_rx_n`` and ``rst_dmd_n``. In shift mode the
-synchronized resets are held inactive.
+``rst_rx_n`` and ``rst_dmd_n`` assert asynchronously and are released by
+two flip-flops on their own clocks. ``rst_core_n`` and ``rst_cfg_n`` are
+requests, synchronized by two flip-flops on the ungated clk_core before
+they act, so that every reset of clk_core or clk_cfg logic asserts and
+releases on a clk_core edge. Only the clk_cfg port logic and ``cfg_phase``
+take ``rst_cfg_n`` directly, so that the port closes at once. In shift mode
+every synchronized reset is held inactive.
 
-The divider is released by ``rst_cfg_n`` synchronized on the ungated
-clk_core, and the clk_cfg flip-flops by a second synchronizer on clk_cfg.
-What a reset of one domain alone does is specified in the interface
+The two domains isolate each other around these resets, from one clk_core
+cycle before the reset asserts to one cycle after its release, because a
+path through an asynchronous reset pin is not timed. The isolated
+signals are listed below.
+
+=================  =========================================  ==============================================
+Direction          Signals                                    Isolation
+=================  =========================================  ==============================================
+clk_cfg to core    arm command, configuration registers       arm command dropped, so no copy is taken
+core to clk_cfg    ``STATUS`` bits, events, ``RES_`` values   forced to zero, ``CTRL`` answers SLVERR
+=================  =========================================  ==============================================
+
+The configuration registers are reset from the clk_core side through
+their asynchronous reset pins, since clk_cfg stops with them. The divider
+is stopped and started through its data input, so clk_cfg has no
+shortened pulse, and it restarts one clk_core cycle before the
+configuration registers are released, so that they also take their reset
+on a clock edge. The clk_cfg port logic is released by a second
+synchronizer on clk_cfg. The arm command passes a two-flop synchronizer
+into the core, because the configuration reset clears it at an arbitrary
+time. The sequence with its cycle counts, the shortest reset pulse and
+what a reset of one domain alone does are specified in the interface
 document, section 6.
 
 8. Modes and scan
@@ -478,9 +572,34 @@ through the four root muxes, and twelve chains from ``scan_in[11:0]`` to
 ``scan_out[11:0]`` are balanced within 10%. A chain that passes from one
 tree to another passes through a lockup latch clocked by the launching
 tree. Reset and crossing synchronizers and the divider are not scanned,
-and no chain ends on a synchronizer's first stage. Mode pins change only while the clocks
-are stopped. In the RTL the scan outputs are tied low and the chains are
-stitched after placement.
+and no chain ends on a synchronizer's first stage, because their inputs
+cross from another clock and carry no test data. Mode pins change only
+while every clock port is low and has been for at least 1 ns, and
+``clk_scan`` is held low in functional mode. In the RTL the scan outputs
+are tied low and the chains are stitched after placement.
+
+Only these two combinations of the mode pins are supported. There is no
+capture mode, so the chains give chain integrity but no test of the
+logic between them. Shift mode leaves the state of every register and
+memory undefined, and the reset synchronizers are held inactive while
+``scan_mode`` is high. All four resets must be asserted after shift mode,
+for the minimum pulse of the interface specification, section 6, before
+the block is used again.
+
+The clock targets (insertion and skew per domain) hold in functional
+mode. In shift mode the insertion from ``clk_scan`` is longer by the
+delay chains of section 7.3, which cost no margin at 10 ns. The 60 ps
+skew bound covers every register and memory clock pin of a domain except
+the divider flip-flop, which is clocked early on purpose as the source of
+clk_cfg.
+
+The clock structure is built in this order: the tree with clk_cfg
+balanced to clk_core, the memory clock pins, the balancing of the gated
+clk_core branches, setup repair,
+functional hold repair at the fast corner, the shift-mode delay chains,
+and shift-mode hold repair. After routing, shift-mode hold, functional
+hold, setup and slew are repaired in that order, and every later round
+times the earlier rounds' changes again in its own mode.
 
 9. Floorplan and power
 ======================
