@@ -100,7 +100,49 @@ S3    A configuration reset during capture makes the replay run    serious   con
       with reset values                                                      with the replay branch clocked for the copy
 S4    Tones without a reference in any symbol leave the block      serious   such tones are sent as zero                                     ``test=sparse``
       from stale memory
-S5    Asynchronous reset assertion can leave a clk_cfg flip-flop   serious   partly fixed: ``CTRL`` answers SLVERR from the synchronized     open, listed in ``signoff/pending``
-      metastable or a configuration copy mixed                               core reset state; isolation of the crossing signals before
-                                                                             the reset asserts is not built
+S5    Asynchronous reset assertion can leave a clk_cfg flip-flop   serious   ``rst_core_n`` and ``rst_cfg_n`` synchronized on clk_core       ``test=reset_isolation``
+      metastable or a configuration copy mixed                               before they act; the other domain isolates the crossing
+                                                                             from one clk_core cycle before the reset asserts to one
+                                                                             cycle after its release (``CTRL`` answers SLVERR, status
+                                                                             and results masked, no arm taken); configuration registers
+                                                                             reset from the clk_core side; divider stopped through its
+                                                                             data input
+====  ===========================================================  ========  ==============================================================  ===================================
+
+6. Shift-mode clock structure
+=============================
+
+The delay chains of the shift-mode clocks and the balancing of the gated
+clk_core branches (specification, sections 7.2 and 7.3) were read by a
+reviewer with only the requirements and the specification. The cases
+are listed below. Those marked open are not fixed in this release.
+
+====  ===========================================================  ========  ==============================================================  ===================================
+ID    Failing case                                                 Severity  Fix                                                             Test or run
+====  ===========================================================  ========  ==============================================================  ===================================
+C1    The chains are sized by hold misses into memory data pins    serious   open: the shift constraints time every path of clk_scan, as     sign-off slack, shift mode at SS,
+      and synchronizer first stages, which carry no test data in             sign-off does; gating the memory enables in shift mode and a    TT and FF
+      shift mode, and lengthen the clk_rx clock by 420 ps                    written exception on these pins would make the chains
+                                                                             unneeded
+C2    Shift-mode hold buffers on core-to-synchronizer paths stay   moderate  the routed repair rounds run shift hold first, then            sign-off slack and crossings, func
+      in the functional netlist and may eat functional margin                functional hold and setup, each timing the earlier changes      mode
+C3    Capture mode and the other two mode-pin combinations are     moderate  specified: only func and shift are supported, and the chains   none (specification section 8)
+      undefined, and no stuck-at coverage results                            give chain integrity only
+C4    After shift mode the unscanned divider and the phase copy    moderate  specified: all four resets are asserted after shift mode,      none; open for a test
+      may be out of step                                                     for the minimum pulse
+C5    The tester's timing at scan_in and scan_out is not bounded   moderate  constrained: scan ports at 40% of the 10 ns period from the    sign-off slack, shift mode
+                                                                             mean clk_scan arrival (``constraints/shift.sdc``)
+C6    The balancing steps have no stated order, so a chain may     moderate  specified: tree, memory pins, gated branches, setup, hold,     sign-off slack, func mode
+      aim at a median that later moves                                       then the chains and shift hold
+C7    Equal branch means do not bound skew over every sink         moderate  the clock report checks every register and memory pin of a     ``make clock-report``
+                                                                             domain against 60 ps at SS, TT and FF
+C8    The chains are sized at one corner on estimated wires        moderate  sizing reads the hold miss of both corners; sign-off checks    sign-off slack, shift mode at SS,
+                                                                             shift hold after routing at SS, TT and FF                       TT and FF
+C9    Total hold miss favours many small misses over a few large   moderate  open: the rule is kept; the hold buffers that remain stay      ``make cell-shares``
+      ones                                                                   under their budget
+C10   A mode change with an edge still in a chain can give a       minor     specified: mode pins change with every clock port low for      none
+      runt pulse at a root mux                                               at least 1 ns, and clk_scan is held low in func mode
+C11   The zero-delay chain simulation does not see chain timing    minor     open: no timed shift simulation is run                          ``make scan-sim`` (zero delay)
+C12   Shift-mode insertion exceeds the functional insertion        minor     specified: the clock targets hold in functional mode; the      none (specification section 8)
+      limits, and unscanned synchronizers have no stated reason              synchronizers carry no test data
 ====  ===========================================================  ========  ==============================================================  ===================================
