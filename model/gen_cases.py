@@ -19,6 +19,9 @@ REPOSITORY = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
 DEFAULT_OUT = os.path.join(REPOSITORY, "tests", "cases")
 SAMPLE_RATE = 30.72e6
 COMB_4 = refmap_value(KIND_QPSK, 2, 0)
+COMB_ODD = refmap_value(KIND_QPSK, 1, 1)
+COMB_4_OFFSET_3 = refmap_value(KIND_QPSK, 2, 3)
+COMB_8_OFFSET_5 = refmap_value(KIND_QPSK, 3, 5)
 
 
 def increment(hertz):
@@ -58,6 +61,11 @@ CASES = [
      BurstSpec(n_id=999, seeds=(0x6000001, 0x5000002, 0x4000003, 0x3000004),
                delay=-44, cfo_hz=-1200.0, snr_db=30.0, seed=17),
      0, {}, "low"),
+    ("combs",
+     BurstSpec(n_id=417, seeds=(0x2468ACE, 0x13579BD, 0x0FEDCBA, 0x7000001),
+               delay=-3, cfo_hz=-2200.0, snr_db=25.0, seed=18),
+     0, {"refmaps": (COMB_ODD, COMB_8_OFFSET_5, COMB_4_OFFSET_3, 0x00), "prod_shift": 8,
+         "mu": 1, "ho_shift": 2}, None),
 ]
 
 

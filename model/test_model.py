@@ -27,7 +27,7 @@ from model.testing import run_tests                                    # noqa: E
 REPOSITORY = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
 CASES = os.path.join(REPOSITORY, "tests", "cases")
 CASE_NAMES = ("nominal", "long_prefix", "sparse", "two_path",
-              "margin_low", "margin_high", "margin_exact")
+              "margin_low", "margin_high", "margin_exact", "combs")
 CASE_FILES = ("burst.hex", "config.hex", "expect.hex", "notes.txt", "results.hex")
 CASE_BYTES = 200_000
 

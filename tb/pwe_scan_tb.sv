@@ -125,7 +125,8 @@ module pwe_scan_tb;
 
   // Shift mode: scan_mode and scan_en high before clk_scan starts, functional clocks stopped low and every
   // functional input quiet. The chains are shifted once with the reset pins released and once with them
-  // asserted, since scan_mode must hold every synchronized reset inactive.
+  // asserted, since scan_mode must hold every synchronized reset inactive. A third pass holds the functional
+  // clocks high, which the root muxes must keep off every tree.
   initial begin
     int failures;
 
@@ -165,8 +166,18 @@ module pwe_scan_tb;
     #(SCAN_PERIOD);
     shift_chains("resets asserted", failures);
 
+    rst_core_n = 1'b1;
+    rst_cfg_n  = 1'b1;
+    rst_rx_n   = 1'b1;
+    rst_dmd_n  = 1'b1;
+    clk_core   = 1'b1;
+    clk_rx     = 1'b1;
+    clk_dmd    = 1'b1;
+    #(SCAN_PERIOD);
+    shift_chains("clocks held high", failures);
+
     if (failures == 0) begin
-      $display("SCAN PASS: %0d chains, two patterns each", CHAIN_COUNT);
+      $display("SCAN PASS: %0d chains, three patterns each", CHAIN_COUNT);
     end else begin
       $display("SCAN FAIL: %0d chain checks failed", failures);
       $fatal(1, "scan shift failed");

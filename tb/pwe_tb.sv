@@ -110,6 +110,9 @@ module pwe_tb;
   logic clk_core  = 1'b0;
   logic clk_dmd   = 1'b0;
   logic clk_rx    = 1'b0;
+  bit   core_run  = 1'b1;
+  bit   dmd_run   = 1'b1;
+  bit   rx_run    = 1'b1;
   logic clk_scan  = 1'b0;
   logic scan_mode = 1'b0;
   logic scan_en   = 1'b0;
@@ -297,8 +300,9 @@ module pwe_tb;
     if (s.rvalid && $isunknown({s.rresp, s.rdata}))
       fail("axi_rdata or axi_rresp unknown");
 
-    // first clk_cfg edges after a configuration reset
-    if (cfg_restart <= 2 && (s.awready || s.wready || s.arready))
+    // The port opens at clk_cfg edge 5 after the restart, so a transfer held
+    // across the reset is accepted there and no earlier.
+    if (cfg_restart <= 4 && (s.awready || s.wready || s.arready))
       fail($sformatf("AXI4-Lite ready at clk_cfg edge %0d after the configuration reset", cfg_restart));
 
     if (s_aw_hs != s_w_hs)
@@ -333,7 +337,9 @@ module pwe_tb;
     cfg_outputs_t now;
     now = '{axi_awready, axi_wready, axi_arready, axi_bvalid, axi_bresp, axi_rvalid, axi_rresp, axi_rdata,
             cfg_irq};
-    if (!rst_cfg_n) begin
+    if (scan_mode) begin
+      // clk_cfg stands still in shift mode
+    end else if (!rst_cfg_n) begin
       if (cfg_low > 0) begin
         if (cfg_phase !== 1'b0)
           fail("cfg_phase not low while rst_cfg_n is low");
@@ -383,7 +389,7 @@ module pwe_tb;
   end
 
   always @(posedge clk_core)
-    if (phase_q)
+    if (phase_q && !scan_mode)
       cfg_cycle++;
 
   // =========================================================================
@@ -531,6 +537,8 @@ module pwe_tb;
   } rx_beat_t;
 
   rx_beat_t rx_queue [$];
+  int       rx_spacing   = 0;
+  int       rx_quiet     = 0;    // idle beats since the last sample
   bit       rx_noise     = 1'b0;
   bit       noise_between = 1'b0;
   bit       rx_mark      = 1'b0;
@@ -553,10 +561,11 @@ module pwe_tb;
       rx_mark  = beat.valid && beat.last;
     end else begin
       rx_data  = random_word();
-      rx_valid = rx_noise ? 1'($urandom) : 1'b0;
+      rx_valid = (rx_noise && rx_quiet >= rx_spacing) ? 1'($urandom) : 1'b0;
       rx_last  = 1'($urandom);
       rx_mark  = 1'b0;
     end
+    rx_quiet = rx_valid ? 0 : rx_quiet + 1;
   end
 
   always @(posedge clk_rx) begin
@@ -566,7 +575,10 @@ module pwe_tb;
     end
   end
 
+  // rx_spacing idle beats go ahead of every sample, then the random gap
   function automatic void push_gap(int gap_percent);
+    repeat (rx_spacing)
+      rx_queue.push_back({random_word(), 1'b0, 1'($urandom)});
     while ($urandom_range(0, 99) < gap_percent)
       rx_queue.push_back({random_word(), 1'b0, 1'($urandom)});
   endfunction
@@ -863,6 +875,79 @@ module pwe_tb;
 
   task automatic wait_core_ready();
     wait_status(ST_CORE_RESET, 32'h0, "the end of the core reset");
+  endtask
+
+  // =========================================================================
+  // Shift mode
+  // =========================================================================
+
+  // The mode pins change only while the functional clocks are stopped low.
+  task automatic stop_clocks();
+    core_run = 1'b0;
+    dmd_run  = 1'b0;
+    rx_run   = 1'b0;
+    wait (clk_core === 1'b0 && clk_dmd === 1'b0 && clk_rx === 1'b0);
+    #1.0;
+  endtask
+
+  task automatic start_clocks();
+    core_run = 1'b1;
+    dmd_run  = 1'b1;
+    rx_run   = 1'b1;
+  endtask
+
+  // Shift mode is entered and left with the clocks stopped. clk_scan stays
+  // low throughout, so no flip-flop may see an edge in between.
+  task automatic enter_shift_mode();
+    stop_clocks();
+    scan_mode = 1'b1;
+    scan_en   = 1'b1;
+    #1.0;
+  endtask
+
+  task automatic leave_shift_mode();
+    stop_clocks();
+    scan_en   = 1'b0;
+    scan_mode = 1'b0;
+    #1.0;
+    start_clocks();
+  endtask
+
+  // functional clocks for 40 ns in shift mode
+  task automatic shift_excursion();
+    enter_shift_mode();
+    start_clocks();
+    #40.0;
+    leave_shift_mode();
+  endtask
+
+  // A sample with rx_last offered in shift mode must not reach the armed
+  // capture. A sample taken while clk_core is stopped must not be seen by
+  // the core in shift mode either, so its EARLY_LAST is set only after the
+  // return to functional mode.
+  task automatic check_shift_mode();
+    logic [31:0] events;
+    clear_events();
+    arm_expect_armed();
+    enter_shift_mode();
+    rx_queue.push_back({random_word(), 1'b1, 1'b1});
+    start_clocks();
+    #40.0;
+    leave_shift_mode();
+    cfg_wait(20);
+    check_event(32'h0, 32'h0, "sample offered in shift mode");
+    expect_reg(REG_STATUS, ST_ARMED, "capture after shift mode");
+
+    core_run = 1'b0;
+    wait (clk_core === 1'b0);
+    rx_queue.push_back({random_word(), 1'b1, 1'b1});
+    wait_rx_drained();
+    shift_excursion();
+    wait_event(EV_EARLY_LAST, events, "EARLY_LAST of a sample taken before shift mode");
+    if ((events & ~EV_CAPTURED) !== EV_EARLY_LAST)
+      fail($sformatf("EVENT %h after a sample taken before shift mode", events));
+    expect_reg(REG_STATUS, 32'h0, "STATUS after shift mode");
+    clear_events();
   endtask
 
   // =========================================================================
@@ -1465,6 +1550,7 @@ module pwe_tb;
   task automatic run_backpressure();
     power_on(11);
     wait_core_ready();
+    check_shift_mode();
     write_irq_enable(EV_DONE);
     u_link.ready_mode = 3;
     start_occasion("nominal", 0, 0);
@@ -1474,6 +1560,15 @@ module pwe_tb;
     repeat (3000)
       @(posedge clk_dmd);
     wait_status(ST_HANDOFF | ST_ARMED, ST_HANDOFF, "HANDOFF while the link stalls");
+
+    // ho_ready high in shift mode, with the header held
+    enter_shift_mode();
+    u_link.shift_mode = 1'b1;
+    start_clocks();
+    #40.0;
+    stop_clocks();
+    u_link.shift_mode = 1'b0;
+    leave_shift_mode();
     u_link.ready_mode = 1;
     while (u_link.position < 200)
       @(posedge clk_dmd);
@@ -1578,7 +1673,7 @@ module pwe_tb;
     repeat (4)
       @(posedge clk_core);
     #0.2;
-    present_read(REG_WIN0);
+    present_read(REG_STATUS);
     present_write(REG_IRQ_EN, EV_DONE, 4'hF);
     repeat (20)
       @(posedge clk_core);
@@ -1590,10 +1685,10 @@ module pwe_tb;
         idle_write_channel();
         wait_write_response("write after a configuration reset", resp);
       end
-      wait_read(REG_WIN0, data, rresp);
+      wait_read(REG_STATUS, data, rresp);
     join
-    if (resp !== OKAY || rresp !== OKAY || data !== rw_reset(5))
-      fail($sformatf("access after a configuration reset: %0d, %0d, WIN0 %h", resp, rresp, data));
+    if (resp !== OKAY || rresp !== OKAY || data !== ST_ARMED)
+      fail($sformatf("access after a configuration reset: %0d, %0d, STATUS %h", resp, rresp, data));
     irq_enable = EV_DONE;
     expect_reg(REG_IRQ_EN, EV_DONE, "IRQ_EN written after a configuration reset");
     for (int i = 1; i < RW_REGS; i++)
@@ -1664,6 +1759,7 @@ module pwe_tb;
   endtask
 
   task automatic run_power_on();
+    real         saved_period;
     logic [31:0] events;
     logic [31:0] data;
     logic [1:0]  resp;
@@ -1693,7 +1789,15 @@ module pwe_tb;
     end
     write_irq_enable(EV_DONE);
     clear_events();
-    occasion("nominal", 0, 0);
+    saved_period = rx_period;
+
+    // A 1.2 ns clk_rx puts an idle edge between each sample and its ring
+    // write, which must not change the sample.
+    rx_period  = 1.2;
+    rx_spacing = 2;
+    occasion("combs", 0, 0);
+    rx_spacing = 0;
+    rx_period  = saved_period;
   endtask
 
   // =========================================================================
@@ -1712,14 +1816,14 @@ module pwe_tb;
              rx_period);
 
     fork
-      forever #(core_period / 2.0) clk_core = ~clk_core;
+      forever #(core_period / 2.0) clk_core = ~clk_core & core_run;
       begin
         #0.3;
-        forever #(dmd_period / 2.0) clk_dmd = ~clk_dmd;
+        forever #(dmd_period / 2.0) clk_dmd = ~clk_dmd & dmd_run;
       end
       begin
         #1.1;
-        forever #(rx_period / 2.0) clk_rx = ~clk_rx;
+        forever #(rx_period / 2.0) clk_rx = ~clk_rx & rx_run;
       end
       begin
         #2000000.0;

@@ -25,6 +25,7 @@ module pwe_tb_link (
   bit           open        = 1'b0;
   bit           cut_allowed = 1'b0;
   int           ready_mode  = 0;
+  bit           shift_mode  = 1'b0;
 
   // -------------------------------------------------------------------------
   // Results read by the test sequence
@@ -116,7 +117,7 @@ module pwe_tb_link (
       end
       position = 0;
       held = 1'b0;
-    end else if (active) begin
+    end else if (active && !shift_mode) begin
       if ($isunknown(ho_valid))
         error("ho_valid unknown");
       if (held) begin
@@ -153,24 +154,30 @@ module pwe_tb_link (
 
   initial ho_ready = 1'b0;
 
-  always @(posedge clk_dmd) begin
+  // In shift mode ho_ready is high and no word counts as taken. The block
+  // must still hold its word, since clk_dmd then reaches no flip-flop. The
+  // pattern is taken up again as shift mode ends, while the clocks stand.
+  always @(posedge clk_dmd or negedge shift_mode) begin
     #0.1;
-    case (ready_mode)
-      0: ho_ready = 1'b1;
-      1: ho_ready = 1'($urandom_range(0, 1));
-      2: begin
-        if (stall > 0) begin
-          stall--;
-        end else if (ho_ready) begin
-          ho_ready = 1'b0;
-          stall = ($urandom_range(0, 7) == 0) ? $urandom_range(2000, 3000) : $urandom_range(1, 300);
-        end else begin
-          ho_ready = 1'b1;
-          stall = $urandom_range(0, 40);
+    if (shift_mode)
+      ho_ready = 1'b1;
+    else
+      case (ready_mode)
+        0: ho_ready = 1'b1;
+        1: ho_ready = 1'($urandom_range(0, 1));
+        2: begin
+          if (stall > 0) begin
+            stall--;
+          end else if (ho_ready) begin
+            ho_ready = 1'b0;
+            stall = ($urandom_range(0, 7) == 0) ? $urandom_range(2000, 3000) : $urandom_range(1, 300);
+          end else begin
+            ho_ready = 1'b1;
+            stall = $urandom_range(0, 40);
+          end
         end
-      end
-      default: ho_ready = 1'b0;
-    endcase
+        default: ho_ready = 1'b0;
+      endcase
   end
 
 endmodule
