@@ -53,6 +53,7 @@ SIGNOFF_RUN = $(SIGNOFF_EXE) run
 
 SCAN_SIM_RUN    = $(TOOLS_DIR)scan_sim.sh
 XCHECK_RUN      = $(TOOLS_DIR)xcheck.sh
+UNIT_SIM_RUN    = $(TOOLS_DIR)unit_sim.sh
 POWER_SIM_RUN   = $(TOOLS_DIR)power_sim.sh
 EQUIVALENCE_RUN = $(TOOLS_DIR)eqcheck.sh
 SDF_SIM_RUN     = $(TOOLS_DIR)sdf_sim.sh
