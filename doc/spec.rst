@@ -495,7 +495,7 @@ In shift mode one clock, clk_scan, drives all four trees, so every
 crossing and every chain that passes between trees becomes a path of one
 clock. The trees differ in length. The clk_core tree, with its gate and
 its many sinks, is the longest, and the clk_rx, clk_dmd and clk_cfg trees
-would reach their registers 150 to 200 ps earlier. The clk_rx sample
+would reach their registers 120 to 200 ps earlier. The clk_rx sample
 register launches the ring memories' write data, and a memory input
 needs about 50 ps of hold, so without correction these paths alone
 would need hold buffers on some 2,000 endpoints.
@@ -511,15 +511,15 @@ each buffer lowers the total shift-mode hold miss. Data runs both ways
 between the trees, so the chain stops where the misses into and out of
 the tree weigh least. The table below gives the chains and the median
 arrivals from the ``clk_scan`` port at the slow corner, on the placed
-tree with estimated wires, of the layout in the README.
+tree with estimated wires, of run 26, the released layout.
 
 ==========  ==============  ===================  ===================
 Tree        Delay buffers   Median before (ps)   Median after (ps)
 ==========  ==============  ===================  ===================
-clk_core    0               548                  548
-clk_cfg     9               342                  567
-clk_rx      17              379                  799
-clk_dmd     8               377                  578
+clk_core    0               491                  491
+clk_cfg     6               340                  492
+clk_rx      7               374                  551
+clk_dmd     9               292                  516
 ==========  ==============  ===================  ===================
 
 The clk_rx tree ends latest because its registers mostly launch into the
