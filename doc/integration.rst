@@ -12,31 +12,32 @@ Embroidery-PWE integration notes
 ``pwe`` is one flat hard block in ASAP7, 340.254 um wide and 228.150 um
 high, with 404 signal port bits on its four edges and its supply on an M9
 mesh. It holds 38 of the kit's fake memories. The ports, registers and
-link behaviour are specified in the interface document, and the clocks
-and modes in the specification, section 7.
+link behaviour are specified in the interface document, the clocks and
+resets in the specification, section 7, and the modes in its section 8.
 
-Figures below name the run they come from. Run 19 is the last whole
-sign-off run, and the views read-back took the views that ``make views``
-wrote from the same routed layout. Both will be redone on the released
-layout.
+Figures below name the run they come from. Run 26 is the layout of
+release 1.0. Its whole sign-off passed every check except the comparison
+with the recorded figures, which still held those of an older run. The
+views read-back was made from the views that ``make views`` wrote from
+the run-26 layout.
 
 2. Pins
 =======
 
 Every signal pin is a 0.024 um by 0.084 um shape on the block's edge. The
 pins by side and layer are listed below, with their span along the edge
-measured from the block's origin (views read-back of run 19).
+measured from the block's origin (abstract of run 26).
 
 =====  =====  ===========================================================  ======  =================
 Side   Layer  Ports                                                        Bits    Span (um)
 =====  =====  ===========================================================  ======  =================
-west   M4     ``rx_data``, ``rx_valid``, ``rx_last``, ``clk_rx``,          132     y 118.66 to 139.03
+west   M4     ``rx_data``, ``rx_valid``, ``rx_last``, ``clk_rx``,          132     y 117.60 to 140.18
               ``rst_rx_n``
-east   M4     ``ho_data``, ``ho_valid``, ``ho_first``, ``ho_last``,        134     y 115.78 to 211.70
+east   M4     ``ho_data``, ``ho_valid``, ``ho_first``, ``ho_last``,        134     y 26.21 to 214.30
               ``ho_ready``, ``clk_dmd``, ``rst_dmd_n``
-north  M5     ``axi_*``, ``cfg_irq``, ``cfg_phase``, ``clk_core``,         111     x 225.60 to 266.71
+north  M5     ``axi_*``, ``cfg_irq``, ``cfg_phase``, ``clk_core``,         111     x 232.90 to 269.21
               ``rst_core_n``, ``rst_cfg_n``
-south  M5     ``scan_in``, ``scan_out``, ``scan_en``, ``scan_mode``,       27      x 19.39 to 329.78
+south  M5     ``scan_in``, ``scan_out``, ``scan_en``, ``scan_mode``,       27      x 67.20 to 330.26
               ``clk_scan``
 =====  =====  ===========================================================  ======  =================
 
@@ -53,15 +54,21 @@ share.
 
 The static drop limit is shared between the levels, because their drops
 add. The block takes the share listed below, measured from its M9 straps
-to its cells with every ring macro active.
+to its cells with every ring macro active. The memories have
+typical-only views, so their power and the drop are estimates.
 
-==============================  ==========  ====================================
-Figure                          Run 19      Limit
-==============================  ==========  ====================================
-Block drop, each rail           1.69%       3% of the supply (the block's share)
-Power, workload at TT           106.6 mW
-Power of the memories, TT       95.3 mW
-==============================  ==========  ====================================
+==================================  ==========  ====================================
+Figure                              Run 26      Limit
+==================================  ==========  ====================================
+Block drop, ``VDD``                 1.68%       3% of the supply (the block's share)
+Block drop, ``VSS``                 1.65%       3% of the supply (the block's share)
+Power, workload at TT               106.5 mW
+Power of the memories, TT           95.3 mW
+Standard-cell power, DRX capture    1.55 mW     15% of that in replay (58.64 mW);
+at TT                                           2.65% measured
+Power of the memories, DRX          6.39 mW
+capture at TT
+==================================  ==========  ====================================
 
 The top's own drop, from its supply to the M9 straps, must stay within
 the modem's budget less the block's 3%.
@@ -69,10 +76,10 @@ the modem's budget less the block's 3%.
 4. Routing over the block
 =========================
 
-Signals inside the block route on M1 to M7, and M8 and M9 carry the mesh.
-The abstract blocks every layer from M1 to M9 over the whole block, so
-the top routes no signal across it. The pad layer above M9 is free, and
-the top reaches the supply straps from there.
+Signals inside the block route on M1 to M7 (run 26 uses M2 to M7), and
+M8 and M9 carry the mesh. The abstract blocks every layer from M1 to M9
+over the whole block, so the top routes no signal across it. The pad
+layer above M9 is free, and the top reaches the supply straps from there.
 
 5. Clocks
 =========
@@ -95,30 +102,37 @@ data with the block at the mean insertion delay below after the clock
 edge at the block's clock pin, and balance the block's clock pins as
 sinks of that insertion. The insertion counts from the block's clock pin,
 root mux and gates included, with the sign-off's driver (BUFx4) ahead of
-the pin. The clock report of run 19 gives these figures, in ps.
+the pin. The clock report of run 26 gives these figures, in ps. The range
+and skew cover every flip-flop and memory clock pin of the domain, and the
+mean is that of the flip-flops.
 
 ======  ========  ================  =========  =========
 Corner  Clock     Insertion range   Mean       Skew
 ======  ========  ================  =========  =========
-SS      clk_core  281.5 to 345.5    309.5      64.0
-SS      clk_cfg   302.9 to 308.3    306.5      5.4
-SS      clk_rx    216.9 to 225.7    224.5      8.8
-SS      clk_dmd   175.8 to 179.5    178.1      3.7
-TT      clk_core  210.8 to 271.0    231.7      60.2
-TT      clk_cfg   219.3 to 223.7    221.8      4.4
-TT      clk_rx    170.2 to 177.7    176.5      7.6
-TT      clk_dmd   131.8 to 135.8    134.3      4.0
-FF      clk_core  174.0 to 233.8    190.9      59.9
-FF      clk_cfg   173.6 to 177.7    175.8      4.1
-FF      clk_rx    144.9 to 152.1    150.7      7.1
-FF      clk_dmd   108.2 to 112.8    111.2      4.6
+SS      clk_core  278.8 to 336.2    305.5      57.5
+SS      clk_cfg   292.4 to 302.5    300.5      10.1
+SS      clk_rx    222.2 to 237.2    235.4      15.0
+SS      clk_dmd   212.2 to 213.6    212.8      1.4
+TT      clk_core  206.3 to 261.6    226.6      55.2
+TT      clk_cfg   209.8 to 218.8    215.7      9.1
+TT      clk_rx    175.2 to 187.3    185.5      12.1
+TT      clk_dmd   165.7 to 166.7    166.2      1.0
+FF      clk_core  168.1 to 223.7    184.2      55.6
+FF      clk_cfg   164.7 to 173.3    169.6      8.7
+FF      clk_rx    149.9 to 160.4    158.7      10.5
+FF      clk_dmd   140.4 to 141.6    141.0      1.1
 ======  ========  ================  =========  =========
 
 The clk_cfg figures count from the ``clk_core`` pin. The timing views
 give the shortest and longest clock path into the block instead of the
-mean, and the shortest ``clk_core`` path ends at the root clock gates and
-the divider register (88 ps at SS), which are no sinks to balance
-against.
+mean. The shortest ``clk_core`` path of the SS view (64.0 ps for a sharp
+input edge) ends at the root of the tree, among the root clock gates and
+the divider register, which are no sinks to balance against. The
+earliest sink at SS is reached at 278.8 ps.
+
+In shift mode ``clk_scan`` reaches the 196 registers at the ports at a
+mean of 403.8 ps at SS, 288.2 ps at TT and 225.3 ps at FF, and the latest
+of them 65.6 ps after that mean at SS (sign-off report of run 26).
 
 6. AXI4-Lite master and cfg_phase
 =================================
@@ -137,16 +151,28 @@ master and these pins as two-cycle paths on clk_core (setup multicycle 2,
 hold multicycle 1). With the netlist and the written constraints, clk_cfg
 is defined inside the block and no exception is needed. ``cfg_phase``
 itself is an ordinary clk_core output with a budget of 40% of clk_core.
-What ``cfg_phase`` and clk_cfg do during a configuration reset is given
-in the interface document, section 6.
+``cfg_phase`` is low from the fall of ``rst_cfg_n`` until the clk_core
+cycle that ends on the sixth rising clk_core edge after its rise, so the
+master must not count phases through a configuration reset. What
+``cfg_phase`` and clk_cfg do during that reset is given in the interface
+document, section 6.
 
 7. Resets and modes
 ===================
 
 The four resets ``rst_core_n``, ``rst_cfg_n``, ``rst_rx_n`` and
-``rst_dmd_n`` are active low, may assert at any time and are released
-through synchronizers inside the block. What each does alone is specified
-in the interface document, section 6.
+``rst_dmd_n`` are active low. ``rst_rx_n`` and ``rst_dmd_n`` act at once
+and are released through synchronizers on their own clocks.
+``rst_core_n`` and ``rst_cfg_n`` are requests that the block synchronizes
+on the ungated clk_core before they act. Each must be held low for at
+least four clk_core cycles while clk_core runs, at power-on as well,
+because a shorter pulse or one while clk_core is stopped can be missed or
+take effect in part. What each reset does alone, and the clk_core edges
+of each step, are specified in the interface document, section 6.
+
+The reset inputs have no port budget. Inside the block each runs to its
+synchronizer within one clk_core period (709.22 ps), and they have no hold
+check, since their release is synchronized.
 
 The modes are set by two static pins, listed below with what the top
 must hold in each.
@@ -154,30 +180,38 @@ must hold in each.
 =====  ===============  =============  ==========================================================
 Mode   ``scan_mode``    ``scan_en``    The top holds
 =====  ===============  =============  ==========================================================
-func   0                0              both pins low; ``clk_scan`` may stop
+func   0                0              both pins low, ``clk_scan`` held low
 shift  1                1              both pins high, ``clk_scan`` at 100 MHz or less, the
                                        functional inputs steady
 =====  ===============  =============  ==========================================================
 
-The mode pins change only while every clock is stopped. In shift mode
-the four root muxes pass ``clk_scan`` to every tree and the synchronized
-resets are held inactive inside the block, so the functional clocks and
-resets have no effect.
+The mode pins change only while every clock port is low and has been for
+at least 1 ns. In shift mode the four root muxes pass ``clk_scan`` to
+every tree and the synchronized resets are held inactive inside the
+block, so the functional clocks and resets have no effect. Shift mode
+leaves every register and memory undefined, so all four resets must be
+asserted for the minimum pulse above before the block is used again
+(the specification, section 8).
 
 8. Scan
 =======
 
 Twelve chains run from ``scan_in[11:0]`` to ``scan_out[11:0]`` on the
-south edge. The chains of run 19 are listed below.
+south edge. The chains of run 26 are listed below.
 
 ==============================  ====================================================
-Figure                          Run 19
+Figure                          Run 26
 ==============================  ====================================================
-Chains                          12, of 1,153 (chains 8 to 11) and 1,154 flip-flops
+Chains                          12, of 1,155 (chain 0) and 1,154 flip-flops
 Lockup latches                  3 (chain 0, clk_rx to clk_core; chain 11, clk_core
                                 to clk_cfg and clk_cfg to clk_dmd)
-Chain polarity                  chains 8 to 11 invert from ``scan_in`` to ``scan_out``
-Shift hold, SS and FF           -186.6 and -153.0 ps, an open sign-off item
+Chain polarity                  chain 0 inverts from ``scan_in`` to ``scan_out``
+Shift-mode delay chains         6, 7 and 9 delay buffers on the clk_cfg, clk_rx
+                                and clk_dmd trees, which take their median
+                                insertion to 491.6, 550.7 and 516.1 ps against
+                                491.1 ps on clk_core (clock tree stage estimate)
+Shift hold, SS and FF           +23.4 and +4.2 ps
+Shift simulation                12 chains, three patterns each, no mismatch
 ==============================  ====================================================
 
 Chain 11 ends on a hand-off output register, so ``scan_out[11]`` toggles
@@ -205,20 +239,21 @@ scan\_     chains, shift mode  clk_scan  4,000 ps (40%)      4,000 ps (40%)
 
 The block's own timing at its ports is listed below, with every port
 delay at zero against the clock at the block's pin (views read-back of
-run 19, in ps). Setup and hold are the times before and after the clock
-edge for which an input must be stable, taken at SS and FF. The
+run 26, in ps). Setup and hold are the times before and after the clock
+edge for which an input must be stable. Both are largest at SS, where the
+block's clock path is longest, and hold is given at FF as well. The
 clock-to-output figures are the latest at SS and the earliest at FF. The
 AXI4-Lite and ``cfg_`` figures count from a ``clk_core`` edge.
 
-=========  ========  ========  ===================  ===================
-Interface  Setup     Hold      Clock-to-output      Clock-to-output
-           SS        FF        longest, SS          shortest, FF
-=========  ========  ========  ===================  ===================
-rx\_       245.9     118.5
-ho\_       269.2     56.6      559.3                221.3
-axi\_      201.9     150.5     788.9                300.4
-cfg\_                          742.3                264.5
-=========  ========  ========  ===================  ===================
+=========  ========  ========  ========  ===================  ===================
+Interface  Setup     Hold      Hold      Clock-to-output      Clock-to-output
+           SS        SS        FF        longest, SS          shortest, FF
+=========  ========  ========  ========  ===================  ===================
+rx\_       291.1     157.0     127.4
+ho\_       254.4     128.1     102.3     481.4                189.0
+axi\_      156.9     199.6     128.1     597.9                215.5
+cfg\_                                    592.8                252.3
+=========  ========  ========  ========  ===================  ===================
 
 10. Views
 =========
@@ -246,11 +281,12 @@ Constraints           ``pwe_func_{ss,tt,ff}.sdc``,        none
 The timing views hold setup and hold checks with the block's derates
 already in them, but their delay arcs carry no derate. The top must
 derate the block's instance by 5% early and late, as it does every cell.
-Without the derate, the views make the outputs at SS up to 37 ps faster
-at their latest and up to 30 ps slower at their earliest than they are,
-which is optimistic for both setup and hold at the top. With it, they
-stay within 1.1 ps of the block's own timing (views read-back of
-run 19).
+Without the derate, the views make the outputs at SS up to 27.7 ps
+faster at their latest and up to 23.1 ps slower at their earliest than
+they are, which is optimistic for both setup and hold at the top. With
+it, they stay within 1.0 ps of the block's own timing at SS and 0.4 ps at
+FF (views read-back of run 26). Setup and hold at the inputs match the
+block within 0.1 ps without any derate.
 
 The constraints are written from the block's own, one file for each mode
 and corner, with every port delay as a number and no file read from
@@ -260,6 +296,6 @@ clk_cfg count from its edge at the divider buffer's output
 (``u_clkctl.u_div_buf/Y``), where it is defined. The driving cells and
 loads are those of the block's sign-off, for the top to replace. Inputs
 time exactly as with the block's own constraints. Outputs time up to
-40 ps more pessimistically (views read-back of run 19), because a number
+38.3 ps more pessimistically (views read-back of run 26), because a number
 cannot take the credit for the clock path that an output register shares
 with the register that the block's own constraints count from.

@@ -9,23 +9,24 @@ Hand-off views read back
 1. Run
 ======
 
-``make views`` wrote every hand-off view from the final database of the
-current build, the routed layout of run 19, and read each one back
-(layout of the current build; every figure here is to be redone on the
-released layout). The view and read-back steps started from the final
-stage of a copy of that build, with three threads, and took 2 minutes
-17 seconds. The layout stages did not run.
+``make views`` wrote every hand-off view from the final database of run
+26, the layout of release 1.0, and read each one back. The stamps of the
+layout stages had changed, so the same make run first rebuilt them from
+synthesis, with eight threads, and the views and read-back steps followed
+on that database. Its final DEF has the SHA-256 that the sign-off report
+of run 26 lists for its input, so the views come from the layout that
+the sign-off checked.
 
-The views written are listed below.
+The views written are listed below, with the sizes that the check gave.
 
 ====================  ====================================  ==============
 View                  Files                                 Size each
 ====================  ====================================  ==============
-Layout                ``pwe.gds``                           135.3 MB
+Layout                ``pwe.gds``                           137.43 MB
 Abstract              ``pwe.lef``                           0.06 MB
-Netlist               ``pwe.v``                             12.7 MB
-Timing, func mode     ``pwe_{ss,tt,ff}.lib``                1.08-1.10 MB
-Parasitics            ``pwe_{ss,tt,ff}.spef``               134.4 MB
+Netlist               ``pwe.v``                             12.74 MB
+Timing, func mode     ``pwe_{ss,tt,ff}.lib``                1.09-1.12 MB
+Parasitics            ``pwe_{ss,tt,ff}.spef``               132.51 MB
 Constraints           ``pwe_{func,shift}_{ss,tt,ff}.sdc``   0.12 MB
 ====================  ====================================  ==============
 
@@ -39,7 +40,7 @@ Python module and the parasitics by line. Each written set of
 constraints was read on the final netlist with its corner's parasitics,
 with every query that found nothing counted, and so were the block's own
 constraints for comparison. ``scripts/check_views.py`` judged the
-reports. It returned these lines.
+reports. It returned these lines, among others.
 
 ::
 
@@ -52,20 +53,31 @@ reports. It returned these lines.
      west    M4   132
    layout: top cell pwe, 340.254 x 228.150 um; empty cells: 18 fakeram_256x128,
      12 fakeram_256x64, 7 fakeregfile_128x64, 1 fakeregfile_64x64
-   parasitics: ss 100662 nets, tt 100662 nets, ff 100662 nets
-   constraints func/ss: unmatched 0, unconstrained 0; worst setup and hold 4.12 25.48
-     with the block's own, 4.12 25.48 written
-   constraints shift/ss: unmatched 0, unconstrained 0; worst setup and hold 557.66 -190.71
-     with the block's own, 557.66 -190.71 written
+   parasitics: ss 100788 nets, tt 100788 nets, ff 100788 nets
+   constraints func/ss: unmatched 0, unconstrained 1; worst setup and hold 15.43 23.28
+     with the block's own, 15.43 23.28 written
+   constraints shift/ss: unmatched 0, unconstrained 1; worst setup and hold 642.7 23.28
+     with the block's own, 642.7 23.28 written
    views_check: PASS (0 failures)
 
 Every signal pin lies on its planned side and layer, the supply pins
 ``VDD`` and ``VSS`` are on M9 alone (16 straps each), and the abstract,
 the three timing views and the netlist name the same 404 port bits with
-the same directions. The abstract writer kept the supply pins, so none
-had to be added. Every driver that has a load is annotated at each
-corner. The shift-mode hold of -190.7 ps is the open sign-off item of
-run 19 and comes out the same with both sets of constraints.
+the same directions. Every driver that has a load is annotated at each
+corner. The worst setup and hold of each mode and corner are the same
+with both sets of constraints. Shift-mode hold, the open item of run 19
+(-190.7 ps in its read-back), now comes out at +23.28 ps at SS.
+
+Two figures differ from the sign-off of run 26. Each constraint read,
+with the block's own constraints as with the written ones, leaves one
+endpoint unconstrained: the data pin of the first stage of the core
+reset request synchronizer (``u_clkctl.u_rst_core_request.sync_stage1``).
+Its setup is bounded by the reset inputs' maximum delay (the ``rst_``
+group, +642.70 ps at SS in functional mode) and its hold check is cut,
+while the sign-off counted no unconstrained endpoint. The check passes
+because the two sets of constraints agree. The worst functional setup at
+SS is +15.43 ps here, as in the flow's final report (+15.4 ps), and
++20.9 ps in the sign-off's timing, which is a session of its own.
 
 3. Constraints written as numbers
 =================================
@@ -73,82 +85,87 @@ run 19 and comes out the same with both sets of constraints.
 The block's constraints count each port delay from the clock's arrival
 at a register inside the block (``-reference_pin``) and source the
 sign-off command's SDC procedures. The written files replace each such
-delay by a number against the clock edge at the block's pin. The first
-form added the register's arrival to every delay. Outputs then came out
-off by about twice that arrival, since an output delay counts back from
-the capture edge, and the AXI4-Lite inputs by 207 ps, the source latency
-of clk_cfg, which the timer adds to a number against a generated clock.
-The second form subtracted the arrival on outputs and the source latency
-on generated clocks. It matched the block's own constraints exactly with
-common-path pessimism removal off, but with it on, as sign-off runs, the
-AXI4-Lite inputs gained a credit of 31.2 ps that the reference form
-never gave. The final form takes the source latency of an input at the
-other extreme, which cancels that credit.
+delay by a number against the clock edge at the block's pin. On the
+run-19 layout, two earlier forms were tried. Adding the register's
+arrival to every delay put the outputs off by about twice that arrival
+and the AXI4-Lite inputs by the source latency of clk_cfg. Subtracting
+the arrival on outputs and the source latency on generated clocks gave
+the AXI4-Lite inputs a credit from common-path pessimism removal that
+the reference form never gives. The final form takes the source latency
+of an input at the other extreme, which cancels that credit.
 
-The worst slack of each group of ports at SS in functional mode is listed
-below for each form, in ps.
+The worst slack of each group of ports at SS in functional mode on run
+26 is listed below, in ps.
 
-================  ===========  ==========  ===========  ======
-Group             Block's own  First form  Second form  Final
-================  ===========  ==========  ===========  ======
-axi\_ input max   73.75        -102.30     104.98       73.75
-axi\_ input min   25.77        233.05      57.01        25.77
-axi\_ output max  106.80       -320.35     96.72        96.72
-ho\_ output max   194.30       -173.58     172.42       172.42
-cfg\_ output max  132.57       -483.85     116.04       116.04
-================  ===========  ==========  ===========  ======
+================  ===========  ==========  ============
+Group             Block's own  Written     Written less
+                                           block's own
+================  ===========  ==========  ============
+rx\_ input max    14,736.79    14,736.79   0.00
+axi\_ input max   125.77       125.77      0.00
+axi\_ input min   55.51        55.51       0.00
+ho\_ input max    109.97       109.97      0.00
+axi\_ output max  292.89       280.63      -12.26
+ho\_ output max   310.99       285.91      -25.08
+ho\_ output min   120.90       94.05       -26.85
+cfg\_ output max  145.93       131.40      -14.53
+scan_out max      64.37        38.73       -25.64
+================  ===========  ==========  ============
 
-In the final form every input group times exactly as with the block's
-own constraints, in both modes and at all three corners. Outputs come
-out 5 to 39.6 ps more pessimistic (``scan_out`` in shift mode at SS the
-most), because a number cannot take the timer's credit for the clock
-path that the output register shares with the reference register. The
-check allows outputs up to 50 ps of pessimism and no optimism.
+Every input group times exactly as with the block's own constraints, in
+both modes and at all three corners. Outputs come out 2.63 to 38.26 ps
+more pessimistic, ``scan_out`` in shift mode at SS the most
+(5,361.74 ps against 5,323.48 ps), because a number cannot take the
+timer's credit for the clock path that the output register shares with
+the reference register. The check allows outputs up to 50 ps of
+pessimism and no optimism.
 
 4. Timing view against the block
 ================================
 
-The SS timing view in the stub top was timed against the final netlist
-with its SS parasitics, both from the functional constraints without
-``set_driving_cell`` from which the view was written, with every port
-delay at zero against the port clock and no uncertainty. The difference
-per interface is listed below, in ps.
+The SS and FF timing views in the stub top were timed against the final
+netlist with the same corner's parasitics, both from the functional
+constraints without ``set_driving_cell`` from which the views were
+written, with every port delay at zero against the port clock and no
+uncertainty. The view was timed once as written and once with the 5%
+derate that a top sets on every cell. The SS figures per interface are
+listed below, in ps.
 
-=========  ===============  ========  ========  ============  ==================
-Interface  Figure           Block     View      View less     View derated 5%,
-                                                block         less block
-=========  ===============  ========  ========  ============  ==================
-rx\_       setup            245.9     245.9     0.0           0.0
-ho\_       setup            269.2     269.2     0.0           0.0
-ho\_       clock-to-output  559.3     532.6     -26.7         0.0
-axi\_      setup            201.9     201.9     0.0           0.0
-axi\_      clock-to-output  788.9     752.1     -36.8         0.8
-cfg\_      clock-to-output  742.3     708.0     -34.3         1.1
-=========  ===============  ========  ========  ============  ==================
+=========  ======================  ========  ========  ============  ==================
+Interface  Figure                  Block     View      View less     View derated 5%,
+                                                       block         less block
+=========  ======================  ========  ========  ============  ==================
+rx\_       setup                   291.1     291.1     0.0           0.0
+rx\_       hold                    157.0     157.1     0.1           0.1
+ho\_       setup                   254.4     254.4     0.0           0.0
+ho\_       hold                    128.1     128.1     0.0           0.0
+ho\_       clock-to-output         481.4     458.6     -22.8         0.1
+ho\_       shortest clock-to-out   317.6     334.2     16.6          -0.1
+axi\_      setup                   156.9     156.9     0.0           0.0
+axi\_      hold                    199.6     199.6     0.0           0.0
+axi\_      clock-to-output         597.9     570.2     -27.7         0.8
+axi\_      shortest clock-to-out   394.0     414.6     20.6          -0.1
+cfg\_      clock-to-output         592.8     565.5     -27.3         1.0
+cfg\_      shortest clock-to-out   441.0     464.1     23.1          -0.1
+=========  ======================  ========  ========  ============  ==================
 
-Setup matches, but the view's clock-to-output is 5% short: the model
-writer puts the block's derates into its checks and none into its delay
-arcs. With the 5% derate that a top sets on every cell, the view stays
-within 1.1 ps of the block. The FF view gave the same picture for hold
-and the shortest clock-to-output (at most 18.6 ps off as written, 0.4 ps
-derated), and the check now fails where a derated view is more than
-2 ps from the block. The integration notes tell the top to derate the
-instance. The model writer warned that it leaves out exceptions with
-``-to``, which are the crossing bounds; since every port figure matched,
-none of them lies on a port path.
-
-The views of the previous writer came from the functional constraints
-with ``set_drive 0`` on the clock ports, which the tool refused with a
-warning. A model written with and without ``set_driving_cell`` came out
-the same byte for byte at SS, so this tool's model does not count the
-clock driver. The views are now written from constraints without it all
-the same.
+Setup and hold match, but the view's clock-to-output is about 5% short at
+its latest and long at its earliest, because the model writer puts the
+block's derates into its checks and none into its delay arcs. With the
+5% derate, the view stays within 1.0 ps of the block. At FF the view as
+written is up to 14.7 ps off (the AXI4-Lite clock-to-output) and within
+0.4 ps once derated. The check fails where a derated view is more than
+2 ps from the block, and passed at both corners. The integration notes
+tell the top to derate the instance. The model writer warned again that
+it leaves out exceptions with ``-to``, which are the crossing bounds.
+Since every port figure matched, none of them lies on a port path.
 
 5. Bad inputs
 =============
 
-The check was run once on a copy of the views with six faults in five
-files. It failed with the lines below.
+The check was run once, on the run-19 views, on a copy with six faults
+in five files, and was not run on bad inputs again for run 26. It failed
+with the lines below.
 
 ======================================================  ============================================
 Fault                                                   Line
@@ -170,12 +187,14 @@ Fault                                                   Line
 
 The abstract has no antenna figures for its pins, and no top was routed
 to it, so pin access and the supply feed from the pad layer are untried.
-The layout was not run through DRC or LVS again here. Run 19's sign-off
-did that on the same file. The timing views hold functional mode only,
-and their memory timing rests on typical-only views, so every figure
-that passes through a memory is an estimate. The TT view was read and
-linked but not timed against the block. The three parasitics files carry
-the same wires, since the kit has one set of extraction rules. The
-written constraints were not read by the sign-off command, and the
-view's area (48,795.6 um2, the cells and memories without the die's
-margin) was left as the model writer gives it.
+The layout was not run through DRC or LVS again here. The sign-off of
+run 26 checked a GDS written from the same final DEF, but the GDS of this
+run differs from that one in its SHA-256, and where the bytes differ was
+not looked into. The timing views hold functional mode only, and their
+memory timing rests on typical-only views, so every figure that passes
+through a memory is an estimate. The TT view was read and linked but not
+timed against the block. The three parasitics files carry the same
+wires, since the kit has one set of extraction rules. The written
+constraints were not read by the sign-off command, and the view's area
+(48,808.2 um2, the cells and memories without the die's margin) was left
+as the model writer gives it.
