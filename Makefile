@@ -420,11 +420,14 @@ ci-flow: check-floorplan early route-checks
 # Own checks
 # ---------------------------------------------------------------------------
 
-.PHONY: model-tests xcheck scan-sim-place scan-sim equivalence clock-report cell-shares idle-power own-checks ci
+.PHONY: model-tests unit-tests xcheck scan-sim-place scan-sim equivalence clock-report cell-shares idle-power own-checks ci
 
 model-tests:
 	python3 model/test_fft.py
 	python3 model/test_model.py
+
+unit-tests:
+	$(UNIT_SIM_RUN) --out $(BUILD)/unit $(sort $(wildcard tests/unit/*_tb.sv))
 
 xcheck: $(BUILD)/synth/$(DESIGN).v
 	$(XCHECK_RUN) rtl --design $(DESIGN_JSON) --out $(BUILD)/xcheck/rtl

@@ -26,8 +26,9 @@ step() {
   fi
 }
 
-# function: model, lock, design, bench and mutants
+# function: model, unit testbenches, lock, design, bench and mutants
 step model make model-tests
+step unit make unit-tests
 step function signoff run signoff/pwe.toml --only lock,design,bench,coverage,mutants --out build/ci/function
 step xcheck make xcheck
 

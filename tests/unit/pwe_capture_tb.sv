@@ -24,6 +24,7 @@ module pwe_capture_tb;
   logic              rx_valid;
   logic              rx_last;
   logic              cmd_arm;
+  logic              cfg_isolate;
   logic              arm_event;
   logic              arm_accept;
   logic              accept_allowed;
@@ -63,6 +64,7 @@ module pwe_capture_tb;
     .clk_ring      (clk_ring),
     .rst_core_n    (rst_core_n),
     .cmd_arm       (cmd_arm),
+    .cfg_isolate   (cfg_isolate),
     .arm_event     (arm_event),
     .arm_accept    (arm_accept),
     .ring_wake     (ring_wake),
@@ -158,15 +160,32 @@ module pwe_capture_tb;
     repeat (count) @(posedge clk_core);
   endtask
 
-  // one clk_cfg cycle of the arm command
+  // One clk_cfg cycle of the arm command. It passes two flip-flops on
+  // clk_aon, so the event is seen at the third core edge, unless a
+  // configuration reset isolates clk_cfg.
   task automatic arm(input logic allowed);
+    int event_edge;
+    event_edge = 0;
     @(negedge clk_core);
     accept_allowed = allowed;
     cmd_arm        = 1'b1;
-    core_cycles(2);
-    @(negedge clk_core);
-    cmd_arm = 1'b0;
-    core_cycles(4);
+    for (int edge_index = 1; edge_index <= 7; edge_index++) begin
+      @(posedge clk_core);
+      if (arm_event) begin
+        if (event_edge != 0) begin
+          fail("arm event longer than one core cycle");
+        end
+        event_edge = edge_index;
+      end
+      if (edge_index == 2) begin
+        @(negedge clk_core);
+        cmd_arm = 1'b0;
+      end
+    end
+    if (event_edge != (cfg_isolate ? 0 : 3)) begin
+      fail($sformatf("arm event at core edge %0d after the command, expected %0d", event_edge,
+                     cfg_isolate ? 0 : 3));
+    end
   endtask
 
   task automatic send_words(input int count, input int last_at, input bit gaps);
@@ -233,8 +252,19 @@ module pwe_capture_tb;
     end
   endtask
 
+  // core reset from the clock controller, held for count core cycles
+  task automatic core_reset(input int count);
+    @(posedge clk_core);
+    #100;
+    rst_core_n = 1'b0;
+    core_cycles(count);
+    #100;
+    rst_core_n = 1'b1;
+  endtask
+
   initial begin
     errors         = 0;
+    cfg_isolate    = 1'b0;
     words_total    = 0;
     rst_core_n     = 1'b0;
     rst_rx_n       = 1'b0;
@@ -299,6 +329,42 @@ module pwe_capture_tb;
     repeat (3) @(posedge clk_rx);
 
     // capture works again after the receive reset
+    capture(RING_SLOTS, RING_SLOTS, 1'b1);
+
+    // no arm command is taken while a configuration reset isolates clk_cfg
+    clear_counts();
+    @(negedge clk_core);
+    cfg_isolate = 1'b1;
+    arm(1'b1);
+    expect_count("arm events during configuration isolation", arm_events, 0);
+    if (armed) begin
+      fail("armed during configuration isolation");
+    end
+    send_words(5, 5, 1'b0);
+    expect_count("writes during configuration isolation", words_written, 0);
+
+    // an arm presented in the cycle after the isolation is lifted is taken
+    @(posedge clk_core);
+    #100;
+    cfg_isolate = 1'b0;
+    capture(RING_SLOTS, RING_SLOTS, 1'b0);
+
+    // core reset in mid-capture ends the capture and starts no replay
+    clear_counts();
+    arm(1'b1);
+    send_words(300, 0, 1'b1);
+    core_reset(6);
+    if (armed) begin
+      fail("armed after a core reset");
+    end
+    send_words(20, 20, 1'b0);
+    expect_count("writes after core reset", words_written, 300);
+    expect_count("replay starts after core reset", replay_count, 0);
+    expect_count("early last after core reset", early_count, 0);
+
+    // an arm in the first cycle after the core reset ends is taken
+    clear_counts();
+    core_reset(4);
     capture(RING_SLOTS, RING_SLOTS, 1'b1);
 
     if (errors == 0) begin

@@ -37,8 +37,11 @@ module pwe_clkctl_tb;
   logic       clk_dmd_tree;
   logic       rst_core_sync_n;
   logic       rst_cfg_sync_n;
+  logic       rst_config_sync_n;
   logic       rst_rx_sync_n;
   logic       rst_dmd_sync_n;
+  logic       core_isolate;
+  logic       cfg_isolate;
   logic       cfg_phase;
 
   always #CORE_HALF clk_core = ~clk_core;
@@ -67,11 +70,14 @@ module pwe_clkctl_tb;
     .clk_cfg         (clk_cfg),
     .clk_rx_tree     (clk_rx_tree),
     .clk_dmd_tree    (clk_dmd_tree),
-    .rst_core_sync_n (rst_core_sync_n),
-    .rst_cfg_sync_n  (rst_cfg_sync_n),
-    .rst_rx_sync_n   (rst_rx_sync_n),
-    .rst_dmd_sync_n  (rst_dmd_sync_n),
-    .cfg_phase       (cfg_phase)
+    .rst_core_sync_n   (rst_core_sync_n),
+    .rst_cfg_sync_n    (rst_cfg_sync_n),
+    .rst_config_sync_n (rst_config_sync_n),
+    .rst_rx_sync_n     (rst_rx_sync_n),
+    .rst_dmd_sync_n    (rst_dmd_sync_n),
+    .core_isolate      (core_isolate),
+    .cfg_isolate       (cfg_isolate),
+    .cfg_phase         (cfg_phase)
   );
 
   int errors;
@@ -91,6 +97,14 @@ module pwe_clkctl_tb;
   int  cfg_edges_since_release;
   int  rx_edges_since_release;
   int  dmd_edges_since_release;
+  int  core_edges_since_core_fall;
+  int  core_edges_since_cfg_fall;
+  int  core_low_edges;
+  int  core_high_edges;
+  int  cfg_low_edges;
+  int  cfg_high_edges;
+  time last_cfg_rise;
+  time last_cfg_fall;
   int  cfg_rises;
   int  ring_rises;
   int  replay_rises;
@@ -114,6 +128,28 @@ module pwe_clkctl_tb;
       core_edges_since_core_release <= core_edges_since_core_release + 1;
     end
   end
+
+  always @(posedge clk_aon or posedge rst_core_n) begin
+    if (rst_core_n) begin
+      core_edges_since_core_fall <= 0;
+    end else begin
+      core_edges_since_core_fall <= core_edges_since_core_fall + 1;
+    end
+  end
+
+  always @(posedge clk_aon or posedge rst_cfg_n) begin
+    if (rst_cfg_n) begin
+      core_edges_since_cfg_fall <= 0;
+    end else begin
+      core_edges_since_cfg_fall <= core_edges_since_cfg_fall + 1;
+    end
+  end
+
+  // length of the last pulse and of the time settled before it
+  always @(posedge rst_core_n) core_low_edges = core_edges_since_core_fall;
+  always @(negedge rst_core_n) core_high_edges = core_edges_since_core_release;
+  always @(posedge rst_cfg_n) cfg_low_edges = core_edges_since_cfg_fall;
+  always @(negedge rst_cfg_n) cfg_high_edges = core_edges_since_cfg_release;
 
   always @(posedge clk_cfg or negedge rst_cfg_n) begin
     if (!rst_cfg_n) begin
@@ -139,9 +175,10 @@ module pwe_clkctl_tb;
     end
   end
 
-  // each synchronized reset is released at the second edge of its clock
+  // The core reset is released at core edge 5 of the rise, the others at
+  // the second edge of their own clock.
   always @(posedge rst_core_sync_n) begin
-    if (!scan_mode && core_edges_since_core_release != 2) begin
+    if (!scan_mode && rst_core_n && core_edges_since_core_release != 5) begin
       fail($sformatf("core reset released after %0d edges", core_edges_since_core_release));
     end
   end
@@ -164,17 +201,72 @@ module pwe_clkctl_tb;
     end
   end
 
-  // clk_cfg rises with clk_core, first at the third core edge after release
+  // clk_cfg rises with clk_core, last at core edge 3 of the fall and first
+  // again at core edge 6 of the rise, and has no shortened pulse
   always @(posedge clk_cfg) begin
     cfg_rises++;
     if (!scan_mode) begin
       if ($time != last_core_rise) begin
         fail("clk_cfg rises apart from clk_core");
       end
+      if ($time - last_cfg_fall < 2 * CORE_HALF) begin
+        fail($sformatf("clk_cfg low for %0t only", $time - last_cfg_fall));
+      end
       if (!rst_cfg_n) begin
-        fail("clk_cfg rises while rst_cfg_n is low");
-      end else if (cfg_edges_since_release == 0 && core_edges_since_cfg_release != 3) begin
+        if (core_edges_since_cfg_fall > 3) begin
+          fail($sformatf("clk_cfg rises at core edge %0d of the configuration reset",
+                         core_edges_since_cfg_fall));
+        end
+      end else if (cfg_edges_since_release == 0 && core_edges_since_cfg_release != 6) begin
         fail($sformatf("clk_cfg starts %0d core edges after release", core_edges_since_cfg_release));
+      end
+    end
+    last_cfg_rise = $time;
+  end
+
+  always @(negedge clk_cfg) begin
+    if (!scan_mode && $time - last_cfg_rise != 2 * CORE_HALF) begin
+      fail($sformatf("clk_cfg high for %0t", $time - last_cfg_rise));
+    end
+    last_cfg_fall = $time;
+  end
+
+  // Reset sequence of the interface, checked after each core edge once the
+  // input was settled before its change and held at least four cycles.
+  always @(posedge clk_core) begin
+    int fall;
+    int rise;
+    #1;
+    if (!scan_mode) begin
+      fall = core_edges_since_core_fall;
+      rise = core_edges_since_core_release;
+      if (!rst_core_n) begin
+        if (((fall >= 2 || core_high_edges >= 6) && core_isolate !== (fall >= 2)) ||
+            ((fall >= 3 || core_high_edges >= 6) && rst_core_sync_n !== (fall < 3))) begin
+          fail($sformatf("core edge %0d of the core reset: isolate %b reset %b", fall,
+                         core_isolate, !rst_core_sync_n));
+        end
+      end else if (core_low_edges >= 4 && rise <= 8 &&
+                   (core_isolate !== (rise < 6) || rst_core_sync_n !== (rise >= 5))) begin
+        fail($sformatf("core edge %0d of the core release: isolate %b reset %b", rise,
+                       core_isolate, !rst_core_sync_n));
+      end
+      fall = core_edges_since_cfg_fall;
+      rise = core_edges_since_cfg_release;
+      if (!rst_cfg_n) begin
+        if (((fall >= 2 || cfg_high_edges >= 8) && cfg_isolate !== (fall >= 2)) ||
+            ((fall >= 3 || cfg_high_edges >= 8) && rst_config_sync_n !== (fall < 3))) begin
+          fail($sformatf("core edge %0d of the configuration reset: isolate %b reset %b", fall,
+                         cfg_isolate, !rst_config_sync_n));
+        end
+        if (fall >= 4 && clk_cfg !== 1'b0) begin
+          fail($sformatf("clk_cfg high at core edge %0d of the configuration reset", fall));
+        end
+      end else if (cfg_low_edges >= 4 && rise <= 10 &&
+                   (cfg_isolate !== (rise < 8) || rst_config_sync_n !== (rise >= 7) ||
+                    cfg_phase !== (rise == 5 || rise == 7 || rise == 9) || clk_cfg !== (rise == 6 || rise == 8 || rise == 10))) begin
+        fail($sformatf("core edge %0d of the configuration release: isolate %b reset %b phase %b clk_cfg %b",
+                       rise, cfg_isolate, !rst_config_sync_n, cfg_phase, clk_cfg));
       end
     end
   end
@@ -186,7 +278,9 @@ module pwe_clkctl_tb;
     phase_before = cfg_phase;
     cfg_before   = clk_cfg;
     #1;
-    if (!scan_mode && phase_before != (!cfg_before && clk_cfg)) begin
+    if (!scan_mode && !rst_cfg_n && phase_before) begin
+      fail("cfg_phase high during the configuration reset");
+    end else if (!scan_mode && rst_cfg_n && phase_before != (!cfg_before && clk_cfg)) begin
       fail($sformatf("cfg_phase %0b at a core edge where clk_cfg goes %0b to %0b",
                      phase_before, cfg_before, clk_cfg));
     end
@@ -199,14 +293,13 @@ module pwe_clkctl_tb;
     ports_before = {rst_core_n, rst_cfg_n, rst_rx_n, rst_dmd_n};
     #1;
     if (!scan_mode) begin
-      if ((!rst_core_n && !ports_before[3] && rst_core_sync_n) ||
-          (!rst_cfg_n && !ports_before[2] && rst_cfg_sync_n) ||
+      if ((!rst_cfg_n && !ports_before[2] && rst_cfg_sync_n) ||
           (!rst_rx_n && !ports_before[1] && rst_rx_sync_n) ||
           (!rst_dmd_n && !ports_before[0] && rst_dmd_sync_n)) begin
         fail("synchronized reset inactive while its port is low");
       end
-      if (!rst_cfg_n && !ports_before[2] && (clk_cfg || cfg_phase)) begin
-        fail("clk_cfg or cfg_phase high while rst_cfg_n is low");
+      if (!rst_cfg_n && !ports_before[2] && cfg_phase) begin
+        fail("cfg_phase high while rst_cfg_n is low");
       end
     end
   end
@@ -297,17 +390,21 @@ module pwe_clkctl_tb;
         pool.delete(pick);
       end
       #($urandom_range(100, 900));
+      if ($time % CORE_HALF == 0) #1;
       rst_core_n = 1'b0;
       rst_cfg_n  = 1'b0;
       rst_rx_n   = 1'b0;
       rst_dmd_n  = 1'b0;
-      cfg_rises  = 0;
-      core_cycles(8);
+      core_cycles(3);
+      #1;
+      cfg_rises = 0;
+      core_cycles(5);
       if (cfg_rises != 0) begin
-        fail("clk_cfg runs while rst_cfg_n is low");
+        fail("clk_cfg runs after core edge 3 of the configuration reset");
       end
       for (int slot = 0; slot < 4; slot++) begin
         #($urandom_range(0, 40_000));
+        if ($time % CORE_HALF == 0) #1;
         release_reset(order[slot]);
       end
       #120_000;
@@ -318,7 +415,9 @@ module pwe_clkctl_tb;
     // configuration reset alone, with the other domains running
     core_cycles(20);
     #($urandom_range(1, 700));
+    if ($time % CORE_HALF == 0) #1;
     rst_cfg_n = 1'b0;
+    core_cycles(3);
     #1;
     cfg_before_reset = cfg_rises;
     core_cycles(30);
@@ -329,9 +428,45 @@ module pwe_clkctl_tb;
       fail("configuration reset disturbed another domain");
     end
     #($urandom_range(1, 700));
+    if ($time % CORE_HALF == 0) #1;
     rst_cfg_n = 1'b1;
     core_cycles(10);
     check_all_released("after the configuration reset");
+
+    // Core reset alone, then both resets with the shortest pulse of four
+    // core cycles. The sequence monitor checks every edge, and both gates
+    // pass every core edge while the core is in reset.
+    core_cycles(20);
+    #100;
+    ring_rises   = 0;
+    replay_rises = 0;
+    cfg_before_reset = cfg_rises;
+    rst_core_n = 1'b0;
+    core_cycles(10);
+    #100;
+    rst_core_n = 1'b1;
+    core_cycles(10);
+    #1;
+    if (ring_rises != 12 || replay_rises != 12) begin
+      fail($sformatf("%0d ring and %0d replay edges in a core reset of 10 cycles, expected 12",
+                     ring_rises, replay_rises));
+    end
+    if (cfg_rises - cfg_before_reset != 10 || !rst_cfg_sync_n || !rst_config_sync_n || cfg_isolate) begin
+      fail("core reset disturbed the configuration domain");
+    end
+    for (int which = 0; which < 2; which++) begin
+      core_cycles(20);
+      #100;
+      if (which == 0) rst_core_n = 1'b0; else rst_cfg_n = 1'b0;
+      core_cycles(4);
+      #100;
+      if (which == 0) rst_core_n = 1'b1; else rst_cfg_n = 1'b1;
+      core_cycles(12);
+      check_all_released($sformatf("after a pulse of four cycles on reset %0d", which));
+      if (core_isolate || cfg_isolate || !rst_config_sync_n) begin
+        fail($sformatf("isolation or configuration reset left after a pulse on reset %0d", which));
+      end
+    end
 
     // root gates
     ring_rises   = 0;

@@ -12,6 +12,7 @@ module pwe_regs_tb;
 
   logic               clk = 1'b0;
   logic               rst_n = 1'b0;
+  logic               rst_config_n = 1'b0;
   logic [11:0]        axi_awaddr = '0;
   logic               axi_awvalid = 1'b0;
   logic               axi_awready;
@@ -31,7 +32,7 @@ module pwe_regs_tb;
   logic               axi_rready = 1'b1;
   pwe_config_t        cfg;
   logic               cmd_arm;
-  logic               core_rst_n = 1'b1;
+  logic               core_isolate = 1'b0;
   logic               st_armed = 1'b0;
   logic               st_replay = 1'b0;
   logic               st_handoff = 1'b0;
@@ -44,7 +45,15 @@ module pwe_regs_tb;
 
   pwe_regs u_dut (.*);
 
-  always #709 clk = !clk;
+  // clk_cfg divided from a clk_core of 709 ps, stopped and restarted as in
+  // a configuration reset
+  logic divider_run = 1'b0;
+  int   core_edges = 0;
+
+  always #709 begin
+    clk = divider_run && !clk;
+    core_edges++;
+  end
 
   int errors = 0;
   int arm_pulses = 0;
@@ -71,6 +80,13 @@ module pwe_regs_tb;
       $display("ERROR irq %b with EVENT %h IRQ_EN %h", irq, u_dut.event_q, u_dut.irq_en_q);
       errors++;
     end
+  end
+
+  // watchdog
+  initial begin
+    #20_000_000;
+    $display("UNIT FAIL (watchdog)");
+    $finish;
   end
 
   // ------------------------------------------------------------------------
@@ -159,6 +175,67 @@ module pwe_regs_tb;
   endtask
 
   // ------------------------------------------------------------------------
+  // Configuration reset
+  // ------------------------------------------------------------------------
+
+  task automatic core_edge(input int count);
+    repeat (count) begin
+      @(core_edges);
+    end
+  endtask
+
+  // Fall of rst_cfg_n between two core edges: the port logic at once, the
+  // configuration registers and the divider stop after core edge 3.
+  task automatic config_reset_fall();
+    #300;
+    rst_n = 1'b0;
+    core_edge(3);
+    rst_config_n = 1'b0;
+    divider_run  = 1'b0;
+  endtask
+
+  // Release: clk_cfg restarts at core edge 6, the configuration registers
+  // follow at core edge 7 and the port logic at clk_cfg edge 2. With
+  // requests waiting, ready stays low through clk_cfg edge 4.
+  task automatic config_reset_release(input logic [11:0] address);
+    core_edge(5);
+    divider_run = 1'b1;
+    core_edge(2);
+    rst_config_n = 1'b1;
+    axi_awaddr  = address;
+    axi_wdata   = 32'h0;
+    axi_wstrb   = 4'h0;
+    axi_awvalid = 1'b1;
+    axi_wvalid  = 1'b1;
+    axi_araddr  = address;
+    axi_arvalid = 1'b1;
+    for (int cfg_edge = 2; cfg_edge <= 4; cfg_edge++) begin
+      @(posedge clk);
+      if (cfg_edge == 2) begin
+        #100;
+        rst_n = 1'b1;
+      end
+      @(negedge clk);
+      if ((axi_awready || axi_wready || axi_arready) != (cfg_edge >= 4)) begin
+        $display("ERROR ready %b%b%b after clk_cfg edge %0d of the restart", axi_awready,
+                 axi_wready, axi_arready, cfg_edge);
+        errors++;
+      end
+    end
+    @(negedge clk);
+    axi_awvalid = 1'b0;
+    axi_wvalid  = 1'b0;
+    axi_arvalid = 1'b0;
+    if (!(axi_bvalid && axi_rvalid)) begin
+      $display("ERROR no responses after the transfer at clk_cfg edge 5 of the restart");
+      errors++;
+    end
+    expect_equal("write response after the restart", axi_bresp, OKAY);
+    expect_equal("read response after the restart", axi_rresp, OKAY);
+    expect_equal("read after the restart", axi_rdata, 32'd36);
+  endtask
+
+  // ------------------------------------------------------------------------
   // Sequence
   // ------------------------------------------------------------------------
 
@@ -169,21 +246,9 @@ module pwe_regs_tb;
 
     skew = $test$plusargs("wrong_expectation") ? 1 : 0;
 
-    // ready low in reset, with requests waiting
-    axi_awvalid = 1'b1;
-    axi_wvalid  = 1'b1;
-    axi_arvalid = 1'b1;
-    repeat (4) begin
-      @(negedge clk);
-      if (axi_awready || axi_wready || axi_arready) begin
-        $display("ERROR ready in reset");
-        errors++;
-      end
-    end
-    axi_awvalid = 1'b0;
-    axi_wvalid  = 1'b0;
-    axi_arvalid = 1'b0;
-    rst_n = 1'b1;
+    // power-on: ready low in reset, with requests waiting, and a
+    // transfer accepted at the first clk_cfg edge that the port allows
+    config_reset_release(12'h020);
 
     // access in the first cycle after reset
     expect_write(12'h004, 32'h1, 4'hF, OKAY);
@@ -340,43 +405,100 @@ module pwe_regs_tb;
     axi_wvalid  = 1'b0;
     expect_read(12'h018, 32'h2, OKAY);
 
-    // core reset: CTRL answers SLVERR and arms nothing, other registers work
-    pulses = arm_pulses;
+    // Core reset: CTRL answers SLVERR and arms nothing, STATUS shows
+    // CORE_RESET alone, RES_ read zero, no event is set, other registers
+    // work. The core outputs are driven unknown to show that the isolation
+    // keeps them from every flip-flop.
+    res_delay = -16'sd5;
+    res_count = 16'd9;
+    pulses    = arm_pulses;
     expect_write(12'h004, 32'h1, 4'hF, OKAY);
-    core_rst_n = 1'b0;
+    @(negedge clk);
+    core_isolate = 1'b1;
+    st_armed     = 1'bx;
+    st_replay    = 1'bx;
+    st_handoff   = 1'bx;
+    event_level  = 'x;
+    res_delay    = 'x;
+    res_shift    = 'x;
+    res_dinc     = 'x;
+    res_count    = 'x;
     repeat (3) @(negedge clk);
-    expect_read(12'h008, 32'hA, OKAY);
+    expect_read(12'h008, 32'h8, OKAY);
     expect_write(12'h004, 32'h1, 4'hF, SLVERR);
     expect_write(12'h014, 32'h123, 4'hF, OKAY);
     expect_read(12'h014, 32'h123, OKAY);
     expect_read(12'h00C, 32'h41, OKAY);
-    @(negedge clk);
-    core_rst_n = 1'b1;
-    repeat (2) @(negedge clk);
+    expect_read(12'h060, 32'h0, OKAY);
+    expect_read(12'h064, 32'h0, OKAY);
+    expect_read(12'h068, 32'h0, OKAY);
+    expect_equal("irq follows the events already set", irq, 1);
+
+    // the isolation counts at the edge of the handshake
+    fork
+      expect_write(12'h004, 32'h1, 4'hF, SLVERR);
+      begin
+        do @(negedge clk); while (!axi_awready);
+        st_armed     = 1'b0;
+        st_replay    = 1'b0;
+        st_handoff   = 1'b0;
+        event_level  = '0;
+        res_delay    = '0;
+        res_shift    = '0;
+        res_dinc     = '0;
+        res_count    = '0;
+        @(posedge clk);
+        #100;
+        core_isolate = 1'b0;
+      end
+    join
+
+    // access in the first cycle after the isolation is lifted
     expect_write(12'h004, 32'h1, 4'hF, OKAY);
     repeat (2) @(negedge clk);
     expect_equal("arms around core reset", arm_pulses - pulses, 2);
-    expect_read(12'h008, 32'h2, OKAY);
+    expect_read(12'h008, 32'h0, OKAY);
+    expect_read(12'h00C, 32'h41, OKAY);
+    st_replay = 1'b1;
 
     // configuration reset in mid-traffic
+    expect_write(12'h020, 32'h77, 4'hF, OKAY);
     fork
       begin
         expect_write(12'h020, 32'h55, 4'hF, OKAY);
       end
       begin
         @(negedge clk);
-        rst_n = 1'b0;
+        config_reset_fall();
       end
     join_any
-    disable fork;
-    axi_awvalid = 1'b0;
-    axi_wvalid  = 1'b0;
-    @(negedge clk);
+    #1;
     expect_equal("irq in reset", irq, 0);
     expect_equal("bvalid in reset", axi_bvalid, 0);
     expect_equal("awready in reset", axi_awready, 0);
+    expect_equal("EVENT in reset", u_dut.event_q, 0);
+    wait (!rst_config_n);
+    disable fork;
+    axi_awvalid = 1'b0;
+    axi_wvalid  = 1'b0;
+    #1;
+    expect_equal("guard in reset", 32'(cfg.guard), 32'd36);
+    expect_equal("irq enables in reset", u_dut.irq_en_q, 0);
+    config_reset_release(12'h020);
+    check_reset_values();
+
+    // the configuration registers keep their values until core edge 3
+    expect_write(12'h020, 32'h77, 4'hF, OKAY);
     @(negedge clk);
-    rst_n = 1'b1;
+    #300;
+    rst_n = 1'b0;
+    core_edge(2);
+    #1;
+    expect_equal("guard before core edge 3", 32'(cfg.guard), 32'h77);
+    core_edge(1);
+    rst_config_n = 1'b0;
+    divider_run  = 1'b0;
+    config_reset_release(12'h020);
     check_reset_values();
 
     repeat (4) @(negedge clk);

@@ -11,6 +11,7 @@ import cmath
 import math
 import pathlib
 import random
+import re
 import sys
 
 ROOT = pathlib.Path(__file__).resolve().parents[2]
@@ -73,6 +74,11 @@ def fill_store(rng, store, case):
                 store.write(antenna, *tone_address(SYNC_FIRST + n, sss=sss), part)
 
 
+# lanes of the RTL, whose sums the bench drives
+LANES = int(re.search(r"localparam int LANES\s*=\s*(\d+)",
+                      (ROOT / "rtl" / "pwe_pkg.sv").read_text()).group(1))
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--out", type=pathlib.Path,
@@ -90,6 +96,7 @@ def main():
         guard = rng.randint(0, 511) if case % 5 else 36
         windows = random_windows(rng, case)
         lanes = [(random_sum(rng), random_sum(rng)) for _ in range(2)]
+        lanes = lanes[:LANES] + [(0, 0)] * (2 - LANES)
         f_sum = est.accumulate(est.accumulate((0, 0), lanes[0]), lanes[1])
         t_sum = timing_sum(store, prod_shift)
         result = solver(t_sum, f_sum, guard, windows)
