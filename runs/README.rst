@@ -48,9 +48,12 @@ Run   Design   Stage reached                    WNS (ps)   TNS (ps)   Hold WNS  
 23    1 lane   GDS, routed setup round          18.2       0.0        6.5       0         n/a      n/a       2026-12-22-closure
 24    1 lane   GDS, setup round, failing paths  7.3        0.0        7.2       0         n/a      n/a       2026-12-22-closure
 25    1 lane   GDS, gated branches balanced     11.3       0.0        7.7       0         0        13,724    2026-12-22-closure
+26    1 lane   GDS, reset isolation, sign-off   15.4       0.0        7.4       0         0        13,630    2026-12-22-release
+27    1 lane   GDS, four threads                15.4       0.0        7.4       0         0        13,630    2026-12-22-release
 ====  =======  ===============================  =========  =========  ========  ========  =======  ========  ==========================================
 
-Runs 20 to 25 are the RTL of the freeze with the estimator's sequence tables
+Runs 26 and 27 are the RTL with the reset synchronization of review case
+S5, the layout of release 1.0. Runs 20 to 25 are the RTL of the freeze with the estimator's sequence tables
 defined in full, built with eight threads; their final-report WNS and TNS are
 the clk_core group's, and the sign-off checks that ran on them are in their
 record. Runs 17 to 19 are the repository's RTL with scan chains stitched. Run 18
@@ -75,29 +78,29 @@ them, and this first setting was kept.
 2. Clock trees
 ==============
 
-The clock figures of run 16, the flow's present settings on the RTL, are listed
-below at each corner, from the routed and extracted layout without derates. Insertion
-counts from the clock's source port, root mux and gates included. The clk_core
-skew is over every register and memory clock pin except the divider flip-flop.
+The clock figures of run 26, the released layout, are listed below at each
+corner, from the routed and extracted layout without derates
+(``scripts/clock_report.tcl``). Insertion counts from the clock's source
+port, root mux and gates included. The clk_core skew is over every register
+and memory clock pin. The memory lead is the flip-flops' mean arrival less
+the latest and the earliest memory clock pin.
 
 ======  ========  ==============  =========  ==================
 Corner  Clock     Insertion (ps)  Skew (ps)  Memory lead (ps)
 ======  ========  ==============  =========  ==================
-SS      clk_core  295.2 to 348.4  53.2       -4.0 to 28.0
-SS      clk_cfg   313.2 to 317.3  4.1
-SS      clk_rx    267.9 to 272.8  4.9
-SS      clk_dmd   223.2 to 225.2  2.0
-TT      clk_core  218.6 to 263.8  45.2       -6.2 to 22.1
-TT      clk_cfg   223.0 to 228.4  5.4
-FF      clk_core  177.4 to 220.9  43.5       -9.8 to 19.5
-FF      clk_cfg   174.0 to 180.2  6.2
-FF      clk_rx    179.5 to 183.2  3.7
-FF      clk_dmd   146.3 to 148.8  2.4
+SS      clk_core  278.8 to 336.2  57.5       -29.2 to 26.7
+SS      clk_cfg   292.4 to 302.5  10.1
+SS      clk_rx    222.2 to 237.2  15.0
+SS      clk_dmd   212.2 to 213.6  1.4
+TT      clk_core  206.3 to 261.6  55.2       -34.9 to 20.3
+TT      clk_cfg   209.8 to 218.8  9.1
+TT      clk_rx    175.2 to 187.3  12.1
+TT      clk_dmd   165.7 to 166.7  1.0
+FF      clk_core  168.1 to 223.7  55.6       -39.4 to 16.2
+FF      clk_cfg   164.7 to 173.3  8.7
+FF      clk_rx    149.9 to 160.4  10.5
+FF      clk_dmd   140.4 to 141.6  1.1
 ======  ========  ==============  =========  ==================
 
-The clk_cfg tree arrives within 20 ps of the gated clk_core branches (replay
-mean 323.0 ps, ring mean 335.4 ps at SS). Hold buffers take 1.07% of the cell
-area and SLVT cells 8.0% of the cells. On the stub the same settings leave a
-clk_core skew of 63.5 ps at SS (run 15), because the ring memories, which stand
-farthest from their buffers, arrive up to 20 ps after their registers while
-some replay memories lead by 36 ps.
+Hold buffers take 0.97% of the standard-cell area and SLVT cells 7.23% of
+the cells (``scripts/cell_shares.tcl``, routed database).

@@ -5,16 +5,16 @@ pwe,bench_pass_cycles,20062
 pwe,bench_replay_end_ns,178930
 pwe,bench_replay_start_ns,150474
 pwe,bench_warmup_ns,30196
-pwe,cell_area_um2,13617.3
+pwe,cell_area_um2,13629.9
 pwe,core_area_um2,75192.1
 pwe,die_area_um2,77629
-pwe,excepted_endpoints,5096
+pwe,excepted_endpoints,5092
 pwe,exceptions,14
-pwe,hold_slack_ns,-0.186557
+pwe,hold_slack_ns,0.004222
 pwe,max_delays_ns,0.70922
 pwe,period_ns,0.70922
-pwe,power_mw,106.569
-pwe,setup_slack_ns,0.005315
-pwe,synth_cells,79343
-pwe,timed_endpoints,62000
-pwe,wire_length_um,892793
+pwe,power_mw,106.517
+pwe,setup_slack_ns,0.020897
+pwe,synth_cells,78754
+pwe,timed_endpoints,62025
+pwe,wire_length_um,899708
