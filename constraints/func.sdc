@@ -138,6 +138,9 @@ set reset_inputs [get_ports {rst_core_n rst_cfg_n rst_rx_n rst_dmd_n}]
 # Reset inputs assert asynchronously and reach only the reset synchronizers, which time the release; the wire
 # to them is bounded to one core period.
 set_max_delay $core_period -ignore_clock_latency -from $reset_inputs
+# rst_core_n reaches only the data pin of its request synchronizer, so it is given the synchronizer's clock;
+# the bound above still sets its budget.
+set_input_delay 0.0 -clock clk_core [get_ports rst_core_n]
 # No hold check on the reset inputs: their release is synchronized.
 set_false_path -hold -from $reset_inputs
 
