@@ -101,7 +101,8 @@
    "+test=axi",
    "+test=backpressure",
    "+test=resets",
-   "+test=power_on"
+   "+test=power_on",
+   "+test=reset_isolation"
   ],
   "timescale": "1ns/1ps"
  },

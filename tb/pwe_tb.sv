@@ -286,6 +286,8 @@ module pwe_tb;
   logic [1:0]  b_held    = '0;
   logic [33:0] r_held    = '0;
 
+  bit isolation_watch = 1'b0;
+
   function automatic void edge_checks();
     s_aw_hs = axi_awvalid && s.awready;
     s_w_hs  = axi_wvalid && s.wready;
@@ -331,6 +333,9 @@ module pwe_tb;
       fail("more than one read response outstanding");
     r_wait = s.rvalid && !axi_rready;
     r_held = {s.rresp, s.rdata};
+
+    if (isolation_watch)
+      isolation_checks();
   endfunction
 
   always @(negedge clk_core) begin
@@ -524,6 +529,290 @@ module pwe_tb;
     read_reg(addr, data);
     if (data !== expected)
       fail($sformatf("%s: register %h reads %h, expected %h", what, addr, data, expected));
+  endtask
+
+  // =========================================================================
+  // Isolation monitor and AXI4-Lite traffic
+  // =========================================================================
+
+  localparam int SEES_CORE      = 0;
+  localparam int SEES_EITHER    = 1;
+  localparam int SEES_ISOLATION = 2;
+
+  // An arm answered OKAY must show within this many clk_cfg edges, so a
+  // core reset that falls later may not excuse it.
+  localparam int ARM_LATENCY = 16;
+
+  typedef struct packed {
+    logic [11:0] addr;
+    logic [31:0] data;
+    logic [3:0]  strb;
+    int unsigned edge_number;
+    int          view;
+    bit          core_low;
+  } transfer_t;
+
+  typedef struct packed {
+    int unsigned edge_number;
+    bit          busy;
+  } arm_pending_t;
+
+  transfer_t    write_log [$];
+  transfer_t    read_log [$];
+  arm_pending_t arm_log [$];
+  logic [31:0]  traffic_shadow [RW_REGS];
+  // set by an arm that the core must take, and cleared where the core is
+  // known to be idle again
+  bit           arm_busy_expected = 1'b0;
+  bit           core_changed      = 1'b0;
+  int unsigned  core_fall_edge    = 0;
+  int unsigned  core_rise_edge    = 0;
+  int           arms_confirmed    = 0;
+  int           arms_refused      = 0;
+  int           fall_transfers    = 0;
+  logic [31:0]  isolated_events   = '0;
+  bit           isolated_read     = 1'b0;
+
+  // The view of a transfer follows the bench's own rst_core_n, counted in
+  // rising clk_cfg edges after its last change.
+  function automatic int core_view(int unsigned edge_number);
+    if (!core_changed)
+      return SEES_CORE;
+    if (rst_core_n === 1'b0)
+      return (edge_number - core_fall_edge <= 2) ? SEES_EITHER : SEES_ISOLATION;
+    if (edge_number - core_rise_edge <= 2)
+      return SEES_ISOLATION;
+    if (edge_number - core_rise_edge <= 4)
+      return SEES_EITHER;
+    return SEES_CORE;
+  endfunction
+
+  // edge number as counted in the interface document
+  function automatic string edge_name(int unsigned edge_number);
+    if (core_changed && core_rise_edge >= core_fall_edge && edge_number > core_rise_edge)
+      return $sformatf("clk_cfg edge %0d after the rise of rst_core_n", edge_number - core_rise_edge);
+    if (core_changed && edge_number > core_fall_edge)
+      return $sformatf("clk_cfg edge %0d after the fall of rst_core_n", edge_number - core_fall_edge);
+    return $sformatf("clk_cfg edge %0d", edge_number);
+  endfunction
+
+  function automatic string view_name(int view);
+    case (view)
+      SEES_CORE:   return "core";
+      SEES_EITHER: return "either";
+      default:     return "isolation";
+    endcase
+  endfunction
+
+  function automatic void write_answered(transfer_t write, logic [1:0] resp);
+    int  index;
+    bit  arm_bit;
+    string what;
+    what = $sformatf("write of %h to %h at %s (%s)", write.data, write.addr, edge_name(write.edge_number),
+                     view_name(write.view));
+    arm_bit = write.strb[0] && write.data[0];
+
+    if (write.addr == REG_CTRL) begin
+      if (write.view == SEES_ISOLATION && resp !== SLVERR)
+        fail({what, ": CTRL answered OKAY while the core is isolated"});
+      if (write.view == SEES_CORE && resp !== OKAY)
+        fail({what, ": CTRL answered SLVERR outside a core reset"});
+      if (resp === SLVERR)
+        arms_refused++;
+      if (resp === OKAY && arm_bit && !write.core_low) begin
+        arm_log.push_back('{write.edge_number, arm_busy_expected});
+        arm_busy_expected = 1'b1;
+      end
+      return;
+    end
+
+    if (resp !== OKAY)
+      fail({what, ": answered SLVERR"});
+    index = -1;
+    for (int i = 0; i < RW_REGS; i++)
+      if (rw_addr(i) == write.addr)
+        index = i;
+    if (index >= 0 && resp === OKAY)
+      traffic_shadow[index] = merge(traffic_shadow[index], write.data, write.strb) & rw_mask(index);
+  endfunction
+
+  function automatic void read_answered(transfer_t read, logic [31:0] data, logic [1:0] resp);
+    string what;
+    what = $sformatf("read of %h at %s (%s) gave %h", read.addr, edge_name(read.edge_number),
+                     view_name(read.view), data);
+    if (resp !== OKAY)
+      fail({what, ": answered SLVERR"});
+    case (read.addr)
+      REG_ID:
+        if (data !== ID_VALUE)
+          fail(what);
+      REG_STATUS: begin
+        if (read.view == SEES_ISOLATION && data !== ST_CORE_RESET)
+          fail({what, ", expected CORE_RESET alone"});
+        if (read.view == SEES_EITHER && data !== ST_CORE_RESET && data[3] !== 1'b0)
+          fail({what, ", expected CORE_RESET alone or the core"});
+        if (read.view == SEES_CORE && data[3] !== 1'b0)
+          fail({what, ", CORE_RESET outside a core reset"});
+        if ((data & (ST_ARMED | ST_REPLAY | ST_HANDOFF)) != 0)
+          for (int i = arm_log.size() - 1; i >= 0; i--)
+            if (!arm_log[i].busy && read.edge_number > arm_log[i].edge_number) begin
+              arm_log.delete(i);
+              arms_confirmed++;
+            end
+      end
+      REG_EVENT: begin
+        // the core sets no event while it is isolated
+        if (read.view != SEES_ISOLATION)
+          isolated_read = 1'b0;
+        else if (isolated_read && data !== isolated_events)
+          fail($sformatf("%s, EVENT was %h earlier in the isolation", what, isolated_events));
+        if (read.view == SEES_ISOLATION) begin
+          isolated_events = data;
+          isolated_read = 1'b1;
+        end
+        if ((data & (EV_ARM_BUSY | EV_BAD_CONFIG)) != 0)
+          for (int i = arm_log.size() - 1; i >= 0; i--)
+            if (arm_log[i].busy && read.edge_number > arm_log[i].edge_number) begin
+              arm_log.delete(i);
+              arms_confirmed++;
+            end
+      end
+      REG_RES_DELAY, REG_RES_FREQ, REG_RES_COUNT:
+        if (read.view == SEES_ISOLATION && data !== 32'h0)
+          fail({what, ", expected zero while the core is isolated"});
+      default: ;
+    endcase
+  endfunction
+
+  // Called on every clk_cfg edge by the monitor. Responses are taken before
+  // new handshakes, since one write may be answered on the edge that
+  // accepts the next.
+  function automatic void isolation_checks();
+    int unsigned edge_number;
+    edge_number = cfg_cycle + 1;
+    if (s_b_hs && write_log.size() != 0)
+      write_answered(write_log.pop_front(), s.bresp);
+    if (s_r_hs && read_log.size() != 0)
+      read_answered(read_log.pop_front(), s.rdata, s.rresp);
+    if ((s_aw_hs || s_ar_hs) && rst_core_n === 1'b0 && core_view(edge_number) == SEES_EITHER)
+      fall_transfers++;
+    if (s_aw_hs)
+      write_log.push_back('{axi_awaddr, axi_wdata, axi_wstrb, edge_number, core_view(edge_number),
+                            rst_core_n === 1'b0});
+    if (s_ar_hs)
+      read_log.push_back('{axi_araddr, 32'h0, 4'h0, edge_number, core_view(edge_number),
+                           rst_core_n === 1'b0});
+  endfunction
+
+  // An arm answered OKAY shortly before a core reset may be ended by it.
+  always @(negedge rst_core_n) begin
+    core_changed = 1'b1;
+    core_fall_edge = cfg_cycle;
+    isolated_read = 1'b0;
+    arm_busy_expected = 1'b0;
+    if (isolation_watch)
+      for (int i = arm_log.size() - 1; i >= 0; i--) begin
+        if (cfg_cycle - arm_log[i].edge_number > ARM_LATENCY)
+          fail($sformatf("arm answered OKAY %0d clk_cfg edges before the fall of rst_core_n never acted on",
+                         cfg_cycle - arm_log[i].edge_number));
+        arm_log.delete(i);
+      end
+  end
+
+  always @(posedge rst_core_n) begin
+    core_rise_edge = cfg_cycle;
+  end
+
+  // A configuration reset drops the responses still owed.
+  always @(negedge rst_cfg_n) begin
+    write_log.delete();
+    read_log.delete();
+  end
+
+  task automatic check_arms(string what);
+    foreach (arm_log[i])
+      fail($sformatf("%s: arm answered OKAY at %s never acted on (%s expected)", what,
+                     edge_name(arm_log[i].edge_number), arm_log[i].busy ? "ARM_BUSY" : "ARMED"));
+    arm_log.delete();
+  endtask
+
+  // Random writes of the configuration registers and of CTRL, and reads of
+  // STATUS, EVENT, the results and ID, one of each channel in flight. CTRL
+  // carries ARM only while rst_core_n is low.
+  bit traffic_on      = 1'b0;
+  bit traffic_writes  = 1'b1;
+  bit traffic_abort   = 1'b0;
+  bit traffic_running = 1'b0;
+
+  // CELL and the windows are left out, so that the next arm passes the
+  // configuration checks.
+  function automatic int traffic_register();
+    int index;
+    do
+      index = $urandom_range(2, RW_REGS - 1);
+    while (index >= 5 && index <= 8);
+    return index;
+  endfunction
+
+  // The task stops once its own transfers are accepted, so that it never
+  // touches a transfer that the run presents after it.
+  task automatic traffic();
+    bit writing;
+    bit reading;
+    writing = 1'b0;
+    reading = 1'b0;
+    traffic_running = 1'b1;
+    forever begin
+      cfg_step();
+      if (traffic_abort)
+        break;
+      if (writing && s_aw_hs) begin
+        idle_write_channel();
+        writing = 1'b0;
+      end
+      if (reading && s_ar_hs) begin
+        axi_arvalid = 1'b0;
+        axi_araddr = 12'($urandom);
+        reading = 1'b0;
+      end
+      if (!traffic_on) begin
+        if (!writing && !reading)
+          break;
+        continue;
+      end
+      if (traffic_writes && !writing && $urandom_range(0, 3) != 0) begin
+        if ($urandom_range(0, 2) == 0)
+          present_write(REG_CTRL, (rst_core_n === 1'b0) ? 32'h1 : 32'hFFFF_FFFE, 4'hF);
+        else
+          present_write(rw_addr(traffic_register()), $urandom, 4'($urandom));
+        writing = 1'b1;
+      end
+      if (!reading && $urandom_range(0, 3) != 0) begin
+        case ($urandom_range(0, 6))
+          0, 1, 2: present_read(REG_STATUS);
+          3:       present_read(REG_EVENT);
+          4:       present_read(REG_RES_DELAY);
+          5:       present_read(REG_RES_COUNT);
+          default: present_read(REG_ID);
+        endcase
+        reading = 1'b1;
+      end
+    end
+    traffic_running = 1'b0;
+  endtask
+
+  task automatic start_traffic();
+    traffic_on = 1'b1;
+    traffic_abort = 1'b0;
+    fork
+      traffic();
+    join_none
+    #0.0;
+  endtask
+
+  task automatic check_shadow(string what);
+    for (int i = 1; i < RW_REGS; i++)
+      expect_reg(rw_addr(i), traffic_shadow[i], what);
   endtask
 
   // =========================================================================
@@ -1801,6 +2090,314 @@ module pwe_tb;
   endtask
 
   // =========================================================================
+  // Reset isolation
+  // =========================================================================
+
+  // Busy state ahead of a reset: capture armed with part of the burst in,
+  // or pass 1 running.
+  task automatic make_busy(bit replay);
+    load_case("nominal");
+    write_config();
+    clear_events();
+    for (int i = 1; i < RW_REGS; i++)
+      traffic_shadow[i] = config_words[i - 1] & rw_mask(i);
+    messages_base = u_link.messages;
+    u_link.open = 1'b1;
+    u_link.header_marked = 1'b0;
+    arm_busy_expected = 1'b0;
+    arm_expect_armed();
+    queue_burst(0, 0, BURST);
+    if (replay) begin
+      wait_rx_last(rx_bursts + 1);
+      wait_replay_status();
+    end else begin
+      repeat (400)
+        @(posedge clk_rx);
+    end
+  endtask
+
+  // One word with rx_last ends an armed capture with EARLY_LAST.
+  task automatic early_last_after(string what);
+    logic [31:0] events;
+    clear_events();
+    queue_burst(0, 0, 1);
+    wait_rx_drained();
+    wait_event(EV_EARLY_LAST, events, {"EARLY_LAST ", what});
+    if ((events & ~EV_CAPTURED) !== EV_EARLY_LAST)
+      fail($sformatf("%s: EVENT %h after one word with rx_last", what, events));
+    expect_reg(REG_STATUS, 32'h0, {"idle ", what});
+    arm_busy_expected = 1'b0;
+    clear_events();
+  endtask
+
+  // Core reset alone. Edge 0 is the clk_core edge after which rst_core_n
+  // falls, in a cycle with cfg_phase equal to fall_phase, and it rises after
+  // edge hold, in a cycle with cfg_phase equal to rise_phase. The first
+  // access (an arm and a STATUS read) is presented two clk_cfg edges ahead,
+  // so that it completes on clk_cfg edge 1 after the rise. Further arms
+  // follow until the core takes one, back to back with the first access or
+  // after its response, so that they meet clk_cfg edge 3 or 4 after the rise.
+  task automatic core_reset_case(bit fall_phase, bit rise_phase, bit replay, int hold, bit back_to_back);
+    string       what;
+    string       edges;
+    int          present;
+    int          stop;
+    int          falls;
+    logic [31:0] data;
+    logic [1:0]  resp;
+    logic [1:0]  rresp;
+    bit          armed;
+
+    what = $sformatf("core reset falling with cfg_phase %b, rising with %b, %0d cycles, %s", fall_phase,
+                     rise_phase, hold, replay ? "pass 1" : "capture");
+    note(what);
+    make_busy(replay);
+    start_traffic();
+    cfg_wait(12);
+
+    // Traffic stops two clk_cfg cycles ahead of the first access, so a
+    // transfer presented then is still in flight when a short pulse falls.
+    present = rise_phase ? hold - 3 : hold - 2;
+    stop = present - 4;
+    falls = fall_transfers;
+    do
+      core_edge();
+    while (cfg_phase !== fall_phase);
+
+    for (int i = -12; i <= hold; i++) begin
+      if (i == stop)
+        traffic_on = 1'b0;
+      if (i == 0) begin
+        if (cfg_phase !== fall_phase)
+          fatal("rst_core_n falls in the wrong clk_core cycle");
+        u_link.open = 1'b0;
+        rst_core_n = 1'b0;
+        rx_queue.delete();
+        res_known = 1'b0;
+      end
+      if (i == present) begin
+        if (traffic_running || axi_awvalid || axi_arvalid)
+          fatal("traffic still in flight where the first access is presented");
+        if (cfg_phase !== 1'b0)
+          fatal("first access not presented after a rising clk_cfg edge");
+        present_write(REG_CTRL, 32'h1, 4'hF);
+        present_read(REG_STATUS);
+      end
+      if (i == hold) begin
+        if (cfg_phase !== rise_phase)
+          fatal("rst_core_n rises in the wrong clk_core cycle");
+        rst_core_n = 1'b1;
+        u_link.occasion = FIRST_OCCASION;
+      end
+      if (i < hold)
+        core_edge();
+    end
+
+    // first clk_cfg edge after the rise
+    fork
+      begin
+        wait_write_accept("arm in the first cycle after a core reset");
+        if (back_to_back)
+          present_write(REG_CTRL, 32'h1, 4'hF);
+        else
+          idle_write_channel();
+        wait_write_response("arm in the first cycle after a core reset", resp);
+      end
+      wait_read(REG_STATUS, data, rresp);
+    join
+    if (aw_cycle - core_rise_edge != 1 || ar_cycle - core_rise_edge != 1)
+      fail($sformatf("%s: first access accepted on clk_cfg edges %0d and %0d after the rise", what,
+                     aw_cycle - core_rise_edge, ar_cycle - core_rise_edge));
+    if (resp !== SLVERR || rresp !== OKAY || data !== ST_CORE_RESET)
+      fail($sformatf("%s: first access answered %0d with STATUS %h", what, resp, data));
+
+    // arms until the core takes one
+    armed = 1'b0;
+    edges = "";
+    for (int k = 0; k < 8 && !armed; k++) begin
+      if (k > 0 || !back_to_back) begin
+        present_write(REG_CTRL, 32'h1, 4'hF);
+        present_read(REG_STATUS);
+      end
+      fork
+        begin
+          wait_write_accept("arm after a core reset");
+          idle_write_channel();
+          wait_write_response("arm after a core reset", resp);
+        end
+        begin
+          if (k > 0 || !back_to_back)
+            wait_read(REG_STATUS, data, rresp);
+        end
+      join
+      armed = resp === OKAY;
+      edges = $sformatf("%s %0d %s", edges, aw_cycle - core_rise_edge, armed ? "OKAY" : "SLVERR");
+    end
+    if (!armed)
+      fatal({what, ": no arm taken after the core reset"});
+    note($sformatf("arms on clk_cfg edges after the rise:%s; %0d transfers at edges 1 and 2 after the fall",
+                   edges, fall_transfers - falls));
+    wait_status(ST_ARMED, ST_ARMED, "ARMED after the arms");
+    expect_reg(REG_STATUS, ST_ARMED, {what, ": STATUS"});
+    check_arms(what);
+
+    expect_reg(REG_RES_DELAY, 32'h0, {what, ": RES_DELAY"});
+    expect_reg(REG_RES_FREQ, 32'h0, {what, ": RES_FREQ"});
+    expect_reg(REG_RES_COUNT, 32'h0, {what, ": RES_COUNT"});
+    res_delay = 32'h0;
+    res_freq = 32'h0;
+    res_known = 1'b1;
+    check_shadow({what, ": registers kept"});
+    early_last_after(what);
+  endtask
+
+  localparam int CFG_CAPTURE = 0;
+  localparam int CFG_PASS1   = 1;
+  localparam int CFG_IDLE    = 2;
+
+  // Configuration reset alone. rst_cfg_n falls in a cycle with cfg_phase
+  // equal to fall_phase. cfg_phase then stands low, so the release is taken
+  // after an even and after an odd number of clk_core cycles instead. The
+  // master is reset with the port and presents an arm and a STATUS read
+  // from the start, which the port must take on clk_cfg edge 5. In the idle
+  // case the block is armed by a write whose OKAY the master takes on the
+  // clk_cfg edge just before the fall, and the occasion must then run on the
+  // configuration from before the reset.
+  task automatic config_reset_case(bit fall_phase, int kind, int hold);
+    string       what;
+    logic [31:0] data;
+    logic [31:0] events;
+    logic [1:0]  resp;
+    logic [1:0]  rresp;
+    int          accept_edge;
+
+    case (kind)
+      CFG_CAPTURE: what = "capture";
+      CFG_PASS1:   what = "pass 1";
+      default:     what = "an arm just before";
+    endcase
+    what = $sformatf("configuration reset falling with cfg_phase %b, %0d cycles, %s", fall_phase, hold, what);
+    note(what);
+    if (kind == CFG_IDLE) begin
+      load_case("nominal");
+      write_config();
+      clear_events();
+      messages_base = u_link.messages;
+      u_link.open = 1'b1;
+      u_link.header_marked = 1'b0;
+      arm_busy_expected = 1'b0;
+      traffic_writes = 1'b0;
+      start_traffic();
+      cfg_wait(12);
+      cfg_step();
+      present_write(REG_CTRL, 32'h1, 4'hF);
+      wait_write_accept("arm just before a configuration reset");
+      idle_write_channel();
+      wait_write_response("arm just before a configuration reset", resp);
+      if (resp !== OKAY)
+        fail($sformatf("%s: arm answered %0d", what, resp));
+      if (fall_phase)
+        core_edge();
+      else
+        #0.1;
+    end else begin
+      make_busy(kind == CFG_PASS1);
+      start_traffic();
+      cfg_wait(12);
+      do
+        core_edge();
+      while (cfg_phase !== fall_phase);
+    end
+    if (cfg_phase !== fall_phase)
+      fatal("rst_cfg_n falls in the wrong clk_core cycle");
+
+    rst_cfg_n = 1'b0;
+    traffic_on = 1'b0;
+    traffic_abort = 1'b1;
+    traffic_writes = 1'b1;
+    axi_awvalid = 1'b0;
+    axi_wvalid = 1'b0;
+    axi_arvalid = 1'b0;
+    for (int i = 0; i < RW_REGS; i++)
+      traffic_shadow[i] = rw_reset(i);
+    irq_enable = '0;
+    repeat (hold)
+      core_edge();
+    arm_busy_expected = 1'b1;
+    present_write(REG_CTRL, 32'h1, 4'hF);
+    present_read(REG_STATUS);
+    rst_cfg_n = 1'b1;
+
+    fork
+      begin
+        wait_write_accept("arm in the first cycle after a configuration reset");
+        accept_edge = cfg_restart;
+        idle_write_channel();
+        wait_write_response("arm in the first cycle after a configuration reset", resp);
+      end
+      wait_read(REG_STATUS, data, rresp);
+    join
+    if (accept_edge != 5)
+      fail($sformatf("%s: first access accepted on clk_cfg edge %0d after the restart", what, accept_edge));
+    if (resp !== OKAY || rresp !== OKAY || data !== ((kind == CFG_PASS1) ? ST_REPLAY : ST_ARMED))
+      fail($sformatf("%s: first access answered %0d with STATUS %h", what, resp, data));
+    wait_event(EV_ARM_BUSY, events, "ARM_BUSY of the first arm");
+    check_arms(what);
+
+    for (int i = 0; i < RW_REGS; i++)
+      expect_reg(rw_addr(i), rw_reset(i), {what, ": reset value"});
+    if (res_known) begin
+      expect_reg(REG_RES_DELAY, res_delay, {what, ": RES_DELAY kept"});
+      expect_reg(REG_RES_FREQ, res_freq, {what, ": RES_FREQ kept"});
+    end
+
+    // the occasion goes on with the copy taken at its arm
+    if (kind == CFG_IDLE)
+      queue_burst(0, 0, BURST);
+    wait_message((rx_queue.size() + 50) * rx_period + 80000.0);
+    wait_event(EV_DONE, events, "DONE after a configuration reset");
+    arm_busy_expected = 1'b0;
+    expect_reg(REG_STATUS, 32'h0, {what, ": STATUS after the message"});
+    expect_reg(REG_RES_DELAY, result_words[0], {what, ": RES_DELAY"});
+    expect_reg(REG_RES_FREQ, result_words[1], {what, ": RES_FREQ"});
+    expect_reg(REG_RES_COUNT, 32'(u_link.occasion - 16'd1), {what, ": RES_COUNT"});
+    res_delay = result_words[0];
+    res_freq = result_words[1];
+    res_known = 1'b1;
+    clear_events();
+
+    // the reset configuration arms as it is
+    arm_expect_armed();
+    check_arms(what);
+    early_last_after(what);
+  endtask
+
+  task automatic run_reset_isolation();
+    power_on(5);
+    wait_core_ready();
+    rx_noise = 1'b0;
+    noise_between = 1'b0;
+    isolation_watch = 1'b1;
+
+    // every pair of phases, short and long pulses, capture and pass 1
+    for (int c = 0; c < 8; c++)
+      core_reset_case(c[0], c[1], c[2], ((c % 3 == 0) ? 120 : 4) + int'(c[0] != c[1]), c[0] ^ c[1] ^ c[2]);
+
+    // each falling phase with an even and an odd number of cycles
+    for (int c = 0; c < 6; c++)
+      config_reset_case(c[0], c / 2, ((c < 2) ? 4 : 60) + int'(c[0] ^ c[1]));
+    occasion("nominal", 0, 0);
+    check_arms("occasion after the resets");
+
+    note($sformatf("%0d arms confirmed, %0d CTRL writes refused, %0d transfers at edges 1 and 2 after a fall",
+                   arms_confirmed, arms_refused, fall_transfers));
+    if (arms_refused == 0)
+      fail("no CTRL write met the isolation");
+    if (fall_transfers == 0)
+      fail("no transfer met the fall of rst_core_n");
+  endtask
+
+  // =========================================================================
   // Main sequence and watchdog
   // =========================================================================
 
@@ -1842,6 +2439,7 @@ module pwe_tb;
       "backpressure": run_backpressure();
       "resets":       run_resets();
       "power_on":     run_power_on();
+      "reset_isolation": run_reset_isolation();
       default:        fatal({"unknown test ", test});
     endcase
     cfg_wait(10);
