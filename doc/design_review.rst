@@ -128,8 +128,10 @@ C2    Shift-mode hold buffers on core-to-synchronizer paths stay   moderate  the
       in the functional netlist and may eat functional margin                functional hold and setup, each timing the earlier changes      mode
 C3    Capture mode and the other two mode-pin combinations are     moderate  specified: only func and shift are supported, and the chains   none (specification section 8)
       undefined, and no stuck-at coverage results                            give chain integrity only
-C4    After shift mode the unscanned divider and the phase copy    moderate  specified: all four resets are asserted after shift mode,      none; open for a test
-      may be out of step                                                     for the minimum pulse
+C4    After shift mode the unscanned divider and the phase copy    moderate  specified: all four resets are asserted after shift mode,      ``make unit-tests``, clock controller
+      may be out of step                                                     for the minimum pulse, which restarts the divider and the      testbench: 32 shift exits from
+                                                                             phase flag together; without them about half of the           scrambled registers, checked against
+                                                                             scrambled starts stay out of step                              the release order and cfg_phase rule
 C5    The tester's timing at scan_in and scan_out is not bounded   moderate  constrained: scan ports at 40% of the 10 ns period from the    sign-off slack, shift mode
                                                                              mean clk_scan arrival (``constraints/shift.sdc``)
 C6    The balancing steps have no stated order, so a chain may     moderate  specified: tree, memory pins, gated branches, setup, hold,     sign-off slack, func mode

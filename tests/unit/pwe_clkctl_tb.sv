@@ -19,6 +19,8 @@ module pwe_clkctl_tb;
   logic       clk_rx   = 1'b0;
   logic       clk_dmd  = 1'b0;
   logic       clk_scan = 1'b0;
+  logic       functional_clocks = 1'b1;
+  logic       scan_clock        = 1'b1;
   logic       scan_mode;
   logic       rst_core_n;
   logic       rst_cfg_n;
@@ -44,10 +46,11 @@ module pwe_clkctl_tb;
   logic       cfg_isolate;
   logic       cfg_phase;
 
-  always #CORE_HALF clk_core = ~clk_core;
-  always #RX_HALF   clk_rx   = ~clk_rx;
-  always #DMD_HALF  clk_dmd  = ~clk_dmd;
-  always #SCAN_HALF clk_scan = ~clk_scan;
+  // a stopped clock stays low after its last whole high phase
+  always #CORE_HALF clk_core = ~clk_core & functional_clocks;
+  always #RX_HALF   clk_rx   = ~clk_rx & functional_clocks;
+  always #DMD_HALF  clk_dmd  = ~clk_dmd & functional_clocks;
+  always #SCAN_HALF clk_scan = ~clk_scan & scan_clock;
 
   pwe_clkctl dut (
     .clk_core        (clk_core),
@@ -86,6 +89,14 @@ module pwe_clkctl_tb;
     errors++;
     $display("ERROR %0t: %s", $time, message);
   endtask
+
+  // The controller's state is undefined from the entry into shift mode
+  // until the resets after it have acted, and the monitors rest meanwhile.
+  logic scrambled = 1'b0;
+
+  function automatic logic monitored();
+    return !scan_mode && !scrambled;
+  endfunction
 
   // -------------------------------------------------------------------------
   // Monitors in functional mode
@@ -178,25 +189,25 @@ module pwe_clkctl_tb;
   // The core reset is released at core edge 5 of the rise, the others at
   // the second edge of their own clock.
   always @(posedge rst_core_sync_n) begin
-    if (!scan_mode && rst_core_n && core_edges_since_core_release != 5) begin
+    if (monitored() && rst_core_n && core_edges_since_core_release != 5) begin
       fail($sformatf("core reset released after %0d edges", core_edges_since_core_release));
     end
   end
 
   always @(posedge rst_cfg_sync_n) begin
-    if (!scan_mode && cfg_edges_since_release != 2) begin
+    if (monitored() && cfg_edges_since_release != 2) begin
       fail($sformatf("cfg reset released after %0d clk_cfg edges", cfg_edges_since_release));
     end
   end
 
   always @(posedge rst_rx_sync_n) begin
-    if (!scan_mode && rx_edges_since_release != 2) begin
+    if (monitored() && rx_edges_since_release != 2) begin
       fail($sformatf("rx reset released after %0d edges", rx_edges_since_release));
     end
   end
 
   always @(posedge rst_dmd_sync_n) begin
-    if (!scan_mode && dmd_edges_since_release != 2) begin
+    if (monitored() && dmd_edges_since_release != 2) begin
       fail($sformatf("dmd reset released after %0d edges", dmd_edges_since_release));
     end
   end
@@ -205,7 +216,7 @@ module pwe_clkctl_tb;
   // again at core edge 6 of the rise, and has no shortened pulse
   always @(posedge clk_cfg) begin
     cfg_rises++;
-    if (!scan_mode) begin
+    if (monitored()) begin
       if ($time != last_core_rise) begin
         fail("clk_cfg rises apart from clk_core");
       end
@@ -225,7 +236,7 @@ module pwe_clkctl_tb;
   end
 
   always @(negedge clk_cfg) begin
-    if (!scan_mode && $time - last_cfg_rise != 2 * CORE_HALF) begin
+    if (monitored() && $time - last_cfg_rise != 2 * CORE_HALF) begin
       fail($sformatf("clk_cfg high for %0t", $time - last_cfg_rise));
     end
     last_cfg_fall = $time;
@@ -237,7 +248,7 @@ module pwe_clkctl_tb;
     int fall;
     int rise;
     #1;
-    if (!scan_mode) begin
+    if (monitored()) begin
       fall = core_edges_since_core_fall;
       rise = core_edges_since_core_release;
       if (!rst_core_n) begin
@@ -275,12 +286,14 @@ module pwe_clkctl_tb;
   always @(posedge clk_core) begin
     logic phase_before;
     logic cfg_before;
+    logic reset_before;
     phase_before = cfg_phase;
     cfg_before   = clk_cfg;
+    reset_before = !rst_cfg_n;
     #1;
-    if (!scan_mode && !rst_cfg_n && phase_before) begin
+    if (monitored() && reset_before && phase_before) begin
       fail("cfg_phase high during the configuration reset");
-    end else if (!scan_mode && rst_cfg_n && phase_before != (!cfg_before && clk_cfg)) begin
+    end else if (monitored() && rst_cfg_n && phase_before != (!cfg_before && clk_cfg)) begin
       fail($sformatf("cfg_phase %0b at a core edge where clk_cfg goes %0b to %0b",
                      phase_before, cfg_before, clk_cfg));
     end
@@ -292,7 +305,7 @@ module pwe_clkctl_tb;
     logic [3:0] ports_before;
     ports_before = {rst_core_n, rst_cfg_n, rst_rx_n, rst_dmd_n};
     #1;
-    if (!scan_mode) begin
+    if (monitored()) begin
       if ((!rst_cfg_n && !ports_before[2] && rst_cfg_sync_n) ||
           (!rst_rx_n && !ports_before[1] && rst_rx_sync_n) ||
           (!rst_dmd_n && !ports_before[0] && rst_dmd_sync_n)) begin
@@ -306,14 +319,14 @@ module pwe_clkctl_tb;
 
   always @(posedge clk_ring) begin
     ring_rises++;
-    if (!scan_mode && $time != last_core_rise) begin
+    if (monitored() && $time != last_core_rise) begin
       fail("clk_ring rises apart from clk_core");
     end
   end
 
   always @(posedge clk_replay) begin
     replay_rises++;
-    if (!scan_mode && $time != last_core_rise) begin
+    if (monitored() && $time != last_core_rise) begin
       fail("clk_replay rises apart from clk_core");
     end
   end
@@ -359,9 +372,130 @@ module pwe_clkctl_tb;
     replay_rises = 0;
   endtask
 
+  // -------------------------------------------------------------------------
+  // Leaving shift mode
+  // -------------------------------------------------------------------------
+
+  // mode pins change with every clock port low for at least 1 ns
+  task automatic stop_clocks();
+    functional_clocks = 1'b0;
+    scan_clock        = 1'b0;
+    wait (!clk_core && !clk_rx && !clk_dmd && !clk_scan);
+    #1000;
+  endtask
+
+  // A shift leaves the scanned registers with arbitrary data, and the
+  // divider too, since it follows a scanned flip-flop on clk_scan. These
+  // are deposited with random values while the clocks are stopped at the
+  // end of the shift. The synchronizers are flushed by their inputs in
+  // shift mode, but the specification leaves them undefined as well, so
+  // some starts scramble them too.
+  logic [28:0] deposit;
+
+  task automatic scramble_registers(input logic divider, input logic phase,
+                                    input logic synchronizers);
+    deposit    = 29'($urandom);
+    deposit[0] = divider;
+    deposit[1] = phase;
+    force dut.cfg_divider   = deposit[0];
+    force dut.phase_flag    = deposit[1];
+    force dut.core_lead_n   = deposit[2];
+    force dut.core_ready    = deposit[3];
+    force dut.cfg_lead_n    = deposit[4];
+    force dut.cfg_restart_n = deposit[5];
+    force dut.config_hold_n = deposit[6];
+    force dut.cfg_ready     = deposit[7];
+    force dut.event_delayed = deposit[14:8];
+    if (synchronizers) begin
+      force dut.u_rst_core_request.sync_stage1 = deposit[15];
+      force dut.u_rst_core_request.sync_stage2 = deposit[16];
+      force dut.u_rst_cfg_request.sync_stage1  = deposit[17];
+      force dut.u_rst_cfg_request.sync_stage2  = deposit[18];
+      force dut.u_rst_core.release_stage1      = deposit[19];
+      force dut.u_rst_core.release_stage2      = deposit[20];
+      force dut.u_rst_div.release_stage1       = deposit[21];
+      force dut.u_rst_div.release_stage2       = deposit[22];
+      force dut.u_rst_cfg.release_stage1       = deposit[23];
+      force dut.u_rst_cfg.release_stage2       = deposit[24];
+      force dut.u_rst_rx.release_stage1        = deposit[25];
+      force dut.u_rst_rx.release_stage2        = deposit[26];
+      force dut.u_rst_dmd.release_stage1       = deposit[27];
+      force dut.u_rst_dmd.release_stage2       = deposit[28];
+    end
+    #1;
+    release dut.cfg_divider;
+    release dut.phase_flag;
+    release dut.core_lead_n;
+    release dut.core_ready;
+    release dut.cfg_lead_n;
+    release dut.cfg_restart_n;
+    release dut.config_hold_n;
+    release dut.cfg_ready;
+    release dut.event_delayed;
+    if (synchronizers) begin
+      release dut.u_rst_core_request.sync_stage1;
+      release dut.u_rst_core_request.sync_stage2;
+      release dut.u_rst_cfg_request.sync_stage1;
+      release dut.u_rst_cfg_request.sync_stage2;
+      release dut.u_rst_core.release_stage1;
+      release dut.u_rst_core.release_stage2;
+      release dut.u_rst_div.release_stage1;
+      release dut.u_rst_div.release_stage2;
+      release dut.u_rst_cfg.release_stage1;
+      release dut.u_rst_cfg.release_stage2;
+      release dut.u_rst_rx.release_stage1;
+      release dut.u_rst_rx.release_stage2;
+      release dut.u_rst_dmd.release_stage1;
+      release dut.u_rst_dmd.release_stage2;
+    end
+  endtask
+
+  // shift with the resets inactive, then back to functional mode
+  task automatic shift_and_leave(input logic divider, input logic phase,
+                                 input logic synchronizers);
+    stop_clocks();
+    scrambled  = 1'b1;
+    scan_mode  = 1'b1;
+    rst_core_n = 1'b1;
+    rst_cfg_n  = 1'b1;
+    rst_rx_n   = 1'b1;
+    rst_dmd_n  = 1'b1;
+    #1000;
+    scan_clock = 1'b1;
+    repeat ($urandom_range(4, 16)) @(posedge clk_scan);
+    stop_clocks();
+    scramble_registers(divider, phase, synchronizers);
+    scan_mode = 1'b0;
+    #1000;
+    functional_clocks = 1'b1;
+  endtask
+
+  // core cycles that break the cfg_phase rule
+  task automatic phase_misses(input int cycles, output int misses);
+    logic phase_before;
+    logic cfg_before;
+    misses = 0;
+    repeat (cycles) begin
+      @(posedge clk_core);
+      phase_before = cfg_phase;
+      cfg_before   = clk_cfg;
+      #1;
+      if (phase_before !== (!cfg_before && clk_cfg)) begin
+        misses++;
+      end
+    end
+  endtask
+
+  // first core edge of each step after a release of all four resets
+  localparam int    RELEASE_EDGE [6] = '{5, 6, 6, 7, 8, 8};
+  localparam string RELEASE_STEP [6] = '{"core reset released", "core isolation lifted",
+                                         "first clk_cfg rise", "configuration registers released",
+                                         "cfg isolation lifted", "clk_cfg port logic released"};
+
   int order [4];
   int permutation;
   int cfg_before_reset;
+  int apart_starts;
 
   initial begin
     errors        = 0;
@@ -375,6 +509,7 @@ module pwe_clkctl_tb;
     rst_rx_n      = 1'b0;
     rst_dmd_n     = 1'b0;
     cfg_rises     = 0;
+    apart_starts  = 0;
 
     // power-on with every order of the four reset releases
     for (permutation = 0; permutation < 24; permutation++) begin
@@ -537,6 +672,83 @@ module pwe_clkctl_tb;
       if (!(rst_core_sync_n && rst_cfg_sync_n && rst_rx_sync_n && rst_dmd_sync_n)) begin
         fail("synchronized reset active in shift mode");
       end
+    end
+
+    // Shift without the resets after it. Some scrambled starts must leave
+    // cfg_phase out of step with clk_cfg, which shows that the deposit
+    // reaches both.
+    for (int start = 0; start < 32; start++) begin
+      int misses;
+      shift_and_leave(start[0], start[1], 1'b0);
+      core_cycles(10);
+      phase_misses(32, misses);
+      if (misses != 0) begin
+        apart_starts++;
+      end
+    end
+    if (apart_starts == 0) begin
+      fail("no scrambled start without the resets left cfg_phase out of step");
+    end
+
+    // shift, then all four resets for the shortest pulse
+    for (int start = 0; start < 32; start++) begin
+      int         misses;
+      int         later_misses;
+      int         first_edge [6];
+      logic [5:0] released;
+      shift_and_leave(start[0], start[1], start[2]);
+      core_cycles($urandom_range(0, 20));
+      after_edge();
+      rst_core_n = 1'b0;
+      rst_cfg_n  = 1'b0;
+      rst_rx_n   = 1'b0;
+      rst_dmd_n  = 1'b0;
+      core_cycles(4);
+      #100;
+      released = {rst_core_sync_n, rst_cfg_sync_n, rst_config_sync_n, rst_rx_sync_n, rst_dmd_sync_n,
+                  !core_isolate};
+      if (released !== 6'b0 || cfg_isolate !== 1'b1 || clk_cfg !== 1'b0 || cfg_phase !== 1'b0 ||
+          event_level !== 0) begin
+        fail($sformatf("start %0d: after the reset pulse released %b cfg_isolate %b clk_cfg %b phase %b events %b",
+                       start, released, cfg_isolate, clk_cfg, cfg_phase, event_level));
+      end
+      scrambled  = 1'b0;
+      rst_core_n = 1'b1;
+      rst_cfg_n  = 1'b1;
+      rst_rx_n   = 1'b1;
+      rst_dmd_n  = 1'b1;
+
+      // release order of the interface, edges counted from the rise
+      first_edge = '{default: 0};
+      misses     = 0;
+      for (int edge_number = 1; edge_number <= 12; edge_number++) begin
+        int edge_misses;
+        phase_misses(1, edge_misses);
+        misses   += edge_misses;
+        released  = {rst_cfg_sync_n, !cfg_isolate, rst_config_sync_n, clk_cfg, !core_isolate,
+                     rst_core_sync_n};
+        for (int step = 0; step < 6; step++) begin
+          if (released[step] && first_edge[step] == 0) begin
+            first_edge[step] = edge_number;
+          end
+        end
+      end
+      for (int step = 0; step < 6; step++) begin
+        if (first_edge[step] != RELEASE_EDGE[step]) begin
+          fail($sformatf("start %0d: %s at core edge %0d of the release, expected %0d", start,
+                         RELEASE_STEP[step], first_edge[step], RELEASE_EDGE[step]));
+        end
+      end
+
+      // cfg_phase in step with clk_cfg from the release on
+      phase_misses(64, later_misses);
+      misses += later_misses;
+      if (misses != 0) begin
+        fail($sformatf("start %0d: cfg_phase out of step with clk_cfg in %0d core cycles after the reset",
+                       start, misses));
+      end
+      #(4 * RX_HALF);
+      check_all_released($sformatf("after the reset that follows shift start %0d", start));
     end
 
     if (errors == 0) begin
