@@ -5,15 +5,18 @@
 
 set -euo pipefail
 
-usage="usage: tools/eqcheck.sh NETLIST [--scan]"
+usage="usage: tools/eqcheck.sh NETLIST [--scan] [--golden SYNTH_NETLIST]"
 netlist=
+golden=
 scan=0
-for word in "$@"; do
-  case $word in
-    --scan) scan=1 ;;
-    -*)     echo "$usage" >&2; exit 1 ;;
-    *)      [[ -z $netlist ]] || { echo "$usage" >&2; exit 1; }; netlist=$word ;;
+while (( $# )); do
+  case $1 in
+    --scan)   scan=1 ;;
+    --golden) (( $# > 1 )) || { echo "$usage" >&2; exit 1; }; golden=$2; shift ;;
+    -*)       echo "$usage" >&2; exit 1 ;;
+    *)        [[ -z $netlist ]] || { echo "$usage" >&2; exit 1; }; netlist=$1 ;;
   esac
+  shift
 done
 [[ -n $netlist ]] || { echo "$usage" >&2; exit 1; }
 
@@ -28,6 +31,10 @@ fail() {
 
 [[ -f $netlist ]] || fail "missing input $netlist"
 netlist=$(realpath "$netlist")
+if [[ -n $golden ]]; then
+  [[ -f $golden ]] || fail "missing input $golden"
+  golden=$(realpath "$golden")
+fi
 repo=$(cd "$(dirname "$0")/.." && pwd -P)
 cd "$repo"
 
@@ -53,7 +60,7 @@ scan_outputs=scan_out
 for file in "${sources[@]}" "${libraries[@]}"; do
   [[ -f $file ]] || fail "missing input $file"
 done
-[[ -f $stages/hints.lec ]] || fail "no synthesis stages in $stages"
+[[ -n $golden || -f $stages/hints.lec ]] || fail "no synthesis stages in $stages"
 
 # ---------------------------------------------------------------------------
 # Work folder
@@ -67,30 +74,14 @@ rm -rf "$work"
 mkdir -p "$work/in" "$work/out"
 work=$(cd "$work" && pwd -P)
 
-cp -r "$stages" "$work/in/stages"
-
 # ---------------------------------------------------------------------------
-# Reference
-# ---------------------------------------------------------------------------
-
-ref_args=(--top "$design" --threads "$threads" --findings "$work/in/findings.txt" -o "$work/in/ref.v")
-for library in "${libraries[@]}"; do
-  ref_args+=(--lib "$library")
-done
-if (( scan )); then
-  ref_args+=(--remove-port "$scan_outputs")
-fi
-"$synthesis_exe" ref "${ref_args[@]}" "${sources[@]}" > "$work/ref.log" 2>&1 ||
-  { tail -20 "$work/ref.log"; fail "reference not written"; }
-
-# ---------------------------------------------------------------------------
-# Netlist copy
+# Scan outputs
 # ---------------------------------------------------------------------------
 
 # The RTL ties the scan outputs low and the stitched chains drive them, so with --scan they are taken off
 # both sides and become a plain wire of the netlist.
-if (( scan )); then
-  python3 - "$netlist" "$work/in/net.v" "$design" "$scan_outputs" <<'EOF' || fail "$scan_outputs not taken off"
+take_off_port() {
+  python3 - "$1" "$2" "$design" "$scan_outputs" <<'EOF' || fail "$scan_outputs not taken off $1"
 import re
 import sys
 
@@ -108,6 +99,41 @@ if count != 1:
     sys.exit(f"{port} is declared {count} times")
 open(target, "w").write(text)
 EOF
+}
+
+# ---------------------------------------------------------------------------
+# Reference
+# ---------------------------------------------------------------------------
+
+# With --golden the routed netlist is proved against the synthesized one, which has its own run against the
+# RTL. Straight against the RTL, the search found no relation between the registers once the reset
+# synchronizers and the shift-mode clock chains were in, and ended without a verdict.
+if [[ -n $golden ]]; then
+  if (( scan )); then
+    take_off_port "$golden" "$work/in/ref.v"
+  else
+    cp "$golden" "$work/in/ref.v"
+  fi
+  : > "$work/in/findings.txt"
+else
+  cp -r "$stages" "$work/in/stages"
+  ref_args=(--top "$design" --threads "$threads" --findings "$work/in/findings.txt" -o "$work/in/ref.v")
+  for library in "${libraries[@]}"; do
+    ref_args+=(--lib "$library")
+  done
+  if (( scan )); then
+    ref_args+=(--remove-port "$scan_outputs")
+  fi
+  "$synthesis_exe" ref "${ref_args[@]}" "${sources[@]}" > "$work/ref.log" 2>&1 ||
+    { tail -20 "$work/ref.log"; fail "reference not written"; }
+fi
+
+# ---------------------------------------------------------------------------
+# Netlist copy
+# ---------------------------------------------------------------------------
+
+if (( scan )); then
+  take_off_port "$netlist" "$work/in/net.v"
 else
   cp "$netlist" "$work/in/net.v"
 fi
@@ -128,20 +154,27 @@ cd "$work"
 liberty_list=$(printf "'%s', " "${libraries[@]}")
 {
   echo "input_paths:"
-  echo "  - ['in/ref.v', 'in/ref.v.boxes']"
-  echo "  - ['in/net.v', 'in/ref.v.boxes']"
+  if [[ -n $golden ]]; then
+    echo "  - ['in/ref.v']"
+    echo "  - ['in/net.v']"
+  else
+    echo "  - ['in/ref.v', 'in/ref.v.boxes']"
+    echo "  - ['in/net.v', 'in/ref.v.boxes']"
+  fi
   echo "verilog_design1_top: '$design'"
   echo "verilog_design2_top: '$design'"
   echo "liberty_files: [${liberty_list%, }]"
   echo "mode: replace"
   echo "golden_x: $golden_x"
-  echo "coarse_cells: true"
   echo "clock: [$clocks]"
   echo "control_rule: off"
   if (( scan )); then
     echo "constants: {scan_en: 0}"
   fi
-  echo "hints: ['in/stages']"
+  if [[ -z $golden ]]; then
+    echo "coarse_cells: true"
+    echo "hints: ['in/stages']"
+  fi
   echo "threads: $threads"
   echo "budget_wall_s: $wall_s"
   echo "report_json: 'out/report.json'"
