@@ -439,10 +439,12 @@ scan-sim-place: $(BUILD)/place/$(DESIGN).odb
 scan-sim: $(BUILD)/final/$(DESIGN).odb
 	$(SCAN_SIM_RUN) $(BUILD)/final/$(DESIGN).v $(BUILD)/place/scan_chains.rpt $(BUILD)/scan_sim
 
-equivalence: $(BUILD)/eco/$(DESIGN).odb
+# The synthesized netlist against the RTL, then the routed netlist against the synthesized one, scan held off.
+equivalence: $(BUILD)/eco/$(DESIGN).odb $(BUILD)/synth/$(DESIGN).v
 	STAGE_DB=$< STAGE_DEF=$(BUILD)/eco/$(DESIGN).def STAGE_VERILOG=$(BUILD)/eco/$(DESIGN).v \
 	  $(LAYOUT_SCRIPT) flow/write_def.tcl > $(BUILD)/eco/write_verilog.log
-	$(EQUIVALENCE_RUN) $(BUILD)/eco/$(DESIGN).v --scan
+	$(EQUIVALENCE_RUN) $(BUILD)/synth/$(DESIGN).v
+	$(EQUIVALENCE_RUN) $(BUILD)/eco/$(DESIGN).v --scan --golden $(BUILD)/synth/$(DESIGN).v
 
 clock-report: $(BUILD)/final/$(DESIGN).odb $(VIEW_DIR)/$(DESIGN).lef
 	@mkdir -p $(BUILD)/reports

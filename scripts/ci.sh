@@ -35,7 +35,7 @@ step xcheck make xcheck
 # layout at full size through detailed routing
 step flow make ci-flow
 step scan make scan-sim-place
-# make equivalence is left out: since the reset synchronization it ends undecided (README, section 2)
+step equivalence make equivalence
 
 echo "failed steps:${failures:- none}"
 echo "$passed passed, $failed failed"
