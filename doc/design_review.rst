@@ -115,7 +115,8 @@ S5    Asynchronous reset assertion can leave a clk_cfg flip-flop   serious   ``r
 The delay chains of the shift-mode clocks and the balancing of the gated
 clk_core branches (specification, sections 7.2 and 7.3) were read by a
 reviewer with only the requirements and the specification. The cases
-are listed below. Those marked open are not fixed in this release.
+are listed below. Those marked open are not fixed in this release. C13
+was found by the clock controller testbench written for C4.
 
 ====  ===========================================================  ========  ==============================================================  ===================================
 ID    Failing case                                                 Severity  Fix                                                             Test or run
@@ -147,4 +148,7 @@ C10   A mode change with an edge still in a chain can give a       minor     spe
 C11   The zero-delay chain simulation does not see chain timing    minor     open: no timed shift simulation is run                          ``make scan-sim`` (zero delay)
 C12   Shift-mode insertion exceeds the functional insertion        minor     specified: the clock targets hold in functional mode; the      none (specification section 8)
       limits, and unscanned synchronizers have no stated reason              synchronizers carry no test data
+C13   With every clock port low, the divider can still hold        minor     open: on entry clk_cfg only falls; on exit the four resets     seen in the clock controller
+      clk_cfg's side of the root mux high, so a change of                    follow, as specified, and restart the divider                  testbench, not checked
+      scan_mode moves clk_cfg off the clk_core grid
 ====  ===========================================================  ========  ==============================================================  ===================================
