@@ -15,11 +15,11 @@ mesh. It holds 38 of the kit's fake memories. The ports, registers and
 link behaviour are specified in the interface document, the clocks and
 resets in the specification, section 7, and the modes in its section 8.
 
-Figures below name the run they come from. Run 26 is the layout of
-release 1.0. Its whole sign-off passed every check except the comparison
-with the recorded figures, which still held those of an older run. The
-views read-back was made from the views that ``make views`` wrote from
-the run-26 layout.
+Figures below name the run they come from. Run 26 first built the layout
+of release 1.0, and run 30, the release run of commit ``9a0a3dd`` from a
+clean checkout, built the same final DEF again. Both whole sign-offs
+passed, and every figure that both report is the same. The views were
+written and read back by ``make views`` in the build of run 30.
 
 2. Pins
 =======
@@ -285,7 +285,7 @@ Without the derate, the views make the outputs at SS up to 27.7 ps
 faster at their latest and up to 23.1 ps slower at their earliest than
 they are, which is optimistic for both setup and hold at the top. With
 it, they stay within 1.0 ps of the block's own timing at SS and 0.4 ps at
-FF (views read-back of run 26). Setup and hold at the inputs match the
+FF (views read-back of run 30). Setup and hold at the inputs match the
 block within 0.1 ps without any derate.
 
 The constraints are written from the block's own, one file for each mode
@@ -296,6 +296,6 @@ clk_cfg count from its edge at the divider buffer's output
 (``u_clkctl.u_div_buf/Y``), where it is defined. The driving cells and
 loads are those of the block's sign-off, for the top to replace. Inputs
 time exactly as with the block's own constraints. Outputs time up to
-38.3 ps more pessimistically (views read-back of run 26), because a number
+38.3 ps more pessimistically (views read-back of run 30), because a number
 cannot take the credit for the clock path that an output register shares
 with the register that the block's own constraints count from.

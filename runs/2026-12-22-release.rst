@@ -14,7 +14,9 @@ Run 26 took the RTL with the reset synchronization of review case S5
 at commit ``50b16b1`` with eight threads, and then through ``make signoff``:
 the whole sign-off command and the project's own checks. Run 27 is the
 same commit with four threads (``make gds NUM_CORES=4``), to see whether
-the closure rests on one thread count. Run 28 is the release run.
+the closure rests on one thread count. Runs 28 to 30 are whole sign-offs
+from clean checkouts with empty build folders, and run 30 is the release
+run (section 5).
 
 2. Run 26: whole sign-off
 =========================
@@ -106,7 +108,52 @@ Its figures equal those of section 2, and they are the ones now in
 5. Release
 ==========
 
-Release 1.0 was not made: the run of ``make signoff`` from a clean
-checkout with an empty build folder, its record and the tag ``v1.0`` are
-still to come. The top-level run of review case S5 (``reset_isolation``)
-is not in the bench yet.
+Three runs of ``make signoff`` started from a clean checkout of main with
+an empty build folder, each building synthesis, layout and GDS, then the
+whole sign-off command with ``--record``, then the project's own checks.
+All three wrote the final DEF of run 26 (MD5
+``a381facf957ad5f256e717b830656e8f``), and ``runs/signoff.csv`` came out
+unchanged. The runs are listed below.
+
+=====  ===========  =======  ==============================================
+Run    Commit       Threads  Result
+=====  ===========  =======  ==============================================
+28     ``89307a3``  8        SIGNOFF PASS, 27 passed; lock not applicable,
+                             since the checkout lay where no lock was found;
+                             own checks pass
+29     ``49c212d``  7        SIGNOFF PASS, 28 passed, lock included; own
+                             checks pass
+30     ``9a0a3dd``  8        SIGNOFF PASS, 28 passed, lock included; own
+                             checks, ``make equivalence`` and ``make views``
+                             pass
+=====  ===========  =======  ==============================================
+
+Run 30 is the release run. Its report, in part:
+
+::
+
+   PASS  lock         2 of 2 items passed, 0 s
+   PASS  bench        17 of 17 items passed, 156 s
+   PASS  equiv        6 of 6 items passed, 152 s
+   PASS  slack        48 of 48 items passed, 308 s
+   PASS  clocks       19 of 19 items passed, 872 s
+   PASS  mutants      2 of 2 items passed, 1122 s
+   PASS  rtl          7 of 7 items passed, 1181 s
+   N/A   record       19 figures were written to runs/signoff.csv, not compared
+   SIGNOFF PASS pwe: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+The bench's 17 runs include ``reset_isolation``, so review case S5 is now
+in a whole sign-off. Every figure of the report equals that of run 26 in
+section 2: setup +20.9, +100.0 and +126.4 ps and hold +23.4, +14.9 and
++6.5 ps in functional mode at SS, TT and FF, shift-mode hold +4.2 ps at
+FF, 78,754 synthesized and 92,234 placed cells, 106.5 mW and 1.68% static
+drop. The own checks gave the figures of run 26 as well: 0 unknown of
+2,904 samples in the four-state reset check, twelve chains shifted in
+three patterns with no mismatch, clk_core skew 57.5, 55.2 and 55.6 ps,
+hold buffers 0.97%, SLVT 7.23% and idle power 2.65%. ``make equivalence``
+proved the synthesized netlist equal to the RTL and the routed netlist
+equal to the synthesized one, and ``make views`` wrote and read back the
+hand-off views of this build (``runs/2026-12-22-views.rst``).
+
+Release 1.0 is commit ``9a0a3dd``, tagged ``v1.0``. The commits after it
+change documents only.

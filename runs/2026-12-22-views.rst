@@ -10,12 +10,13 @@ Hand-off views read back
 ======
 
 ``make views`` wrote every hand-off view from the final database of run
-26, the layout of release 1.0, and read each one back. The stamps of the
-layout stages had changed, so the same make run first rebuilt them from
-synthesis, with eight threads, and the views and read-back steps followed
-on that database. Its final DEF has the SHA-256 that the sign-off report
-of run 26 lists for its input, so the views come from the layout that
-the sign-off checked.
+30, the release run of commit ``9a0a3dd``, in the same build folder in
+which ``make signoff`` had passed, and read each one back. Its final DEF
+is the one of run 26, so the layout, abstract and netlist are the ones
+that both sign-offs checked, and the GDS is the file that the sign-off of
+run 30 read. The views of run 26, written earlier from a rebuild of the
+same layout, gave the same read-back except for the unconstrained
+endpoint described in section 2.
 
 The views written are listed below, with the sizes that the check gave.
 
@@ -54,7 +55,7 @@ reports. It returned these lines, among others.
    layout: top cell pwe, 340.254 x 228.150 um; empty cells: 18 fakeram_256x128,
      12 fakeram_256x64, 7 fakeregfile_128x64, 1 fakeregfile_64x64
    parasitics: ss 100788 nets, tt 100788 nets, ff 100788 nets
-   constraints func/ss: unmatched 0, unconstrained 1; worst setup and hold 15.43 23.28
+   constraints func/ss: unmatched 0, unconstrained 0; worst setup and hold 15.43 23.28
      with the block's own, 15.43 23.28 written
    constraints shift/ss: unmatched 0, unconstrained 1; worst setup and hold 642.7 23.28
      with the block's own, 642.7 23.28 written
@@ -68,16 +69,19 @@ corner. The worst setup and hold of each mode and corner are the same
 with both sets of constraints. Shift-mode hold, the open item of run 19
 (-190.7 ps in its read-back), now comes out at +23.28 ps at SS.
 
-Two figures differ from the sign-off of run 26. Each constraint read,
-with the block's own constraints as with the written ones, leaves one
-endpoint unconstrained: the data pin of the first stage of the core
+Two figures differ from the sign-off. In shift mode each constraint
+read, with the block's own constraints as with the written ones, leaves
+one endpoint unconstrained: the data pin of the first stage of the core
 reset request synchronizer (``u_clkctl.u_rst_core_request.sync_stage1``).
-Its setup is bounded by the reset inputs' maximum delay (the ``rst_``
-group, +642.70 ps at SS in functional mode) and its hold check is cut,
-while the sign-off counted no unconstrained endpoint. The check passes
-because the two sets of constraints agree. The worst functional setup at
-SS is +15.43 ps here, as in the flow's final report (+15.4 ps), and
-+20.9 ps in the sign-off's timing, which is a session of its own.
+Its setup is bounded by the reset inputs' maximum delay and its hold
+check is cut, while the sign-off counted no unconstrained endpoint. The
+functional constraints give that input a delay on clk_core since commit
+``92d2bd5``, and in functional mode the endpoint is now constrained; the
+shift-mode constraints were left as they are, because they are an input
+of the layout's repair stages and the release layout was kept. The check
+passes because the two sets of constraints agree. The worst functional
+setup at SS is +15.43 ps here, as in the flow's final report (+15.4 ps),
+and +20.9 ps in the sign-off's timing, which is a session of its own.
 
 3. Constraints written as numbers
 =================================
@@ -95,7 +99,7 @@ the reference form never gives. The final form takes the source latency
 of an input at the other extreme, which cancels that credit.
 
 The worst slack of each group of ports at SS in functional mode on run
-26 is listed below, in ps.
+30 is listed below, in ps.
 
 ================  ===========  ==========  ============
 Group             Block's own  Written     Written less
@@ -164,7 +168,7 @@ Since every port figure matched, none of them lies on a port path.
 =============
 
 The check was run once, on the run-19 views, on a copy with six faults
-in five files, and was not run on bad inputs again for run 26. It failed
+in five files, and was not run on bad inputs again for runs 26 and 30. It failed
 with the lines below.
 
 ======================================================  ============================================
@@ -187,10 +191,9 @@ Fault                                                   Line
 
 The abstract has no antenna figures for its pins, and no top was routed
 to it, so pin access and the supply feed from the pad layer are untried.
-The layout was not run through DRC or LVS again here. The sign-off of
-run 26 checked a GDS written from the same final DEF, but the GDS of this
-run differs from that one in its SHA-256, and where the bytes differ was
-not looked into. The timing views hold functional mode only, and their
+The layout view is the GDS that the sign-off of run 30 checked. GDS
+files written from the same final DEF in different builds differ in
+their SHA-256, and where the bytes differ was not looked into. The timing views hold functional mode only, and their
 memory timing rests on typical-only views, so every figure that passes
 through a memory is an estimate. The TT view was read and linked but not
 timed against the block. The three parasitics files carry the same

@@ -50,10 +50,15 @@ Run   Design   Stage reached                    WNS (ps)   TNS (ps)   Hold WNS  
 25    1 lane   GDS, gated branches balanced     11.3       0.0        7.7       0         0        13,724    2026-12-22-closure
 26    1 lane   GDS, reset isolation, sign-off   15.4       0.0        7.4       0         0        13,630    2026-12-22-release
 27    1 lane   GDS, four threads                15.4       0.0        7.4       0         0        13,630    2026-12-22-release
+28    1 lane   GDS, clean checkout, sign-off    15.4       0.0        7.4       0         0        13,630    2026-12-22-release
+29    1 lane   GDS, clean checkout, sign-off    15.4       0.0        7.4       0         0        13,630    2026-12-22-release
+30    1 lane   GDS, release 1.0 sign-off        15.4       0.0        7.4       0         0        13,630    2026-12-22-release
 ====  =======  ===============================  =========  =========  ========  ========  =======  ========  ==========================================
 
-Runs 26 and 27 are the RTL with the reset synchronization of review case
-S5, the layout of release 1.0. Runs 20 to 25 are the RTL of the freeze with the estimator's sequence tables
+Runs 26 to 30 are the RTL with the reset synchronization of review case
+S5, and all five wrote the same final DEF, the layout of release 1.0. Runs
+28 to 30 started from clean checkouts with empty build folders, at seven or
+eight threads, and run 30 is the release run of commit ``9a0a3dd``. Runs 20 to 25 are the RTL of the freeze with the estimator's sequence tables
 defined in full, built with eight threads; their final-report WNS and TNS are
 the clk_core group's, and the sign-off checks that ran on them are in their
 record. Runs 17 to 19 are the repository's RTL with scan chains stitched. Run 18
