@@ -494,6 +494,42 @@ sdf-sim: $(SDF_SIM)/$(DESIGN)_ss.sdf
 	$(SDF_SIM_RUN) --netlist $(SDF_LAYOUT)/$(DESIGN).v --sdf $< --arrivals $(SDF_SIM)/arrivals_ss.txt \
 	  --design $(DESIGN_JSON) --out $(SDF_SIM) --runs "$(SDF_RUNS)"
 
+# ---------------------------------------------------------------------------
+# Timed scan shift simulation of the routed netlist
+# ---------------------------------------------------------------------------
+
+SCAN_TIMED = $(BUILD)/scan_sim_timed
+
+# The fast corner's parasitics come with the views, as the slow corner's do.
+$(VIEW_DIR)/$(DESIGN)_ff.spef: $(VIEW_DIR)/$(DESIGN).lef
+
+# Shift-mode delays of one corner, one corner to a session: $(1) corner, $(2) libraries, $(3) parasitics.
+define write_shift_sdf
+	@mkdir -p $(@D)
+	SDF_LIBS="$(2)" STAGE_DB=$(BUILD)/final/$(DESIGN).odb SDF_SDC=$(SHIFT_SDC) SDF_SPEF=$(3) SDF_FILE=$@ \
+	  $(LAYOUT_SCRIPT) flow/write_sdf.tcl > $(@D)/write_sdf_$(1).log 2>&1 || \
+	  { tail -20 $(@D)/write_sdf_$(1).log; rm -f $@; exit 1; }
+endef
+
+$(SCAN_TIMED)/$(DESIGN)_shift_ss.sdf: $(BUILD)/final/$(DESIGN).odb $(BUILD)/final/$(DESIGN).spef flow/write_sdf.tcl \
+                                      $(SHIFT_SDC)
+	$(call write_shift_sdf,ss,$(SLOW_CELL_LIBS) $(MEMORY_LIBS),$(BUILD)/final/$(DESIGN).spef)
+
+$(SCAN_TIMED)/$(DESIGN)_shift_ff.sdf: $(BUILD)/final/$(DESIGN).odb $(VIEW_DIR)/$(DESIGN)_ff.spef flow/write_sdf.tcl \
+                                      $(SHIFT_SDC)
+	$(call write_shift_sdf,ff,$(FAST_CELL_LIBS) $(MEMORY_LIBS),$(VIEW_DIR)/$(DESIGN)_ff.spef)
+
+# The shift through every chain with the late delays at SS and the early delays at FF, where the shift-mode
+# clock chains and hold buffers are at risk. Both corners run, and a miss at either fails the target.
+.PHONY: scan-sim-timed
+scan-sim-timed: $(SCAN_TIMED)/$(DESIGN)_shift_ss.sdf $(SCAN_TIMED)/$(DESIGN)_shift_ff.sdf
+	status=0; \
+	$(SCAN_SIM_RUN) $(BUILD)/final/$(DESIGN).v $(BUILD)/place/scan_chains.rpt $(SCAN_TIMED)/ss \
+	  --sdf $(SCAN_TIMED)/$(DESIGN)_shift_ss.sdf --delays max || status=1; \
+	$(SCAN_SIM_RUN) $(BUILD)/final/$(DESIGN).v $(BUILD)/place/scan_chains.rpt $(SCAN_TIMED)/ff \
+	  --sdf $(SCAN_TIMED)/$(DESIGN)_shift_ff.sdf --delays min || status=1; \
+	exit $$status
+
 .PHONY: clean
 clean:
 	rm -rf $(BUILD) build/early

@@ -125,30 +125,33 @@ C1    The chains are sized by hold misses into memory data pins    serious   ope
       and synchronizer first stages, which carry no test data in             sign-off does; gating the memory enables in shift mode and a    TT and FF
       shift mode, and lengthen the clk_rx clock by 420 ps                    written exception on these pins would make the chains
                                                                              unneeded
-C2    Shift-mode hold buffers on core-to-synchronizer paths stay   moderate  the routed repair rounds run shift hold first, then            sign-off slack and crossings, func
+C2    Shift-mode hold buffers on core-to-synchronizer paths stay   moderate  the routed repair rounds run shift hold first, then             sign-off slack and crossings, func
       in the functional netlist and may eat functional margin                functional hold and setup, each timing the earlier changes      mode
-C3    Capture mode and the other two mode-pin combinations are     moderate  specified: only func and shift are supported, and the chains   none (specification section 8)
+C3    Capture mode and the other two mode-pin combinations are     moderate  specified: only func and shift are supported, and the chains    none (specification section 8)
       undefined, and no stuck-at coverage results                            give chain integrity only
-C4    After shift mode the unscanned divider and the phase copy    moderate  specified: all four resets are asserted after shift mode,      ``make unit-tests``, clock controller
-      may be out of step                                                     for the minimum pulse, which restarts the divider and the      testbench: 32 shift exits from
-                                                                             phase flag together; without them about half of the           scrambled registers, checked against
-                                                                             scrambled starts stay out of step                              the release order and cfg_phase rule
-C5    The tester's timing at scan_in and scan_out is not bounded   moderate  constrained: scan ports at 40% of the 10 ns period from the    sign-off slack, shift mode
+C4    After shift mode the unscanned divider and the phase copy    moderate  specified: all four resets are asserted after shift mode,       ``make unit-tests``, clock controller
+      may be out of step                                                     for the minimum pulse, which restarts the divider and the       testbench: 32 shift exits from
+                                                                             phase flag together; without them about half of the             scrambled registers, checked against
+                                                                             scrambled starts stay out of step                               the release order and cfg_phase rule
+C5    The tester's timing at scan_in and scan_out is not bounded   moderate  constrained: scan ports at 40% of the 10 ns period from the     sign-off slack, shift mode
                                                                              mean clk_scan arrival (``constraints/shift.sdc``)
-C6    The balancing steps have no stated order, so a chain may     moderate  specified: tree, memory pins, gated branches, setup, hold,     sign-off slack, func mode
+C6    The balancing steps have no stated order, so a chain may     moderate  specified: tree, memory pins, gated branches, setup, hold,      sign-off slack, func mode
       aim at a median that later moves                                       then the chains and shift hold
-C7    Equal branch means do not bound skew over every sink         moderate  the clock report checks every register and memory pin of a     ``make clock-report``
+C7    Equal branch means do not bound skew over every sink         moderate  the clock report checks every register and memory pin of a      ``make clock-report``
                                                                              domain against 60 ps at SS, TT and FF
-C8    The chains are sized at one corner on estimated wires        moderate  sizing reads the hold miss of both corners; sign-off checks    sign-off slack, shift mode at SS,
+C8    The chains are sized at one corner on estimated wires        moderate  sizing reads the hold miss of both corners; sign-off checks     sign-off slack, shift mode at SS,
                                                                              shift hold after routing at SS, TT and FF                       TT and FF
-C9    Total hold miss favours many small misses over a few large   moderate  open: the rule is kept; the hold buffers that remain stay      ``make cell-shares``
+C9    Total hold miss favours many small misses over a few large   moderate  open: the rule is kept; the hold buffers that remain stay       ``make cell-shares``
       ones                                                                   under their budget
-C10   A mode change with an edge still in a chain can give a       minor     specified: mode pins change with every clock port low for      none
+C10   A mode change with an edge still in a chain can give a       minor     specified: mode pins change with every clock port low for       none
       runt pulse at a root mux                                               at least 1 ns, and clk_scan is held low in func mode
-C11   The zero-delay chain simulation does not see chain timing    minor     open: no timed shift simulation is run                          ``make scan-sim`` (zero delay)
-C12   Shift-mode insertion exceeds the functional insertion        minor     specified: the clock targets hold in functional mode; the      none (specification section 8)
+C11   The zero-delay chain simulation does not see chain timing    minor     closed: the shift through the twelve chains is simulated on     ``make scan-sim-timed``: three
+                                                                             the routed netlist with SS late and FF early delays, and        patterns, 0 mismatches and 0 check
+                                                                             fails on a mismatch, an instance without delays or any          misses at SS and FF, every instance
+                                                                             timing-check miss                                               but the tie cells annotated
+C12   Shift-mode insertion exceeds the functional insertion        minor     specified: the clock targets hold in functional mode; the       none (specification section 8)
       limits, and unscanned synchronizers have no stated reason              synchronizers carry no test data
-C13   With every clock port low, the divider can still hold        minor     open: on entry clk_cfg only falls; on exit the four resets     seen in the clock controller
-      clk_cfg's side of the root mux high, so a change of                    follow, as specified, and restart the divider                  testbench, not checked
+C13   With every clock port low, the divider can still hold        minor     open: on entry clk_cfg only falls; on exit the four resets      seen in the clock controller
+      clk_cfg's side of the root mux high, so a change of                    follow, as specified, and restart the divider                   testbench, not checked
       scan_mode moves clk_cfg off the clk_core grid
 ====  ===========================================================  ========  ==============================================================  ===================================

@@ -27,9 +27,12 @@ write_sdf -divider . -digits 4 $::env(SDF_FILE)
 # Mean clock arrival at the registers
 # ---------------------------------------------------------------------------
 
-# The testbench drives and samples the ports against these times, the reference of the port budgets.
-set arrivals [open $::env(SDF_ARRIVALS) w]
-foreach clock {clk_core clk_cfg clk_rx clk_dmd} {
-  puts $arrivals [format "%-9s %8.2f" $clock [mean_clock_arrival $clock]]
+# The testbench drives and samples the ports against these times, the reference of the port budgets. The
+# shift-mode delays need none, since the shift testbench drives and samples its ports at mid-period.
+if {[info exists ::env(SDF_ARRIVALS)]} {
+  set arrivals [open $::env(SDF_ARRIVALS) w]
+  foreach clock {clk_core clk_cfg clk_rx clk_dmd} {
+    puts $arrivals [format "%-9s %8.2f" $clock [mean_clock_arrival $clock]]
+  }
+  close $arrivals
 }
-close $arrivals

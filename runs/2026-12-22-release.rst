@@ -156,4 +156,29 @@ equal to the synthesized one, and ``make views`` wrote and read back the
 hand-off views of this build (``runs/2026-12-22-views.rst``).
 
 Release 1.0 is commit ``9a0a3dd``, tagged ``v1.0``. The commits after it
-change documents only.
+change documents, add the timed scan shift simulation below, and change
+no input of the layout.
+
+6. Timed scan shift after the release
+=====================================
+
+``make scan-sim-timed`` was added after the release for review case C11
+and run on a copy of the run-30 build folder, in which no stage was
+rebuilt. It wrote the shift-mode SDF of the final database at SS and at
+FF and shifted the twelve chains in three patterns each with the late and
+the early delays.
+
+======  ======  ==========  ==============  ============  ======
+Corner  Delays  Mismatches  Instances with  Check misses  Time
+                            delays
+======  ======  ==========  ==============  ============  ======
+SS      max     0           91,433          0             300 s
+FF      min     0           91,433          0             321 s
+======  ======  ==========  ==============  ============  ======
+
+The other 839 instances are tie cells, which have no timing arcs. A copy
+of the FF file with one leaf clock buffer 300 ps slower failed with chain
+mismatches and 289 check misses, one with the seven clk_rx delay-chain
+buffers at 0 ps failed with hold misses at 12 ring memories, and one with
+a delay-chain buffer's entry deleted failed its annotation count
+(``tools/README.rst``, section 6).
