@@ -30,23 +30,23 @@ are not built (section 10).
 
 The units are listed below. Each is one module in one file.
 
-============================  ================  ==================================================
-Module                        Clock             Function
-============================  ================  ==================================================
-``pwe``                       all               top level, port buffers, unit wiring
-``pwe_clkctl``                clk_core          scan clock muxes, root gates, divider, reset synchronizers
-``pwe_capture``               clk_rx, clk_core  sample register, toggle crossing, arming, ring write, word count
-``pwe_ring``                  clk_core ring     18 macros, write broadcast, registered read mux
-``pwe_sequencer``             clk_core replay   shadow configuration, job dealing, NCO start phases, reference table, pass control
-``pwe_lane``                  clk_core replay   one replay lane: rotator, FFT, estimator
-``pwe_rotator``               clk_core replay   NCO and complex derotation
-``pwe_fft``                   clk_core replay   1024-point radix-2^2 single-path delay feedback FFT
-``pwe_estimator``             clk_core replay   per-tone products, pass-1 frequency sum, pass-2 filter
-``pwe_cestore``               clk_core replay   12 macros, lane crossbar, three-way interleave
-``pwe_solver``                clk_core replay   timing and frequency from pass-1 products (CORDIC)
-``pwe_handoff``               clk_core, clk_dmd bank reader, packer, asynchronous FIFO, link
-``pwe_regs``                  clk_cfg           AXI4-Lite slave, configuration, status, interrupt
-============================  ================  ==================================================
+============================  ==================  ==================================================
+Module                        Clock               Function
+============================  ==================  ==================================================
+``pwe``                       all                 top level, port buffers, unit wiring
+``pwe_clkctl``                clk_core            scan clock muxes, root gates, divider, reset synchronizers
+``pwe_capture``               clk_rx, clk_core    sample register, toggle crossing, arming, ring write, word count
+``pwe_ring``                  clk_core ring       18 macros, write broadcast, registered read mux
+``pwe_sequencer``             clk_core replay     shadow configuration, job dealing, NCO start phases, reference table, pass control
+``pwe_lane``                  clk_core replay     one replay lane: rotator, FFT, estimator
+``pwe_rotator``               clk_core replay     NCO and complex derotation
+``pwe_fft``                   clk_core replay     1024-point radix-2^2 single-path delay feedback FFT
+``pwe_estimator``             clk_core replay     per-tone products, pass-1 frequency sum, pass-2 filter
+``pwe_cestore``               clk_core replay     12 macros, lane crossbar, three-way interleave
+``pwe_solver``                clk_core replay     timing and frequency from pass-1 products (CORDIC)
+``pwe_handoff``               clk_core, clk_dmd   bank reader, packer, asynchronous FIFO, link
+``pwe_regs``                  clk_cfg             AXI4-Lite slave, configuration, status, interrupt
+============================  ==================  ==================================================
 
 Memories, clock gates, clock muxes, synchronizers and reset synchronizers
 stand behind wrappers: ``pwe_sram_sp`` (single-port fakeram), ``pwe_sram_rf``
@@ -387,16 +387,16 @@ The frequency correction aliases beyond about 7 kHz, half a turn over
 The macros are the kit's fake memories, which have typical timing views
 only. Their figures are estimates and carry a 10% derate.
 
-===================  ======================  =====  ===============================================
-Use                  Macro                   Count  Organization
-===================  ======================  =====  ===============================================
-Sample ring          fakeram_256x128         18     slot ``t`` in macro ``t div 256``, address ``t mod 256``
-FFT delay 512        fakeregfile_128x64      4/lane circular buffer, I in bits 31:0, Q in 63:32
-FFT delay 256        fakeregfile_128x64      2/lane as above
-FFT delay 128        fakeregfile_128x64      1/lane as above
-FFT delay 64         fakeregfile_64x64       1/lane as above; delays of 32 and less in flip-flops
-Channel store        fakeram_256x64          12     antenna ``a``, bank ``k`` in macro ``3a + k``
-===================  ======================  =====  ===============================================
+===================  ======================  ======  ===============================================
+Use                  Macro                   Count   Organization
+===================  ======================  ======  ===============================================
+Sample ring          fakeram_256x128         18      slot ``t`` in macro ``t div 256``, address ``t mod 256``
+FFT delay 512        fakeregfile_128x64      4/lane  circular buffer, I in bits 31:0, Q in 63:32
+FFT delay 256        fakeregfile_128x64      2/lane  as above
+FFT delay 128        fakeregfile_128x64      1/lane  as above
+FFT delay 64         fakeregfile_64x64       1/lane  as above; delays of 32 and less in flip-flops
+Channel store        fakeram_256x64          12      antenna ``a``, bank ``k`` in macro ``3a + k``
+===================  ======================  ======  ===============================================
 
 The register files' write masks are tied high, since every write is a
 whole word. A register file is never read and written at the same address
