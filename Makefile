@@ -260,6 +260,7 @@ $(BUILD)/final/inputs.sha: $(BUILD)/eco/$(DESIGN).odb FORCE
 	$(call stamp,$@,$(FINAL_INPUTS),)
 
 $(BUILD)/final/$(DESIGN).odb: $(BUILD)/final/inputs.sha
+	@mkdir -p $(FLOW_RESULTS) $(FLOW_REPORTS)
 	cp $(BUILD)/eco/$(DESIGN).odb $(FLOW_RESULTS)/5_route.odb
 	cp $(BUILD)/route/$(DESIGN).sdc $(FLOW_RESULTS)/5_route.sdc
 	$(FLOW_MAKE) do-finish
@@ -391,10 +392,12 @@ check-floorplan: $(BUILD)/place/$(DESIGN).odb
 early: $(BUILD)/place/$(DESIGN).odb
 	$(SIGNOFF_RUN) signoff/$(DESIGN).toml --early $(BUILD)/place/$(DESIGN).def --out build/early
 
-# The sign-off command, then the project's own checks; every part runs, and any miss fails the target.
+# The sign-off command, then the project's own checks, on release 1.0 and then on the 1.1 ECO built from it;
+# every part runs, and any miss fails the target.
 signoff: $(BUILD)/final/$(DESIGN).gds
 	status=0; $(SIGNOFF_RUN) signoff/$(DESIGN).toml || status=1; \
-	$(MAKE) --no-print-directory -k own-checks || status=1; exit $$status
+	$(MAKE) --no-print-directory -k own-checks || status=1; \
+	$(MAKE) --no-print-directory -k eco-signoff || status=1; exit $$status
 
 picture: $(BUILD)/place/$(DESIGN).odb $(BUILD)/final/$(DESIGN).odb
 	PICTURE_LEFS="$(TECH_LEF) $(CELL_LEFS) $(MEMORY_LEFS)" PICTURE_DEF=$(BUILD)/place/$(DESIGN).def \
@@ -452,9 +455,11 @@ clock-report: $(BUILD)/final/$(DESIGN).odb $(VIEW_DIR)/$(DESIGN).lef
 	CLOCK_REPORT=$(BUILD)/reports/clock_report.txt \
 	  $(LAYOUT_SCRIPT) scripts/clock_report.tcl
 
+SHARES_DBS ?= cts=$(BUILD)/cts/$(DESIGN).odb final=$(BUILD)/final/$(DESIGN).odb
+
 cell-shares: $(BUILD)/final/$(DESIGN).odb
 	@mkdir -p $(BUILD)/reports
-	SHARES_DBS="cts=$(BUILD)/cts/$(DESIGN).odb final=$<" SHARES_REPORT=$(BUILD)/reports/cell_shares.txt \
+	SHARES_DBS="$(SHARES_DBS)" SHARES_REPORT=$(BUILD)/reports/cell_shares.txt \
 	  $(LAYOUT_SCRIPT) scripts/cell_shares.tcl
 
 idle-power: $(BUILD)/final/$(DESIGN).odb
@@ -530,6 +535,116 @@ scan-sim-timed: $(SCAN_TIMED)/$(DESIGN)_shift_ss.sdf $(SCAN_TIMED)/$(DESIGN)_shi
 	  --sdf $(SCAN_TIMED)/$(DESIGN)_shift_ff.sdf --delays min || status=1; \
 	exit $$status
 
+# ---------------------------------------------------------------------------
+# Release 1.1: clk_cfg from a clock gate, as an ECO on the released layout
+# ---------------------------------------------------------------------------
+
+# The RTL, test and constraint changes of 1.1 are a patch, applied to a copy of the 1.0 sources in the build
+# folder. The ECO's own build folder then holds its synthesis, layout, views and checks, made by the rules above
+# with the copy's design file and constraints; the layout stages before the ECO are never remade there.
+ECO_BUILD   = build/$(DESIGN)_eco
+ECO_SRC     = $(ECO_BUILD)/src
+ECO_PATCH   = eco/$(DESIGN)_eco.patch
+ECO_TREES   = rtl sim tb tests constraints
+ECO_BASE    = $(DESIGN_JSON) $(sort $(shell find $(ECO_TREES) -type f 2>/dev/null))
+ECO_JSON    = $(ECO_BUILD)/design.json
+ECO_FUNC    = $(ECO_SRC)/constraints/func.sdc
+ECO_SHIFT   = $(ECO_SRC)/constraints/shift.sdc
+
+ECO_MAKE = $(MAKE) --no-print-directory BUILD=$(ECO_BUILD) DESIGN_JSON=$(ECO_JSON) FUNC_SDC=$(ECO_FUNC) \
+           SHIFT_SDC=$(ECO_SHIFT) SHARES_DBS="start=$(BUILD)/final/$(DESIGN).odb eco=$(ECO_BUILD)/final/$(DESIGN).odb"
+
+# Files that the ECO build makes once and that its own rules must not remake from earlier stages.
+ECO_KEEP = -o $(ECO_BUILD)/eco/$(DESIGN).odb -o $(ECO_BUILD)/final/$(DESIGN).odb -o $(ECO_BUILD)/final/$(DESIGN).gds \
+           -o $(ECO_BUILD)/synth/$(DESIGN).v
+
+# The ECO's own rules stand only in the calling make, since in the ECO build folder the edited database takes
+# the repair stage's place.
+ifneq ($(BUILD),$(ECO_BUILD))
+
+$(ECO_BUILD)/src.sha: FORCE
+	$(call stamp,$@,$(ECO_PATCH) $(ECO_BASE),$(ECO_TREES))
+
+# The copy's design file names its sources from the project's root, as the sign-off command reads it.
+$(ECO_JSON): $(ECO_BUILD)/src.sha
+	rm -rf $(ECO_SRC)
+	@mkdir -p $(ECO_SRC)
+	cp -r $(DESIGN_JSON) $(ECO_TREES) $(ECO_SRC)/
+	patch -p1 -s -f --no-backup-if-mismatch -d $(ECO_SRC) < $(ECO_PATCH)
+	python3 -c 'import json, sys; d = json.load(open(sys.argv[1])); p = sys.argv[2] + "/"; \
+	  d["files"] = [p + f for f in d["files"]]; d["inc"] = [p + f for f in d["inc"]]; \
+	  d["bench"]["files"] = [p + f for f in d["bench"]["files"]]; d["bench"]["inc"] = [p + f for f in d["bench"]["inc"]]; \
+	  d["bench"]["data"] = [p + f for f in d["bench"]["data"]]; d["flow"]["sdc"] = [p + f for f in d["flow"]["sdc"]]; \
+	  json.dump(d, open(sys.argv[3], "w"), indent=1)' $(ECO_SRC)/$(notdir $(DESIGN_JSON)) $(ECO_SRC) $@
+
+.PHONY: eco-source eco-synth eco-layout eco-gds eco-unit-tests eco-route-checks eco-views eco-equivalence \
+        eco-own-checks eco-signoff eco-sdf-sim
+
+eco-source: $(ECO_JSON)
+
+eco-synth: $(ECO_JSON)
+	$(ECO_MAKE) synth
+
+# The clock edit on the routed and filled 1.0 database, which must exist first: the arrival at the clk_cfg tree
+# root on 1.0 is the target, measured in a session of its own, then the edit, placement and routing.
+ECO_LAYOUT_INPUTS = $(BUILD)/final/$(DESIGN).def $(ECO_JSON) $(ECO_FUNC) flow/eco_clock_target.tcl flow/eco_clock.tcl \
+                    flow/global_route_layers.tcl tools/tools.mk
+ECO_CLOCK_SETTINGS = ECO_GATE_CELL=ICGx2_ASAP7_75t_R ECO_DELAY_CELL=BUFx4_ASAP7_75t_R ECO_WINDOW_UM=1.5 \
+                     ECO_TRIM_CELLS="$(foreach vt,R L SL,$(foreach size,2 3 4,BUFx$(size)_ASAP7_75t_$(vt)))"
+
+$(ECO_BUILD)/eco/inputs.sha: $(BUILD)/final/$(DESIGN).gds $(ECO_JSON) FORCE
+	$(call stamp,$@,$(ECO_LAYOUT_INPUTS),$(ECO_CLOCK_SETTINGS) $(LAYOUT_DONT_USE_CELLS))
+
+$(ECO_BUILD)/eco/$(DESIGN).odb: $(ECO_BUILD)/eco/inputs.sha
+	@mkdir -p $(@D) $(ECO_BUILD)/route $(ECO_BUILD)/place
+	ECO_LIBS="$(SLOW_CELL_LIBS) $(MEMORY_LIBS)" ECO_START=$(BUILD)/final/$(DESIGN).odb ECO_START_SDC=$(FUNC_SDC) \
+	ECO_TARGET=$(@D)/target.txt PLATFORM_DIR=$(PLATFORM_DIR) \
+	  $(LAYOUT_SCRIPT) flow/eco_clock_target.tcl > $(@D)/eco_clock_target.log 2>&1 || \
+	  { tail -20 $(@D)/eco_clock_target.log; exit 1; }
+	ECO_LIBS="$(SLOW_CELL_LIBS) $(MEMORY_LIBS)" ECO_START=$(BUILD)/final/$(DESIGN).odb ECO_TARGET=$(@D)/target.txt \
+	ECO_SDC=$(ECO_FUNC) ECO_REPORT=$(@D)/eco_clock.rpt ECO_DRC=$(@D)/5_route_drc.rpt ECO_OUT=$(@D)/work.odb \
+	ECO_LAYERS_TCL=flow/global_route_layers.tcl MIN_ROUTING_LAYER=M2 MAX_ROUTING_LAYER=M7 MIN_CLK_ROUTING_LAYER=M4 \
+	FILL_CELLS="$(strip $(ECO_FILL_CELLS))" PLATFORM_DIR=$(PLATFORM_DIR) $(ECO_CLOCK_SETTINGS) \
+	  $(LAYOUT_SCRIPT) flow/eco_clock.tcl > $(@D)/eco_clock.log 2>&1 || { tail -20 $(@D)/eco_clock.log; exit 1; }
+	@sed 's/^/eco clock: /' $(@D)/eco_clock.rpt
+	cp $(ECO_FUNC) $(ECO_BUILD)/route/$(DESIGN).sdc
+	cp $(ECO_FUNC) $(@D)/$(DESIGN).sdc
+	cp $(BUILD)/place/scan_chains.rpt $(ECO_BUILD)/place/
+	mv $(@D)/work.odb $@
+	STAGE_DB=$@ STAGE_DEF=$(@D)/$(DESIGN).def $(LAYOUT_SCRIPT) flow/write_def.tcl > $(@D)/write_def.log
+
+eco-layout: $(ECO_BUILD)/eco/$(DESIGN).odb
+
+# The final report and GDS of the 1.0 flow, on the ECO database.
+eco-gds: $(ECO_BUILD)/eco/$(DESIGN).odb eco-synth
+	$(ECO_MAKE) -o $(ECO_BUILD)/eco/$(DESIGN).odb gds
+
+eco-unit-tests: $(ECO_JSON)
+	cd $(ECO_SRC) && $(abspath $(UNIT_SIM_RUN)) --out $(abspath $(ECO_BUILD)/unit) $(sort $(wildcard tests/unit/*_tb.sv))
+
+eco-route-checks: $(ECO_BUILD)/eco/$(DESIGN).odb
+	$(ECO_MAKE) -o $(ECO_BUILD)/eco/$(DESIGN).odb route-checks
+
+eco-views: eco-gds
+	$(ECO_MAKE) $(ECO_KEEP) views
+
+eco-equivalence: eco-gds
+	$(ECO_MAKE) $(ECO_KEEP) equivalence
+
+eco-own-checks: eco-gds eco-views
+	$(ECO_MAKE) $(ECO_KEEP) -k own-checks
+
+# Sign-off of the ECO design, then its own checks and equivalence; every part runs.
+eco-signoff: eco-gds
+	status=0; $(SIGNOFF_RUN) signoff/$(DESIGN)_eco.toml || status=1; \
+	$(MAKE) --no-print-directory -k eco-own-checks || status=1; \
+	$(MAKE) --no-print-directory eco-equivalence || status=1; exit $$status
+
+eco-sdf-sim: eco-views
+	$(ECO_MAKE) $(ECO_KEEP) sdf-sim
+
+endif
+
 .PHONY: clean
 clean:
-	rm -rf $(BUILD) build/early
+	rm -rf $(BUILD) $(ECO_BUILD) build/early
