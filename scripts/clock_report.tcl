@@ -111,6 +111,14 @@ proc walk_net {net branch} {
         lappend sinks [list $branch macro $pin]
       }
     } elseif {[string match ICG* $ref]} {
+      # A gate whose output is a generated clock's source starts that clock's domain.
+      set starts_clock 0
+      foreach out [get_pins -of_objects $cell -filter "direction==output"] {
+        if {[dict exists $::clock_sources [get_full_name $out]]} {
+          set starts_clock 1
+        }
+      }
+      if {$starts_clock} continue
       if {[get_property $pin is_clock]} {
         set name [get_full_name $cell]
         set gate_branch $name
@@ -171,6 +179,13 @@ proc measure_corner {corner out_file} {
     source $platform_dir/setRC.tcl
     estimate_parasitics -placement
     set parasitics "estimated"
+  }
+
+  set ::clock_sources [dict create]
+  foreach clock [all_clocks] {
+    foreach source [get_property $clock sources] {
+      dict set ::clock_sources [get_full_name $source] 1
+    }
   }
 
   set stream [open $out_file w]
