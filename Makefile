@@ -464,7 +464,7 @@ cell-shares: $(BUILD)/final/$(DESIGN).odb
 
 idle-power: $(BUILD)/final/$(DESIGN).odb
 	$(POWER_SIM_RUN) --netlist $(BUILD)/final/$(DESIGN).v --design $(DESIGN_JSON) --out $(BUILD)/power
-	POWER_NETLIST=$(BUILD)/final/$(DESIGN).v POWER_SPEF=$(BUILD)/final/$(DESIGN).spef POWER_CAPTURE=$(BUILD)/power/capture.saif \
+	POWER_SDC=$(FUNC_SDC) POWER_NETLIST=$(BUILD)/final/$(DESIGN).v POWER_SPEF=$(BUILD)/final/$(DESIGN).spef POWER_CAPTURE=$(BUILD)/power/capture.saif \
 	POWER_REPLAY=$(BUILD)/power/replay.saif POWER_REPORT=$(BUILD)/reports/idle_power.txt \
 	  $(POWER_SCRIPT) scripts/idle_power.tcl
 
@@ -478,35 +478,50 @@ ci:
 # Timed simulation of the routed netlist
 # ---------------------------------------------------------------------------
 
-# The layout and the run folder may lie outside the build, for a run beside it.
-SDF_LAYOUT ?= $(BUILD)/final
-SDF_SIM    ?= $(BUILD)/sdf_sim
-SDF_RUNS   ?= axi long_prefix
+# The layout and the run folder may lie outside the build, for a run beside it. The design file is read with
+# its sources named from its own folder.
+SDF_LAYOUT  ?= $(BUILD)/final
+SDF_SIM     ?= $(BUILD)/sdf_sim
+SDF_RUNS    ?= axi long_prefix
+SDF_DESIGN  ?= $(DESIGN_JSON)
+SDF_CORNERS ?= ss ff
 
-# The slow corner's parasitics come with the views.
+# The late delays at the slow corner and the early ones at the fast corner, each with its own parasitics, which
+# come with the views.
+SDF_LIBS_ss   = $(SLOW_CELL_LIBS) $(MEMORY_LIBS)
+SDF_LIBS_ff   = $(FAST_CELL_LIBS) $(MEMORY_LIBS)
+SDF_SPEF_ss  ?= $(SDF_LAYOUT)/$(DESIGN).spef
+SDF_SPEF_ff  ?= $(VIEW_DIR)/$(DESIGN)_ff.spef
+SDF_DELAYS_ss = max
+SDF_DELAYS_ff = min
+
 $(BUILD)/final/$(DESIGN).spef: $(VIEW_DIR)/$(DESIGN).lef
+$(VIEW_DIR)/$(DESIGN)_ff.spef: $(VIEW_DIR)/$(DESIGN).lef
 
-$(SDF_SIM)/$(DESIGN)_ss.sdf: $(SDF_LAYOUT)/$(DESIGN).odb $(SDF_LAYOUT)/$(DESIGN).spef flow/write_sdf.tcl $(FUNC_SDC)
-	@mkdir -p $(@D)
-	SDF_LIBS="$(SLOW_CELL_LIBS) $(MEMORY_LIBS)" STAGE_DB=$< SDF_SDC=$(FUNC_SDC) \
-	SDF_SPEF=$(SDF_LAYOUT)/$(DESIGN).spef SDF_FILE=$@ SDF_ARRIVALS=$(@D)/arrivals_ss.txt \
-	  $(LAYOUT_SCRIPT) flow/write_sdf.tcl > $(@D)/write_sdf.log 2>&1 || \
-	  { tail -20 $(@D)/write_sdf.log; rm -f $@; exit 1; }
+define sdf_corner
+$(SDF_SIM)/$(DESIGN)_$(1).sdf: $(SDF_LAYOUT)/$(DESIGN).odb $(SDF_SPEF_$(1)) flow/write_sdf.tcl $(FUNC_SDC)
+	@mkdir -p $$(@D)
+	SDF_LIBS="$(SDF_LIBS_$(1))" STAGE_DB=$$< SDF_SDC=$(FUNC_SDC) SDF_SPEF=$(SDF_SPEF_$(1)) SDF_FILE=$$@ \
+	SDF_ARRIVALS=$$(@D)/arrivals_$(1).txt \
+	  $(LAYOUT_SCRIPT) flow/write_sdf.tcl > $$(@D)/write_sdf_$(1).log 2>&1 || \
+	  { tail -20 $$(@D)/write_sdf_$(1).log; rm -f $$@; exit 1; }
+endef
+$(foreach corner,$(SDF_CORNERS),$(eval $(call sdf_corner,$(corner))))
 
-# Testbench runs on the RTL and on the netlist with the slow corner's delays, their port traces compared.
+# Testbench runs on the RTL and on the netlist with each corner's delays, their port traces compared. Every
+# corner runs, and a miss at either fails the target.
 .PHONY: sdf-sim
-sdf-sim: $(SDF_SIM)/$(DESIGN)_ss.sdf
-	$(SDF_SIM_RUN) --netlist $(SDF_LAYOUT)/$(DESIGN).v --sdf $< --arrivals $(SDF_SIM)/arrivals_ss.txt \
-	  --design $(DESIGN_JSON) --out $(SDF_SIM) --runs "$(SDF_RUNS)"
+sdf-sim: $(foreach corner,$(SDF_CORNERS),$(SDF_SIM)/$(DESIGN)_$(corner).sdf)
+	status=0; $(foreach corner,$(SDF_CORNERS), \
+	$(SDF_SIM_RUN) --netlist $(SDF_LAYOUT)/$(DESIGN).v --sdf $(SDF_SIM)/$(DESIGN)_$(corner).sdf \
+	  --arrivals $(SDF_SIM)/arrivals_$(corner).txt --delays $(SDF_DELAYS_$(corner)) --design $(SDF_DESIGN) \
+	  --out $(SDF_SIM)/$(corner) --runs "$(SDF_RUNS)" || status=1;) exit $$status
 
 # ---------------------------------------------------------------------------
 # Timed scan shift simulation of the routed netlist
 # ---------------------------------------------------------------------------
 
 SCAN_TIMED = $(BUILD)/scan_sim_timed
-
-# The fast corner's parasitics come with the views, as the slow corner's do.
-$(VIEW_DIR)/$(DESIGN)_ff.spef: $(VIEW_DIR)/$(DESIGN).lef
 
 # Shift-mode delays of one corner, one corner to a session: $(1) corner, $(2) libraries, $(3) parasitics.
 define write_shift_sdf
@@ -545,7 +560,7 @@ scan-sim-timed: $(SCAN_TIMED)/$(DESIGN)_shift_ss.sdf $(SCAN_TIMED)/$(DESIGN)_shi
 ECO_BUILD   = build/$(DESIGN)_eco
 ECO_SRC     = $(ECO_BUILD)/src
 ECO_PATCH   = eco/$(DESIGN)_eco.patch
-ECO_TREES   = rtl sim tb tests constraints
+ECO_TREES   = rtl sim tb tests constraints model
 ECO_BASE    = $(DESIGN_JSON) $(sort $(shell find $(ECO_TREES) -type f 2>/dev/null))
 ECO_JSON    = $(ECO_BUILD)/design.json
 ECO_FUNC    = $(ECO_SRC)/constraints/func.sdc
@@ -577,7 +592,7 @@ $(ECO_JSON): $(ECO_BUILD)/src.sha
 	  d["bench"]["data"] = [p + f for f in d["bench"]["data"]]; d["flow"]["sdc"] = [p + f for f in d["flow"]["sdc"]]; \
 	  json.dump(d, open(sys.argv[3], "w"), indent=1)' $(ECO_SRC)/$(notdir $(DESIGN_JSON)) $(ECO_SRC) $@
 
-.PHONY: eco-source eco-synth eco-layout eco-gds eco-unit-tests eco-route-checks eco-views eco-equivalence \
+.PHONY: eco-source eco-synth eco-layout eco-gds eco-unit-tests eco-function eco-route-checks eco-views eco-equivalence \
         eco-own-checks eco-signoff eco-sdf-sim
 
 eco-source: $(ECO_JSON)
@@ -603,12 +618,12 @@ $(ECO_BUILD)/eco/$(DESIGN).odb: $(ECO_BUILD)/eco/inputs.sha
 	  { tail -20 $(@D)/eco_clock_target.log; exit 1; }
 	ECO_LIBS="$(SLOW_CELL_LIBS) $(MEMORY_LIBS)" ECO_START=$(BUILD)/final/$(DESIGN).odb ECO_TARGET=$(@D)/target.txt \
 	ECO_SDC=$(ECO_FUNC) ECO_REPORT=$(@D)/eco_clock.rpt ECO_DRC=$(@D)/5_route_drc.rpt ECO_OUT=$(@D)/work.odb \
+	ECO_OUT_SDC=$(ECO_BUILD)/route/$(DESIGN).sdc \
 	ECO_LAYERS_TCL=flow/global_route_layers.tcl MIN_ROUTING_LAYER=M2 MAX_ROUTING_LAYER=M7 MIN_CLK_ROUTING_LAYER=M4 \
 	FILL_CELLS="$(strip $(ECO_FILL_CELLS))" PLATFORM_DIR=$(PLATFORM_DIR) $(ECO_CLOCK_SETTINGS) \
 	  $(LAYOUT_SCRIPT) flow/eco_clock.tcl > $(@D)/eco_clock.log 2>&1 || { tail -20 $(@D)/eco_clock.log; exit 1; }
 	@sed 's/^/eco clock: /' $(@D)/eco_clock.rpt
-	cp $(ECO_FUNC) $(ECO_BUILD)/route/$(DESIGN).sdc
-	cp $(ECO_FUNC) $(@D)/$(DESIGN).sdc
+	cp $(ECO_BUILD)/route/$(DESIGN).sdc $(@D)/$(DESIGN).sdc
 	cp $(BUILD)/place/scan_chains.rpt $(ECO_BUILD)/place/
 	mv $(@D)/work.odb $@
 	STAGE_DB=$@ STAGE_DEF=$(@D)/$(DESIGN).def $(LAYOUT_SCRIPT) flow/write_def.tcl > $(@D)/write_def.log
@@ -622,13 +637,17 @@ eco-gds: $(ECO_BUILD)/eco/$(DESIGN).odb eco-synth
 eco-unit-tests: $(ECO_JSON)
 	cd $(ECO_SRC) && $(abspath $(UNIT_SIM_RUN)) --out $(abspath $(ECO_BUILD)/unit) $(sort $(wildcard tests/unit/*_tb.sv))
 
+# The function group of the sign-off command on the patched sources, as CI runs it for 1.0.
+eco-function: $(ECO_JSON)
+	$(SIGNOFF_RUN) signoff/$(DESIGN)_eco.toml --only lock,design,bench,coverage,mutants --out build/ci/eco_function
+
 eco-route-checks: $(ECO_BUILD)/eco/$(DESIGN).odb
 	$(ECO_MAKE) -o $(ECO_BUILD)/eco/$(DESIGN).odb route-checks
 
 eco-views: eco-gds
 	$(ECO_MAKE) $(ECO_KEEP) views
 
-eco-equivalence: eco-gds
+eco-equivalence: $(ECO_BUILD)/eco/$(DESIGN).odb eco-synth
 	$(ECO_MAKE) $(ECO_KEEP) equivalence
 
 eco-own-checks: eco-gds eco-views
@@ -640,8 +659,11 @@ eco-signoff: eco-gds
 	$(MAKE) --no-print-directory -k eco-own-checks || status=1; \
 	$(MAKE) --no-print-directory eco-equivalence || status=1; exit $$status
 
+# The timed runs of the patched bench on the ECO's routed netlist, at both corners.
+ECO_SDF_RUNS = axi resets power_on errors long_prefix
+
 eco-sdf-sim: eco-views
-	$(ECO_MAKE) $(ECO_KEEP) sdf-sim
+	$(ECO_MAKE) $(ECO_KEEP) SDF_DESIGN=$(ECO_SRC)/design.json SDF_RUNS="$(ECO_SDF_RUNS)" sdf-sim
 
 endif
 

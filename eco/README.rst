@@ -12,12 +12,19 @@ pwe release 1.1: clk_cfg clock ECO
 Release 1.1 takes clk_cfg from a clock gate on the clk_core root instead
 of from the divider flip-flop of release 1.0. The gate
 (``u_clkctl.u_gate_cfg``, the ``pwe_clock_gate`` wrapper) is clocked by
-the root mux's output, enabled by the phase flag that drives ``cfg_phase``
-and opened by ``scan_mode`` as its test enable. clk_cfg therefore rises
-with every other rising clk_core edge, on the same edges as in 1.0, and is
-high for the first half of that clk_core cycle, a quarter of its own
-period. In shift mode the gate is open and clk_cfg is the clk_core root,
-which then carries clk_scan.
+the root mux's output and opened by ``scan_mode`` as its test enable. Its
+enable is the divider's next state, high in the clk_core cycle that ends
+on a rising clk_cfg edge, like ``cfg_phase``. clk_cfg therefore rises with
+every other rising clk_core edge, on the same edges as in 1.0, also around
+a configuration reset, and is high for the first half of that clk_core
+cycle, a quarter of its own period. In shift mode the gate is open and
+clk_cfg is the clk_core root, which then carries clk_scan.
+
+The phase flag that drives ``cfg_phase`` is not used as the enable,
+because it clears asynchronously when ``rst_cfg_n`` falls. The gate's
+latch could then take a change of its enable inside its window and
+shorten a clk_cfg pulse. The divider has no reset and stops only through
+its data input.
 
 The change has two reasons. In a zero-delay simulation the gate's output
 changes in the same time step as the clk_core root, ahead of every
@@ -34,17 +41,18 @@ sources, which ``make eco-source`` applies to a copy in the build folder.
 ===========================  ==============================================
 File                         Change in the patch
 ===========================  ==============================================
-``rtl/pwe_clkctl.sv``        divider, divider buffer and cfg root mux
-                             replaced by the clock gate
+``rtl/pwe_clkctl.sv``        divider buffer and cfg root mux replaced by
+                             the clock gate on the divider's next state
 ``constraints/func.sdc``     clk_cfg generated on the gate's output, found
                              by query, edges 1, 2 and 5 of clk_core
 ``constraints/shift.sdc``    ``rst_core_n`` timed on clk_scan
 ``tb/pwe_tb.sv``,            run ``axi`` checks the clk_cfg edge on which
 ``tb/README.rst``            status, events and ``cfg_irq`` take core
                              values (interface document, section 4.1)
-``tests/unit/                shift exit from the phase flag, the mode-change
-pwe_clkctl_tb.sv``           rule, and a scan_mode change with every clock
-                             port low (review case C13)
+``tests/unit/                shift exit, the mode-change rule, clk_cfg
+pwe_clkctl_tb.sv``           around a configuration reset, and a scan_mode
+                             change with every clock port low (review case
+                             C13)
 ===========================  ==============================================
 
 2. Layout edit
@@ -58,12 +66,12 @@ new placement and no new clock tree. Its steps are these:
    the root of the clk_cfg tree, is measured at SS on the 1.0 database
    with placement wires and no derates. It is the target.
 2. The cfg root mux and its select inverter, the divider buffer, the
-   inverter behind the divider, the divider flip-flop with its
-   next-state gate and the six shift-mode delay buffers of the cfg mux's
-   clk_scan input are removed, with the nets left without pins.
+   inverter between it and the divider and the six shift-mode delay
+   buffers of the cfg mux's clk_scan input are removed, with the nets left
+   without pins. The divider flip-flop and its next-state gate stay.
 3. The clock gate (ICGx2) is added on the clk_core root net, with the
-   phase flag's net as enable and the cfg mux's ``scan_mode`` net as test
-   enable. BUFx4 delay buffers are added behind it one at a time while
+   divider's next-state net as enable and the cfg mux's ``scan_mode`` net
+   as test enable. BUFx4 delay buffers are added behind it one at a time while
    each brings the arrival at the clk_cfg tree's root net closer to the
    target, and the one behind the gate is sized among BUFx2 to BUFx4 in
    the three threshold flavours.

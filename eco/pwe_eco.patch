@@ -1,8 +1,8 @@
 diff --git a/constraints/func.sdc b/constraints/func.sdc
-index 25c0eaf..631ccd3 100644
+index 25c0eaf..b04125f 100644
 --- a/constraints/func.sdc
 +++ b/constraints/func.sdc
-@@ -12,13 +12,15 @@ set dmd_period  1017.25
+@@ -12,13 +12,21 @@ set dmd_period  1017.25
  
  create_clock -name clk_core -period $core_period [get_ports clk_core]
  
@@ -21,36 +21,32 @@ index 25c0eaf..631ccd3 100644
  }
 -create_generated_clock -name clk_cfg -source [get_ports clk_core] -divide_by 2 $divider_pins
 +create_generated_clock -name clk_cfg -source [get_ports clk_core] -edges {1 2 5} $gate_pins
++
++# The timer also passes clk_core itself through the gate, which would clock the clk_cfg registers on clk_core as
++# well and time their paths at its period. clk_core is stopped at the loads of the gate's output, so that they
++# take clk_cfg alone, as the hardware does.
++set gate_loads [get_pins -of_objects [get_nets -of_objects $gate_pins] -filter "direction==input"]
++set_sense -type clock -stop_propagation -clocks [get_clocks clk_core] $gate_loads
  
  create_clock -name clk_rx  -period $rx_period  [get_ports clk_rx]
  create_clock -name clk_dmd -period $dmd_period [get_ports clk_dmd]
 diff --git a/constraints/shift.sdc b/constraints/shift.sdc
-index 86c1656..dd05c66 100644
+index 86c1656..51fadd5 100644
 --- a/constraints/shift.sdc
 +++ b/constraints/shift.sdc
-@@ -76,6 +76,10 @@ set reset_inputs [get_ports {rst_core_n rst_cfg_n rst_rx_n rst_dmd_n}]
- 
+@@ -77,5 +77,8 @@ set reset_inputs [get_ports {rst_core_n rst_cfg_n rst_rx_n rst_dmd_n}]
  # Reset inputs assert asynchronously and reach only the reset synchronizers, which scan_mode holds inactive
  # at their outputs; the wire to them is bounded to one core period as in functional mode.
--set_max_delay 709.22 -ignore_clock_latency -from $reset_inputs
-+set_max_delay 709.22 -ignore_clock_latency -from [get_ports {rst_cfg_n rst_rx_n rst_dmd_n}]
-+# rst_core_n reaches only the data pin of its request synchronizer, whose output scan_mode masks. That flip-flop
-+# is a clk_scan register in shift mode, so the input is timed on clk_scan at the functional inputs' 40%.
-+set_input_delay {*}$outside -max [expr {0.4 * $scan_period}] [get_ports rst_core_n]
-+set_input_delay {*}$outside -min 0.0 [get_ports rst_core_n]
+ set_max_delay 709.22 -ignore_clock_latency -from $reset_inputs
++# rst_core_n reaches only the data pin of its request synchronizer, a clk_scan register in shift mode, so it is
++# given that clock; the bound above still sets its budget.
++set_input_delay 0.0 -clock clk_scan [get_ports rst_core_n]
  # No hold check on the reset inputs: their release is synchronized.
  set_false_path -hold -from $reset_inputs
 diff --git a/rtl/pwe_clkctl.sv b/rtl/pwe_clkctl.sv
-index 78b05a3..413a3e2 100644
+index 78b05a3..917b09b 100644
 --- a/rtl/pwe_clkctl.sv
 +++ b/rtl/pwe_clkctl.sv
-@@ -1,5 +1,5 @@
- // ===========================================================================
--// pwe_clkctl.sv : scan muxes, root gates, divider, reset synchronizers
-+// pwe_clkctl.sv : scan muxes, root gates, reset synchronizers
- // ===========================================================================
- 
- module pwe_clkctl
 @@ -51,7 +51,6 @@ module pwe_clkctl
    // -------------------------------------------------------------------------
  
@@ -73,16 +69,7 @@ index 78b05a3..413a3e2 100644
    pwe_clock_mux u_mux_rx (
      .clk0    (clk_rx),
      .clk1    (clk_scan),
-@@ -153,7 +145,7 @@ module pwe_clkctl
-   // the rest passes a second synchronizer, after which the core stops
-   // taking arm commands. One cycle later the configuration registers are
-   // reset from this side, because clk_cfg stops with them. They are
--  // released one clk_cfg edge after the divider restarts, so that they take
-+  // released one clk_cfg edge after the clock restarts, so that they take
-   // their reset value on a clock edge as well and do not depend on a
-   // falling reset edge alone.
-   logic phase_release_n;
-@@ -216,27 +208,18 @@ module pwe_clkctl
+@@ -216,27 +208,39 @@ module pwe_clkctl
    );
  
    // -------------------------------------------------------------------------
@@ -92,48 +79,48 @@ index 78b05a3..413a3e2 100644
  
 -  // The divider stops and starts through its data input, never through a
 -  // reset, so clk_cfg has no shortened pulse.
--  logic cfg_divider;
--
--  always_ff @(posedge clk_aon) begin
++  // A clock gate on the core root passes the first half of every other core
++  // cycle, so clk_cfg rises with every other rising clk_core edge and is
++  // high for a quarter of its period. In shift mode the test enable opens
++  // the gate and clk_cfg is clk_scan. The gate's output is low whenever its
++  // clock is, so with every clock port low no change of scan_mode can move
++  // clk_cfg. Generated clock clk_cfg is defined on the gate's output.
++  //
++  // The enable is the next state of a divide-by-two register with no reset,
++  // which stops and starts only through its data input. An enable with an
++  // asynchronous clear could change inside the gate's latch window and
++  // shorten a clk_cfg pulse.
+   logic cfg_divider;
++  logic cfg_enable;
++
++  assign cfg_enable = cfg_lead_n & ~cfg_divider;
+ 
+   always_ff @(posedge clk_aon) begin
 -    cfg_divider <= cfg_lead_n & ~cfg_divider;
--  end
--
++    cfg_divider <= cfg_enable;
+   end
+ 
 -  // generated clock clk_cfg is defined on this buffer's output
 -  BUFx2_ASAP7_75t_R u_div_buf (
 -    .A (cfg_divider),
 -    .Y (clk_divided)
--  );
--
++  pwe_clock_gate u_gate_cfg (
++    .clk         (clk_core_root),
++    .enable      (cfg_enable),
++    .test_enable (scan_mode),
++    .gclk        (clk_cfg)
+   );
+ 
 -  // The divider is clocked early as the source of clk_cfg, so the port
 -  // takes the phase from a flip-flop on an ordinary leaf of the tree. It
 -  // runs one cycle ahead of the divider, high in the cycle that ends on a
 -  // rising clk_cfg edge, and drives cfg_phase alone for the port budget.
-+  // The phase flag is high in the core cycles that end on a rising clk_cfg
-+  // edge. A clock gate on the core root passes the first half of the next
-+  // core cycle, so clk_cfg rises with every other rising clk_core edge and
-+  // is high for a quarter of its period. In shift mode the test enable
-+  // opens the gate and clk_cfg is clk_scan. The gate's output is low
-+  // whenever its clock is, so with every clock port low no change of
-+  // scan_mode or of the flag can move clk_cfg. The flag stops and starts
-+  // through its data input after the reset, so clk_cfg has no shortened
-+  // pulse; generated clock clk_cfg is defined on the gate's output.
++  // cfg_phase comes from a flip-flop on an ordinary leaf of the tree. It is
++  // high in the core cycle that ends on a rising clk_cfg edge, as is the
++  // gate's enable, and falls at once when rst_cfg_n falls.
    logic phase_flag;
  
    always_ff @(posedge clk_aon or negedge phase_release_n) begin
-@@ -247,6 +230,13 @@ module pwe_clkctl
-     end
-   end
- 
-+  pwe_clock_gate u_gate_cfg (
-+    .clk         (clk_core_root),
-+    .enable      (phase_flag),
-+    .test_enable (scan_mode),
-+    .gclk        (clk_cfg)
-+  );
-+
-   assign cfg_phase = phase_flag;
- 
-   // -------------------------------------------------------------------------
 diff --git a/tb/README.rst b/tb/README.rst
 index 6e732f1..5512f9e 100644
 --- a/tb/README.rst
@@ -537,7 +524,7 @@ index 7e0b5b5..55df3c6 100644
      check_set_wins(EV_BAD_CONFIG, "BAD_CONFIG");
      write_reg(REG_EVENT, EV_ALL);
 diff --git a/tests/unit/pwe_clkctl_tb.sv b/tests/unit/pwe_clkctl_tb.sv
-index b06c931..0009053 100644
+index b06c931..8eb4abf 100644
 --- a/tests/unit/pwe_clkctl_tb.sv
 +++ b/tests/unit/pwe_clkctl_tb.sv
 @@ -20,7 +20,7 @@ module pwe_clkctl_tb;
@@ -549,7 +536,17 @@ index b06c931..0009053 100644
    logic       scan_mode;
    logic       rst_core_n;
    logic       rst_cfg_n;
-@@ -116,6 +116,7 @@ module pwe_clkctl_tb;
+@@ -91,7 +91,8 @@ module pwe_clkctl_tb;
+   endtask
+ 
+   // The controller's state is undefined from the entry into shift mode
+-  // until the resets after it have acted, and the monitors rest meanwhile.
++  // until the resets after it have acted. Only the clk_cfg pulse and gate
++  // enable monitors keep watching meanwhile.
+   logic scrambled = 1'b0;
+ 
+   function automatic logic monitored();
+@@ -116,6 +117,7 @@ module pwe_clkctl_tb;
    int  cfg_high_edges;
    time last_cfg_rise;
    time last_cfg_fall;
@@ -557,7 +554,25 @@ index b06c931..0009053 100644
    int  cfg_rises;
    int  ring_rises;
    int  replay_rises;
-@@ -213,30 +214,37 @@ module pwe_clkctl_tb;
+@@ -124,6 +126,17 @@ module pwe_clkctl_tb;
+     last_core_rise = $time;
+   end
+ 
++  // The divider has no reset, so clk_cfg is unknown at power-on until the
++  // first configuration reset has stopped it by core edge 4.
++  logic cfg_known = 1'b0;
++
++  initial begin
++    wait (rst_cfg_n === 1'b0);
++    repeat (4) @(posedge clk_core);
++    #1;
++    cfg_known = 1'b1;
++  end
++
+   always @(posedge clk_aon or negedge rst_cfg_n) begin
+     if (!rst_cfg_n) begin
+       core_edges_since_cfg_release <= 0;
+@@ -213,35 +226,72 @@ module pwe_clkctl_tb;
    end
  
    // clk_cfg rises with clk_core, last at core edge 3 of the fall and first
@@ -570,9 +585,10 @@ index b06c931..0009053 100644
 +    rise          = $time;
 +    cfg_rise_time = rise;
      cfg_rises++;
-+    #1;
-     if (monitored()) begin
+-    if (monitored()) begin
 -      if ($time != last_core_rise) begin
++    #1;
++    if (monitored() && cfg_known) begin
 +      if (rise != last_core_rise) begin
          fail("clk_cfg rises apart from clk_core");
        end
@@ -598,11 +614,46 @@ index b06c931..0009053 100644
 +  // high for the first half of a core cycle
    always @(negedge clk_cfg) begin
 -    if (monitored() && $time - last_cfg_rise != 2 * CORE_HALF) begin
-+    if (monitored() && $time - last_cfg_rise != CORE_HALF) begin
++    if (monitored() && cfg_known && $time - last_cfg_rise != CORE_HALF) begin
        fail($sformatf("clk_cfg high for %0t", $time - last_cfg_rise));
      end
      last_cfg_fall = $time;
-@@ -285,17 +293,17 @@ module pwe_clkctl_tb;
+   end
+ 
++  // clk_cfg known, and in functional mode no phase shorter than the
++  // clk_core high phase, scrambled or not
++  time cfg_change_time;
++  int  cfg_pulses_scrambled;
++
++  always @(clk_cfg) begin
++    if (cfg_known) begin
++      if ($isunknown(clk_cfg)) begin
++        fail("clk_cfg unknown");
++      end else if (!scan_mode && $time - cfg_change_time < CORE_HALF) begin
++        fail($sformatf("clk_cfg %s for %0t only", clk_cfg ? "low" : "high", $time - cfg_change_time));
++      end
++      if (!scan_mode && scrambled && !clk_cfg) begin
++        cfg_pulses_scrambled++;
++      end
++    end
++    cfg_change_time = $time;
++  end
++
++  // An enable that changes close to a rising clk_core edge, inside the
++  // latch window of the clk_cfg gate, can shorten a clk_cfg pulse. The gate
++  // model has no such window, so the enable may change only in the time
++  // step of a rising clk_core edge, as a register output does.
++  always @(dut.u_gate_cfg.enable) begin
++    if (cfg_known && !scan_mode && $time != last_core_rise) begin
++      fail($sformatf("clk_cfg gate enable moves to %b %0t after a rising clk_core edge",
++                     dut.u_gate_cfg.enable, $time - last_core_rise));
++    end
++  end
++
+   // Reset sequence of the interface, checked after each core edge once the
+   // input was settled before its change and held at least four cycles.
+   always @(posedge clk_core) begin
+@@ -285,17 +335,17 @@ module pwe_clkctl_tb;
    // cfg_phase is high exactly in the core cycles that end on a clk_cfg rise
    always @(posedge clk_core) begin
      logic phase_before;
@@ -625,7 +676,103 @@ index b06c931..0009053 100644
      end
    end
  
-@@ -384,46 +392,44 @@ module pwe_clkctl_tb;
+@@ -372,6 +422,95 @@ module pwe_clkctl_tb;
+     replay_rises = 0;
+   endtask
+ 
++  // -------------------------------------------------------------------------
++  // Configuration reset against the clk_core edges
++  // -------------------------------------------------------------------------
++
++  localparam time NEAR_EDGE = 20;
++
++  // delay of a reset edge after a rising clk_core edge, in two of three
++  // cases within NEAR_EDGE of a rising edge on either side
++  function automatic time reset_offset();
++    case ($urandom_range(0, 2))
++      0:       return $urandom_range(1, NEAR_EDGE);
++      1:       return 2 * CORE_HALF - $urandom_range(1, NEAR_EDGE);
++      default: return $urandom_range(1, 2 * CORE_HALF - 1);
++    endcase
++  endfunction
++
++  // whether clk_cfg rose on the next rising clk_core edge, seen 1 ps after it
++  task automatic next_core_edge(output logic rose);
++    @(posedge clk_core);
++    #1;
++    rose = cfg_rise_time == $time - 1;
++  endtask
++
++  function automatic string edge_list(input logic [12:1] rises);
++    string list;
++    list = "";
++    for (int edge_number = 1; edge_number <= 12; edge_number++) begin
++      if (rises[edge_number]) begin
++        list = {list, (list == "") ? "" : " ", $sformatf("%0d", edge_number)};
++      end
++    end
++    return (list == "") ? "none" : list;
++  endfunction
++
++  int near_covered [2][2];
++
++  // rst_cfg_n falls and rises at random delays from the rising clk_core
++  // edges. clk_cfg runs on through core edge 3 of the fall, does not rise
++  // again before the release, and rises first on core edge 6 of the
++  // release. The pulse and gate enable monitors run throughout.
++  task automatic reset_against_edges(input int trial);
++    logic        rose;
++    logic        rose_before;
++    logic [12:1] fall_rises;
++    logic [12:1] fall_expected;
++    logic [12:1] release_rises;
++    time         fall_offset;
++    time         release_offset;
++    int          low_edges;
++
++    core_cycles($urandom_range(4, 12));
++    next_core_edge(rose_before);
++    fall_offset = reset_offset();
++    #(fall_offset - 1);
++    rst_cfg_n = 1'b0;
++    if (fall_offset <= NEAR_EDGE) begin
++      near_covered[0][rose_before]++;
++    end else if (fall_offset >= 2 * CORE_HALF - NEAR_EDGE) begin
++      near_covered[1][rose_before]++;
++    end
++
++    fall_rises = '0;
++    low_edges  = $urandom_range(5, 10);
++    for (int edge_number = 1; edge_number <= low_edges; edge_number++) begin
++      next_core_edge(rose);
++      fall_rises[edge_number] = rose;
++    end
++    release_offset = reset_offset();
++    #(release_offset - 1);
++    rst_cfg_n = 1'b1;
++
++    release_rises = '0;
++    for (int edge_number = 1; edge_number <= 12; edge_number++) begin
++      next_core_edge(rose);
++      release_rises[edge_number] = rose;
++    end
++
++    // clk_cfg keeps its phase up to the stop
++    fall_expected = rose_before ? 12'b010 : 12'b101;
++    if (fall_rises !== fall_expected) begin
++      fail($sformatf("trial %0d: fall %0t after a core edge, clk_cfg rises on core edges %s, expected %s",
++                     trial, fall_offset, edge_list(fall_rises), edge_list(fall_expected)));
++    end
++    if (release_rises !== 12'b1010_1010_0000) begin
++      fail($sformatf("trial %0d: release %0t after a core edge, clk_cfg rises on core edges %s, expected 6 8 10 12",
++                     trial, release_offset, edge_list(release_rises)));
++    end
++  endtask
++
+   // -------------------------------------------------------------------------
+   // Leaving shift mode
+   // -------------------------------------------------------------------------
+@@ -384,21 +523,23 @@ module pwe_clkctl_tb;
      #1000;
    endtask
  
@@ -635,94 +782,56 @@ index b06c931..0009053 100644
 -  // end of the shift. The synchronizers are flushed by their inputs in
 -  // shift mode, but the specification leaves them undefined as well, so
 -  // some starts scramble them too.
--  logic [28:0] deposit;
--
++  // A shift leaves the scanned registers with arbitrary data, the phase
++  // flag among them, and the unscanned divider toggles on clk_scan for an
++  // unknown number of edges. These are deposited with random values while
++  // the clocks are stopped at the end of the shift. The latch of the clk_cfg
++  // gate needs no deposit: it is open while the core root is low and takes
++  // the enable before the first edge. The synchronizers are flushed by their
++  // inputs in shift mode, but the specification leaves them undefined as
++  // well, so some starts scramble them too.
+   logic [28:0] deposit;
+ 
 -  task automatic scramble_registers(input logic divider, input logic phase,
--                                    input logic synchronizers);
--    deposit    = 29'($urandom);
++  task automatic scramble_registers(input logic phase, input logic divider,
+                                     input logic synchronizers);
+     deposit    = 29'($urandom);
 -    deposit[0] = divider;
 -    deposit[1] = phase;
 -    force dut.cfg_divider   = deposit[0];
 -    force dut.phase_flag    = deposit[1];
--    force dut.core_lead_n   = deposit[2];
--    force dut.core_ready    = deposit[3];
--    force dut.cfg_lead_n    = deposit[4];
--    force dut.cfg_restart_n = deposit[5];
--    force dut.config_hold_n = deposit[6];
--    force dut.cfg_ready     = deposit[7];
--    force dut.event_delayed = deposit[14:8];
-+  // A shift leaves the scanned registers with arbitrary data, and the phase
-+  // flag too, since it toggles on clk_scan in shift mode. These are
-+  // deposited with random values while the clocks are stopped at the end of
-+  // the shift. The latch of the clk_cfg gate needs no deposit: it is open
-+  // while the core root is low and takes the flag before the first edge. The
-+  // synchronizers are flushed by their inputs in shift mode, but the
-+  // specification leaves them undefined as well, so some starts scramble
-+  // them too.
-+  logic [27:0] deposit;
-+
-+  task automatic scramble_registers(input logic phase, input logic synchronizers);
-+    deposit    = 28'($urandom);
 +    deposit[0] = phase;
++    deposit[1] = divider;
 +    force dut.phase_flag    = deposit[0];
-+    force dut.core_lead_n   = deposit[1];
-+    force dut.core_ready    = deposit[2];
-+    force dut.cfg_lead_n    = deposit[3];
-+    force dut.cfg_restart_n = deposit[4];
-+    force dut.config_hold_n = deposit[5];
-+    force dut.cfg_ready     = deposit[6];
-+    force dut.event_delayed = deposit[13:7];
-     if (synchronizers) begin
--      force dut.u_rst_core_request.sync_stage1 = deposit[15];
--      force dut.u_rst_core_request.sync_stage2 = deposit[16];
--      force dut.u_rst_cfg_request.sync_stage1  = deposit[17];
--      force dut.u_rst_cfg_request.sync_stage2  = deposit[18];
--      force dut.u_rst_core.release_stage1      = deposit[19];
--      force dut.u_rst_core.release_stage2      = deposit[20];
--      force dut.u_rst_div.release_stage1       = deposit[21];
--      force dut.u_rst_div.release_stage2       = deposit[22];
--      force dut.u_rst_cfg.release_stage1       = deposit[23];
--      force dut.u_rst_cfg.release_stage2       = deposit[24];
--      force dut.u_rst_rx.release_stage1        = deposit[25];
--      force dut.u_rst_rx.release_stage2        = deposit[26];
--      force dut.u_rst_dmd.release_stage1       = deposit[27];
--      force dut.u_rst_dmd.release_stage2       = deposit[28];
-+      force dut.u_rst_core_request.sync_stage1 = deposit[14];
-+      force dut.u_rst_core_request.sync_stage2 = deposit[15];
-+      force dut.u_rst_cfg_request.sync_stage1  = deposit[16];
-+      force dut.u_rst_cfg_request.sync_stage2  = deposit[17];
-+      force dut.u_rst_core.release_stage1      = deposit[18];
-+      force dut.u_rst_core.release_stage2      = deposit[19];
-+      force dut.u_rst_div.release_stage1       = deposit[20];
-+      force dut.u_rst_div.release_stage2       = deposit[21];
-+      force dut.u_rst_cfg.release_stage1       = deposit[22];
-+      force dut.u_rst_cfg.release_stage2       = deposit[23];
-+      force dut.u_rst_rx.release_stage1        = deposit[24];
-+      force dut.u_rst_rx.release_stage2        = deposit[25];
-+      force dut.u_rst_dmd.release_stage1       = deposit[26];
-+      force dut.u_rst_dmd.release_stage2       = deposit[27];
++    force dut.cfg_divider   = deposit[1];
+     force dut.core_lead_n   = deposit[2];
+     force dut.core_ready    = deposit[3];
+     force dut.cfg_lead_n    = deposit[4];
+@@ -423,8 +564,8 @@ module pwe_clkctl_tb;
+       force dut.u_rst_dmd.release_stage2       = deposit[28];
      end
      #1;
 -    release dut.cfg_divider;
      release dut.phase_flag;
++    release dut.cfg_divider;
      release dut.core_lead_n;
      release dut.core_ready;
-@@ -451,8 +457,7 @@ module pwe_clkctl_tb;
+     release dut.cfg_lead_n;
+@@ -451,7 +592,7 @@ module pwe_clkctl_tb;
    endtask
  
    // shift with the resets inactive, then back to functional mode
 -  task automatic shift_and_leave(input logic divider, input logic phase,
--                                 input logic synchronizers);
-+  task automatic shift_and_leave(input logic phase, input logic synchronizers);
++  task automatic shift_and_leave(input logic phase, input logic divider,
+                                  input logic synchronizers);
      stop_clocks();
      scrambled  = 1'b1;
-     scan_mode  = 1'b1;
-@@ -464,23 +469,108 @@ module pwe_clkctl_tb;
+@@ -464,23 +605,108 @@ module pwe_clkctl_tb;
      scan_clock = 1'b1;
      repeat ($urandom_range(4, 16)) @(posedge clk_scan);
      stop_clocks();
 -    scramble_registers(divider, phase, synchronizers);
-+    scramble_registers(phase, synchronizers);
++    scramble_registers(phase, divider, synchronizers);
      scan_mode = 1'b0;
      #1000;
      functional_clocks = 1'b1;
@@ -777,20 +886,20 @@ index b06c931..0009053 100644
 +    end
 +  end
 +
-+  // stop the running clock low right after an edge that leaves cfg_phase
-+  // at the wanted value
-+  task automatic stop_with_phase(input logic phase);
++  // stop the running clock low right after an edge that leaves the clk_cfg
++  // gate enable at the wanted value
++  task automatic stop_with_enable(input logic enable);
 +    if (scan_mode) begin
 +      @(posedge clk_scan);
 +      #100;
-+      if (cfg_phase !== phase) begin
++      if (dut.u_gate_cfg.enable !== enable) begin
 +        @(posedge clk_scan);
 +        #100;
 +      end
 +    end else begin
 +      @(posedge clk_core);
 +      #100;
-+      if (cfg_phase !== phase) begin
++      if (dut.u_gate_cfg.enable !== enable) begin
 +        @(posedge clk_core);
 +        #100;
 +      end
@@ -830,16 +939,17 @@ index b06c931..0009053 100644
          misses++;
        end
      end
-@@ -495,7 +585,7 @@ module pwe_clkctl_tb;
+@@ -495,7 +721,8 @@ module pwe_clkctl_tb;
    int order [4];
    int permutation;
    int cfg_before_reset;
 -  int apart_starts;
-+  int flag_covered [2][2];
++  int enable_covered [2][2];
++  int out_of_step;
  
    initial begin
      errors        = 0;
-@@ -509,7 +599,6 @@ module pwe_clkctl_tb;
+@@ -509,7 +736,6 @@ module pwe_clkctl_tb;
      rst_rx_n      = 1'b0;
      rst_dmd_n     = 1'b0;
      cfg_rises     = 0;
@@ -847,7 +957,30 @@ index b06c931..0009053 100644
  
      // power-on with every order of the four reset releases
      for (permutation = 0; permutation < 24; permutation++) begin
-@@ -648,47 +737,46 @@ module pwe_clkctl_tb;
+@@ -603,6 +829,22 @@ module pwe_clkctl_tb;
+       end
+     end
+ 
++    // configuration reset at random delays from the clk_core edges
++    near_covered = '{default: 0};
++    for (int trial = 0; trial < 64; trial++) begin
++      reset_against_edges(trial);
++    end
++    $display("configuration resets within %0t after a core edge: %0d, %0d before one: %0d, %0d (clk_cfg low, rose)",
++             NEAR_EDGE, near_covered[0][0], near_covered[0][1], near_covered[1][0], near_covered[1][1]);
++    for (int side = 0; side < 2; side++) begin
++      for (int rose = 0; rose < 2; rose++) begin
++        if (near_covered[side][rose] == 0) begin
++          fail($sformatf("no configuration reset falling just %s a core edge on which clk_cfg %s",
++                         side ? "before" : "after", rose ? "rose" : "stayed low"));
++        end
++      end
++    end
++
+     // root gates
+     ring_rises   = 0;
+     replay_rises = 0;
+@@ -648,46 +890,39 @@ module pwe_clkctl_tb;
        end
      end
  
@@ -887,75 +1020,60 @@ index b06c931..0009053 100644
 -    // Shift without the resets after it. Some scrambled starts must leave
 -    // cfg_phase out of step with clk_cfg, which shows that the deposit
 -    // reaches both.
-+    // Shift without the resets after it. The gate takes the deposited flag
-+    // before the first core edge, so cfg_phase stays in step with clk_cfg,
-+    // and clk_cfg first rises on core edge 1 when the flag was high and on
-+    // edge 2 when it was low.
++    // Shift without the resets after it. The divider and the phase flag are
++    // deposited apart, so about half of the starts leave cfg_phase out of
++    // step with clk_cfg. The pulse monitor checks clk_cfg meanwhile.
++    out_of_step          = 0;
++    cfg_pulses_scrambled = 0;
      for (int start = 0; start < 32; start++) begin
        int misses;
--      shift_and_leave(start[0], start[1], 1'b0);
+       shift_and_leave(start[0], start[1], 1'b0);
 -      core_cycles(10);
 -      phase_misses(32, misses);
-+      int first_rise;
-+      shift_and_leave(start[0], 1'b0);
-+      misses     = 0;
-+      first_rise = 0;
-+      for (int edge_number = 1; edge_number <= 42; edge_number++) begin
-+        int edge_misses;
-+        phase_misses(1, edge_misses);
-+        misses += edge_misses;
-+        if (first_rise == 0 && cfg_rise_time == $time - 1) begin
-+          first_rise = edge_number;
-+        end
-+      end
-+      if (first_rise != (start[0] ? 1 : 2)) begin
-+        fail($sformatf("start %0d: flag %0b deposited, first clk_cfg rise at core edge %0d", start,
-+                       start[0], first_rise));
-+      end
++      phase_misses(42, misses);
        if (misses != 0) begin
 -        apart_starts++;
-+        fail($sformatf("start %0d: cfg_phase out of step with clk_cfg in %0d core cycles without a reset",
-+                       start, misses));
++        out_of_step++;
        end
      end
 -    if (apart_starts == 0) begin
 -      fail("no scrambled start without the resets left cfg_phase out of step");
--    end
++    $display("shift exits without the resets: %0d of 32 out of step, %0d clk_cfg pulses", out_of_step,
++             cfg_pulses_scrambled);
++    if (out_of_step == 0) begin
++      fail("no shift exit without the resets left cfg_phase out of step");
++    end
++    if (cfg_pulses_scrambled == 0) begin
++      fail("no clk_cfg pulse after the shift exits without the resets");
+     end
  
      // shift, then all four resets for the shortest pulse
-     for (int start = 0; start < 32; start++) begin
-@@ -696,7 +784,7 @@ module pwe_clkctl_tb;
-       int         later_misses;
-       int         first_edge [6];
-       logic [5:0] released;
--      shift_and_leave(start[0], start[1], start[2]);
-+      shift_and_leave(start[0], start[1]);
-       core_cycles($urandom_range(0, 20));
-       after_edge();
-       rst_core_n = 1'b0;
-@@ -751,6 +839,62 @@ module pwe_clkctl_tb;
+@@ -751,6 +986,66 @@ module pwe_clkctl_tb;
        check_all_released($sformatf("after the reset that follows shift start %0d", start));
      end
  
 +    // Mode changes with every clock port low, both ways, from both values
-+    // of the phase flag and with the gates of both branches open or shut.
-+    // The flag is set by the edge at which the running clock stops.
-+    flag_covered = '{default: 0};
++    // of the clk_cfg gate enable and with the gates of both branches open or
++    // shut. The enable is set by the edge at which the running clock stops.
++    enable_covered = '{default: 0};
 +    for (int start = 0; start < 16; start++) begin
 +      string what;
++      logic  enable;
 +      ring_wake     = start[2];
 +      replay_wake   = start[3];
 +      replay_active = start[3];
-+      stop_with_phase(start[0]);
-+      flag_covered[0][cfg_phase]++;
-+      what = $sformatf("start %0d, entry with cfg_phase %b", start, cfg_phase);
++      stop_with_enable(start[0]);
++      enable = dut.u_gate_cfg.enable;
++      enable_covered[0][enable]++;
++      what = $sformatf("start %0d, entry with the clk_cfg gate enable %b", start, enable);
 +      scrambled = 1'b1;
 +      quiet_mode_change(1'b1, what);
 +      scan_clock = 1'b1;
 +      repeat ($urandom_range(4, 16)) @(posedge clk_scan);
-+      stop_with_phase(start[1]);
-+      flag_covered[1][cfg_phase]++;
-+      what = $sformatf("start %0d, exit with cfg_phase %b", start, cfg_phase);
++      stop_with_enable(start[1]);
++      enable = dut.u_gate_cfg.enable;
++      enable_covered[1][enable]++;
++      what = $sformatf("start %0d, exit with the clk_cfg gate enable %b", start, enable);
 +      quiet_mode_change(1'b0, what);
 +      functional_clocks = 1'b1;
 +      reset_after_shift();
@@ -965,9 +1083,10 @@ index b06c931..0009053 100644
 +    replay_wake   = 1'b0;
 +    replay_active = 1'b0;
 +    for (int mode = 0; mode < 2; mode++) begin
-+      for (int phase = 0; phase < 2; phase++) begin
-+        if (flag_covered[mode][phase] == 0) begin
-+          fail($sformatf("no mode change %s shift mode with cfg_phase %0d", mode ? "out of" : "into", phase));
++      for (int enable = 0; enable < 2; enable++) begin
++        if (enable_covered[mode][enable] == 0) begin
++          fail($sformatf("no mode change %s shift mode with the clk_cfg gate enable %0d",
++                         mode ? "out of" : "into", enable));
 +        end
 +      end
 +    end

@@ -52,17 +52,22 @@ proc load_count {net} {
   return $count
 }
 
-set target_late [exec awk {$1 == "clk_cfg_root_late_ps" {print $2}} $::env(ECO_TARGET)]
-if {![string is double -strict $target_late]} {
-  error "eco_clock: no target arrival in $::env(ECO_TARGET)"
+proc target_value {name} {
+  set value [exec awk -v name=$name {$1 == name {print $2}} $::env(ECO_TARGET)]
+  if {![string is double -strict $value]} {
+    error "eco_clock: no $name in $::env(ECO_TARGET)"
+  }
+  return $value
 }
+set target_lead [expr {[target_value clk_cfg_root_late_ps] - [target_value clk_core_root_late_ps]}]
 
 # ---------------------------------------------------------------------------
 # Cells of the divider path
 # ---------------------------------------------------------------------------
 
-# The cfg root mux, its select inverter, the divider buffer, the inverters between it and the divider, the
-# divider flip-flop with its next-state gate, and the shift-mode delay chain into the mux's clk_scan input.
+# The cfg root mux, its select inverter, the divider buffer, the inverters between it and the divider, and the
+# shift-mode delay chain into the mux's clk_scan input. The divider flip-flop and its next-state gate stay: the
+# next state becomes the clock gate's enable.
 set mux_core     [find_inst u_clkctl.u_mux_core.u_cell]
 set mux_cfg      [find_inst u_clkctl.u_mux_cfg.u_cell]
 set select_inv   [find_inst u_clkctl.u_mux_cfg.u_select_inv]
@@ -79,6 +84,9 @@ set removed [list $mux_cfg $select_inv $divider_buf]
 
 set stage [driver_of [pin_net $divider_buf A]]
 while {[string match INV* [[$stage getMaster] getName]]} {
+  if {[load_count [pin_net $stage Y]] != 1} {
+    error "eco_clock: inverter [$stage getName] has other loads"
+  }
   lappend removed $stage
   set stage [driver_of [pin_net $stage A]]
 }
@@ -86,17 +94,21 @@ set divider $stage
 if {![string match *cfg_divider* [$divider getName]]} {
   error "eco_clock: the divider buffer is driven by [$divider getName], not the divider"
 }
-lappend removed $divider
-
-set next_state [driver_of [pin_net $divider D]]
-if {[load_count [pin_net $divider D]] != 1} {
-  error "eco_clock: the divider's next state has other loads"
+if {[pin_net $divider CLK] ne $core_root_net} {
+  error "eco_clock: the divider is not clocked from the clk_core root"
 }
-lappend removed $next_state
-foreach iterm [[pin_net $divider QN] getITerms] {
-  if {[$iterm isInputSignal] && [$iterm getInst] ni $removed} {
-    error "eco_clock: the divider output also feeds [[$iterm getInst] getName]"
+
+# The divider's next state, from one gate that the divider's output feeds back into.
+set enable_net [pin_net $divider D]
+set next_state [driver_of $enable_net]
+set feedback 0
+foreach iterm [$next_state getITerms] {
+  if {[$iterm isInputSignal] && [$iterm getNet] eq [pin_net $divider QN]} {
+    set feedback 1
   }
+}
+if {!$feedback || [load_count $enable_net] != 1} {
+  error "eco_clock: the divider's next state is not one gate on its own output"
 }
 
 set stage [driver_of [pin_net $mux_cfg A1]]
@@ -111,18 +123,6 @@ while {[string match scan_clock_delay_cfg_* [$stage getName]]} {
 }
 if {$chain == 0} {
   error "eco_clock: no shift-mode delay chain ahead of the cfg mux"
-}
-
-# The gate's enable is the phase flag, taken where it enters the cfg_phase output buffer.
-set phase_port [$block findBTerm cfg_phase]
-set output_buf [driver_of [$phase_port getNet]]
-set enable_net [pin_net $output_buf A]
-set phase_stage [driver_of $enable_net]
-if {[string match INV* [[$phase_stage getMaster] getName]]} {
-  set phase_stage [driver_of [pin_net $phase_stage A]]
-}
-if {![string match *phase_flag* [$phase_stage getName]]} {
-  error "eco_clock: cfg_phase does not come from the phase flag"
 }
 
 puts $report [format "%-32s %d" "cells removed" [llength $removed]]
@@ -199,6 +199,8 @@ set ::clock_tree_built 1
 read_sdc $::env(ECO_SDC)
 unset_timing_derate
 
+# The gate loads the clk_core root net, which makes every clk_core branch later. The clk_cfg tree root is
+# therefore held to its 1.0 delay behind the clk_core root, so that the two trees keep their relation.
 proc root_arrival {} {
   estimate_parasitics -placement
   set driver [driver_of $::cfg_root_net]
@@ -209,20 +211,22 @@ proc root_arrival {} {
     }
   }
   set value [get_property $pin arrival_max_rise]
-  if {![string is double -strict $value]} {
-    error "eco_clock: no clk_cfg arrival at the tree root"
+  set core [get_property [get_pins u_clkctl.u_mux_core.u_cell/Y] arrival_max_rise]
+  if {![string is double -strict $value] || ![string is double -strict $core]} {
+    error "eco_clock: no clock arrival at the clk_core or clk_cfg tree root"
   }
-  return $value
+  return [expr {$value - $core}]
 }
 
 # ---------------------------------------------------------------------------
 # Delay buffers
 # ---------------------------------------------------------------------------
 
-# Buffers go in right behind the gate, one at a time, as long as the next one brings the arrival at the tree
-# root closer to that of the released layout. The first buffer is then sized for the last few picoseconds.
+# Buffers go in right behind the gate, one at a time, as long as the next one brings the tree root's delay
+# behind the clk_core root closer to that of the released layout. The buffer behind the gate is then sized for
+# the last few picoseconds.
 set arrival [root_arrival]
-puts $report [format "%-32s %8.2f" "target arrival ps" $target_late]
+puts $report [format "%-32s %8.2f" "target delay ps" $target_lead]
 puts $report [format "%-32s %8.2f" "gate alone ps" $arrival]
 
 set buffers {}
@@ -237,7 +241,7 @@ while {1} {
   [$buffer findITerm A] connect $net
   [$buffer findITerm Y] connect $first_load_net
   set next [root_arrival]
-  if {abs($next - $target_late) >= abs($arrival - $target_late)} {
+  if {abs($next - $target_lead) >= abs($arrival - $target_lead)} {
     [$buffer findITerm A] disconnect
     [$buffer findITerm Y] disconnect
     odb::dbInst_destroy $buffer
@@ -257,12 +261,12 @@ while {1} {
 if {[llength $buffers]} {
   set first [lindex $buffers end]
   set best_master [[$first getMaster] getName]
-  set best_error [expr {abs($arrival - $target_late)}]
+  set best_error [expr {abs($arrival - $target_lead)}]
   foreach master_name $::env(ECO_TRIM_CELLS) {
     $first swapMaster [$db findMaster $master_name]
     set value [root_arrival]
-    if {abs($value - $target_late) < $best_error} {
-      set best_error [expr {abs($value - $target_late)}]
+    if {abs($value - $target_lead) < $best_error} {
+      set best_error [expr {abs($value - $target_lead)}]
       set best_master $master_name
     }
   }
@@ -278,7 +282,7 @@ foreach buffer $buffers {
     }
   }
 }
-puts $report [format "%-32s %8.2f" "arrival miss ps" [expr {$arrival - $target_late}]]
+puts $report [format "%-32s %8.2f" "arrival miss ps" [expr {$arrival - $target_lead}]]
 
 # ---------------------------------------------------------------------------
 # Placement
@@ -341,3 +345,7 @@ global_connect
 
 close $report
 write_db $::env(ECO_OUT)
+
+# The final report reads the constraints as the layout tool wrote them with the tree in place.
+estimate_parasitics -placement
+write_sdc $::env(ECO_OUT_SDC)
