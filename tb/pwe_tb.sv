@@ -1073,6 +1073,28 @@ module pwe_tb;
     end
   endtask
 
+  // The limits below are those of wait_message, so that a link that stops
+  // ends the run instead of leaving it to the watchdog.
+  task automatic wait_position(int words, string what);
+    realtime limit;
+    limit = $realtime + (rx_queue.size() + 50) * rx_period + 80000.0;
+    while (u_link.position < words) begin
+      @(posedge clk_dmd);
+      if ($realtime > limit)
+        fatal($sformatf("%s: the link did not reach word %0d", what, words));
+    end
+  endtask
+
+  task automatic wait_header(string what);
+    realtime limit;
+    limit = $realtime + (rx_queue.size() + 50) * rx_period + 80000.0;
+    while (!u_link.header_marked) begin
+      @(posedge clk_dmd);
+      if ($realtime > limit)
+        fatal({what, ": no header on the link"});
+    end
+  endtask
+
   task automatic finish_occasion(logic [31:0] extra_events, logic [31:0] ignore);
     logic [31:0] events;
     logic [31:0] expected;
@@ -1739,8 +1761,7 @@ module pwe_tb;
     wait_event(EV_ARM_BUSY, events, "ARM_BUSY in replay");
     expect_reg(REG_STATUS, ST_REPLAY, "replay goes on after ARM_BUSY");
     write_reg(REG_EVENT, EV_ARM_BUSY);
-    while (!u_link.header_marked)
-      @(posedge clk_dmd);
+    wait_header("refused arm in hand-off");
     repeat (50)
       @(posedge clk_dmd);
     wait_status(ST_HANDOFF | ST_ARMED, ST_HANDOFF, "HANDOFF while the link stalls");
@@ -1844,8 +1865,7 @@ module pwe_tb;
     u_link.ready_mode = 3;
     start_occasion("nominal", 0, 0);
     wait_rx_last(1);
-    while (!u_link.header_marked)
-      @(posedge clk_dmd);
+    wait_header("stall at the header");
     repeat (3000)
       @(posedge clk_dmd);
     wait_status(ST_HANDOFF | ST_ARMED, ST_HANDOFF, "HANDOFF while the link stalls");
@@ -1859,8 +1879,7 @@ module pwe_tb;
     u_link.shift_mode = 1'b0;
     leave_shift_mode();
     u_link.ready_mode = 1;
-    while (u_link.position < 200)
-      @(posedge clk_dmd);
+    wait_position(200, "random ho_ready after shift mode");
     u_link.ready_mode = 2;
     finish_occasion(32'h0, 32'h0);
     u_link.ready_mode = 1;
@@ -1924,8 +1943,7 @@ module pwe_tb;
     // core reset during hand-off, with a word held on the link
     u_link.ready_mode = 1;
     start_occasion("nominal", 0, 0);
-    while (u_link.position < 100)
-      @(posedge clk_dmd);
+    wait_position(100, "hand-off before a core reset");
     u_link.ready_mode = 3;
     repeat (20)
       @(posedge clk_dmd);
@@ -2021,8 +2039,7 @@ module pwe_tb;
     u_link.ready_mode = 1;
     u_link.cut_allowed = 1'b1;
     start_occasion("nominal", 0, 0);
-    while (u_link.position < 150)
-      @(posedge clk_dmd);
+    wait_position(150, "hand-off before a demodulator reset");
     u_link.ready_mode = 3;
     repeat (5)
       @(posedge clk_dmd);
@@ -2033,8 +2050,7 @@ module pwe_tb;
     #0.2;
     rst_dmd_n = 1'b1;
     u_link.ready_mode = 0;
-    while (u_link.position < 300)
-      @(posedge clk_dmd);
+    wait_position(300, "hand-off before the second demodulator reset");
     #0.2;
     rst_dmd_n = 1'b0;
     repeat (10)
