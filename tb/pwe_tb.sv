@@ -2462,4 +2462,13 @@ module pwe_tb;
     finish_run();
   end
 
+  // A run ends 5 us after its first failure. A failed netlist run would
+  // otherwise go on for an hour or more.
+  initial begin
+    wait (failures + u_link.errors != 0);
+    #5000.0;
+    $display("bench: run ended 5 us after its first failure");
+    finish_run();
+  end
+
 endmodule
