@@ -101,11 +101,12 @@ module pwe_tb;
   // Clocks, resets and the design
   // =========================================================================
 
-  string test        = "workload";
-  real   core_period = 0.70922;
-  real   dmd_period  = 1.01725;
-  real   rx_period   = 32.55208;
-  int    rx_ps       = 0;
+  string test           = "workload";
+  real   core_period    = 0.70922;
+  real   dmd_period     = 1.01725;
+  real   rx_period      = 32.55208;
+  int    rx_ps          = 0;
+  int    core_reset_lag = 0;
 
   logic clk_core  = 1'b0;
   logic clk_dmd   = 1'b0;
@@ -1907,6 +1908,10 @@ module pwe_tb;
     wait_replay_status();
     read_reg(REG_EVENT, previous);
     u_link.open = 1'b0;
+    // +core_reset_lag moves this reset against clk_dmd, by about 18 ps a
+    // cycle at a 1 ns clk_core, to place it on the netlist's hand-off hazard
+    repeat (core_reset_lag)
+      @(posedge clk_core);
     core_edge();
     rst_core_n = 1'b0;
     cfg_wait(6);
@@ -2420,6 +2425,7 @@ module pwe_tb;
   initial begin
     void'($value$plusargs("test=%s", test));
     void'($value$plusargs("period_ns=%f", core_period));
+    void'($value$plusargs("core_reset_lag=%d", core_reset_lag));
     if ($value$plusargs("rx_ps=%d", rx_ps))
       rx_period = rx_ps / 1000.0;
     else if (test != "workload")
