@@ -6,7 +6,7 @@
 set -u
 
 usage="usage: tools/sdf_sim.sh --netlist V --sdf SDF --arrivals TXT --out DIR [--design JSON] [--runs 'NAME ...']
-       [--period NS] [--delays max|min] [--seed N] [--jobs N]"
+       [--period NS] [--delays max|min] [--seed N] [--jobs N] [--plusargs 'TEXT']"
 
 repo=$(cd "$(dirname "$0")/.." && pwd)
 design=$repo/design.json
@@ -18,6 +18,7 @@ runs="axi long_prefix"
 delays=max
 seed=1
 jobs=3
+plusargs=""
 wall_s=${SDF_SIM_WALL_S:-3600}
 kit_models=${KIT_MODELS:-${FLOW_HOME:-/opt/orfs/flow}/platforms/asap7/verilog/stdcell}
 
@@ -38,6 +39,7 @@ while [ $# -gt 0 ]; do
     --delays)   delays=$2; shift ;;
     --seed)     seed=$2; shift ;;
     --jobs)     jobs=$2; shift ;;
+    --plusargs) plusargs=$2; shift ;;
     *)          echo "$usage"; echo "SDF SIM FAIL"; exit 2 ;;
   esac
   shift
@@ -129,6 +131,12 @@ echo "$repo/tb/pwe_tb_trace.sv" | tee -a "$out/rtl.f" >> "$out/layout.f"
 # but leave their notifiers at rest, since the synchronizers meet asynchronous edges by design.
 cd "$repo" || fail "cannot enter $repo"
 common=(--top "$bench_top" --top pwe_tb_trace --timescale 1ns/1ps --threads 1 --seed "$seed" "+period_ns=$period")
+for arg in $plusargs; do
+  case "$arg" in
+    +*) common+=("$arg") ;;
+    *)  fail "--plusargs takes +NAME or +NAME=VALUE words, not $arg" ;;
+  esac
+done
 
 simulate() {
   local side=$1 run=$2 start=$SECONDS status
