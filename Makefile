@@ -508,14 +508,28 @@ $(SDF_SIM)/$(DESIGN)_$(1).sdf: $(SDF_LAYOUT)/$(DESIGN).odb $(SDF_SPEF_$(1)) flow
 endef
 $(foreach corner,$(SDF_CORNERS),$(eval $(call sdf_corner,$(corner))))
 
-# Testbench runs on the RTL and on the netlist with each corner's delays, their port traces compared. Every
-# corner runs, and a miss at either fails the target.
+# Testbench runs on the RTL and on the netlist with each corner's delays, their port traces compared. The
+# corners run side by side, each in a folder of its own, and a miss at either fails the target. A netlist run of
+# resets takes close to an hour, so the wall-clock limit of each run is two.
+SDF_WALL_S ?= 7200
+
 .PHONY: sdf-sim
 sdf-sim: $(foreach corner,$(SDF_CORNERS),$(SDF_SIM)/$(DESIGN)_$(corner).sdf)
-	status=0; $(foreach corner,$(SDF_CORNERS), \
-	$(SDF_SIM_RUN) --netlist $(SDF_LAYOUT)/$(DESIGN).v --sdf $(SDF_SIM)/$(DESIGN)_$(corner).sdf \
-	  --arrivals $(SDF_SIM)/arrivals_$(corner).txt --delays $(SDF_DELAYS_$(corner)) --design $(SDF_DESIGN) \
-	  --out $(SDF_SIM)/$(corner) --runs "$(SDF_RUNS)" || status=1;) exit $$status
+	status=0; pids=""; $(foreach corner,$(SDF_CORNERS), \
+	SDF_SIM_WALL_S=$(SDF_WALL_S) $(SDF_SIM_RUN) --netlist $(SDF_LAYOUT)/$(DESIGN).v \
+	  --sdf $(SDF_SIM)/$(DESIGN)_$(corner).sdf --arrivals $(SDF_SIM)/arrivals_$(corner).txt \
+	  --delays $(SDF_DELAYS_$(corner)) --design $(SDF_DESIGN) --out $(SDF_SIM)/$(corner) --runs "$(SDF_RUNS)" \
+	  $(if $(SDF_PLUSARGS),--plusargs "$(SDF_PLUSARGS)") > $(SDF_SIM)/sdf_sim_$(corner).log 2>&1 & pids="$$pids $$!";) \
+	for pid in $$pids; do wait $$pid || status=1; done; \
+	$(foreach corner,$(SDF_CORNERS),tail -12 $(SDF_SIM)/sdf_sim_$(corner).log;) exit $$status
+
+# The run resets with its first core reset 14 clk_core cycles later, which puts the hand-off read side's reset
+# assertion against a clk_dmd edge on the slow corner's netlist. It fails on the released layouts, where the
+# hand-off output register takes a stray word (signoff/pending, handoff_reset_crossing).
+.PHONY: sdf-sim-reset-crossing
+sdf-sim-reset-crossing:
+	$(MAKE) --no-print-directory SDF_CORNERS=ss SDF_RUNS=resets SDF_PLUSARGS=+core_reset_lag=14 \
+	  SDF_SIM=$(BUILD)/sdf_sim_reset_crossing sdf-sim
 
 # ---------------------------------------------------------------------------
 # Timed scan shift simulation of the routed netlist
@@ -569,9 +583,8 @@ ECO_SHIFT   = $(ECO_SRC)/constraints/shift.sdc
 ECO_MAKE = $(MAKE) --no-print-directory BUILD=$(ECO_BUILD) DESIGN_JSON=$(ECO_JSON) FUNC_SDC=$(ECO_FUNC) \
            SHIFT_SDC=$(ECO_SHIFT) SHARES_DBS="start=$(BUILD)/final/$(DESIGN).odb eco=$(ECO_BUILD)/final/$(DESIGN).odb"
 
-# Files that the ECO build makes once and that its own rules must not remake from earlier stages.
-ECO_KEEP = -o $(ECO_BUILD)/eco/$(DESIGN).odb -o $(ECO_BUILD)/final/$(DESIGN).odb -o $(ECO_BUILD)/final/$(DESIGN).gds \
-           -o $(ECO_BUILD)/synth/$(DESIGN).v
+# The edited database, which the ECO build's own rules must not remake from the earlier stages of 1.0.
+ECO_KEEP = -o $(ECO_BUILD)/eco/$(DESIGN).odb
 
 # The ECO's own rules stand only in the calling make, since in the ECO build folder the edited database takes
 # the repair stage's place.
@@ -593,7 +606,7 @@ $(ECO_JSON): $(ECO_BUILD)/src.sha
 	  json.dump(d, open(sys.argv[3], "w"), indent=1)' $(ECO_SRC)/$(notdir $(DESIGN_JSON)) $(ECO_SRC) $@
 
 .PHONY: eco-source eco-synth eco-layout eco-gds eco-unit-tests eco-function eco-route-checks eco-views eco-equivalence \
-        eco-own-checks eco-signoff eco-sdf-sim
+        eco-own-checks eco-signoff eco-sdf-sim eco-sdf-sim-reset-crossing
 
 eco-source: $(ECO_JSON)
 
@@ -632,7 +645,7 @@ eco-layout: $(ECO_BUILD)/eco/$(DESIGN).odb
 
 # The final report and GDS of the 1.0 flow, on the ECO database.
 eco-gds: $(ECO_BUILD)/eco/$(DESIGN).odb eco-synth
-	$(ECO_MAKE) -o $(ECO_BUILD)/eco/$(DESIGN).odb gds
+	$(ECO_MAKE) $(ECO_KEEP) gds
 
 eco-unit-tests: $(ECO_JSON)
 	cd $(ECO_SRC) && $(abspath $(UNIT_SIM_RUN)) --out $(abspath $(ECO_BUILD)/unit) $(sort $(wildcard tests/unit/*_tb.sv))
@@ -642,7 +655,7 @@ eco-function: $(ECO_JSON)
 	$(SIGNOFF_RUN) signoff/$(DESIGN)_eco.toml --only lock,design,bench,coverage,mutants --out build/ci/eco_function
 
 eco-route-checks: $(ECO_BUILD)/eco/$(DESIGN).odb
-	$(ECO_MAKE) -o $(ECO_BUILD)/eco/$(DESIGN).odb route-checks
+	$(ECO_MAKE) $(ECO_KEEP) route-checks
 
 eco-views: eco-gds
 	$(ECO_MAKE) $(ECO_KEEP) views
@@ -661,6 +674,9 @@ eco-signoff: eco-gds
 
 # The timed runs of the patched bench on the ECO's routed netlist, at both corners.
 ECO_SDF_RUNS = axi resets power_on errors long_prefix
+
+eco-sdf-sim-reset-crossing: eco-views
+	$(ECO_MAKE) $(ECO_KEEP) SDF_DESIGN=$(ECO_SRC)/design.json sdf-sim-reset-crossing
 
 eco-sdf-sim: eco-views
 	$(ECO_MAKE) $(ECO_KEEP) SDF_DESIGN=$(ECO_SRC)/design.json SDF_RUNS="$(ECO_SDF_RUNS)" sdf-sim

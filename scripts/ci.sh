@@ -37,6 +37,12 @@ step flow make ci-flow
 step scan make scan-sim-place
 step equivalence make equivalence
 
+# release 1.1: the patched sources, and the clock ECO on the 1.0 layout through detailed routing
+step eco_unit make eco-unit-tests
+step eco_function make eco-function
+step eco_flow make eco-route-checks
+step eco_equivalence make eco-equivalence
+
 echo "failed steps:${failures:- none}"
 echo "$passed passed, $failed failed"
 [ "$failed" -eq 0 ]
