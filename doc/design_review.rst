@@ -53,7 +53,7 @@ R8    The divider's release was synchronized on clk_cfg, which     serious   div
       never starts                                                           clk_core; a second synchronizer on clk_cfg
 R9    A timing offset moved a job onto the oldest or newest words  serious   window shift clamped to the span that keeps every job inside    ``test=margins``
                                                                              the burst; ``SATURATED`` flag
-R10   A short burst replayed stale words                            serious   word count since arming; ``rx_last`` before word 4,608 sets     ``test=errors``
+R10   A short burst replayed stale words                           serious   word count since arming; ``rx_last`` before word 4,608 sets     ``test=errors``
                                                                              ``EARLY_LAST`` and starts nothing
 R11   An arm written during a core reset answered OKAY and was     serious   core reset state synchronized into clk_cfg; ``CTRL`` answers    ``test=resets``
       lost                                                                   SLVERR meanwhile
@@ -94,7 +94,7 @@ ID    Failing case                                                 Severity  Fix
 ====  ===========================================================  ========  ==============================================================  ===================================
 S1    After a core reset in mid-message the demodulator takes the  serious   ``ho_first`` output with the header; a word with ``ho_first``   ``test=resets``
       next header as tone data                                               discards any unfinished message
-S2    The timing correction moves the window onto the mean delay,  serious   configured ``GUARD`` subtracted from the measured delay          ``test=two_path``, model accuracy
+S2    The timing correction moves the window onto the mean delay,  serious   configured ``GUARD`` subtracted from the measured delay         ``test=two_path``, model accuracy
       so a second path brings in the next symbol                                                                                             tests
 S3    A configuration reset during capture makes the replay run    serious   configuration copied into the shadow registers at the arm,      ``test=resets``
       with reset values                                                      with the replay branch clocked for the copy
@@ -115,7 +115,7 @@ S5    Asynchronous reset assertion can leave a clk_cfg flip-flop   serious   ``r
 The delay chains of the shift-mode clocks and the balancing of the gated
 clk_core branches (specification, sections 7.2 and 7.3) were read by a
 reviewer with only the requirements and the specification. The cases
-are listed below. Those marked open are not fixed in this release. C13
+are listed below. Those marked open are not fixed in release 1.0. C13
 was found by the clock controller testbench written for C4.
 
 ====  ===========================================================  ========  ==============================================================  ===================================
@@ -151,7 +151,59 @@ C11   The zero-delay chain simulation does not see chain timing    minor     clo
                                                                              timing-check miss                                               but the tie cells annotated
 C12   Shift-mode insertion exceeds the functional insertion        minor     specified: the clock targets hold in functional mode; the       none (specification section 8)
       limits, and unscanned synchronizers have no stated reason              synchronizers carry no test data
-C13   With every clock port low, the divider can still hold        minor     open: on entry clk_cfg only falls; on exit the four resets      seen in the clock controller
-      clk_cfg's side of the root mux high, so a change of                    follow, as specified, and restart the divider                   testbench, not checked
-      scan_mode moves clk_cfg off the clk_core grid
+C13   With every clock port low, the divider can still hold        minor     open in 1.0: on entry clk_cfg only falls; on exit the four      1.0: seen in the clock controller
+      clk_cfg's side of the root mux high, so a change of                    resets follow, as specified. Closed in 1.1 by the clk_cfg       testbench; 1.1: clock controller
+      scan_mode moves clk_cfg off the clk_core grid                          gate (section 7)                                                testbench, fails on 1.0
 ====  ===========================================================  ========  ==============================================================  ===================================
+
+7. Release 1.1 clock source
+===========================
+
+The clock gate that replaces the clk_cfg divider in release 1.1
+(specification, sections 7.2 and 7.5) was read by a reviewer with only the
+requirements, the specification and the ECO's plan. The reviewer worked the
+cases through the first version of the change, whose gate was enabled by
+the phase flag, and through its routed database, and then through the
+final version's RTL. The cases are listed below.
+
+====  ===========================================================  ========  ==============================================================  ===================================
+ID    Failing case                                                 Severity  Fix                                                             Test or run
+====  ===========================================================  ========  ==============================================================  ===================================
+E1    The phase flag clears asynchronously when ``rst_cfg_n``      serious   fixed: the gate is enabled by the divider's next state; the     ``make eco-unit-tests``, clock
+      falls. As the gate's enable it can change inside the                   divider has no reset and stops only through its data input      controller testbench: the enable
+      gate latch's window (24 ps an enabled edge at SS) and                                                                                  changes only at a rising clk_core
+      shorten a clk_cfg pulse                                                                                                                edge, and 64 configuration resets
+                                                                                                                                             near the edges; both fail on the
+                                                                                                                                             first version
+E2    With that enable clk_cfg stopped at once at a                minor     fixed by the change of E1: clk_cfg stops and restarts on the    the same 64 resets check the edges
+      configuration reset, against the interface document's                  edges of the interface document, section 6.2, as in 1.0         of section 6.2
+      last rising edge at edge 3 of the fall
+E3    After shift mode the unscanned divider, now the gate's       moderate  specified, as C4: the four resets after shift mode restart      clock controller testbench: 32
+      enable, and the scanned phase flag may be out of step,                 both together. Taking the flag from the divider's next state    shift exits, in step after the
+      so ``cfg_phase`` no longer predicts clk_cfg                            would add a path from the root-clocked divider to a leaf        resets, out of step in some without
+                                                                             flip-flop; not done
+E4    The first version loaded the phase flag's net with 90 um     minor     fixed by the change of E1: the enable runs from the divider     sign-off slack and the views'
+      of wire to the gate: ``cfg_phase``'s setup slack at SS                 beside the gate                                                 port timing
+      fell from 146.7 to 64.8 ps
+E5    The integration notes defined clk_cfg at the divider         moderate  the notes give the gate's output and the ECO's figures          ``make eco-views``, read back
+      buffer's output, which 1.1 removes, and the arrival at
+      the definition point moved by 55 ps at SS
+E6    The ECO's final report read the constraints without the      moderate  the edit writes its constraints with the tree in place for      final report of the ECO
+      built tree: -238.5 ps setup at SS where the routed                     the final report; sign-off reads its own
+      database had +20.2 ps
+E7    The timer passes clk_core through the gate as well, so       moderate  the functional constraints stop clk_core at the loads of the    ``make clock-report`` on the ECO,
+      the 386 clk_cfg registers were also timed on clk_core                  gate's output                                                   which fails on a register of a
+      at its period                                                                                                                          domain that its tree walk misses
+E8    Hold between clk_core and clk_cfg at FF, with the gate       no fault  the clk_cfg tree root is held to its 1.0 delay behind the       sign-off slack at SS, TT and FF
+      matched at one corner                                                  clk_core root; first version: clk_cfg to clk_core hold at FF
+                                                                             28.8 ps (1.0: 30.5)
+E9    The 25% duty: the lockup latch that clk_cfg clocks opens     no fault  input slack 181.7 ps at SS; no negative-edge flip-flop; the     sign-off slack, pulse width
+      at the falling edge, half a clk_core period earlier                    narrowest clk_cfg high pulse is 328 ps at SS
+E10   Shift mode takes clk_cfg through the clk_core root now       no fault  first version: shift hold into and out of the clk_cfg tree      sign-off slack, shift mode; clock
+      that the cfg mux and its delay chain are gone                          22.3 ps at FF (1.0: 24.3)                                       controller testbench (C13)
+====  ===========================================================  ========  ==============================================================  ===================================
+
+Review case C13 is closed by the gate: its output is low while its clock
+is, and the clock controller testbench of 1.1 changes ``scan_mode`` in
+both directions with every clock port low and both values of the gate's
+enable, and sees no clock output move. The run fails on the 1.0 RTL.

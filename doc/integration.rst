@@ -15,11 +15,15 @@ mesh. It holds 38 of the kit's fake memories. The ports, registers and
 link behaviour are specified in the interface document, the clocks and
 resets in the specification, section 7, and the modes in its section 8.
 
-Figures below name the run they come from. Run 26 first built the layout
-of release 1.0, and run 30, the release run of commit ``9a0a3dd`` from a
-clean checkout, built the same final DEF again. Both whole sign-offs
-passed, and every figure that both report is the same. The views were
-written and read back by ``make views`` in the build of run 30.
+These notes are for release 1.1, whose layout is an edit of release 1.0's
+that changes only the source of clk_cfg (section 11). Figures below name
+the run they come from. Run 26 first built the layout of release 1.0, and
+run 30, the release run of commit ``9a0a3dd`` from a clean checkout, built
+the same final DEF again. Run 33 first built the layout of release 1.1
+from it. Figures that the edit leaves unchanged (pins, supply, drop,
+power, routing) are quoted from run 26. The views of 1.1 were written
+and read back by ``make eco-views`` in the build of run 33, in
+``build/pwe_eco/views``.
 
 2. Pins
 =======
@@ -84,8 +88,12 @@ layer above M9 is free, and the top reaches the supply straps from there.
 5. Clocks
 =========
 
-The top provides four clocks. ``clk_cfg`` is made inside the block from
-``clk_core`` divided by two and never appears at its pins.
+The top provides four clocks. ``clk_cfg`` is made inside the block by a
+clock gate on the ``clk_core`` root that passes every other clk_core
+cycle. It rises with every other rising clk_core edge, on the edge that
+ends a clk_core cycle with ``cfg_phase`` high, and is high for the first
+half of the clk_core cycle that follows, a quarter of its period. It never
+appears at the block's pins.
 
 ==========  ============  ====================================================
 Port        Period        Source and use
@@ -102,37 +110,37 @@ data with the block at the mean insertion delay below after the clock
 edge at the block's clock pin, and balance the block's clock pins as
 sinks of that insertion. The insertion counts from the block's clock pin,
 root mux and gates included, with the sign-off's driver (BUFx4) ahead of
-the pin. The clock report of run 26 gives these figures, in ps. The range
+the pin. The clock report of run 33 gives these figures, in ps. The range
 and skew cover every flip-flop and memory clock pin of the domain, and the
 mean is that of the flip-flops.
 
 ======  ========  ================  =========  =========
 Corner  Clock     Insertion range   Mean       Skew
 ======  ========  ================  =========  =========
-SS      clk_core  278.8 to 336.2    305.5      57.5
-SS      clk_cfg   292.4 to 302.5    300.5      10.1
+SS      clk_core  289.5 to 347.0    316.3      57.5
+SS      clk_cfg   298.6 to 308.6    306.6      10.1
 SS      clk_rx    222.2 to 237.2    235.4      15.0
 SS      clk_dmd   212.2 to 213.6    212.8      1.4
-TT      clk_core  206.3 to 261.6    226.6      55.2
-TT      clk_cfg   209.8 to 218.8    215.7      9.1
+TT      clk_core  213.6 to 268.7    233.9      55.1
+TT      clk_cfg   213.0 to 222.1    219.0      9.1
 TT      clk_rx    175.2 to 187.3    185.5      12.1
 TT      clk_dmd   165.7 to 166.7    166.2      1.0
-FF      clk_core  168.1 to 223.7    184.2      55.6
-FF      clk_cfg   164.7 to 173.3    169.6      8.7
+FF      clk_core  172.8 to 228.6    189.0      55.8
+FF      clk_cfg   165.1 to 173.8    170.0      8.7
 FF      clk_rx    149.9 to 160.4    158.7      10.5
 FF      clk_dmd   140.4 to 141.6    141.0      1.1
 ======  ========  ================  =========  =========
 
-The clk_cfg figures count from the ``clk_core`` pin. The timing views
-give the shortest and longest clock path into the block instead of the
-mean. The shortest ``clk_core`` path of the SS view (64.0 ps for a sharp
-input edge) ends at the root of the tree, among the root clock gates and
-the divider register, which are no sinks to balance against. The
-earliest sink at SS is reached at 278.8 ps.
+The clk_cfg figures count from the ``clk_core`` pin, through the clock
+gate and the delay buffers behind it. The timing views give the shortest
+and longest clock path into the block instead of the mean. The shortest
+``clk_core`` path of the SS view ends at the root of the tree, among the
+root clock gates and the divider register, which are no sinks to balance
+against. The earliest sink at SS is reached at 289.5 ps.
 
 In shift mode ``clk_scan`` reaches the 196 registers at the ports at a
-mean of 403.8 ps at SS, 288.2 ps at TT and 225.3 ps at FF, and the latest
-of them 65.6 ps after that mean at SS (sign-off report of run 26).
+mean of 411.0 ps at SS, 292.9 ps at TT and 228.4 ps at FF, and the latest
+of them 56.5 ps after that mean at SS (sign-off report of run 33).
 
 6. AXI4-Lite master and cfg_phase
 =================================
@@ -143,7 +151,8 @@ that ends on a rising clk_cfg edge. The master launches and samples the
 AXI4-Lite signals only on the clk_core edges that end a cycle with
 ``cfg_phase`` high, so each transfer between master and block has two
 clk_core periods (one clk_cfg period) and the 780 ps budget counts from
-those edges.
+those edges. The block uses only the rising edge of clk_cfg for its
+registers, so its 25% duty needs nothing of the master.
 
 The timing views relate the AXI4-Lite pins and ``cfg_irq`` to
 ``clk_core``. Against the views, the top must time the paths between the
@@ -206,11 +215,13 @@ Chains                          12, of 1,155 (chain 0) and 1,154 flip-flops
 Lockup latches                  3 (chain 0, clk_rx to clk_core; chain 11, clk_core
                                 to clk_cfg and clk_cfg to clk_dmd)
 Chain polarity                  chain 0 inverts from ``scan_in`` to ``scan_out``
-Shift-mode delay chains         6, 7 and 9 delay buffers on the clk_cfg, clk_rx
-                                and clk_dmd trees, which take their median
-                                insertion to 491.6, 550.7 and 516.1 ps against
-                                491.1 ps on clk_core (clock tree stage estimate)
-Shift hold, SS and FF           +23.4 and +4.2 ps
+Shift-mode delay chains         7 and 9 delay buffers on the clk_rx and clk_dmd
+                                trees, which take their median insertion to
+                                550.7 and 516.1 ps against 491.1 ps on clk_core
+                                (clock tree stage estimate of 1.0); the clk_cfg
+                                tree takes clk_scan through the clk_core root
+                                and the open gate (run 33)
+Shift hold, SS and FF           +23.4 and +4.0 ps (run 33)
 Shift simulation                12 chains, three patterns each, no mismatch
 ==============================  ====================================================
 
@@ -239,7 +250,7 @@ scan\_     chains, shift mode  clk_scan  4,000 ps (40%)      4,000 ps (40%)
 
 The block's own timing at its ports is listed below, with every port
 delay at zero against the clock at the block's pin (views read-back of
-run 26, in ps). Setup and hold are the times before and after the clock
+run 33, in ps). Setup and hold are the times before and after the clock
 edge for which an input must be stable. Both are largest at SS, where the
 block's clock path is longest, and hold is given at FF as well. The
 clock-to-output figures are the latest at SS and the earliest at FF. The
@@ -249,17 +260,18 @@ AXI4-Lite and ``cfg_`` figures count from a ``clk_core`` edge.
 Interface  Setup     Hold      Hold      Clock-to-output      Clock-to-output
            SS        SS        FF        longest, SS          shortest, FF
 =========  ========  ========  ========  ===================  ===================
-rx\_       291.1     157.0     127.4
+rx\_       291.0     157.1     127.4
 ho\_       254.4     128.1     102.3     481.4                189.0
-axi\_      156.9     199.6     128.1     597.9                215.5
-cfg\_                                    592.8                252.3
+axi\_      155.5     198.2     126.2     596.5                215.8
+cfg\_                                    591.5                256.0
 =========  ========  ========  ========  ===================  ===================
 
 10. Views
 =========
 
 ``make views`` writes the views below into ``build/pwe/views`` from the
-final layout and reads every one of them back (``make views-check`` runs
+final layout of 1.0, and ``make eco-views`` into ``build/pwe_eco/views``
+from that of 1.1, and reads every one of them back (``make views-check`` runs
 the read-back alone). Each timing view and each set of constraints is
 written in a session with that corner alone loaded.
 
@@ -282,20 +294,43 @@ The timing views hold setup and hold checks with the block's derates
 already in them, but their delay arcs carry no derate. The top must
 derate the block's instance by 5% early and late, as it does every cell.
 Without the derate, the views make the outputs at SS up to 27.7 ps
-faster at their latest and up to 23.1 ps slower at their earliest than
+faster at their latest and up to 23.6 ps slower at their earliest than
 they are, which is optimistic for both setup and hold at the top. With
-it, they stay within 1.0 ps of the block's own timing at SS and 0.4 ps at
-FF (views read-back of run 30). Setup and hold at the inputs match the
+it, they stay within 0.9 ps of the block's own timing at SS and 0.5 ps at
+FF (views read-back of run 33). Setup and hold at the inputs match the
 block within 0.1 ps without any derate.
 
 The constraints are written from the block's own, one file for each mode
 and corner, with every port delay as a number and no file read from
 outside. A port delay counts from the clock edge at the block's clock
 pin and includes the block's insertion at that corner. Delays against
-clk_cfg count from its edge at the divider buffer's output
-(``u_clkctl.u_div_buf/Y``), where it is defined. The driving cells and
+clk_cfg count from its edge at the clock gate's output
+(``u_clkctl.u_gate_cfg.u_cell/GCLK``), where it is defined. The driving cells and
 loads are those of the block's sign-off, for the top to replace. Inputs
 time exactly as with the block's own constraints. Outputs time up to
-38.3 ps more pessimistically (views read-back of run 30), because a number
+49.9 ps more pessimistically (``scan_out`` in shift mode at SS, views
+read-back of run 33), because a number
 cannot take the credit for the clock path that an output register shares
 with the register that the block's own constraints count from.
+
+11. Changes from release 1.0
+============================
+
+Release 1.1 changes only the source of clk_cfg. The pins, their order,
+the outline, the supply and the routing over the block are those of 1.0.
+For the top the changes are these:
+
+* clk_cfg is defined at ``u_clkctl.u_gate_cfg.u_cell/GCLK`` instead of
+  ``u_clkctl.u_div_buf/Y``, and the written constraints of 1.1 count the
+  clk_cfg port delays from there. Constraints written for 1.0 do not fit
+  the 1.1 netlist.
+* clk_cfg is high for a quarter of its period instead of half. Its rising
+  edges, and so ``cfg_phase`` and the AXI4-Lite timing against clk_core,
+  are unchanged.
+* Every clk_core branch arrives about 10 ps later at SS (5 ps at FF),
+  because the gate loads the root net, and clk_cfg about 6 ps later at SS.
+  The top balances against the figures of section 5.
+* In shift mode the clk_cfg tree takes clk_scan through the clk_core root.
+* The registers take core values on the same clk_cfg edges as in 1.0; the
+  interface document, section 4.1, now states them.
+

@@ -164,6 +164,75 @@ reset clears them and a configuration reset leaves them unchanged.
 
 A write to a read-only register answers OKAY and changes nothing.
 
+4.1 Core values in the registers
+--------------------------------
+
+Status bits, events and results are made by clk_core registers and read
+on clk_cfg. clk_cfg rises with every other rising clk_core edge, the edge
+at the end of a clk_core cycle with ``cfg_phase`` high. A value that a
+clk_core register takes on clk_core edge N is taken by the clk_cfg
+registers on the first rising clk_cfg edge after N, called E below. E is
+edge N+1 when ``cfg_phase`` is high in the cycle after N, and edge N+2 when
+N is itself a rising clk_cfg edge, because the clk_cfg registers on that
+edge still take the value from before N.
+
+The table below gives where each value is taken. A transfer counts at the
+clk_cfg edge on which its handshake completes.
+
+=================================  ================================  ===============================================
+Value                              Taken on clk_cfg by               Seen at the port
+=================================  ================================  ===============================================
+``STATUS`` bits, ``RES_DELAY``,    the read data register, on the    by a read with its handshake on E or later
+``RES_FREQ``, ``RES_COUNT``        handshake of a read
+``EVENT`` bits                     ``EVENT``, on E                   by a read with its handshake after E; a clear
+                                                                     with its handshake on E or earlier leaves the
+                                                                     bit set
+``cfg_irq``                        its output register, on E         high from E, so the master samples it high on
+                                                                     the clk_cfg edge after E
+=================================  ================================  ===============================================
+
+The core holds every event strobe for two clk_core cycles, from N to N+2,
+so that exactly one clk_cfg edge (E) takes it. Because ``EVENT`` is itself
+a clk_cfg register, a read shows an event one clk_cfg edge after a status
+bit or result that the core changes on the same clk_core edge. The first
+clk_cfg edge that samples ``cfg_irq`` high is also the first on which a
+read of ``EVENT`` shows the event. ``cfg_irq`` follows a write of ``IRQ_EN``
+or a clear of ``EVENT`` on the handshake edge of that write.
+
+The edges that follow for the master are given below. W is the clk_cfg
+edge of an ``ARM`` write's handshake, and R the clk_rx edge that takes a
+word with ``rx_last``.
+
+==========================  ========================================  ===================================
+Case                        Core edge                                 First read that shows it
+==========================  ========================================  ===================================
+``ARM`` refused,            event on clk_core edge 2 after W, which   ``EVENT`` read on W+3; ``cfg_irq``
+``ARM_BUSY`` or             is clk_cfg edge W+1                       rises on W+2
+``BAD_CONFIG``
+``ARM`` accepted            ``ARMED`` on clk_core edge 3 after W      ``STATUS`` read on W+2
+``EARLY_LAST``              event on edge N, the second rising        ``EVENT`` read after E; ``STATUS``
+                            clk_core edge after R or the third when   shows ``ARMED`` low from the first
+                            R falls in the setup window of the        clk_cfg edge after N+1
+                            first; ``ARMED`` falls on N+1
+``DONE``                    ``HANDOFF`` falls and ``RES_COUNT`` and   ``STATUS`` and ``RES_COUNT`` read
+                            ``DONE`` change on one clk_core edge N    on E, ``EVENT`` read after E
+==========================  ========================================  ===================================
+
+The arm command is a clk_cfg register set on W. The core takes it
+through a two-flop synchronizer on clk_core edges 1 and 2 after W and acts
+on edge 2, which is clk_cfg edge W+1, so a refused arm's event is taken on
+W+2. An accepted arm sets ``ARMED`` one clk_core cycle later, on edge 3,
+which lies between clk_cfg edges W+1 and W+2. A ``STATUS`` read therefore
+shows the arm four clk_core edges after W and a refused arm's event six
+clk_core edges after W.
+
+A ``STATUS`` read on E can show the block idle while ``EVENT`` does not
+yet show the event that ended the occasion. This holds for ``DONE``
+always, and for ``EARLY_LAST`` when N is a rising clk_cfg edge. Software
+that polls ``STATUS`` until the block is idle must read ``EVENT`` on a
+later clk_cfg edge than that of the first idle ``STATUS`` read to be sure
+to see the event.
+
 5. Ordering and collisions
 ==========================
 

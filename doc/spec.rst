@@ -420,7 +420,7 @@ The clocks are listed below.
 Clock       Source                      Period        Relation
 ==========  ==========================  ============  =========================================
 clk_core    port ``clk_core``           709.22 ps     main
-clk_cfg     divider in ``pwe_clkctl``   1,418.44 ps   edge-aligned with clk_core, timed crossings
+clk_cfg     gate in ``pwe_clkctl``      1,418.44 ps   edge-aligned with clk_core, timed crossings
 clk_rx      port ``clk_rx``             32,552.08 ps  asynchronous
 clk_dmd     port ``clk_dmd``            1,017.25 ps   asynchronous
 clk_scan    port ``clk_scan``           10,000 ps     shift mode only
@@ -429,8 +429,9 @@ clk_scan    port ``clk_scan``           10,000 ps     shift mode only
 7.2 Clock structure
 -------------------
 
-Each functional tree starts at a clock mux that selects ``clk_scan`` when
-``scan_mode`` is high. The clk_core tree has three branches below its
+The clk_core, clk_rx and clk_dmd trees start at a clock mux that selects
+``clk_scan`` when ``scan_mode`` is high, and the clk_cfg tree at a gate
+on the clk_core root. The clk_core tree has three branches below its
 mux. The always-on branch holds the synchronizers, the divider, the gate
 enable logic and the capture's crossing logic. The ring branch (capture
 state and ring) is gated by an enable that is raised for each captured
@@ -442,13 +443,23 @@ open while the core is in reset, so that every flip-flop of a gated
 branch takes its reset value on a clock edge as well. Both gates are
 clock-gate cells at the root, and ``scan_mode`` drives their test enable.
 
-The divider toggles on the ungated clk_core and feeds a buffer cell
-``u_clkctl/u_div_buf``, on whose output the generated clock clk_cfg is
-defined. ``cfg_phase`` is high in the clk_core cycle that ends on a rising
-edge of clk_cfg, and low while a configuration reset stops the divider. It
-comes from a flip-flop on an ordinary leaf of the tree that runs one cycle
-ahead of the divider, because the divider itself is clocked early as the
-source of clk_cfg.
+clk_cfg comes from a third clock-gate cell at the root,
+``u_clkctl/u_gate_cfg``, on whose output the generated clock clk_cfg is
+defined. It passes the first half of every other clk_core cycle, so
+clk_cfg rises with every other rising clk_core edge and is high for a
+quarter of its period. Its enable is the next state of a divide-by-two
+register on the ungated clk_core, which has no reset and stops and starts
+only through its data input, so that clk_cfg has no shortened pulse.
+``scan_mode`` drives its test enable. ``cfg_phase`` is high in the
+clk_core cycle that ends on a rising edge of clk_cfg, as the gate's enable
+is, and low while a configuration reset stops clk_cfg. It comes from a
+flip-flop on an ordinary leaf of the tree, because the divider is clocked
+early, at the root.
+
+Release 1.0 took clk_cfg from the divider register itself, through a
+buffer cell and a fourth root mux, on the same edges at 50% duty. Release
+1.1 replaced them by the gate as an ECO on the routed 1.0 layout (section
+7.5).
 
 The insertion budget is about 80 ps for the mux and gate at the root and
 300 ps for the tree. The macro clock pins are scheduled about 25 ps early
@@ -473,20 +484,14 @@ registers on the next clk_core edge. Every core event is held for two
 clk_core cycles (``event_level``), so that one rising clk_cfg edge always
 samples it.
 
-A zero-delay simulation of the RTL clocks the clk_cfg registers after
-the clk_core registers of the same edge, because clk_cfg comes from a
-register. There a value launched on a clk_core edge that is also a
-rising clk_cfg edge is taken on that edge, one clk_cfg cycle early. The
-testbench's own checks pass with either edge: the runs ``axi``,
-``long_prefix``, ``power_on`` and ``errors`` pass on the routed netlist
-with the slow corner's delays as on the RTL. The timed netlist
-run (``make sdf-sim``) compares the port traces of the RTL and of the
-routed netlist with the slow corner's delays, and it fails at present.
-In run ``axi`` 14 rises of ``cfg_irq`` and one read of ``EVENT`` come one
-clk_cfg edge later on the netlist than in the RTL, while every write and
-response falls on the same edge. Taking clk_cfg from a clock gate on
-clk_core would make the RTL simulation take the hardware's edge. That
-change is not made in this release.
+The gate's output changes in the same simulation time step as the
+clk_core root and ahead of every register update, so a zero-delay
+simulation of the RTL takes each value on the hardware's clk_cfg edge.
+The testbench checks that edge (interface document, section 4.1). In
+release 1.0, where clk_cfg came from a register, the clk_cfg registers ran
+after the clk_core registers of the same edge, and a value launched on a
+clk_core edge that is also a rising clk_cfg edge was taken on that edge
+in the RTL, one clk_cfg cycle early.
 
 7.3 Shift-mode clocking
 -----------------------
@@ -511,7 +516,7 @@ each buffer lowers the total shift-mode hold miss. Data runs both ways
 between the trees, so the chain stops where the misses into and out of
 the tree weigh least. The table below gives the chains and the median
 arrivals from the ``clk_scan`` port at the slow corner, on the placed
-tree with estimated wires, of run 26, the released layout.
+tree with estimated wires, of run 26, the layout of release 1.0.
 
 ==========  ==============  ===================  ===================
 Tree        Delay buffers   Median before (ps)   Median after (ps)
@@ -523,7 +528,11 @@ clk_dmd     9               292                  516
 ==========  ==============  ===================  ===================
 
 The clk_rx tree ends latest because its registers mostly launch into the
-clk_core tree's memories, and few paths run the other way. The hold
+clk_core tree's memories, and few paths run the other way. In release 1.1
+the clk_cfg tree takes clk_scan through the clk_core root mux and the
+open clk_cfg gate, so in shift mode it starts where the clk_core tree
+does, which its delay chain had been sized to reach. That chain was
+removed with the clk_cfg mux. The hold
 misses that remain are repaired after the tree, and again on the routed
 and extracted database, by hold buffers. Shift mode runs at 10 ns, so the
 chains cost no setup margin.
@@ -554,7 +563,7 @@ core to clk_cfg    ``STATUS`` bits, events, ``RES_`` values   forced to zero, ``
 The configuration registers are reset from the clk_core side through
 their asynchronous reset pins, since clk_cfg stops with them. The divider
 is stopped and started through its data input, so clk_cfg has no
-shortened pulse, and it restarts one clk_core cycle before the
+shortened pulse, and clk_cfg restarts one clk_core cycle before the
 configuration registers are released, so that they also take their reset
 on a clock edge. The clk_cfg port logic is released by a second
 synchronizer on clk_cfg. The arm command passes a two-flop synchronizer
@@ -563,12 +572,28 @@ time. The sequence with its cycle counts, the shortest reset pulse and
 what a reset of one domain alone does are specified in the interface
 document, section 6.
 
+7.5 Release 1.1 clock ECO
+-------------------------
+
+Release 1.1 changes only the source of clk_cfg (section 7.2), as an
+edit of the routed 1.0 database with no new placement and no new tree.
+The clk_cfg mux with its select inverter, the divider buffer, the
+inverter between it and the divider, and the clk_cfg tree's shift-mode
+delay chain are removed. The gate is placed in the freed sites beside
+the clk_core root mux, on the root net, with the divider's next state as
+enable. The gate's clock pin loads the clk_core root net, so every
+clk_core branch arrives about 10 ps later than in 1.0 at the slow corner.
+Delay buffers behind the gate bring the root net of the unchanged clk_cfg
+tree to its 1.0 delay behind the clk_core root, so that the two trees
+keep their relation and the paths between them their margins. Only the nets that gained or lost a pin are routed
+again. The pins, their order and the outline are unchanged.
+
 8. Modes and scan
 =================
 
 The modes are ``func`` (``scan_mode`` and ``scan_en`` low) and ``shift``
 (both high). In shift mode ``clk_scan`` drives every scan flip-flop
-through the four root muxes, and twelve chains from ``scan_in[11:0]`` to
+through the root muxes and the open clock gates, and twelve chains from ``scan_in[11:0]`` to
 ``scan_out[11:0]`` are balanced within 10%. A chain that passes from one
 tree to another passes through a lockup latch clocked by the launching
 tree. Reset and crossing synchronizers and the divider are not scanned,
@@ -590,8 +615,8 @@ The clock targets (insertion and skew per domain) hold in functional
 mode. In shift mode the insertion from ``clk_scan`` is longer by the
 delay chains of section 7.3, which cost no margin at 10 ns. The 60 ps
 skew bound covers every register and memory clock pin of a domain except
-the divider flip-flop, which is clocked early on purpose as the source of
-clk_cfg.
+the divider flip-flop, which is clocked early on purpose at the root,
+where it enables the clk_cfg gate.
 
 The clock structure is built in this order: the tree with clk_cfg
 balanced to clk_core, the memory clock pins, the balancing of the gated

@@ -49,8 +49,8 @@ File                         Change in the patch
 ``tb/pwe_tb.sv``,            run ``axi`` checks the clk_cfg edge on which
 ``tb/README.rst``            status, events and ``cfg_irq`` take core
                              values (interface document, section 4.1)
-``tests/unit/                shift exit, the mode-change rule, clk_cfg
-pwe_clkctl_tb.sv``           around a configuration reset, and a scan_mode
+clock controller unit        shift exit, the mode-change rule, clk_cfg
+testbench                    around a configuration reset, and a scan_mode
                              change with every clock port low (review case
                              C13)
 ===========================  ==============================================
@@ -62,18 +62,21 @@ The ECO is an edit of the routed, filled and signed-off 1.0 database
 (``flow/eco_clock_target.tcl`` and ``flow/eco_clock.tcl``). There is no
 new placement and no new clock tree. Its steps are these:
 
-1. The arrival of clk_cfg at the output of the cfg root mux, which drives
-   the root of the clk_cfg tree, is measured at SS on the 1.0 database
-   with placement wires and no derates. It is the target.
+1. The delay from the clk_core root mux's output to the output of the
+   cfg root mux, which drives the root of the clk_cfg tree, is measured
+   at SS on the 1.0 database with placement wires and no derates. It is
+   the target. The gate loads the clk_core root net and makes every
+   clk_core branch later, so the clk_cfg tree is held to its 1.0 place
+   behind the clk_core root rather than to its 1.0 arrival.
 2. The cfg root mux and its select inverter, the divider buffer, the
    inverter between it and the divider and the six shift-mode delay
    buffers of the cfg mux's clk_scan input are removed, with the nets left
    without pins. The divider flip-flop and its next-state gate stay.
 3. The clock gate (ICGx2) is added on the clk_core root net, with the
    divider's next-state net as enable and the cfg mux's ``scan_mode`` net
-   as test enable. BUFx4 delay buffers are added behind it one at a time while
-   each brings the arrival at the clk_cfg tree's root net closer to the
-   target, and the one behind the gate is sized among BUFx2 to BUFx4 in
+   as test enable. BUFx4 delay buffers are added behind it one at a
+   time while each brings the delay to the clk_cfg tree's root net closer
+   to the target, and the one behind the gate is sized among BUFx2 to BUFx4 in
    the three threshold flavours.
 4. Filler cells are removed in a window of 1.5 um around the old cfg mux.
    Every cell that was placed before is locked, so only the new cells are
@@ -83,9 +86,9 @@ new placement and no new clock tree. Its steps are these:
    the gaps, the supplies are connected, and the final report and GDS of
    the 1.0 flow follow.
 
-The clk_cfg tree below the root net is unchanged, so matching the
-arrival at its root keeps clk_cfg's insertion on that of 1.0 and the
-clk_core and clk_cfg boundary's hold margin where it was. In shift mode
+The clk_cfg tree below the root net is unchanged, so matching the delay
+to its root keeps clk_cfg's insertion on clk_core's and the clk_core and
+clk_cfg boundary's timing close to that of 1.0. In shift mode
 clk_cfg now takes clk_scan through the clk_core root, so its arrival is
 the clk_core tree's, which the removed delay chain had been sized to
 reach.

@@ -122,7 +122,7 @@ index 78b05a3..917b09b 100644
  
    always_ff @(posedge clk_aon or negedge phase_release_n) begin
 diff --git a/tb/README.rst b/tb/README.rst
-index 6e732f1..5512f9e 100644
+index d766576..00559e9 100644
 --- a/tb/README.rst
 +++ b/tb/README.rst
 @@ -28,7 +28,9 @@ AXI4-Lite master             drives just after each rising clk_cfg edge, found f
@@ -136,7 +136,7 @@ index 6e732f1..5512f9e 100644
  Sample source                bursts with optional leading words and ``rx_valid`` gaps,
                               random samples between bursts
  Demodulator (``u_link``)     ``ho_ready`` patterns, word hold, framing, every word
-@@ -63,7 +65,9 @@ Run                  Checks
+@@ -65,7 +67,9 @@ Run                  Checks
                       replay and a stalled hand-off
  ``axi``              reset values, strobes, SLVERR addresses, read-only writes,
                       same-cycle write and read, channel order, held responses,
@@ -147,7 +147,7 @@ index 6e732f1..5512f9e 100644
  ``backpressure``     shift mode while capture is armed, then a long stall at the
                       header with shift mode inside it, random and long-stall
                       ``ho_ready``
-@@ -112,6 +116,27 @@ low is ended by that reset and is not owed.
+@@ -114,6 +118,27 @@ low is ended by that reset and is not owed.
  ``rst_cfg_n`` is placed an even and an odd number of clk_core cycles after
  its fall instead of at either phase.
  
@@ -176,10 +176,10 @@ index 6e732f1..5512f9e 100644
  =====================
  
 diff --git a/tb/pwe_tb.sv b/tb/pwe_tb.sv
-index 7e0b5b5..55df3c6 100644
+index 662959d..cca89f5 100644
 --- a/tb/pwe_tb.sv
 +++ b/tb/pwe_tb.sv
-@@ -382,6 +382,7 @@ module pwe_tb;
+@@ -383,6 +383,7 @@ module pwe_tb;
              fail("clk_cfg output moved on a clk_core edge that is not a clk_cfg edge");
            cfg_restart++;
            s = now;
@@ -187,7 +187,7 @@ index 7e0b5b5..55df3c6 100644
            edge_checks();
          end else begin
            middle = now;
-@@ -393,9 +394,51 @@ module pwe_tb;
+@@ -394,9 +395,51 @@ module pwe_tb;
      end
    end
  
@@ -240,7 +240,7 @@ index 7e0b5b5..55df3c6 100644
  
    // =========================================================================
    // AXI4-Lite master on clk_cfg edges
-@@ -832,7 +875,6 @@ module pwe_tb;
+@@ -833,7 +876,6 @@ module pwe_tb;
    bit       noise_between = 1'b0;
    bit       rx_mark      = 1'b0;
    int       rx_bursts    = 0;
@@ -248,7 +248,7 @@ index 7e0b5b5..55df3c6 100644
  
    function automatic logic [127:0] random_word();
      return {$urandom, $urandom, $urandom, $urandom};
-@@ -857,9 +899,13 @@ module pwe_tb;
+@@ -858,9 +900,13 @@ module pwe_tb;
      rx_quiet = rx_valid ? 0 : rx_quiet + 1;
    end
  
@@ -263,7 +263,7 @@ index 7e0b5b5..55df3c6 100644
        rx_bursts++;
      end
    end
-@@ -1444,19 +1490,31 @@ module pwe_tb;
+@@ -1467,19 +1513,31 @@ module pwe_tb;
    // Event clear against event set
    // =========================================================================
  
@@ -302,7 +302,7 @@ index 7e0b5b5..55df3c6 100644
        clear_events();
        cfg_step();
        present_write(REG_CTRL, 32'h1, 4'hF);
-@@ -1468,17 +1526,11 @@ module pwe_tb;
+@@ -1491,17 +1549,11 @@ module pwe_tb;
        wait_read(REG_EVENT, data, resp);
        wait_responses();
        offset = int'(ar_cycle - aw_cycle);
@@ -324,7 +324,7 @@ index 7e0b5b5..55df3c6 100644
  
      for (int k = 1; k <= 10; k++) begin
        int unsigned arm_cycle;
-@@ -1498,62 +1550,145 @@ module pwe_tb;
+@@ -1521,62 +1573,145 @@ module pwe_tb;
          fail("event clear not OKAY");
        offset = int'(aw_cycle - arm_cycle);
        cfg_wait(4);
@@ -504,7 +504,7 @@ index 7e0b5b5..55df3c6 100644
      clear_events();
    endtask
  
-@@ -1780,7 +1915,7 @@ module pwe_tb;
+@@ -1802,7 +1937,7 @@ module pwe_tb;
      arm(resp);
      wait_event(EV_ARM_BUSY, events, "ARM_BUSY");
      for (int b = 0; b < 7; b++) begin
@@ -513,7 +513,7 @@ index 7e0b5b5..55df3c6 100644
        check_irq($sformatf("enable bit %0d", b));
      end
      check_set_wins(EV_ARM_BUSY, "ARM_BUSY");
-@@ -1789,7 +1924,8 @@ module pwe_tb;
+@@ -1811,7 +1946,8 @@ module pwe_tb;
      wait_rx_drained();
      wait_event(EV_EARLY_LAST, events, "EARLY_LAST");
      check_irq("EARLY_LAST");
