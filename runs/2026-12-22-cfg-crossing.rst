@@ -70,6 +70,8 @@ outcome, so the timed-netlist comparison passed.
 
 The ``resets`` netlist run reached the 3,600 s limit. Before that the link
 model reported ``data word taken outside a message`` at 91,420.772 ns, which
-was not diagnosed. ``workload``, ``sparse``, ``two_path``, ``margins`` and
+was not diagnosed. It was diagnosed later as a reset domain
+crossing in the hand-off read side (record "Core reset into the hand-off
+read side"). ``workload``, ``sparse``, ``two_path``, ``margins`` and
 ``backpressure`` were not run on the netlist. Only the late delays of the
 slow corner were used, at a 1 ns clk_core, with reset assertion arcs at 0.
