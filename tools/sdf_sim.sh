@@ -59,6 +59,7 @@ fail() {
 command -v poppy > /dev/null || fail "poppy is not on PATH"
 command -v python3 > /dev/null || fail "python3 is not on PATH"
 for file in "$netlist" "$sdf" "$arrivals" "$design" "$repo/tb/pwe_layout.sv" "$repo/tb/pwe_tb_trace.sv" \
+            "$repo/tb/pwe_tb_memcheck.sv" \
             "$repo/scripts/compare_trace.py"; do
   [ -s "$file" ] || fail "missing or empty input $file"
 done
@@ -122,6 +123,7 @@ for file in $rtl_files; do
 done
 { echo "$out/pwe_layout.v"; echo "$repo/tb/pwe_layout.sv"; } >> "$out/layout.f"
 echo "$repo/tb/pwe_tb_trace.sv" | tee -a "$out/rtl.f" >> "$out/layout.f"
+echo "$repo/tb/pwe_tb_memcheck.sv" >> "$out/layout.f"
 
 # ---------------------------------------------------------------------------
 # Runs
@@ -144,7 +146,7 @@ simulate() {
     timeout "$wall_s" poppy sim -f "$out/rtl.f" "${common[@]}" "+test=$run" > "$out/rtl_$run.log" 2>&1
   else
     rm -f "$out/layout_${run}_checks.txt"
-    timeout "$wall_s" poppy sim -f "$out/layout.f" "${common[@]}" --timescale-override 1ns/1ps \
+    timeout "$wall_s" poppy sim -f "$out/layout.f" "${common[@]}" --top pwe_tb_memcheck --timescale-override 1ns/1ps \
       -sdf "$delays:$bench_top.dut.u_layout=$sdf" -sdf_macro "$macros" +no_notifier \
       -tchk_report "$out/layout_${run}_checks.txt" "+test=$run" \
       "+core_arrival_ps=$core_arrival" "+dmd_arrival_ps=$dmd_arrival" > "$out/layout_$run.log" 2>&1
@@ -169,6 +171,20 @@ wait
 # Results
 # ---------------------------------------------------------------------------
 
+# Scan flip-flops whose scan input comes from a lockup latch take another tree's data there in functional
+# mode, where scan_en holds that input out. Their checks whose limit is one of that input's are left out.
+lockup_limits=$out/lockup_si_limits.txt
+awk '/^ [A-Za-z0-9_]+ +[^ ]+ +\(/ { instance = $2; sub(/^\\/, "", instance) }
+     /\.SI\(scan_lockup_/ { print instance }' "$out/pwe_layout.v" > "$out/lockup_flops.txt"
+awk -v delays="$delays" '
+  FNR == NR { flop[$1] = 1; next }
+  /\(INSTANCE / { instance = $2; sub(/\)$/, "", instance); gsub(/\\/, "", instance) }
+  (instance in flop) && /\((SETUP|HOLD) .*edge SI\)/ {
+    value = $NF; gsub(/[()]/, "", value); split(value, corner, ":")
+    limit = (delays == "max") ? corner[3] : corner[1]
+    printf "%s %d\n", instance, limit + 0.5
+  }' "$out/lockup_flops.txt" "$sdf" | sort -u > "$lockup_limits"
+
 misses=0
 summary="$out/summary.txt"
 printf "%-14s %-10s %-10s %8s %8s %11s %11s  %s\n" run rtl layout "rtl s" "layout s" violations "off synch." trace \
@@ -183,17 +199,27 @@ for run in $runs; do
 
   # Setup and hold misses are expected on the first stage of a synchronizer and in the reset synchronizers,
   # whose inputs are asynchronous, and within 2 ns of a reset port falling, because the kit's flip-flops
-  # also check their data while the reset holds them. Any other one is a timing fault of the layout.
+  # also check their data while the reset holds them. The ring memories' own checks take every input on every
+  # edge, so the testbench's enabled checks (tb/pwe_tb_memcheck.sv) stand in for them. Any other miss is a
+  # timing fault of the layout.
   checks=$out/layout_${run}_checks.txt
   if [ -f "$checks" ]; then
     violations=$(awk 'NR > 1' "$checks" | wc -l)
-    awk -F'\t' '
-      FNR == NR { if ($0 ~ /^RESET [0-9]+$/) { split($0, field, " "); reset[++resets] = field[2] } next }
-      FNR > 1 && $2 !~ /\.sync_stage1(\[|\$)/ && $2 !~ /\.release_stage[12]\$/ {
+    awk -F'\t' -v limits="$lockup_limits" '
+      FILENAME == limits { split($0, field, " "); lockup[field[1] " " field[2]] = 1; next }
+      FILENAME != checks { if ($0 ~ /^RESET [0-9]+$/) { split($0, field, " "); reset[++resets] = field[2] } next }
+      FNR > 1 && $2 !~ /\.sync_stage1(\[|\$)/ && $2 !~ /\.release_stage[12]\$/ &&
+      $2 !~ /\.u_ring\.g_macro\[[0-9]+\]\.u_sram\.g_wide\.u_macro$/ {
         for (i = 1; i <= resets; i++) if ($1 >= reset[i] && $1 <= reset[i] + 2000) next
+        name = $2; sub(/^pwe_tb\.dut\.u_layout\./, "", name)
+        if ((name " " $7) in lockup) next
         print
-      }' "$out/layout_$run.log" "$checks" > "$out/layout_${run}_faults.txt"
+      }' "$lockup_limits" "$out/layout_$run.log" checks="$checks" "$checks" > "$out/layout_${run}_faults.txt"
+    grep "^MEMCHECK FAIL" "$out/layout_$run.log" >> "$out/layout_${run}_faults.txt"
     faults=$(wc -l < "$out/layout_${run}_faults.txt")
+    if ! grep -q "^MEMCHECK .*accesses" "$out/layout_$run.log"; then
+      faults="no memcheck"
+    fi
   else
     violations="none"
     faults="no report"
