@@ -527,9 +527,10 @@ sdf-sim: $(foreach corner,$(SDF_CORNERS),$(SDF_SIM)/$(DESIGN)_$(corner).sdf)
 # assertion against a clk_dmd edge on the slow corner's netlist. It fails on the released layouts, where the
 # hand-off output register takes a stray word (signoff/pending, handoff_reset_crossing).
 .PHONY: sdf-sim-reset-crossing
-sdf-sim-reset-crossing:
-	$(MAKE) --no-print-directory SDF_CORNERS=ss SDF_RUNS=resets SDF_PLUSARGS=+core_reset_lag=14 \
-	  SDF_SIM=$(BUILD)/sdf_sim_reset_crossing sdf-sim
+sdf-sim-reset-crossing: $(SDF_SIM)/$(DESIGN)_ss.sdf
+	SDF_SIM_WALL_S=$(SDF_WALL_S) $(SDF_SIM_RUN) --netlist $(SDF_LAYOUT)/$(DESIGN).v --sdf $< \
+	  --arrivals $(SDF_SIM)/arrivals_ss.txt --delays max --design $(SDF_DESIGN) --out $(SDF_SIM)/reset_crossing \
+	  --runs resets --plusargs +core_reset_lag=14
 
 # ---------------------------------------------------------------------------
 # Timed scan shift simulation of the routed netlist
