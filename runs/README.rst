@@ -56,13 +56,16 @@ Run   Design   Stage reached                    WNS (ps)   TNS (ps)   Hold WNS  
 31    1 lane   1.1 ECO, gate on the phase flag  20.2       0.0        7.1       0         0        13,629    2026-12-23-clock-eco
 32    1 lane   1.1 ECO, gate on the divider     23.5       0.0        7.1       0         0        13,630    2026-12-23-clock-eco
 33    1 lane   1.1 ECO, root delay held         19.8       0.0        7.1       0         0        13,630    2026-12-23-clock-eco
+34    1 lane   1.1 ECO, release 1.1 sign-off    19.8       0.0        7.1       0         0        13,630    2026-12-23-release
 ====  =======  ===============================  =========  =========  ========  ========  =======  ========  ==========================================
 
 Runs 26 to 30 are the RTL with the reset synchronization of review case
 S5, and all five wrote the same final DEF, the layout of release 1.0. Runs
 28 to 30 started from clean checkouts with empty build folders, at seven or
 eight threads, and run 30 is the release run of commit ``9a0a3dd``. Runs 31
-to 33 edit run 30's layout for the clk_cfg gate of release 1.1. Their WNS
+to 34 edit run 30's layout for the clk_cfg gate of release 1.1, and run 34
+is the release run of 1.1 from a clean checkout, which also rebuilt and
+signed off 1.0 with run 26's DEF. Their WNS
 and hold come from the routed checks (``make eco-route-checks``), run 31's
 from the same script on its database, because the final report of the ECO
 build reads constraints that the edit writes. Runs 20 to 25 are the RTL of the freeze with the estimator's sequence tables
