@@ -57,6 +57,7 @@ UNIT_SIM_RUN    = $(TOOLS_DIR)unit_sim.sh
 POWER_SIM_RUN   = $(TOOLS_DIR)power_sim.sh
 EQUIVALENCE_RUN = $(TOOLS_DIR)eqcheck.sh
 SDF_SIM_RUN     = $(TOOLS_DIR)sdf_sim.sh
+SKEW_SIM_RUN    = $(TOOLS_DIR)skew_sim.sh
 
 # The idle-power script reads report_power's JSON through Tcl's json package, which the layout tool's Tcl
 # lacks, so OpenROAD runs it.
