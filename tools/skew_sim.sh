@@ -48,6 +48,7 @@ import os
 import sys
 
 design, bench_root = sys.argv[1:3]
+bench_root = os.path.abspath(bench_root)
 data = json.load(open(design))
 root = os.path.dirname(os.path.abspath(design))
 for name in data["files"]:
