@@ -607,7 +607,7 @@ $(ECO_JSON): $(ECO_BUILD)/src.sha
 	  json.dump(d, open(sys.argv[3], "w"), indent=1)' $(ECO_SRC)/$(notdir $(DESIGN_JSON)) $(ECO_SRC) $@
 
 .PHONY: eco-source eco-synth eco-layout eco-gds eco-unit-tests eco-function eco-route-checks eco-views eco-equivalence \
-        eco-own-checks eco-signoff eco-sdf-sim eco-sdf-sim-reset-crossing
+        eco-own-checks eco-signoff eco-sdf-sim eco-sdf-sim-reset-crossing eco-reset-skew
 
 eco-source: $(ECO_JSON)
 
@@ -617,12 +617,20 @@ eco-synth: $(ECO_JSON)
 # The clock edit on the routed and filled 1.0 database, which must exist first: the arrival at the clk_cfg tree
 # root on 1.0 is the target, measured in a session of its own, then the edit, placement and routing.
 ECO_LAYOUT_INPUTS = $(BUILD)/final/$(DESIGN).def $(ECO_JSON) $(ECO_FUNC) flow/eco_clock_target.tcl flow/eco_clock.tcl \
+                    flow/eco_reset.tcl \
                     flow/global_route_layers.tcl tools/tools.mk
 ECO_CLOCK_SETTINGS = ECO_GATE_CELL=ICGx2_ASAP7_75t_R ECO_DELAY_CELL=BUFx4_ASAP7_75t_R ECO_WINDOW_UM=1.5 \
                      ECO_TRIM_CELLS="$(foreach vt,R L SL,$(foreach size,2 3 4,BUFx$(size)_ASAP7_75t_$(vt)))"
+# The hand-off isolation: six delay stages of the core reset as in the RTL, and the inverter of the FIFO's empty
+# compare ahead of the load enable, found and checked by the script.
+ECO_RESET_SETTINGS = ECO_RESET_TCL=flow/eco_reset.tcl ECO_RESET_STAGES=6 ECO_RESET_WINDOW_UM=3.0 \
+                     ECO_FLOP_CELL=DFFHQNx1_ASAP7_75t_R ECO_SYNC_CELL=DFFASRHQNx1_ASAP7_75t_R \
+                     ECO_INV_CELL=INVx1_ASAP7_75t_R ECO_DRIVE_CELL=INVx2_ASAP7_75t_R ECO_OR_CELL=OR2x2_ASAP7_75t_R \
+                     ECO_TIE_CELL=TIEHIx1_ASAP7_75t_R ECO_LINE_NOR_CELL=NOR3x1_ASAP7_75t_R \
+                     ECO_LINE_AND_CELL=AND4x1_ASAP7_75t_R ECO_EMPTY_INV=_094967_
 
 $(ECO_BUILD)/eco/inputs.sha: $(BUILD)/final/$(DESIGN).gds $(ECO_JSON) FORCE
-	$(call stamp,$@,$(ECO_LAYOUT_INPUTS),$(ECO_CLOCK_SETTINGS) $(LAYOUT_DONT_USE_CELLS))
+	$(call stamp,$@,$(ECO_LAYOUT_INPUTS),$(ECO_CLOCK_SETTINGS) $(ECO_RESET_SETTINGS) $(LAYOUT_DONT_USE_CELLS))
 
 $(ECO_BUILD)/eco/$(DESIGN).odb: $(ECO_BUILD)/eco/inputs.sha
 	@mkdir -p $(@D) $(ECO_BUILD)/route $(ECO_BUILD)/place
@@ -634,7 +642,7 @@ $(ECO_BUILD)/eco/$(DESIGN).odb: $(ECO_BUILD)/eco/inputs.sha
 	ECO_SDC=$(ECO_FUNC) ECO_REPORT=$(@D)/eco_clock.rpt ECO_DRC=$(@D)/5_route_drc.rpt ECO_OUT=$(@D)/work.odb \
 	ECO_OUT_SDC=$(ECO_BUILD)/route/$(DESIGN).sdc \
 	ECO_LAYERS_TCL=flow/global_route_layers.tcl MIN_ROUTING_LAYER=M2 MAX_ROUTING_LAYER=M7 MIN_CLK_ROUTING_LAYER=M4 \
-	FILL_CELLS="$(strip $(ECO_FILL_CELLS))" PLATFORM_DIR=$(PLATFORM_DIR) $(ECO_CLOCK_SETTINGS) \
+	FILL_CELLS="$(strip $(ECO_FILL_CELLS))" PLATFORM_DIR=$(PLATFORM_DIR) $(ECO_CLOCK_SETTINGS) $(ECO_RESET_SETTINGS) \
 	  $(LAYOUT_SCRIPT) flow/eco_clock.tcl > $(@D)/eco_clock.log 2>&1 || { tail -20 $(@D)/eco_clock.log; exit 1; }
 	@sed 's/^/eco clock: /' $(@D)/eco_clock.rpt
 	cp $(ECO_BUILD)/route/$(DESIGN).sdc $(@D)/$(DESIGN).sdc
@@ -650,6 +658,14 @@ eco-gds: $(ECO_BUILD)/eco/$(DESIGN).odb eco-synth
 
 eco-unit-tests: $(ECO_JSON)
 	cd $(ECO_SRC) && $(abspath $(UNIT_SIM_RUN)) --out $(abspath $(ECO_BUILD)/unit) $(sort $(wildcard tests/unit/*_tb.sv))
+	$(MAKE) --no-print-directory eco-reset-skew
+
+# Run reset_crossing of the patched bench with the read pointer skew of a core reset: it must pass on the
+# patched RTL and find the stray word on the 1.0 RTL.
+eco-reset-skew: $(ECO_JSON)
+	$(SKEW_SIM_RUN) --design $(ECO_SRC)/$(notdir $(DESIGN_JSON)) --bench-root $(ECO_SRC) --out $(ECO_BUILD)/skew/eco \
+	  --expect pass
+	$(SKEW_SIM_RUN) --design $(DESIGN_JSON) --bench-root $(ECO_SRC) --out $(ECO_BUILD)/skew/base --expect fail
 
 # The function group of the sign-off command on the patched sources, as CI runs it for 1.0.
 eco-function: $(ECO_JSON)
@@ -667,10 +683,11 @@ eco-equivalence: $(ECO_BUILD)/eco/$(DESIGN).odb eco-synth
 eco-own-checks: eco-gds eco-views
 	$(ECO_MAKE) $(ECO_KEEP) -k own-checks
 
-# Sign-off of the ECO design, then its own checks and equivalence; every part runs.
+# Sign-off of the ECO design, then its own checks, the skewed reset run and equivalence; every part runs.
 eco-signoff: eco-gds
 	status=0; $(SIGNOFF_RUN) signoff/$(DESIGN)_eco.toml || status=1; \
 	$(MAKE) --no-print-directory -k eco-own-checks || status=1; \
+	$(MAKE) --no-print-directory eco-reset-skew || status=1; \
 	$(MAKE) --no-print-directory eco-equivalence || status=1; exit $$status
 
 # The timed runs of the patched bench on the ECO's routed netlist, at both corners.

@@ -285,21 +285,32 @@ foreach buffer $buffers {
 puts $report [format "%-32s %8.2f" "arrival miss ps" [expr {$arrival - $target_lead}]]
 
 # ---------------------------------------------------------------------------
+# Hand-off isolation
+# ---------------------------------------------------------------------------
+
+set window  [expr {int($::env(ECO_WINDOW_UM) * [$block getDbUnitsPerMicron])}]
+set windows [list [list $center_x $center_y $window]]
+source $::env(ECO_RESET_TCL)
+
+# ---------------------------------------------------------------------------
 # Placement
 # ---------------------------------------------------------------------------
 
-# Filler cells are taken out only in a window around the old cfg mux, and every cell that was placed before
-# stays where it stands, so the new cells are legalised into the freed sites beside the core root.
-set window [expr {int($::env(ECO_WINDOW_UM) * [$block getDbUnitsPerMicron])}]
+# Filler cells are taken out only in windows around the old cfg mux and the cells that the new ones join, and
+# every cell that was placed before stays where it stands, so the new cells are legalised into freed sites.
 set fillers_removed 0
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
   if {![string match FILLER* [$master getName]] && ![string match DECAP* [$master getName]]} continue
   set box [$inst getBBox]
-  if {[$box xMax] < $center_x - $window || [$box xMin] > $center_x + $window} continue
-  if {[$box yMax] < $center_y - $window || [$box yMin] > $center_y + $window} continue
-  odb::dbInst_destroy $inst
-  incr fillers_removed
+  foreach area $windows {
+    lassign $area x y size
+    if {[$box xMax] < $x - $size || [$box xMin] > $x + $size} continue
+    if {[$box yMax] < $y - $size || [$box yMin] > $y + $size} continue
+    odb::dbInst_destroy $inst
+    incr fillers_removed
+    break
+  }
 }
 puts $report [format "%-32s %d" "fillers removed" $fillers_removed]
 

@@ -135,8 +135,8 @@ reason = "lockup latches where a scan chain passes from one clock tree to anothe
 
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_capture.sample_toggle", "u_handoff.dmd_alive", "u_handoff.last_taken", "u_handoff.taken_gray", "u_handoff.write_gray"]
-reason = "receive sample toggle; Gray pointers and link state of the hand-off FIFO"
+from = ["u_capture.sample_toggle", "u_clkctl.core_ready", "u_handoff.dmd_alive", "u_handoff.last_taken", "u_handoff.taken_gray", "u_handoff.write_gray"]
+reason = "receive sample toggle; core isolation of the hand-off's clk_dmd side; Gray pointers and link state of the hand-off FIFO"
 
 [[crossing]]
 scheme = "reset"
