@@ -207,3 +207,44 @@ Review case C13 is closed by the gate: its output is low while its clock
 is, and the clock controller testbench of 1.1 changes ``scan_mode`` in
 both directions with every clock port low and both values of the gate's
 enable, and sees no clock output move. The run fails on the 1.0 RTL.
+
+8. Release 1.1 hand-off reset isolation
+=======================================
+
+The isolation of the hand-off's clk_dmd side ahead of a core reset
+(interface document, sections 6.2 and 6.5) was read by a reviewer with the
+requirements, the interface document, the diagnosis of the fault and the
+RTL change, and the testbench was written to the interface document by
+another engineer. Both worked the first version, in which ``core_ready``
+followed the request alone, and found the same fault (F1). The cases are
+listed below.
+
+====  ===========================================================  ========  ==============================================================  ===================================
+ID    Failing case                                                 Severity  Fix                                                             Test or run
+====  ===========================================================  ========  ==============================================================  ===================================
+F1    A core reset pulse of four to six clk_core cycles, which     serious   fixed: ``core_ready`` also waits for every delay stage and      clock controller testbench: 48
+      section 6.1 allows, leaves the delay line before the reset             ``core_lead_n``, so both isolations hold from edge 3 of the     resets of 4 to 14 cycles; run
+      acts: ``core_ready`` rose again at edges 7 to 9, lifting               fall until edge 12 of the rise                                  ``reset_isolation``; both fail on
+      the clk_cfg isolation (a ``CTRL`` write answered OKAY and                                                                              the first version
+      its arm lost) and the clk_dmd one while the pointers clear
+F2    The lead with a long pulse: last clk_dmd load edge against   no fault  margin of at least 437 ps on the three-cycle budget of the      interface document, section 6.5
+      the earliest clear at SS                                               synchronizer with the crossing's 709.22 ps bound, and 1.45 ns
+                                                                             with two edges; it holds for a clk_dmd period up to 1.16 ns
+F3    clk_dmd stopped at the start of a core reset and restarted   minor     specified: clk_dmd must run through a core reset, or stay       none; by reading
+      within about two of its periods before the clear: the                  stopped from before it until after the release
+      synchronizer still shows the core ready
+F4    Demodulator reset alone or overlapping a core reset, and     no fault  the synchronizer clears to isolated and loads stay blocked      ``power_on`` (24 release orders),
+      power-on in every order of release                                     until two clk_dmd edges after the release                       ``resets``
+F5    Core reset with words in the FIFO and ``ho_ready`` low or    no fault  the presented word stays, and its take no longer moves the      ``resets``, stalled hand-off
+      toggling                                                               read pointer
+F6    Demodulator reset clearing ``taken_gray`` asynchronously to  no fault  a mixed pointer meets ``link_ok`` falling, which masks every    none; by reading
+      clk_core                                                               write, and after realignment the pointer arrives before the
+                                                                             link counts as up
+F7    Shift exit with the delay line holding zeros and clk_scan    minor     specified, as C4: the four resets after shift mode              none
+      stopped fires a core reset without isolation
+====  ===========================================================  ========  ==============================================================  ===================================
+
+The fault itself is shown in a zero-delay run by ``reset_crossing`` with
+the read pointer skew of the netlist (``make eco-reset-skew``): it fails
+on the 1.0 RTL with a data word outside a message and passes on 1.1.
+

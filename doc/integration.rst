@@ -179,6 +179,13 @@ because a shorter pulse or one while clk_core is stopped can be missed or
 take effect in part. What each reset does alone, and the clk_core edges
 of each step, are specified in the interface document, section 6.
 
+In release 1.1 a core reset acts inside the block six clk_core cycles
+later than in 1.0 (edge 9 of the fall instead of 3) and is released six
+cycles later (edge 11 of the rise instead of 5). clk_dmd must keep running
+through a core reset with a period of at most 1.16 ns, or be stopped from
+before the reset until after its release, so that the hand-off's clk_dmd
+side is isolated before the reset reaches it.
+
 The reset inputs have no port budget. Inside the block each runs to its
 synchronizer within one clk_core period (709.22 ps), and they have no hold
 check, since their release is synchronized.
@@ -316,9 +323,9 @@ with the register that the block's own constraints count from.
 11. Changes from release 1.0
 ============================
 
-Release 1.1 changes only the source of clk_cfg. The pins, their order,
-the outline, the supply and the routing over the block are those of 1.0.
-For the top the changes are these:
+Release 1.1 changes the source of clk_cfg and the core reset's sequence.
+The pins, their order, the outline, the supply and the routing over the
+block are those of 1.0. For the top the changes are these:
 
 * clk_cfg is defined at ``u_clkctl.u_gate_cfg.u_cell/GCLK`` instead of
   ``u_clkctl.u_div_buf/Y``, and the written constraints of 1.1 count the
@@ -333,4 +340,9 @@ For the top the changes are these:
 * In shift mode the clk_cfg tree takes clk_scan through the clk_core root.
 * The registers take core values on the same clk_cfg edges as in 1.0; the
   interface document, section 4.1, now states them.
+* A core reset acts six clk_core cycles later and is released six cycles
+  later (interface document, section 6.2), and the AXI4-Lite port sees the
+  core in reset for three more clk_cfg edges after the release (section
+  6.3). clk_dmd must run through a core reset, or stay stopped through it
+  (section 7).
 

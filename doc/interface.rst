@@ -274,7 +274,12 @@ commands from the domain that goes into reset and isolates the signals
 that come from it. No flip-flop then samples a signal that the reset
 changes, and no configuration copy is taken from registers that are being
 reset. The isolation is lifted one clk_core cycle after the synchronized
-release.
+release. For a core reset this includes the clk_dmd side of the hand-off,
+which is asynchronous and takes the isolation through a synchronizer of
+its own, in up to three clk_dmd cycles; the core logic is therefore reset
+six clk_core cycles after that isolation starts (release 1.1; in release
+1.0 the core reset reached the clk_dmd side with no isolation, see
+section 6.5).
 
 No port accepts a transfer while the logic behind it is in reset:
 ``axi_awready``, ``axi_wready`` and ``axi_arready`` are low while the
@@ -286,8 +291,9 @@ logic is in reset.
 
 ``rst_core_n`` and ``rst_cfg_n`` must each be held low for at least four
 clk_core cycles while clk_core runs, at power-on as well. The block asserts
-them inside only after synchronizing them, at the third rising clk_core
-edge after the fall, or the fourth when the input falls close to an edge.
+them inside only after synchronizing them: ``rst_cfg_n`` at the third
+rising clk_core edge after the fall and ``rst_core_n`` at the ninth, or one
+edge later when the input falls close to an edge.
 A shorter pulse, or one while clk_core is stopped, can be missed or take
 effect in part. Every clk_cfg flip-flop takes the reset through its
 asynchronous reset pin, from the input or from the clk_core side, so a
@@ -309,8 +315,10 @@ at once  no effect                                     port logic, ``EVENT`` and
                                                        ``cfg_phase`` low
 2        request synchronized, the clk_cfg side        request synchronized, the core takes no arm
          isolates the core                             command
-3        core logic in reset                           configuration registers in reset, last
-                                                       rising clk_cfg edge
+3        the clk_dmd side of the hand-off starts to    configuration registers in reset, last
+         isolate the core; it takes no new word from   rising clk_cfg edge
+         the third rising clk_dmd edge after this on
+9        core logic in reset
 =======  ============================================  ============================================
 
 The release follows the steps below, with edges counted from the rise of
@@ -321,12 +329,21 @@ Edge     ``rst_core_n`` rises                          ``rst_cfg_n`` rises
 =======  ============================================  ============================================
 2        release synchronized
 4                                                      release synchronized
-5        core logic released
-6        isolation lifted                              first rising clk_cfg edge
+6                                                      first rising clk_cfg edge
 7                                                      configuration registers released
 8                                                      isolation lifted, the core takes arm
                                                        commands again
+11       core logic released
+12       isolation lifted on the clk_cfg side; the
+         clk_dmd side of the hand-off takes words
+         again from the third rising clk_dmd edge
+         after this on
 =======  ============================================  ============================================
+
+In release 1.0 the core logic was reset at edge 3 of the fall and released
+at edge 5 of the rise, and the isolation was lifted at edge 6; the six
+edges between the isolation of the clk_dmd side and the reset are new in
+release 1.1.
 
 clk_cfg has no rising edge after edge 3 of the fall until edge 6 of the
 release, and ``cfg_phase`` is low from the fall until the clk_core cycle
@@ -355,10 +372,13 @@ Transfer accepted                                      Sees
 =====================================================  =============
 before ``rst_core_n`` falls                            the core
 at edge 1 or 2 after the fall                          either
-from edge 3 after the fall to edge 2 after the rise    the isolation
-at edge 3 or 4 after the rise                          either
-from edge 5 after the rise on                          the core
+from edge 3 after the fall to edge 5 after the rise    the isolation
+at edge 6 or 7 after the rise                          either
+from edge 8 after the rise on                          the core
 =====================================================  =============
+
+In release 1.0 the isolation ended three clk_cfg edges earlier: either at
+edges 3 and 4 after the rise, the core from edge 5 on.
 
 In the first clk_cfg cycle after ``rst_core_n`` rises the master
 therefore still sees the core in reset: a write of ``CTRL`` answers SLVERR
@@ -391,8 +411,16 @@ A reset of one domain alone has the effects below.
 
 * ``rst_core_n``: capture, replay and hand-off stop and return to idle. The
   hand-off FIFO is emptied on both sides. A word that the clk_dmd side
-  already presents stays until it is taken. The next message starts with
-  a header. The registers keep their values, and the ``RES_`` registers
+  already presents stays until it is taken, and the clk_dmd side loads no
+  new word from the isolation on (section 6.2), so words that the core
+  writes up to the reset are dropped. The next message starts with a
+  header. This holds while clk_dmd runs through the core reset with a
+  period of at most 1.16 ns, so that its synchronizer takes the isolation
+  within the six clk_core cycles before the reset, or while clk_dmd is
+  stopped from before the reset until after its release. In release 1.0 the reset cleared the clk_dmd read pointers with
+  no isolation; their unequal clearing could load a stale word at a
+  clk_dmd edge, seen as a data word outside a message on the routed 1.0
+  layout with slow-corner delays. The registers keep their values, and the ``RES_`` registers
   read zero from then on.
 * ``rst_cfg_n``: the read-write registers and ``EVENT`` return to their
   reset values and ``cfg_irq`` falls. The divider stops, so clk_cfg and

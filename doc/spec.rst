@@ -558,7 +558,19 @@ Direction          Signals                                    Isolation
 =================  =========================================  ==============================================
 clk_cfg to core    arm command, configuration registers       arm command dropped, so no copy is taken
 core to clk_cfg    ``STATUS`` bits, events, ``RES_`` values   forced to zero, ``CTRL`` answers SLVERR
+core to clk_dmd    hand-off write pointer and FIFO words      no word loaded into the output register
+                                                              (release 1.1)
 =================  =========================================  ==============================================
+
+clk_dmd is asynchronous to clk_core, so its side of the hand-off takes the
+isolation through a two-flop synchronizer of ``core_ready``, which may take
+three clk_dmd cycles (3.05 ns). In release 1.1 the core reset therefore
+passes six more clk_core flip-flops (4.26 ns) before it acts, and
+``core_ready`` stays low while the request is in them. The core reset
+still clears the clk_dmd read pointers at once, so that they agree with
+the write pointer also when clk_dmd is stopped, but no load can follow
+from their unequal clearing. Release 1.0 had neither, and on its routed
+layout a stale word could leave outside a message.
 
 The configuration registers are reset from the clk_core side through
 their asynchronous reset pins, since clk_cfg stops with them. The divider
