@@ -60,20 +60,17 @@ static timing does not see it, since reset assertion arcs are not timed.
 The earlier report at 91,420.772 ns came from run 19's layout, whose clk_dmd
 tree was 34 ps shorter; that log no longer exists, so its edge is inferred.
 
-3. Fix, not made
-================
+3. Fix
+======
 
 Gating the load with the synchronized core reset would only win a race
-between two paths from one asynchronous edge. A sound fix isolates the
-read side before the reset reaches it: the core reset's effect on the
-hand-off is delayed by a few clk_core cycles, the clk_core side's
-isolation is synchronized into clk_dmd and blocks every load, and the
-isolation is lifted after the synchronized release. That changes the
-reset sequence of the interface document, section 6.2, and needs its own
-review, tests and ECO. It was not made in release 1.1, which has the same
-hand-off logic as 1.0. The fault stands in ``signoff/pending`` as
-``handoff_reset_crossing``, with ``make sdf-sim-reset-crossing`` as its
-failing run.
+between two paths from one asynchronous edge. The fix isolates the read
+side before the reset reaches it: the clk_core side's isolation is
+synchronized into clk_dmd and blocks every load, and the core reset acts
+six clk_core cycles later. It changes the reset sequence of the interface
+document, section 6.2, and was made in release 1.1 as part of its ECO; the
+record "Hand-off reset isolation in the 1.1 ECO" gives the change, its
+review, tests and runs. The 1.0 database keeps the fault.
 
 4. Bench
 ========

@@ -24,16 +24,16 @@ pwe-eco,bench_pass_cycles,20062
 pwe-eco,bench_replay_end_ns,178930
 pwe-eco,bench_replay_start_ns,150474
 pwe-eco,bench_warmup_ns,30196
-pwe-eco,cell_area_um2,13629.7
+pwe-eco,cell_area_um2,13633.2
 pwe-eco,core_area_um2,75192.1
 pwe-eco,die_area_um2,77629
-pwe-eco,excepted_endpoints,5092
+pwe-eco,excepted_endpoints,5094
 pwe-eco,exceptions,15
-pwe-eco,hold_slack_ns,0.003966
+pwe-eco,hold_slack_ns,0.003956
 pwe-eco,max_delays_ns,0.70922
 pwe-eco,period_ns,0.70922
-pwe-eco,power_mw,106.521
+pwe-eco,power_mw,106.54
 pwe-eco,setup_slack_ns,0.024275
-pwe-eco,synth_cells,79530
-pwe-eco,timed_endpoints,62027
-pwe-eco,wire_length_um,899710
+pwe-eco,synth_cells,78615
+pwe-eco,timed_endpoints,62046
+pwe-eco,wire_length_um,900131
