@@ -199,18 +199,22 @@ for run in $runs; do
 
   # Setup and hold misses are expected on the first stage of a synchronizer and in the reset synchronizers,
   # whose inputs are asynchronous, and within 2 ns of a reset port falling, because the kit's flip-flops
-  # also check their data while the reset holds them. The ring memories' own checks take every input on every
-  # edge, so the testbench's enabled checks (tb/pwe_tb_memcheck.sv) stand in for them. Any other miss is a
-  # timing fault of the layout.
+  # also check their data while the reset holds them. A core reset clears the hand-off's clk_dmd read side
+  # asynchronously to clk_dmd up to 12 clk_core cycles after its port falls (ten in release 1.1), so misses of
+  # those flip-flops count as reset misses for that long. The ring memories' own checks take every input on
+  # every edge, so the testbench's enabled checks (tb/pwe_tb_memcheck.sv) stand in for them. Any other miss is
+  # a timing fault of the layout.
   checks=$out/layout_${run}_checks.txt
   if [ -f "$checks" ]; then
     violations=$(awk 'NR > 1' "$checks" | wc -l)
-    awk -F'\t' -v limits="$lockup_limits" '
+    awk -F'\t' -v limits="$lockup_limits" -v read_side_ps="$(awk -v p="$period" 'BEGIN { print 2000 + 12000 * p }')" '
       FILENAME == limits { split($0, field, " "); lockup[field[1] " " field[2]] = 1; next }
       FILENAME != checks { if ($0 ~ /^RESET [0-9]+$/) { split($0, field, " "); reset[++resets] = field[2] } next }
       FNR > 1 && $2 !~ /\.sync_stage1(\[|\$)/ && $2 !~ /\.release_stage[12]\$/ &&
       $2 !~ /\.u_ring\.g_macro\[[0-9]+\]\.u_sram\.g_wide\.u_macro$/ {
         for (i = 1; i <= resets; i++) if ($1 >= reset[i] && $1 <= reset[i] + 2000) next
+        if ($2 ~ /\.u_handoff\.(u_write_sync\.|fetch_ptr|taken_ptr|taken_gray|presented_counted)/)
+          for (i = 1; i <= resets; i++) if ($1 >= reset[i] && $1 <= reset[i] + read_side_ps) next
         name = $2; sub(/^pwe_tb\.dut\.u_layout\./, "", name)
         if ((name " " $7) in lockup) next
         print
