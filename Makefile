@@ -524,8 +524,8 @@ sdf-sim: $(foreach corner,$(SDF_CORNERS),$(SDF_SIM)/$(DESIGN)_$(corner).sdf)
 	$(foreach corner,$(SDF_CORNERS),tail -12 $(SDF_SIM)/sdf_sim_$(corner).log;) exit $$status
 
 # The run resets with its first core reset 14 clk_core cycles later, which puts the hand-off read side's reset
-# assertion against a clk_dmd edge on the slow corner's netlist. It fails on the released layouts, where the
-# hand-off output register takes a stray word (signoff/pending, handoff_reset_crossing).
+# assertion against a clk_dmd edge on the slow corner's netlist. It fails on the 1.0 layout, where the hand-off
+# output register takes a stray word, and passes on 1.1, which isolates the read side first.
 .PHONY: sdf-sim-reset-crossing
 sdf-sim-reset-crossing: $(SDF_SIM)/$(DESIGN)_ss.sdf
 	SDF_SIM_WALL_S=$(SDF_WALL_S) $(SDF_SIM_RUN) --netlist $(SDF_LAYOUT)/$(DESIGN).v --sdf $< \
