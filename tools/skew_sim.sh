@@ -35,6 +35,7 @@ command -v poppy > /dev/null || fail "poppy is not on PATH"
 [ -f "$design" ] || fail "missing $design"
 [ -f "$bench_root/tb/pwe_tb_skew.sv" ] || fail "missing $bench_root/tb/pwe_tb_skew.sv"
 mkdir -p "$out" || fail "cannot make $out"
+out=$(cd "$out" && pwd)
 
 # ---------------------------------------------------------------------------
 # Sources
@@ -69,7 +70,7 @@ done < "$out/files.f"
 # ---------------------------------------------------------------------------
 
 log=$out/reset_crossing.log
-(cd "$(dirname "$design")" && timeout "$limit" poppy sim -f "$(cd "$out" && pwd)/files.f" --top pwe_tb \
+(cd "$(dirname "$design")" && timeout "$limit" poppy sim -f "$out/files.f" --top pwe_tb \
    --top pwe_tb_skew --timescale 1ns/1ps --seed 1 +test=reset_crossing) > "$log" 2>&1
 status=$?
 [ $status -ne 124 ] || fail "time-out after $limit s, $log"
