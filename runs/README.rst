@@ -57,6 +57,9 @@ Run   Design   Stage reached                    WNS (ps)   TNS (ps)   Hold WNS  
 32    1 lane   1.1 ECO, gate on the divider     23.5       0.0        7.1       0         0        13,630    2026-12-23-clock-eco
 33    1 lane   1.1 ECO, root delay held         19.8       0.0        7.1       0         0        13,630    2026-12-23-clock-eco
 34    1 lane   1.1 ECO, release 1.1 sign-off    19.8       0.0        7.1       0         0        13,630    2026-12-23-release
+35    1 lane   1.1 ECO with reset isolation     18.3       0.0        7.1       0         0        13,633    2026-12-23-reset-isolation
+36    1 lane   1.1 ECO, skew runner failed      18.3       0.0        7.1       0         0        13,633    2026-12-23-reset-isolation
+37    1 lane   1.1 ECO, release 1.1 sign-off    18.3       0.0        7.1       0         0        13,633    2026-12-23-reset-isolation
 ====  =======  ===============================  =========  =========  ========  ========  =======  ========  ==========================================
 
 Runs 26 to 30 are the RTL with the reset synchronization of review case
