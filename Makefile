@@ -607,7 +607,7 @@ $(ECO_JSON): $(ECO_BUILD)/src.sha
 	  json.dump(d, open(sys.argv[3], "w"), indent=1)' $(ECO_SRC)/$(notdir $(DESIGN_JSON)) $(ECO_SRC) $@
 
 .PHONY: eco-source eco-synth eco-layout eco-gds eco-unit-tests eco-function eco-route-checks eco-views eco-equivalence \
-        eco-own-checks eco-signoff eco-sdf-sim eco-sdf-sim-reset-crossing eco-reset-skew
+        eco-own-checks eco-signoff eco-sdf-sim eco-sdf-sim-reset-crossing eco-reset-skew eco-scan-sim-timed
 
 eco-source: $(ECO_JSON)
 
@@ -689,6 +689,11 @@ eco-signoff: eco-gds
 	$(MAKE) --no-print-directory -k eco-own-checks || status=1; \
 	$(MAKE) --no-print-directory eco-reset-skew || status=1; \
 	$(MAKE) --no-print-directory eco-equivalence || status=1; exit $$status
+
+# The timed shift through every chain of the ECO's routed netlist, with its own shift constraints, at SS and FF.
+# The chains are 1.0's: the ECO stitched no new flip-flop into them.
+eco-scan-sim-timed: eco-views
+	$(ECO_MAKE) $(ECO_KEEP) scan-sim-timed
 
 # The timed runs of the patched bench on the ECO's routed netlist, at both corners.
 ECO_SDF_RUNS = axi resets power_on errors long_prefix
