@@ -357,6 +357,9 @@ global_connect
 close $report
 write_db $::env(ECO_OUT)
 
-# The final report reads the constraints as the layout tool wrote them with the tree in place.
+# The final report reads the constraints as the layout tool wrote them with the tree in place. The derates were
+# lifted above for the tree root match, so the constraints are read again first, or the report would time
+# every path without them.
+read_sdc $::env(ECO_SDC)
 estimate_parasitics -placement
 write_sdc $::env(ECO_OUT_SDC)
