@@ -254,7 +254,7 @@ eco: $(BUILD)/eco/$(DESIGN).odb
 # Final report, DEF and GDS
 # ---------------------------------------------------------------------------
 
-FINAL_INPUTS = $(BUILD)/eco/$(DESIGN).odb flow/config.mk flow/final_rc.tcl flow/final_timing.tcl tools/tools.mk
+FINAL_INPUTS = $(BUILD)/eco/$(DESIGN).odb $(BUILD)/route/$(DESIGN).sdc flow/config.mk flow/final_rc.tcl flow/final_timing.tcl tools/tools.mk
 
 $(BUILD)/final/inputs.sha: $(BUILD)/eco/$(DESIGN).odb FORCE
 	$(call stamp,$@,$(FINAL_INPUTS),)
@@ -525,12 +525,16 @@ sdf-sim: $(foreach corner,$(SDF_CORNERS),$(SDF_SIM)/$(DESIGN)_$(corner).sdf)
 
 # The run resets with its first core reset 14 clk_core cycles later, which puts the hand-off read side's reset
 # assertion against a clk_dmd edge on the slow corner's netlist. It fails on the 1.0 layout, where the hand-off
-# output register takes a stray word, and passes on 1.1, which isolates the read side first.
+# output register takes a stray word, and passes on 1.1, which isolates the read side first. The fast corner's
+# early delays run with SDF_CROSSING_CORNER=ff, in a folder of their own.
+SDF_CROSSING_CORNER ?= ss
+SDF_CROSSING_DIR     = $(SDF_SIM)/reset_crossing$(if $(filter-out ss,$(SDF_CROSSING_CORNER)),_$(SDF_CROSSING_CORNER))
+
 .PHONY: sdf-sim-reset-crossing
-sdf-sim-reset-crossing: $(SDF_SIM)/$(DESIGN)_ss.sdf
+sdf-sim-reset-crossing: $(SDF_SIM)/$(DESIGN)_$(SDF_CROSSING_CORNER).sdf
 	SDF_SIM_WALL_S=$(SDF_WALL_S) $(SDF_SIM_RUN) --netlist $(SDF_LAYOUT)/$(DESIGN).v --sdf $< \
-	  --arrivals $(SDF_SIM)/arrivals_ss.txt --delays max --design $(SDF_DESIGN) --out $(SDF_SIM)/reset_crossing \
-	  --runs resets --plusargs +core_reset_lag=14
+	  --arrivals $(SDF_SIM)/arrivals_$(SDF_CROSSING_CORNER).txt --delays $(SDF_DELAYS_$(SDF_CROSSING_CORNER)) \
+	  --design $(SDF_DESIGN) --out $(SDF_CROSSING_DIR) --runs resets --plusargs +core_reset_lag=14
 
 # ---------------------------------------------------------------------------
 # Timed scan shift simulation of the routed netlist
@@ -644,6 +648,8 @@ $(ECO_BUILD)/eco/$(DESIGN).odb: $(ECO_BUILD)/eco/inputs.sha
 	ECO_LAYERS_TCL=flow/global_route_layers.tcl MIN_ROUTING_LAYER=M2 MAX_ROUTING_LAYER=M7 MIN_CLK_ROUTING_LAYER=M4 \
 	FILL_CELLS="$(strip $(ECO_FILL_CELLS))" PLATFORM_DIR=$(PLATFORM_DIR) $(ECO_CLOCK_SETTINGS) $(ECO_RESET_SETTINGS) \
 	  $(LAYOUT_SCRIPT) flow/eco_clock.tcl > $(@D)/eco_clock.log 2>&1 || { tail -20 $(@D)/eco_clock.log; exit 1; }
+	grep -q '^set_timing_derate' $(ECO_BUILD)/route/$(DESIGN).sdc || \
+	  { echo "eco: the written constraints $(ECO_BUILD)/route/$(DESIGN).sdc have no derate"; exit 1; }
 	@sed 's/^/eco clock: /' $(@D)/eco_clock.rpt
 	cp $(ECO_BUILD)/route/$(DESIGN).sdc $(@D)/$(DESIGN).sdc
 	cp $(BUILD)/place/scan_chains.rpt $(ECO_BUILD)/place/
