@@ -148,7 +148,9 @@ C10   A mode change with an edge still in a chain can give a       minor     spe
 C11   The zero-delay chain simulation does not see chain timing    minor     closed: the shift through the twelve chains is simulated on     ``make scan-sim-timed``: three
                                                                              the routed netlist with SS late and FF early delays, and        patterns, 0 mismatches and 0 check
                                                                              fails on a mismatch, an instance without delays or any          misses at SS and FF, every instance
-                                                                             timing-check miss                                               but the tie cells annotated
+                                                                             timing-check miss                                               but the tie cells annotated; the
+                                                                                                                                             same on 1.1 (``make
+                                                                                                                                             eco-scan-sim-timed``)
 C12   Shift-mode insertion exceeds the functional insertion        minor     specified: the clock targets hold in functional mode; the       none (specification section 8)
       limits, and unscanned synchronizers have no stated reason              synchronizers carry no test data
 C13   With every clock port low, the divider can still hold        minor     open in 1.0: on entry clk_cfg only falls; on exit the four      1.0: seen in the clock controller

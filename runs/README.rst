@@ -60,6 +60,7 @@ Run   Design   Stage reached                    WNS (ps)   TNS (ps)   Hold WNS  
 35    1 lane   1.1 ECO with reset isolation     18.3       0.0        7.1       0         0        13,633    2026-12-23-reset-isolation
 36    1 lane   1.1 ECO, skew runner failed      18.3       0.0        7.1       0         0        13,633    2026-12-23-reset-isolation
 37    1 lane   1.1 ECO, release 1.1 sign-off    18.3       0.0        7.1       0         0        13,633    2026-12-23-reset-isolation
+38    1 lane   1.1 ECO, release 1.1 sign-off    18.3       0.0        7.1       0         0        13,633    2026-12-23-release-checks
 ====  =======  ===============================  =========  =========  ========  ========  =======  ========  ==========================================
 
 Runs 26 to 30 are the RTL with the reset synchronization of review case
@@ -68,10 +69,14 @@ S5, and all five wrote the same final DEF, the layout of release 1.0. Runs
 eight threads, and run 30 is the release run of commit ``9a0a3dd``. Runs 31
 to 34 edit run 30's layout for the clk_cfg gate of release 1.1, and run 34
 is the release run of 1.1 from a clean checkout, which also rebuilt and
-signed off 1.0 with run 26's DEF. Their WNS
-and hold come from the routed checks (``make eco-route-checks``), run 31's
-from the same script on its database, because the final report of the ECO
-build reads constraints that the edit writes. Runs 20 to 25 are the RTL of the freeze with the estimator's sequence tables
+signed off 1.0 with run 26's DEF. The WNS
+and hold of runs 31 to 37 come from the routed checks (``make
+eco-route-checks``), run 31's from the same script on its database,
+because the final report of the ECO build read constraints that the edit
+wrote without derates. Run 38's come from the final report, which reads
+them with derates since commit ``ec53555``, and equal the routed checks'.
+Runs 35 to 38 add the hand-off isolation, and runs 37 and 38 are release
+runs of 1.1. Runs 20 to 25 are the RTL of the freeze with the estimator's sequence tables
 defined in full, built with eight threads; their final-report WNS and TNS are
 the clk_core group's, and the sign-off checks that ran on them are in their
 record. Runs 17 to 19 are the repository's RTL with scan chains stitched. Run 18
