@@ -135,10 +135,10 @@ figures that the sign-off records in ``runs/signoff.csv`` equal run 37's
 6. CI
 =====
 
-A dry run of ``.ci/run`` on a clean clone of ``306646b`` with an empty
-home folder passed all 11 steps in 22 min, with 89 GB free. The later
-commits add make targets and options that CI does not call, the
-constraint read of section 2 and documents.
+Dry runs of ``.ci/run`` on clean clones with an empty home folder passed
+all 11 steps: on ``306646b`` in 22 min, and on ``66b8112``, which holds
+every change of sections 1 and 2, in 27 min, with 82 GB free and 5.9 GB
+written to ``build/``. The commits after it change only documents.
 
 7. Not checked or failed
 ========================
