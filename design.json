@@ -102,7 +102,8 @@
    "+test=backpressure",
    "+test=resets",
    "+test=power_on",
-   "+test=reset_isolation"
+   "+test=reset_isolation",
+   "+test=reset_crossing"
   ],
   "timescale": "1ns/1ps"
  },

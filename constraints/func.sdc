@@ -12,13 +12,21 @@ set dmd_period  1017.25
 
 create_clock -name clk_core -period $core_period [get_ports clk_core]
 
-# clk_cfg is defined on the output of the buffer behind the divider register, because the tree builder cannot
-# start a generated clock at a register's own output. The pin is found by query, since synthesis flattens the name.
-set divider_pins [get_pins -hierarchical -quiet *u_div_buf/Y]
-if {[llength $divider_pins] != 1} {
-  error "func.sdc: expected one divider buffer output *u_div_buf/Y, found [llength $divider_pins]"
+# clk_cfg is generated on the output of the clock gate on the core root. The gate passes the first half of every
+# other clk_core cycle, so clk_cfg rises with every other rising clk_core edge and falls with the falling edge after
+# it: edges 1, 2 and 5 of clk_core, a quarter of its period high. The pin is found by query, since synthesis
+# flattens the name.
+set gate_pins [get_pins -hierarchical -quiet *u_gate_cfg*/GCLK]
+if {[llength $gate_pins] != 1} {
+  error "func.sdc: expected one clk_cfg gate output *u_gate_cfg*/GCLK, found [llength $gate_pins]"
 }
-create_generated_clock -name clk_cfg -source [get_ports clk_core] -divide_by 2 $divider_pins
+create_generated_clock -name clk_cfg -source [get_ports clk_core] -edges {1 2 5} $gate_pins
+
+# The timer also passes clk_core itself through the gate, which would clock the clk_cfg registers on clk_core as
+# well and time their paths at its period. clk_core is stopped at the loads of the gate's output, so that they
+# take clk_cfg alone, as the hardware does.
+set gate_loads [get_pins -of_objects [get_nets -of_objects $gate_pins] -filter "direction==input"]
+set_sense -type clock -stop_propagation -clocks [get_clocks clk_core] $gate_loads
 
 create_clock -name clk_rx  -period $rx_period  [get_ports clk_rx]
 create_clock -name clk_dmd -period $dmd_period [get_ports clk_dmd]

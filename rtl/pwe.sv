@@ -77,6 +77,7 @@ module pwe
   logic [6:0] event_strobe;
   logic [6:0] event_level;
   logic       core_isolate;
+  logic       core_ready;
   logic       cfg_isolate;
 
   pwe_clkctl u_clkctl (
@@ -106,6 +107,7 @@ module pwe
     .rst_rx_sync_n     (rst_rx_sync_n),
     .rst_dmd_sync_n    (rst_dmd_sync_n),
     .core_isolate      (core_isolate),
+    .core_ready        (core_ready),
     .cfg_isolate       (cfg_isolate),
     .cfg_phase         (cfg_phase)
   );
@@ -413,6 +415,7 @@ module pwe
     .count         (handoff_count),
     .clk_dmd       (clk_dmd_tree),
     .rst_dmd_n     (rst_dmd_sync_n),
+    .core_ready    (core_ready),
     .scan_mode     (scan_mode),
     .ho_data       (ho_data),
     .ho_valid      (ho_valid),

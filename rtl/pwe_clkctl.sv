@@ -41,6 +41,7 @@ module pwe_clkctl
 
   // isolation of the clk_core and clk_cfg crossings
   output logic       core_isolate,
+  output logic       core_ready,
   output logic       cfg_isolate,
 
   output logic       cfg_phase
@@ -51,20 +52,12 @@ module pwe_clkctl
   // -------------------------------------------------------------------------
 
   logic clk_core_root;
-  logic clk_divided;
 
   pwe_clock_mux u_mux_core (
     .clk0    (clk_core),
     .clk1    (clk_scan),
     .select  (scan_mode),
     .clk_out (clk_core_root)
-  );
-
-  pwe_clock_mux u_mux_cfg (
-    .clk0    (clk_divided),
-    .clk1    (clk_scan),
-    .select  (scan_mode),
-    .clk_out (clk_cfg)
   );
 
   pwe_clock_mux u_mux_rx (
@@ -114,12 +107,21 @@ module pwe_clkctl
   // -------------------------------------------------------------------------
 
   // The request is synchronized before it acts. The clk_cfg side isolates
-  // the core from the synchronized request on, and the core logic is reset
-  // one cycle later, because a path through a reset pin is not timed.
-  logic core_request_synced;
-  logic core_request_n;
-  logic core_lead_n;
-  logic core_ready;
+  // the core from the synchronized request on. core_ready falls one cycle
+  // later and isolates the clk_dmd side of the hand-off through a
+  // synchronizer there, which takes up to three clk_dmd cycles (3.05 ns).
+  // The core logic is reset CORE_DELAY cycles after core_ready falls
+  // (4.26 ns), so that no clk_dmd flip-flop takes a word while the reset
+  // clears the hand-off pointers. core_ready stays low while the request is
+  // still in the delay line, so that a reset pulse shorter than the line
+  // keeps both isolations until its release. A path through a reset pin is
+  // not timed.
+  localparam int CORE_DELAY = 6;
+
+  logic                  core_request_synced;
+  logic                  core_request_n;
+  logic [CORE_DELAY-1:0] core_delay_n;
+  logic                  core_lead_n;
 
   pwe_sync u_rst_core_request (
     .clk   (clk_aon),
@@ -131,8 +133,9 @@ module pwe_clkctl
   assign core_request_n = core_request_synced | scan_mode;
 
   always_ff @(posedge clk_aon) begin
-    core_lead_n <= core_request_n;
-    core_ready  <= core_request_n & rst_core_sync_n;
+    core_delay_n <= {core_delay_n[CORE_DELAY-2:0], core_request_n};
+    core_lead_n  <= core_delay_n[CORE_DELAY-1];
+    core_ready   <= core_request_n & (&core_delay_n) & core_lead_n & rst_core_sync_n;
   end
 
   pwe_reset_sync u_rst_core (
@@ -216,27 +219,39 @@ module pwe_clkctl
   );
 
   // -------------------------------------------------------------------------
-  // Divide by two
+  // clk_cfg: every other clk_core cycle
   // -------------------------------------------------------------------------
 
-  // The divider stops and starts through its data input, never through a
-  // reset, so clk_cfg has no shortened pulse.
+  // A clock gate on the core root passes the first half of every other core
+  // cycle, so clk_cfg rises with every other rising clk_core edge and is
+  // high for a quarter of its period. In shift mode the test enable opens
+  // the gate and clk_cfg is clk_scan. The gate's output is low whenever its
+  // clock is, so with every clock port low no change of scan_mode can move
+  // clk_cfg. Generated clock clk_cfg is defined on the gate's output.
+  //
+  // The enable is the next state of a divide-by-two register with no reset,
+  // which stops and starts only through its data input. An enable with an
+  // asynchronous clear could change inside the gate's latch window and
+  // shorten a clk_cfg pulse.
   logic cfg_divider;
+  logic cfg_enable;
+
+  assign cfg_enable = cfg_lead_n & ~cfg_divider;
 
   always_ff @(posedge clk_aon) begin
-    cfg_divider <= cfg_lead_n & ~cfg_divider;
+    cfg_divider <= cfg_enable;
   end
 
-  // generated clock clk_cfg is defined on this buffer's output
-  BUFx2_ASAP7_75t_R u_div_buf (
-    .A (cfg_divider),
-    .Y (clk_divided)
+  pwe_clock_gate u_gate_cfg (
+    .clk         (clk_core_root),
+    .enable      (cfg_enable),
+    .test_enable (scan_mode),
+    .gclk        (clk_cfg)
   );
 
-  // The divider is clocked early as the source of clk_cfg, so the port
-  // takes the phase from a flip-flop on an ordinary leaf of the tree. It
-  // runs one cycle ahead of the divider, high in the cycle that ends on a
-  // rising clk_cfg edge, and drives cfg_phase alone for the port budget.
+  // cfg_phase comes from a flip-flop on an ordinary leaf of the tree. It is
+  // high in the core cycle that ends on a rising clk_cfg edge, as is the
+  // gate's enable, and falls at once when rst_cfg_n falls.
   logic phase_flag;
 
   always_ff @(posedge clk_aon or negedge phase_release_n) begin

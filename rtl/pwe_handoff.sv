@@ -29,6 +29,7 @@ module pwe_handoff
   // demodulator side
   input  logic               clk_dmd,
   input  logic               rst_dmd_n,
+  input  logic               core_ready,
   input  logic               scan_mode,
   output logic [127:0]       ho_data,
   output logic               ho_valid,
@@ -321,9 +322,22 @@ module pwe_handoff
   // FIFO read side and link (clk_dmd)
   // -------------------------------------------------------------------------
 
-  // A core reset clears the read pointers at once, so that a write pointer
-  // returning to zero never looks like new words; its release is
-  // synchronized to clk_dmd.
+  // core_ready falls CORE_DELAY clk_core cycles before a core reset acts
+  // (clock controller). Its synchronizer stops every load of the output
+  // register within three clk_dmd cycles, before the reset reaches the read
+  // pointers, so that their unequal clearing never loads a word.
+  logic core_ready_dmd;
+
+  pwe_sync u_core_ready_sync (
+    .clk   (clk_dmd),
+    .rst_n (rst_dmd_n),
+    .d     (core_ready),
+    .q     (core_ready_dmd)
+  );
+
+  // The core reset then clears the read pointers at once, so that a write
+  // pointer returning to zero never looks like new words, also with
+  // clk_dmd stopped; its release is synchronized to clk_dmd.
   logic core_rst_dmd_n;
 
   pwe_reset_sync u_core_reset_sync (
@@ -346,7 +360,7 @@ module pwe_handoff
 
   assign take       = ho_valid && ho_ready;
   assign fifo_ready = dmd_alive && from_gray(write_gray_dmd) != fetch_ptr;
-  assign load       = fifo_ready && (!ho_valid || ho_ready);
+  assign load       = fifo_ready && core_ready_dmd && (!ho_valid || ho_ready);
   assign realign    = settle == SETTLE_LAST - 3'd2;
 
   // after its own reset the clk_dmd side skips every word already written

@@ -108,6 +108,11 @@ module pwe_tb;
   int    rx_ps          = 0;
   int    core_reset_lag = 0;
 
+  // window and results of the read pointer skew of pwe_tb_skew
+  bit    skew_window     = 1'b0;
+  int    skew_injections = 0;
+  int    skew_held       = 0;
+
   logic clk_core  = 1'b0;
   logic clk_dmd   = 1'b0;
   logic clk_rx    = 1'b0;
@@ -383,6 +388,7 @@ module pwe_tb;
             fail("clk_cfg output moved on a clk_core edge that is not a clk_cfg edge");
           cfg_restart++;
           s = now;
+          record_edge(now.irq);
           edge_checks();
         end else begin
           middle = now;
@@ -394,9 +400,51 @@ module pwe_tb;
     end
   end
 
-  always @(posedge clk_core)
+  // Every clk_core edge is numbered, and so is every clk_cfg edge. For the
+  // last 1,024 clk_cfg edges the bench keeps the clk_core edge number and
+  // the cfg_irq level that the edge samples.
+  localparam int HISTORY = 1024;
+
+  int unsigned core_edges      = 0;
+  realtime     core_edge_time  = 0.0;
+  int unsigned edge_core [HISTORY];
+  logic        edge_irq  [HISTORY];
+
+  // clk_rx edge that took the last rx_last word
+  realtime     rx_last_time    = 0.0;
+  int unsigned rx_last_core    = 0;
+  bit          rx_last_clash   = 1'b0;
+
+  always @(posedge clk_core) begin
+    core_edges++;
+    core_edge_time = $realtime;
+    if (rx_last_time == $realtime)
+      rx_last_clash = 1'b1;
     if (phase_q && !scan_mode)
       cfg_cycle++;
+  end
+
+  function automatic void record_edge(logic irq);
+    edge_core[(cfg_cycle + 1) % HISTORY] = core_edges + 1;
+    edge_irq[(cfg_cycle + 1) % HISTORY]  = irq;
+  endfunction
+
+  // first clk_cfg edge after clk_core edge core_edge, which has passed
+  function automatic int unsigned cfg_edge_after(int unsigned core_edge);
+    int unsigned edge_number = cfg_cycle;
+    while (edge_number > 1 && cfg_cycle - edge_number < HISTORY - 1 &&
+           edge_core[(edge_number - 1) % HISTORY] > core_edge)
+      edge_number--;
+    return edge_number;
+  endfunction
+
+  // first clk_cfg edge after edge_number that samples cfg_irq high, or 0
+  function automatic int unsigned irq_high_after(int unsigned edge_number);
+    for (int unsigned n = edge_number + 1; n <= cfg_cycle; n++)
+      if (edge_irq[n % HISTORY] === 1'b1)
+        return n;
+    return 0;
+  endfunction
 
   // =========================================================================
   // AXI4-Lite master on clk_cfg edges
@@ -581,9 +629,9 @@ module pwe_tb;
       return SEES_CORE;
     if (rst_core_n === 1'b0)
       return (edge_number - core_fall_edge <= 2) ? SEES_EITHER : SEES_ISOLATION;
-    if (edge_number - core_rise_edge <= 2)
+    if (edge_number - core_rise_edge <= 5)
       return SEES_ISOLATION;
-    if (edge_number - core_rise_edge <= 4)
+    if (edge_number - core_rise_edge <= 7)
       return SEES_EITHER;
     return SEES_CORE;
   endfunction
@@ -833,7 +881,6 @@ module pwe_tb;
   bit       noise_between = 1'b0;
   bit       rx_mark      = 1'b0;
   int       rx_bursts    = 0;
-  realtime  rx_last_time = 0.0;
 
   function automatic logic [127:0] random_word();
     return {$urandom, $urandom, $urandom, $urandom};
@@ -858,9 +905,13 @@ module pwe_tb;
     rx_quiet = rx_valid ? 0 : rx_quiet + 1;
   end
 
+  // The clk_core edge before the clk_rx edge that takes rx_last is noted.
+  // An edge at the same time leaves the crossing's first edge unknown.
   always @(posedge clk_rx) begin
     if (rx_mark) begin
-      rx_last_time = $realtime;
+      rx_last_time  = $realtime;
+      rx_last_core  = core_edges;
+      rx_last_clash = core_edge_time == $realtime;
       rx_bursts++;
     end
   end
@@ -1467,19 +1518,31 @@ module pwe_tb;
   // Event clear against event set
   // =========================================================================
 
-  // A refused arm sets its event a fixed number of clk_cfg edges after the
-  // write. Reads find that edge, then a clear is placed on each edge around
-  // it. The arm is refused as busy or, with CELL at 1008, as a bad
-  // configuration.
+  // A refused arm sets its event on clk_cfg edge 2 after the handshake of
+  // the write, so a read of EVENT shows it from edge 3 on and a clear on
+  // edge 2 or earlier leaves it set. cfg_irq rises on edge 2 and is
+  // sampled high from edge 3 on.
+  localparam int ARM_EVENT_EDGE = 2;
+
+  task automatic check_arm_irq(int unsigned arm_edge, string name);
+    int unsigned rise;
+    rise = irq_high_after(arm_edge);
+    if (rise != arm_edge + ARM_EVENT_EDGE + 1)
+      fail($sformatf("cfg_irq for %s first sampled high on clk_cfg edge %0d after the arm, expected %0d", name,
+                     int'(rise) - int'(arm_edge), ARM_EVENT_EDGE + 1));
+  endtask
+
+  // The arm is refused as busy or, with CELL at 1008, as a bad
+  // configuration. Reads are placed on each edge after the arm, then a
+  // clear.
   task automatic check_set_wins(logic [31:0] bit_mask, string name);
-    int          latency = -1;
     int          offset;
-    bit          seen = 1'b0;
     bit          reached = 1'b0;
     logic [31:0] data;
     logic [1:0]  resp;
 
-    for (int k = 1; k <= 16; k++) begin
+    write_irq_enable(bit_mask);
+    for (int k = 1; k <= 8; k++) begin
       clear_events();
       cfg_step();
       present_write(REG_CTRL, 32'h1, 4'hF);
@@ -1491,17 +1554,11 @@ module pwe_tb;
       wait_read(REG_EVENT, data, resp);
       wait_responses();
       offset = int'(ar_cycle - aw_cycle);
-      if ((data & bit_mask) == 0 && offset > latency)
-        latency = offset;
-      if ((data & bit_mask) != 0)
-        seen = 1'b1;
+      if (((data & bit_mask) != 0) !== (offset > ARM_EVENT_EDGE))
+        fail($sformatf("%s is %b in a read on clk_cfg edge %0d after the arm", name, (data & bit_mask) != 0,
+                       offset));
+      check_arm_irq(aw_cycle, name);
     end
-    if (!seen) begin
-      fail($sformatf("%s not seen within 16 clk_cfg edges of a refused arm", name));
-      return;
-    end
-    if (latency < 0)
-      latency = 0;
 
     for (int k = 1; k <= 10; k++) begin
       int unsigned arm_cycle;
@@ -1521,62 +1578,145 @@ module pwe_tb;
         fail("event clear not OKAY");
       offset = int'(aw_cycle - arm_cycle);
       cfg_wait(4);
+      check_arm_irq(arm_cycle, name);
       read_reg(REG_EVENT, data);
-      if (offset == latency)
+      if (offset == ARM_EVENT_EDGE)
         reached = 1'b1;
-      if (((data & bit_mask) != 0) !== (offset <= latency))
-        fail($sformatf("%s is %b after a clear %0d edges after the arm (set on edge %0d)", name,
-                       (data & bit_mask) != 0, offset, latency));
+      if (((data & bit_mask) != 0) !== (offset <= ARM_EVENT_EDGE))
+        fail($sformatf("%s is %b after a clear on clk_cfg edge %0d after the arm", name, (data & bit_mask) != 0,
+                       offset));
     end
-    if (reached)
-      note($sformatf("clear and set of %s met on clk_cfg edge %0d after the arm", name, latency));
-    else
-      note($sformatf("%s is set on clk_cfg edge %0d after the arm, where no clear can meet it", name, latency));
+    if (!reached)
+      fail($sformatf("no clear of %s met clk_cfg edge %0d after the arm", name, ARM_EVENT_EDGE));
   endtask
 
-  // EARLY_LAST comes from the core. A clear with a read in the same cycle
-  // is moved over its arrival: a read of zero followed by a lost event
-  // means the clear won.
-  task automatic check_clear_against_core_event();
+  // An accepted arm shows in STATUS from a read on clk_cfg edge 2 after the
+  // write, and each arm is ended by one word with rx_last.
+  task automatic check_arm_status_edge();
+    logic [31:0] data;
+    logic [31:0] events;
+    logic [1:0]  resp;
+    logic [1:0]  rresp;
+    for (int d = 0; d <= 3; d++) begin
+      clear_events();
+      rx_noise = 1'b0;
+      cfg_step();
+      present_write(REG_CTRL, 32'h1, 4'hF);
+      fork
+        begin
+          wait_write_accept("arm");
+          idle_write_channel();
+          wait_write_response("arm", resp);
+        end
+        begin
+          if (d > 0)
+            cfg_wait(d);
+          present_read(REG_STATUS);
+          wait_read(REG_STATUS, data, rresp);
+        end
+      join
+      if (resp !== OKAY || ar_cycle - aw_cycle != d)
+        fail($sformatf("arm answered %0d, STATUS read on clk_cfg edge %0d after it, expected %0d", resp,
+                       int'(ar_cycle) - int'(aw_cycle), d));
+      else if (data[0] !== (d >= 2))
+        fail($sformatf("ARMED is %b in a read on clk_cfg edge %0d after the arm", data[0], d));
+      wait_status(ST_ARMED, ST_ARMED, "ARMED after an arm");
+      queue_burst(0, 0, 1);
+      wait_rx_drained();
+      wait_event(EV_EARLY_LAST, events, "EARLY_LAST");
+    end
+    clear_events();
+  endtask
+
+  // cfg_irq follows a write of IRQ_EN on the write's own clk_cfg edge, so
+  // the edge after it samples the new level.
+  task automatic check_irq_enable_edge(logic [31:0] value);
+    logic [31:0] events;
+    read_reg(REG_EVENT, events);
+    write_irq_enable(value);
+    if (edge_irq[(aw_cycle + 1) % HISTORY] !== |(events & value))
+      fail($sformatf("cfg_irq %b on the clk_cfg edge after IRQ_EN %h was written with EVENT %h",
+                     edge_irq[(aw_cycle + 1) % HISTORY], value, events));
+  endtask
+
+  // EARLY_LAST comes from the core, which takes rx_last on clk_core edge N,
+  // the second or third after the clk_rx edge, and drops ARMED on edge N+1.
+  // EVENT and cfg_irq take the event on E, the first clk_cfg edge after N.
+  // A clear of EVENT, together with a read of it, or a read of STATUS alone
+  // is moved over that time. The cfg_irq rise gives E, and one of the two
+  // values of N must explain it and the read and the clear.
+  task automatic check_core_event_edges();
+    int          on_grid [2] = '{0, 0};
+    int unsigned start;
+    int unsigned event_edge;
+    int unsigned rise;
     logic [31:0] first;
     logic [31:0] final_events;
     logic [1:0]  resp;
     logic [1:0]  rresp;
-    int          early = 0;
-    int          late = 0;
-    bit          same_edge;
-    for (int k = 0; k < 16; k++) begin
+    bit          status_read;
+    bit          explained;
+    int unsigned read_edge;
+    int unsigned clear_edge;
+
+    write_irq_enable(EV_EARLY_LAST);
+    for (int k = 0; k < 32; k++) begin
+      status_read = k >= 16;
       clear_events();
       arm_expect_armed();
       @(negedge clk_rx);
       cfg_step();
+      start = cfg_cycle;
       queue_burst(0, 0, 1);
-      cfg_wait(k);
-      present_write(REG_EVENT, EV_EARLY_LAST, 4'hF);
-      present_read(REG_EVENT);
+      cfg_wait(k % 16);
+      if (!status_read)
+        present_write(REG_EVENT, EV_EARLY_LAST, 4'hF);
+      present_read(status_read ? REG_STATUS : REG_EVENT);
       fork
         begin
-          wait_write_accept("clear of EARLY_LAST");
-          idle_write_channel();
-          wait_write_response("clear of EARLY_LAST", resp);
+          if (!status_read) begin
+            wait_write_accept("clear of EARLY_LAST");
+            idle_write_channel();
+            wait_write_response("clear of EARLY_LAST", resp);
+          end
         end
-        wait_read(REG_EVENT, first, rresp);
+        wait_read(status_read ? REG_STATUS : REG_EVENT, first, rresp);
       join
-      same_edge = aw_cycle == ar_cycle;
+      read_edge = ar_cycle;
+      clear_edge = aw_cycle;
+      if (!status_read && clear_edge != read_edge)
+        fail("clear and read of EVENT accepted on different edges");
       cfg_wait(30);
       read_reg(REG_EVENT, final_events);
-      if (!same_edge) begin
-        note("clear and read of EVENT accepted on different edges");
-      end else if (!first[2] && !final_events[2]) begin
-        fail($sformatf("EARLY_LAST lost to a clear %0d clk_cfg edges after the last sample", k));
-      end else if (first[2]) begin
-        late++;
-      end else begin
-        early++;
+      if (rx_last_clash) begin
+        note("clk_rx edge of rx_last on a clk_core edge, EARLY_LAST edge not checked");
+        continue;
       end
+
+      rise = irq_high_after(start);
+      explained = 1'b0;
+      for (int unsigned core_edge = rx_last_core + 2; core_edge <= rx_last_core + 3; core_edge++) begin
+        event_edge = cfg_edge_after(core_edge);
+        if (rise != event_edge + 1)
+          continue;
+        if (status_read && first[0] !== (edge_core[read_edge % HISTORY] <= core_edge + 1))
+          continue;
+        if (!status_read && (first[2] !== (read_edge > event_edge) || final_events[2] !== (clear_edge <= event_edge)))
+          continue;
+        explained = 1'b1;
+      end
+      if (!explained)
+        fail($sformatf({"EARLY_LAST: cfg_irq sampled high from clk_cfg edge %0d, expected %0d or %0d; %s read on ",
+                        "edge %0d gave %h, EVENT %h after a clear on edge %0d"}, int'(rise) - int'(start),
+                       int'(cfg_edge_after(rx_last_core + 2) - start) + 1,
+                       int'(cfg_edge_after(rx_last_core + 3) - start) + 1, status_read ? "STATUS" : "EVENT",
+                       int'(read_edge - start), first, final_events, status_read ? -1 : int'(clear_edge - start)));
+      on_grid[edge_core[cfg_edge_after(rx_last_core + 1) % HISTORY] == rx_last_core + 2]++;
     end
-    if (early == 0 || late == 0)
-      note($sformatf("clears swept %0d before and %0d after EARLY_LAST", early, late));
+    note($sformatf("EARLY_LAST swept with the second clk_core edge after clk_rx on a clk_cfg edge %0d times, off it %0d",
+                   on_grid[1], on_grid[0]));
+    if (on_grid[0] == 0 || on_grid[1] == 0)
+      fail("EARLY_LAST sweep did not meet both phases of the clk_cfg grid");
     clear_events();
   endtask
 
@@ -1802,7 +1942,7 @@ module pwe_tb;
     arm(resp);
     wait_event(EV_ARM_BUSY, events, "ARM_BUSY");
     for (int b = 0; b < 7; b++) begin
-      write_irq_enable(32'(1 << b));
+      check_irq_enable_edge(32'(1 << b));
       check_irq($sformatf("enable bit %0d", b));
     end
     check_set_wins(EV_ARM_BUSY, "ARM_BUSY");
@@ -1811,7 +1951,8 @@ module pwe_tb;
     wait_rx_drained();
     wait_event(EV_EARLY_LAST, events, "EARLY_LAST");
     check_irq("EARLY_LAST");
-    check_clear_against_core_event();
+    check_arm_status_edge();
+    check_core_event_edges();
     write_reg(REG_CELL, 32'd1008);
     check_set_wins(EV_BAD_CONFIG, "BAD_CONFIG");
     write_reg(REG_EVENT, EV_ALL);
@@ -1888,14 +2029,14 @@ module pwe_tb;
     u_link.ready_mode = 0;
   endtask
 
-  task automatic run_resets();
-    logic [31:0] events;
+  // Power-on and one whole message, which leaves the hand-off read pointers
+  // at 613 mod 16 = 5, then a core reset in pass 1 and the next occasion.
+  // skew opens the window of pwe_tb_skew around this reset.
+  task automatic core_reset_in_pass1(bit skew);
     logic [31:0] previous;
     logic [31:0] data;
     logic [1:0]  resp;
     logic [1:0]  rresp;
-    int          taken;
-    int          cuts;
 
     power_on(23);
     wait_core_ready();
@@ -1913,6 +2054,7 @@ module pwe_tb;
     repeat (core_reset_lag)
       @(posedge clk_core);
     core_edge();
+    skew_window = skew;
     rst_core_n = 1'b0;
     cfg_wait(6);
     expect_reg(REG_STATUS, ST_CORE_RESET, "STATUS in a core reset");
@@ -1928,6 +2070,7 @@ module pwe_tb;
     res_known = 1'b0;
     cfg_step();
     rst_core_n = 1'b1;
+    skew_window = 1'b0;
     u_link.occasion = FIRST_OCCASION;
     present_write(REG_CTRL, 32'h1, 4'hF);
     present_read(REG_STATUS);
@@ -1944,6 +2087,17 @@ module pwe_tb;
     wait_core_ready();
     expect_reg(REG_STATUS, 32'h0, "STATUS after a core reset");
     occasion("nominal", 0, 0);
+  endtask
+
+  task automatic run_resets();
+    logic [31:0] events;
+    logic [31:0] data;
+    logic [1:0]  resp;
+    logic [1:0]  rresp;
+    int          taken;
+    int          cuts;
+
+    core_reset_in_pass1(1'b0);
 
     // core reset during hand-off, with a word held on the link
     u_link.ready_mode = 1;
@@ -2068,6 +2222,18 @@ module pwe_tb;
       fail($sformatf("%0d messages cut by two demodulator resets", u_link.cuts - cuts));
   endtask
 
+  // The netlist's hand-off fault of release 1.0 in the RTL. pwe_tb_skew, a
+  // second top in RTL runs only, holds the read pointer while the core reset
+  // clears the rest of the clk_dmd side of the FIFO. Without it this run is
+  // the first part of resets.
+  task automatic run_reset_crossing();
+    core_reset_in_pass1(1'b1);
+    if (skew_injections == 0)
+      note("no read pointer skew injected (pwe_tb_skew not loaded)");
+    else if (skew_held == 0)
+      fail("the read pointer stood at zero when the core reset reached it, so its skew showed nothing");
+  endtask
+
   task automatic run_power_on();
     real         saved_period;
     logic [31:0] events;
@@ -2156,8 +2322,9 @@ module pwe_tb;
   // edge hold, in a cycle with cfg_phase equal to rise_phase. The first
   // access (an arm and a STATUS read) is presented two clk_cfg edges ahead,
   // so that it completes on clk_cfg edge 1 after the rise. Further arms
-  // follow until the core takes one, back to back with the first access or
-  // after its response, so that they meet clk_cfg edge 3 or 4 after the rise.
+  // follow every three clk_cfg edges until the core takes one, back to back
+  // with the first access (edges 3, 6 and 9 after the rise) or after its
+  // response (edges 4 and 7), so that both edges 6 and 7 are met.
   task automatic core_reset_case(bit fall_phase, bit rise_phase, bit replay, int hold, bit back_to_back);
     string       what;
     string       edges;
@@ -2462,6 +2629,7 @@ module pwe_tb;
       "resets":       run_resets();
       "power_on":     run_power_on();
       "reset_isolation": run_reset_isolation();
+      "reset_crossing":  run_reset_crossing();
       default:        fatal({"unknown test ", test});
     endcase
     cfg_wait(10);

@@ -28,6 +28,7 @@ module pwe_handoff_tb;
   logic [15:0]        count;
   logic               clk_dmd = 1'b0;
   logic               rst_dmd_n = 1'b0;
+  logic               core_ready = 1'b1;
   logic               scan_mode = 1'b0;
   logic [127:0]       ho_data;
   logic               ho_valid;
@@ -218,6 +219,22 @@ module pwe_handoff_tb;
     end
   end
 
+  // The clk_dmd side takes the isolation through a synchronizer and loads
+  // no word from the third rising clk_dmd edge after core_ready falls.
+  int isolated_edges = 0;
+
+  always @(posedge clk_dmd) begin
+    if (core_ready) begin
+      isolated_edges = 0;
+    end else begin
+      isolated_edges++;
+      if (isolated_edges >= 3 && rst_dmd_n && u_dut.load === 1'b1) begin
+        $display("ERROR word loaded on clk_dmd edge %0d after core_ready fell", isolated_edges);
+        errors++;
+      end
+    end
+  end
+
   // ------------------------------------------------------------------------
   // Core side: done strobe, busy and count
   // ------------------------------------------------------------------------
@@ -315,7 +332,11 @@ module pwe_handoff_tb;
     expected_occasion++;
   endtask
 
-  // a core reset in mid-message; the presented word stays, nothing follows
+  // A core reset in mid-message, with core_ready and the reset in the order
+  // of the clock controller: core_ready falls six core cycles ahead of the
+  // reset and rises one cycle after its release. The presented word stays,
+  // nothing follows. With ready_during the link keeps taking words into the
+  // isolation.
   task automatic core_reset_in_message(input logic ready_during, input int after_words);
     int           complete;
     logic         was_valid;
@@ -325,9 +346,12 @@ module pwe_handoff_tb;
     start_message();
     wait_words(after_words);
     @(negedge clk_dmd);
-    ready_hold = 1'b1;
+    ready_hold = !ready_during;
     @(negedge clk_dmd);
     #(211);
+    core_ready = 1'b0;
+    repeat (6) @(negedge clk);
+    ready_hold = 1'b1;
     rst_n = 1'b0;
     @(posedge clk_dmd);
     was_valid = ho_valid;
@@ -343,6 +367,8 @@ module pwe_handoff_tb;
     end
     @(negedge clk);
     rst_n = 1'b1;
+    @(negedge clk);
+    core_ready = 1'b1;
     ready_hold = 1'b0;
     repeat (40) @(negedge clk_dmd);
     if (ho_valid) begin
@@ -437,9 +463,17 @@ module pwe_handoff_tb;
 
     // start in the first core cycle after a core reset
     @(negedge clk);
+    core_ready = 1'b0;
+    repeat (6) @(negedge clk);
     rst_n = 1'b0;
     @(negedge clk);
     rst_n = 1'b1;
+    fork
+      begin
+        @(negedge clk);
+        core_ready = 1'b1;
+      end
+    join_none
     expected_occasion = 1;
     clean_message(100, cycles);
 
