@@ -209,14 +209,15 @@ module pwe
   );
 
   pwe_ring u_ring (
-    .clk     (clk_ring),
-    .rst_n   (rst_core_sync_n),
-    .wr_en   (ring_wr_en),
-    .wr_slot (ring_wr_slot),
-    .wr_data (ring_wr_data),
-    .rd_en   (ring_rd_en),
-    .rd_slot (ring_rd_slot),
-    .rd_data (ring_rd_data)
+    .clk       (clk_ring),
+    .rst_n     (rst_core_sync_n),
+    .scan_mode (scan_mode),
+    .wr_en     (ring_wr_en),
+    .wr_slot   (ring_wr_slot),
+    .wr_data   (ring_wr_data),
+    .rd_en     (ring_rd_en),
+    .rd_slot   (ring_rd_slot),
+    .rd_data   (ring_rd_data)
   );
 
   // -------------------------------------------------------------------------

@@ -7,6 +7,7 @@ module pwe_ring
 (
   input  logic              clk,
   input  logic              rst_n,
+  input  logic              scan_mode,
 
   input  logic              wr_en,
   input  logic [SLOT_W-1:0] wr_slot,
@@ -44,18 +45,30 @@ module pwe_ring
 
   logic [MACROS-1:0][127:0] macro_rdata;
 
+  // Each macro is clocked only in the cycles that read or write it, so that
+  // a capture, which writes one macro per sample, does not clock the other
+  // seventeen. The gate opens on its enable, which is the macro's own chip
+  // enable, and on scan_mode.
   for (genvar m = 0; m < MACROS; m++) begin : g_macro
     logic write_hit;
     logic read_hit;
+    logic macro_clk;
 
     assign write_hit = wr_en & (wr_macro == INDEX_W'(m));
     assign read_hit  = rd_en & read_select[m];
+
+    pwe_clock_gate u_gate (
+      .clk         (clk),
+      .enable      (write_hit | read_hit),
+      .test_enable (scan_mode),
+      .gclk        (macro_clk)
+    );
 
     pwe_sram_sp #(
       .WORDS (256),
       .BITS  (128)
     ) u_sram (
-      .clk   (clk),
+      .clk   (macro_clk),
       .ce    (write_hit | read_hit),
       .we    (write_hit),
       .addr  (address),
