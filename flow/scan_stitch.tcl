@@ -103,9 +103,9 @@ proc drop_dead_net {block net} {
 # ---------------------------------------------------------------------------
 
 # A flop belongs to the tree whose root mux its clock pin reaches through buffers, inverters and clock gates.
+# The clk_cfg registers hang on the cfg gate below the core mux and share the core tree in shift mode.
 set roots [dict create \
   u_clkctl.u_mux_core.u_cell core \
-  u_clkctl.u_mux_cfg.u_cell  cfg \
   u_clkctl.u_mux_rx.u_cell   rx \
   u_clkctl.u_mux_dmd.u_cell  dmd]
 
@@ -147,6 +147,11 @@ proc clock_root {net roots} {
 # Scan elements
 # ---------------------------------------------------------------------------
 
+# Stages of the synchronizer and reset synchronizer wrappers stay off the chains.
+proc is_synchronizer {name} {
+  return [expr {[string match *sync_stage* $name] || [string match *release_stage* $name]}]
+}
+
 # Two kinds come from the swap after the floorplan: scan flops with SI and SE, and flops with an asynchronous
 # set or reset whose D is fed by an AO22 named after them (B1 is the scan input, B2 the enable).
 set elements   {}
@@ -171,15 +176,15 @@ foreach inst [$block getInsts] {
       error "scan_stitch: ${name}_scan_mux does not feed D of $name"
     }
   } else {
-    if {[string match *sync_stage* $name] || [string match *u_rst_* $name] || [string match *cfg_divider* $name]} {
+    if {[is_synchronizer $name]} {
       incr synchronizers
     } else {
       lappend unscanned $name
     }
     continue
   }
-  if {[string match *sync_stage* $name] || [string match *u_rst_* $name] || [string match *cfg_divider* $name]} {
-    error "scan_stitch: synchronizer or divider flop $name has a scan input"
+  if {[is_synchronizer $name]} {
+    error "scan_stitch: synchronizer flop $name has a scan input"
   }
 
   set output [$inst findITerm QN]

@@ -3,9 +3,9 @@
 # ===========================================================================
 
 # Plain flops become the kit's scan twin (DFFHQN to SDFH, DFFLQN to SDFL). The kit has no scan flop with an
-# asynchronous set or reset, so such a flop keeps its cell and gets a mux in front of D. Synchronizer stages
-# and reset synchronizers are left alone, since no chain may pass through them. Until the chains are stitched,
-# each scan input reads the flop's own output.
+# asynchronous set or reset, so such a flop keeps its cell and gets a mux in front of D. The stages of the
+# synchronizer and reset synchronizer wrappers are left alone, since no chain may pass through them. Until the
+# chains are stitched, each scan input reads the flop's own output.
 
 set db    [ord::get_db]
 set block [ord::get_db_block]
@@ -51,9 +51,7 @@ foreach inst $flops {
   set name   [$inst getName]
   set master [[$inst getMaster] getName]
 
-  # Synchronizers stay plain flops, and so does the clock divider, whose output is the source of clk_cfg.
-  if {[string match *sync_stage1* $name] || [string match *sync_stage2* $name] || [string match *u_rst_* $name]
-      || [string match *cfg_divider* $name]} {
+  if {[string match *sync_stage* $name] || [string match *release_stage* $name]} {
     incr skipped
     continue
   }

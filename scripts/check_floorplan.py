@@ -29,7 +29,7 @@ PIN_SIDES = [
 ]
 
 PLAIN_FLOP = re.compile(r"^DFF(H|L)QNx\d_")
-SYNCHRONIZER = re.compile(r"sync_stage[12]|u_rst_|cfg_divider")
+SYNCHRONIZER = re.compile(r"sync_stage[12]|release_stage[12]")
 
 
 # ---------------------------------------------------------------------------
@@ -213,7 +213,7 @@ def check(args):
     if top != TOP_ROUTING_LAYER:
         errors.append(f"MAX_ROUTING_LAYER is {top}, the signal routing ends at {TOP_ROUTING_LAYER}")
 
-    # Scan: every flop but the synchronizers and the clk_cfg divider is a scan flop or stands behind a scan mux
+    # Scan: every flop but the synchronizer stages is a scan flop or stands behind a scan mux
     plain = [c["name"] for c in cells if PLAIN_FLOP.match(c["master"]) and not SYNCHRONIZER.search(c["name"])]
     if plain:
         errors.append(f"{len(plain)} flops without scan, such as {plain[0]}")
