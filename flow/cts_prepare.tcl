@@ -13,14 +13,13 @@ set_wire_rc -clock -layer M5
 # Root cells
 # ---------------------------------------------------------------------------
 
-# The scan muxes, the root clock gates and the divider's buffer carry the clock structure and the generated
-# clock, so neither the tree builder nor timing repair may resize, copy or remove them.
+# The scan muxes with their select inverters and the three root clock gates carry the clock structure and the
+# generated clock clk_cfg, so neither the tree builder nor timing repair may resize, copy or remove them.
 set block [ord::get_db_block]
 set root_patterns {
   u_clkctl.u_mux_*.u_cell
   u_clkctl.u_mux_*.u_select_inv
   u_clkctl.u_gate_*.u_cell
-  u_clkctl.u_div_buf
 }
 set root_cells {}
 foreach inst [$block getInsts] {
@@ -30,52 +29,9 @@ foreach inst [$block getInsts] {
     }
   }
 }
-if {[llength $root_cells] != 11} {
-  error "cts_prepare: expected 4 muxes, 4 select inverters, 2 gates and the divider buffer, found $root_cells"
+if {[llength $root_cells] != 9} {
+  error "cts_prepare: expected 3 muxes, 3 select inverters and 3 gates, found $root_cells"
 }
-
-# ---------------------------------------------------------------------------
-# Divider path
-# ---------------------------------------------------------------------------
-
-# clk_cfg starts at the divider flip-flop's clock pin and passes its clock-to-output delay, an inverter, the
-# divider buffer and the mux before its tree begins. The tree builder balances the clk_core branches to
-# clk_cfg, so this path sets the insertion of both clocks. The flip-flop and the inverter are taken to
-# SLVT and the inverter to a size that drives the buffer quickly.
-proc input_driver {inst} {
-  foreach iterm [$inst getITerms] {
-    if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} {
-      return [[$iterm getNet] getFirstOutput]
-    }
-  }
-  return NULL
-}
-
-set db [ord::get_db]
-set stage [input_driver [$block findInst u_clkctl.u_div_buf]]
-set divider_cells {}
-while {$stage ne "NULL"} {
-  set inst [$stage getInst]
-  set master [[$inst getMaster] getName]
-  lappend divider_cells $inst
-  if {[string match DFF* $master]} break
-  if {![string match INV* $master]} {
-    error "cts_prepare: unexpected cell $master between the divider and its buffer"
-  }
-  set stage [input_driver $inst]
-}
-foreach inst $divider_cells {
-  set master [[$inst getMaster] getName]
-  regsub {^INVx[0-9p]+_} $master {INVx3_} sized
-  regsub {_ASAP7_75t_[A-Z]+$} $sized {_ASAP7_75t_SL} sized
-  $inst swapMaster [$db findMaster $sized]
-  puts "cts_prepare: [$inst getName] $master -> $sized"
-  if {[string match INV* $sized]} {
-    lappend root_cells [$inst getName]
-  }
-}
-
-# The divider flip-flop stays free: the tree builder stops on a flip-flop under dont_touch.
 set_dont_touch [get_cells $root_cells]
 puts "cts_prepare: [llength $root_cells] root cells kept"
 
@@ -84,8 +40,25 @@ puts "cts_prepare: [llength $root_cells] root cells kept"
 # ---------------------------------------------------------------------------
 
 # The tree builder would give the memories a tree of their own, which arrives far from the registers' tree.
-# Their clock pins are taken off here and joined to the register tree once it is built (cts_repair.tcl).
+# Their clocks are taken off here and joined to the register tree once it is built (cts_repair.tcl). A memory
+# whose clock net is driven by a clock gate of its own keeps that net: the gate's clock pin is taken off
+# instead, and the gate later takes the place of the memory's buffer.
+proc own_gate {net} {
+  set driver [$net getFirstOutput]
+  if {$driver eq "NULL" || ![string match ICG* [[[$driver getInst] getMaster] getName]]} {
+    return NULL
+  }
+  set loads 0
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal]} {
+      incr loads
+    }
+  }
+  return [expr {$loads == 1 ? [$driver getInst] : "NULL"}]
+}
+
 set ::memory_clock_pins {}
+set gated 0
 foreach inst [$block getInsts] {
   if {![[$inst getMaster] isBlock]} continue
   foreach iterm [$inst getITerms] {
@@ -93,8 +66,29 @@ foreach inst [$block getInsts] {
     if {![string match *clk $pin]} continue
     set net [$iterm getNet]
     if {$net eq "NULL"} continue
-    lappend ::memory_clock_pins [list [$inst getName] $pin [$net getName]]
-    $iterm disconnect
+    set gate [own_gate $net]
+    if {$gate ne "NULL"} {
+      set clock_pin [$gate findITerm CLK]
+      lappend ::memory_clock_pins [list [$gate getName] CLK [[$clock_pin getNet] getName] [$inst getName]/$pin]
+      $clock_pin disconnect
+      incr gated
+    } else {
+      lappend ::memory_clock_pins [list [$inst getName] $pin [$net getName] [$inst getName]/$pin]
+      $iterm disconnect
+    }
   }
 }
-puts "cts_prepare: [llength $::memory_clock_pins] memory clock pins taken off the clock nets"
+puts "cts_prepare: [llength $::memory_clock_pins] memory clocks taken off the clock nets, $gated of them at their gate"
+
+# ---------------------------------------------------------------------------
+# clk_cfg as a gated branch
+# ---------------------------------------------------------------------------
+
+# The tree builder takes the clk_cfg gate for a sink of clk_core, since the generated clock stops clk_core at
+# its output, and clocks it at the leaf level, about 100 ps late. For the tree the generated clock is removed
+# and clk_core passes the gate, so that its registers are balanced like those of the other gated branches.
+# The constraints are read again after the tree (cts_repair.tcl).
+set cfg_loads [get_pins -of_objects [get_nets -of_objects [get_pins u_clkctl.u_gate_cfg.u_cell/GCLK]] \
+                 -filter "direction==input"]
+delete_generated_clock [get_clocks clk_cfg]
+set_sense -type clock -positive -clocks [get_clocks clk_core] $cfg_loads

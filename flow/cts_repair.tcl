@@ -83,16 +83,20 @@ proc distance {inst x y} {
 # With two levels the memory skips one repeater delay of its registers' path, less its own long wire, which
 # is the lead that the clock plan schedules at the slow corner. The buffer stands beside the repeater that
 # it parallels, so that the long wire to the memory hangs on its own output and does not slow the
-# registers' branch.
+# registers' branch. A memory with a clock gate of its own takes the gate in the buffer's place, fed
+# MEMORY_GATE_LEVELS levels above the registers, since the gate is slower than the buffer.
 set leaves_of [dict create]
 set count 0
 set direct 0
+set gates {}
 foreach entry $::memory_clock_pins {
-  lassign $entry inst_name pin_name net_name
+  lassign $entry inst_name pin_name net_name sink
   set inst  [$block findInst $inst_name]
   set iterm [$inst findITerm $pin_name]
   set root  [$block findNet $net_name]
-  lassign [$iterm getAvgXY] found x y
+  set gated [string match ICG* [[$inst getMaster] getName]]
+  lassign [split $sink /] sink_inst sink_pin
+  lassign [[[$block findInst $sink_inst] findITerm $sink_pin] getAvgXY] found x y
 
   if {![dict exists $leaves_of $net_name]} {
     dict set leaves_of $net_name [leaf_repeaters $root]
@@ -110,15 +114,28 @@ foreach entry $::memory_clock_pins {
       set nearest $leaf
     }
   }
+  set levels [expr {$gated ? $::env(MEMORY_GATE_LEVELS) : $::env(MEMORY_CLOCK_LEVELS)}]
   set beside $nearest
   set inversions [string match INV* [[$nearest getMaster] getName]]
-  for {set level 1} {$level < $::env(MEMORY_CLOCK_LEVELS)} {incr level} {
+  for {set level 1} {$level < $levels} {incr level} {
     set upper [[[input_iterm $beside] getNet] getFirstOutput]
     if {$upper eq "NULL" || ![is_repeater [$upper getInst]]} break
     set beside [$upper getInst]
     incr inversions [string match INV* [[$beside getMaster] getName]]
   }
   set feed [[input_iterm $beside] getNet]
+
+  if {$gated} {
+    if {$inversions % 2} {
+      error "cts_repair: the feed of $inst_name is inverted, and a clock gate cannot restore the polarity"
+    }
+    $inst swapMaster [[ord::get_db] findMaster $::env(MEMORY_GATE_CELL)]
+    $inst setLocation {*}[$beside getLocation]
+    $inst setPlacementStatus PLACED
+    $iterm connect $feed
+    lappend gates $inst_name
+    continue
+  }
 
   incr count
   # The new cell keeps the polarity of the repeaters that it parallels: a buffer over an even number of
@@ -139,7 +156,11 @@ foreach entry $::memory_clock_pins {
 }
 global_connect
 set_dont_touch [get_cells memory_clock_buffer_*]
-puts "cts_repair: $count memory clock pins on buffers of their own, $direct on their branch net"
+if {[llength $gates]} {
+  set_dont_touch [get_cells $gates]
+}
+puts "cts_repair: $count memory clock pins on buffers of their own, [llength $gates] on their own gates,\
+  $direct on their branch net"
 
 # ---------------------------------------------------------------------------
 # Constraints with the built tree
@@ -155,23 +176,30 @@ estimate_parasitics -placement
 # Gated branches
 # ---------------------------------------------------------------------------
 
-# The tree builder balances the two gated branches of clk_core against each other only coarsely, and the ring
+# The tree builder balances the gated branches of clk_core against each other only coarsely, and the ring
 # branch, which spans the ring memories, comes out about a repeater later than the replay branch. The earlier
-# branch gets buffers between its gate and its tree until the mean arrivals at their registers lie within
-# half a buffer, which takes that offset out of the domain's skew.
-proc branch_flops {gate} {
-  set block [ord::get_db_block]
+# branch gets buffers between its gate and its tree for as long as each brings the mean arrivals at the two
+# branches' registers closer, which takes that offset out of the domain's skew. The clk_cfg branch is then
+# brought to the mean of all clk_core registers in the same way, since the crossings between the two are timed
+# as one-cycle paths, and last by the size and flavour of its gate, which moves it by a few picoseconds.
+proc clock_flops {net skip} {
   set pins  {}
-  set queue [list [[[$block findInst $gate] findITerm GCLK] getNet]]
+  set queue [list $net]
   while {[llength $queue]} {
     set net   [lindex $queue 0]
     set queue [lrange $queue 1 end]
     foreach iterm [$net getITerms] {
       if {![$iterm isInputSignal]} continue
-      set inst [$iterm getInst]
+      set inst   [$iterm getInst]
+      set master [$inst getMaster]
+      if {[$inst getName] in $skip} continue
       if {[::is_repeater $inst]} {
         lappend queue [[::output_iterm $inst] getNet]
-      } elseif {[[$inst getMaster] isSequential] && [[$iterm getMTerm] getName] eq "CLK"} {
+      } elseif {[string match ICG* [$master getName]]} {
+        if {[[$iterm getMTerm] getName] eq "CLK" && [[$inst findITerm GCLK] getNet] ne "NULL"} {
+          lappend queue [[$inst findITerm GCLK] getNet]
+        }
+      } elseif {[$master isSequential] && [[$iterm getMTerm] getName] eq "CLK"} {
         lappend pins [$inst getName]/CLK
       }
     }
@@ -195,33 +223,97 @@ proc mean_arrival {pins} {
   return [expr {$total / $count}]
 }
 
-set gates       {u_clkctl.u_gate_ring.u_cell u_clkctl.u_gate_replay.u_cell}
-set branch_pins [dict create]
-foreach gate $gates {
-  dict set branch_pins $gate [branch_flops $gate]
-}
-# A BUFx12f on a branch root delays it by about 12 ps at the slow corner; the measured step replaces that.
-set branch_buffers 0
-set step 12.0
-while {$branch_buffers < 6} {
-  set ring   [mean_arrival [dict get $branch_pins u_clkctl.u_gate_ring.u_cell]]
-  set replay [mean_arrival [dict get $branch_pins u_clkctl.u_gate_replay.u_cell]]
-  puts [format "cts_repair: ring branch %.1f ps, replay branch %.1f ps" $ring $replay]
-  if {abs($ring - $replay) < 0.5 * $step} break
-  set early [expr {$ring < $replay ? "u_clkctl.u_gate_ring.u_cell" : "u_clkctl.u_gate_replay.u_cell"}]
-  set before [expr {min($ring, $replay)}]
-  set gate [$block findInst $early]
-  set location [lmap value [$gate getLocation] {expr {$value / double([$block getDbUnitsPerMicron])}}]
-  unset_dont_touch [get_cells $early]
-  set buffer [insert_buffer -net [[[$gate findITerm GCLK] getNet] getName] -buffer_cell BUFx12f_ASAP7_75t_SL \
-                -buffer_name branch_delay -net_name branch_delay_net -location $location]
-  set_dont_touch [get_cells $early]
-  set_dont_touch [get_cells [$buffer getName]]
-  incr branch_buffers
+# Mean arrival of the late group less that of the early one
+proc offset {late early} {
   estimate_parasitics -placement
-  set step [expr {[mean_arrival [dict get $branch_pins $early]] - $before}]
+  return [expr {[mean_arrival $late] - [mean_arrival $early]}]
 }
-puts "cts_repair: $branch_buffers branch buffers added"
+
+proc gate_output {gate} {
+  return [[[[ord::get_db_block] findInst $gate] findITerm GCLK] getNet]
+}
+
+proc delay_branch {gate} {
+  set block [ord::get_db_block]
+  set inst [$block findInst $gate]
+  set location [lmap value [$inst getLocation] {expr {$value / double([$block getDbUnitsPerMicron])}}]
+  unset_dont_touch [get_cells $gate]
+  set buffer [insert_buffer -net [[gate_output $gate] getName] -buffer_cell BUFx12f_ASAP7_75t_SL \
+                -buffer_name branch_delay -net_name branch_delay_net -location $location]
+  set_dont_touch [get_cells $gate]
+  set_dont_touch [get_cells [$buffer getName]]
+  incr ::branch_buffers
+  return [$buffer getName]
+}
+
+# The gate takes over the net that the buffer drove, and the buffer and its input net go.
+proc undo_delay {gate name} {
+  set inst   [[ord::get_db_block] findInst $gate]
+  set buffer [[ord::get_db_block] findInst $name]
+  set inner [[$buffer findITerm A] getNet]
+  set outer [[$buffer findITerm Y] getNet]
+  unset_dont_touch [get_cells [list $gate $name]]
+  [$inst findITerm GCLK] disconnect
+  odb::dbInst_destroy $buffer
+  odb::dbNet_destroy $inner
+  [$inst findITerm GCLK] connect $outer
+  set_dont_touch [get_cells $gate]
+  incr ::branch_buffers -1
+}
+
+# Buffers behind the gate while each one brings its registers closer to the reference registers.
+proc balance_branch {gate pins reference} {
+  for {set round 0} {$round < 8} {incr round} {
+    set before [offset $reference $pins]
+    puts [format "cts_repair: %s registers %.1f ps ahead" $gate $before]
+    if {$before <= 0} break
+    set buffer [delay_branch $gate]
+    if {abs([offset $reference $pins]) >= abs($before)} {
+      undo_delay $gate $buffer
+      break
+    }
+  }
+}
+
+set ring_gate   u_clkctl.u_gate_ring.u_cell
+set replay_gate u_clkctl.u_gate_replay.u_cell
+set cfg_gate    u_clkctl.u_gate_cfg.u_cell
+set ring_pins   [clock_flops [gate_output $ring_gate] {}]
+set replay_pins [clock_flops [gate_output $replay_gate] {}]
+set cfg_pins    [clock_flops [gate_output $cfg_gate] {}]
+set core_pins   [clock_flops [[[[ord::get_db_block] findInst u_clkctl.u_mux_core.u_cell] findITerm Y] getNet] \
+                   [list $cfg_gate]]
+puts "cts_repair: [llength $ring_pins] ring, [llength $replay_pins] replay, [llength $core_pins] clk_core and\
+  [llength $cfg_pins] clk_cfg registers"
+
+set ::branch_buffers 0
+if {[offset $ring_pins $replay_pins] > 0} {
+  balance_branch $replay_gate $replay_pins $ring_pins
+} else {
+  balance_branch $ring_gate $ring_pins $replay_pins
+}
+balance_branch $cfg_gate $cfg_pins $core_pins
+
+set db   [ord::get_db]
+set gate [[ord::get_db_block] findInst $cfg_gate]
+set best_master [[$gate getMaster] getName]
+set best_offset [offset $cfg_pins $core_pins]
+unset_dont_touch [get_cells $cfg_gate]
+foreach size {1 2 3 4 5} {
+  foreach flavor {R L SL} {
+    $gate swapMaster [$db findMaster ICGx${size}_ASAP7_75t_$flavor]
+    set value [offset $cfg_pins $core_pins]
+    if {abs($value) < abs($best_offset)} {
+      set best_offset $value
+      set best_master ICGx${size}_ASAP7_75t_$flavor
+    }
+  }
+}
+$gate swapMaster [$db findMaster $best_master]
+set_dont_touch [get_cells $cfg_gate]
+puts [format "cts_repair: %d branch buffers, ring registers %.1f ps after replay, clk_cfg gate %s,\
+  clk_cfg registers %.1f ps after clk_core" $::branch_buffers [offset $ring_pins $replay_pins] $best_master \
+  $best_offset]
 
 # Port delays count from the arrivals that the buffers moved.
 read_sdc $::env(PWE_SDC_FILE)

@@ -2,12 +2,12 @@
 # shift_hold.tcl : scan clock delays and shift-mode hold after the tree
 # ===========================================================================
 
-# Shift mode clocks every tree from clk_scan. The clk_rx, clk_dmd and clk_cfg trees are far shorter than the
-# clk_core tree, so chains and crossings that pass between them would need hold buffers by the thousand. Each
-# of the three gets a chain of delay buffers on its scan branch, ahead of its root mux, so that its registers
-# are clocked with the clk_core registers in shift mode and the functional insertion stays as it is. What is
-# left is repaired here and again on the routed database. The session reads the shift constraints alone, so
-# the functional constraints that the later stages read stay as they are.
+# Shift mode clocks every tree from clk_scan. The clk_rx and clk_dmd trees are far shorter than the clk_core
+# tree, which also carries clk_cfg behind its gate, so chains and crossings that pass between them would need
+# hold buffers by the thousand. Each of the two gets a chain of delay buffers on its scan branch, ahead of its
+# root mux, so that its registers are clocked with the clk_core registers in shift mode and the functional
+# insertion stays as it is. What is left is repaired here and again on the routed database. The session reads
+# the shift constraints alone, so the functional constraints that the later stages read stay as they are.
 
 define_corners slow fast
 foreach lib $::env(HOLD_SLOW_LIBS) {
@@ -30,8 +30,7 @@ set before [llength [$block getInsts]]
 # Sinks of each root mux
 # ---------------------------------------------------------------------------
 
-# Register and memory clock pins below a mux. The divider flip-flop is clocked early on purpose and is no
-# sink of the core tree.
+# Register and memory clock pins below a mux, through the clock gates
 proc tree_sinks {net} {
   set sinks {}
   set queue [list $net]
@@ -53,9 +52,7 @@ proc tree_sinks {net} {
       }
       if {[$master isSequential] && ![string match ICG* [$master getName]]} {
         if {[[$iterm getMTerm] getSigType] eq "CLOCK" || [string match CLK [[$iterm getMTerm] getName]]} {
-          if {![string match *cfg_divider* [$inst getName]]} {
-            lappend sinks [$inst getName]/[[$iterm getMTerm] getName]
-          }
+          lappend sinks [$inst getName]/[[$iterm getMTerm] getName]
         }
         continue
       }
@@ -85,7 +82,7 @@ proc median_arrival {pins} {
 }
 
 set sinks [dict create]
-foreach tree {core cfg rx dmd} {
+foreach tree {core rx dmd} {
   set mux [$block findInst u_clkctl.u_mux_$tree.u_cell]
   set out [$mux findITerm Y]
   dict set sinks $tree [tree_sinks [$out getNet]]
@@ -140,7 +137,7 @@ proc take_out_delay {tree name} {
 set core_median [median_arrival [dict get $sinks core]]
 puts [format "shift_hold: core tree median %.1f ps, hold TNS %.1f ps" $core_median [hold_tns]]
 
-foreach tree {cfg rx dmd} {
+foreach tree {rx dmd} {
   set mux [$block findInst u_clkctl.u_mux_$tree.u_cell]
   set location [lmap value [$mux getLocation] {expr {$value / double([$block getDbUnitsPerMicron])}}]
   set start_median [median_arrival [dict get $sinks $tree]]
