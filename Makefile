@@ -387,7 +387,7 @@ views: views-check
 check-floorplan: $(BUILD)/place/$(DESIGN).odb
 	python3 scripts/check_floorplan.py --def $(BUILD)/place/$(DESIGN).def \
 	  --floorplan $(BUILD)/floorplan/floorplan.json --config flow/config.mk \
-	  --lef $(TECH_LEF) $(CELL_LEFS) $(MEMORY_LEFS)
+	  --chains $(BUILD)/place/scan_chains.rpt --lef $(TECH_LEF) $(CELL_LEFS) $(MEMORY_LEFS)
 
 early: $(BUILD)/place/$(DESIGN).odb
 	$(SIGNOFF_RUN) signoff/$(DESIGN).toml --early $(BUILD)/place/$(DESIGN).def --out build/early

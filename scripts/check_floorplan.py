@@ -29,7 +29,10 @@ PIN_SIDES = [
 ]
 
 PLAIN_FLOP = re.compile(r"^DFF(H|L)QNx\d_")
+RESET_FLOP = re.compile(r"^DFFASRHQNx\d_")
 SYNCHRONIZER = re.compile(r"sync_stage[12]|release_stage[12]")
+CHAINS = 12
+CHAIN_SPREAD = 0.10
 
 
 # ---------------------------------------------------------------------------
@@ -80,6 +83,15 @@ def read_def(path):
                      "x": float(place.group(2)) / units if place else None,
                      "y": float(place.group(3)) / units if place else None})
     return die, components, pins
+
+
+def read_chain_lengths(path):
+    lengths = []
+    for line in Path(path).read_text().splitlines():
+        match = re.match(r"^(\d+)\s+(\d+)\s+(\d+)\s+(\d+)\s+(yes|no)\s", line)
+        if match:
+            lengths.append(int(match.group(2)))
+    return lengths
 
 
 def read_make_settings(path):
@@ -214,11 +226,28 @@ def check(args):
         errors.append(f"MAX_ROUTING_LAYER is {top}, the signal routing ends at {TOP_ROUTING_LAYER}")
 
     # Scan: every flop but the synchronizer stages is a scan flop or stands behind a scan mux
+    names = {c["name"] for c in cells}
     plain = [c["name"] for c in cells if PLAIN_FLOP.match(c["master"]) and not SYNCHRONIZER.search(c["name"])]
+    plain += [c["name"] for c in cells if RESET_FLOP.match(c["master"]) and not SYNCHRONIZER.search(c["name"])
+              and c["name"] + "_scan_mux" not in names]
     if plain:
         errors.append(f"{len(plain)} flops without scan, such as {plain[0]}")
-    figures["scan_flops"] = sum(1 for c in cells if c["master"].startswith("SDF"))
+    scanned = sum(1 for c in cells if c["master"].startswith("SDF"))
+    scanned += sum(1 for c in cells if RESET_FLOP.match(c["master"]) and c["name"] + "_scan_mux" in names)
+    figures["scan_flops"] = scanned
     figures["scan_muxed_flops"] = sum(1 for c in cells if c["name"].endswith("_scan_mux"))
+
+    # Chains: twelve, within the spread, holding every scan flop
+    lengths = read_chain_lengths(args.chains)
+    if len(lengths) != CHAINS:
+        errors.append(f"{len(lengths)} scan chains in {args.chains}, wanted {CHAINS}")
+    if lengths:
+        spread = (max(lengths) - min(lengths)) / (sum(lengths) / len(lengths))
+        figures["chain_spread"] = round(spread, 4)
+        if spread > CHAIN_SPREAD:
+            errors.append(f"scan chains {min(lengths)} to {max(lengths)} flops, over {CHAIN_SPREAD:.0%} apart")
+        if sum(lengths) != scanned:
+            errors.append(f"scan chains hold {sum(lengths)} flops, the layout has {scanned} scan flops")
     return errors, figures
 
 
@@ -227,6 +256,7 @@ def main():
     parser.add_argument("--def", dest="def_file", required=True)
     parser.add_argument("--floorplan", required=True)
     parser.add_argument("--config", required=True)
+    parser.add_argument("--chains", required=True)
     parser.add_argument("--lef", nargs="+", required=True)
     args = parser.parse_args()
 

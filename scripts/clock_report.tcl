@@ -16,9 +16,14 @@ set work_dir     [file rootname $report_file]
 set memories {fakeram_256x128 fakeram_256x64 fakeregfile_128x64 fakeregfile_64x64}
 
 # Limits in ps. Every functional domain is held to the skew limit, and the two core clocks to an insertion limit.
+# At the slow corner the memories lead their registers' mean by at most the planned lead, and the clk_cfg
+# registers' mean lies within the offset limit of clk_core's, since the crossings are one-cycle paths.
 set domains          {clk_core clk_cfg clk_rx clk_dmd}
 set insertion_limit  [dict create clk_core 380.0 clk_cfg 450.0]
 set skew_limit       60.0
+set lead_limit       25.0
+set offset_limit     5.0
+set plan_corner      SS
 set core_branches    {aon ring replay}
 
 proc fail {text} {
@@ -94,12 +99,11 @@ proc has_clock {pin} {
   return [expr {[llength [get_property $pin clocks]] > 0}]
 }
 
-# Walk the clock network forward from a net. Clock gates name the branch below them, buffers, inverters and
-# muxes pass the clock on, and register and macro clock pins end the walk as sinks.
-set ::divider_pin ""
-
+# Walk the clock network forward from a net. The ring and replay root gates name the branch below them, other
+# gates stay in their branch, buffers, inverters and muxes pass the clock on, and register and macro clock pins
+# end the walk as sinks.
 proc walk_net {net branch} {
-  global visited sinks other_loads
+  global visited sinks other_loads gates
   if {[info exists visited($net)]} return
   set visited($net) 1
   foreach pin [get_pins -quiet -of_objects $net] {
@@ -121,19 +125,17 @@ proc walk_net {net branch} {
       if {$starts_clock} continue
       if {[get_property $pin is_clock]} {
         set name [get_full_name $cell]
-        set gate_branch $name
+        set gate_branch $branch
         foreach known {ring replay} {
-          if {[string match "*gate_$known*" $name]} {
+          if {[string match "*u_clkctl?u_gate_$known*" $name]} {
             set gate_branch $known
           }
         }
+        incr gates
         foreach out [get_pins -of_objects $cell -filter "direction==output"] {
           walk_net [get_nets -of_objects $out] $gate_branch
         }
       }
-    } elseif {[get_property $pin is_register_clock] && [string match *cfg_divider* [get_full_name $cell]]} {
-      # The divider is the source of clk_cfg and is clocked early on purpose; it is no sink of clk_core.
-      set ::divider_pin [get_full_name $pin]
     } elseif {[get_property $pin is_register_clock]} {
       lappend sinks [list $branch flop $pin]
     } else {
@@ -155,7 +157,7 @@ proc walk_net {net branch} {
 }
 
 proc measure_corner {corner out_file} {
-  global sdc_file domains platform_dir visited sinks other_loads
+  global sdc_file domains platform_dir visited sinks other_loads gates
 
   foreach lib [corner_libraries $corner] {
     read_liberty $lib
@@ -200,7 +202,8 @@ proc measure_corner {corner out_file} {
     array unset visited
     set sinks {}
     set other_loads 0
-    walk_net [source_net $sources] aon
+    set gates 0
+    walk_net [source_net $sources] [expr {$domain eq "clk_core" ? "aon" : "tree"}]
 
     foreach sink $sinks {
       lassign $sink branch kind pin
@@ -212,6 +215,7 @@ proc measure_corner {corner out_file} {
                       [get_full_name $pin]]
     }
     puts $stream "other $domain $other_loads"
+    puts $stream "gates $domain $gates"
 
     # Every register that the timer clocks from this domain must have been reached by the walk.
     set reached [dict create]
@@ -220,7 +224,7 @@ proc measure_corner {corner out_file} {
     }
     set missed 0
     foreach pin [all_registers -clock_pins -clock $clock] {
-      if {![dict exists $reached [get_full_name $pin]] && [get_full_name $pin] ne $::divider_pin} {
+      if {![dict exists $reached [get_full_name $pin]]} {
         incr missed
         puts "unreached [get_full_name $pin]"
       }
@@ -274,8 +278,10 @@ proc spread {values} {
 
 set rows {}
 set misses {}
+set notes {}
 foreach corner $corners {
   array unset insertion
+  array unset flop_means
   set parasitics ""
   set stream [open $work_dir/sinks_$corner.txt]
   set branches [dict create]
@@ -292,6 +298,7 @@ foreach corner $corners {
         dict set branches $domain $branch 1
       }
       other {}
+      gates { lappend notes [format "%s %s: %s clock gates passed" $corner [lindex $fields 1] [lindex $fields 2]] }
       default { fail "unreadable line in sinks_$corner.txt: $line" }
     }
   }
@@ -336,10 +343,26 @@ foreach corner $corners {
           lappend misses [format "%s %s skew %.1f ps > %.0f ps" $corner $domain $skew $skew_limit]
         }
       }
+      if {$branch eq "all" && $corner eq $plan_corner && $lead ne "-"} {
+        set earliest [expr {[mean $flops] - [tcl::mathfunc::min {*}$macros]}]
+        if {$earliest > $lead_limit} {
+          set verdict "missed"
+          lappend misses [format "%s %s memory lead %.1f ps > %.0f ps" $corner $domain $earliest $lead_limit]
+        }
+      }
+      if {$branch eq "all" && [llength $flops]} {
+        set flop_means($domain) [mean $flops]
+      }
       lappend rows [list $corner $domain $branch [llength $flops] [llength $macros] \
                       [format %.1f [tcl::mathfunc::min {*}$all]] [format %.1f $maximum] [format %.1f $skew] \
                       $flop_mean $flop_spread $lead $parasitics $verdict]
     }
+  }
+
+  set offset [expr {$flop_means(clk_cfg) - $flop_means(clk_core)}]
+  lappend notes [format "%s clk_cfg flop mean %.1f ps after clk_core's" $corner $offset]
+  if {$corner eq $plan_corner && abs($offset) > $offset_limit} {
+    lappend misses [format "%s clk_cfg flop mean %.1f ps from clk_core's, over %.0f ps" $corner $offset $offset_limit]
   }
 }
 
@@ -358,6 +381,9 @@ foreach target [list stdout $stream] {
   puts $target ""
   puts $target "Insertion counts from the clock's source port, root mux and gates included (clk_cfg from clk_core)."
   puts $target "macro_lead is the flops' mean less the latest and the earliest macro clock pin."
+  foreach note $notes {
+    puts $target $note
+  }
   foreach miss $misses {
     puts $target "miss: $miss"
   }
