@@ -78,11 +78,14 @@ export POST_CTS_TCL = $(PWE_FLOW)/cts_repair.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
 export PWE_SDC_FILE           = $(PWE_BUILD)/synth/pwe.sdc
 
-# Memory clock buffers are fed this many repeater levels above the registers, and memory clock gates, which
-# take a buffer's place, this many with this cell.
+# Memory clock buffers are first fed this many repeater levels above the registers, and memory clock gates,
+# which take a buffer's place, this many with this cell. Each buffer is then moved to the level that brings
+# its lead over the registers' mean nearest the target, within the limit (ps, slow corner, estimated wires).
 export MEMORY_CLOCK_LEVELS = 2
 export MEMORY_GATE_LEVELS  = 2
 export MEMORY_GATE_CELL    = ICGx4_ASAP7_75t_SL
+export MEMORY_LEAD_TARGET  = 12
+export MEMORY_LEAD_LIMIT   = 20
 
 # Repair margins (ps)
 export HOLD_SLACK_MARGIN  = 5

@@ -69,119 +69,7 @@ proc leaf_repeaters {root} {
   return $leaves
 }
 
-proc distance {inst x y} {
-  lassign [$inst getLocation] ix iy
-  return [expr {abs($ix - $x) + abs($iy - $y)}]
-}
-
-# ---------------------------------------------------------------------------
-# Memory clock pins onto the register tree
-# ---------------------------------------------------------------------------
-
-# Each memory clock pin gets a repeater of its own beside the nearest leaf repeater. It is fed from the
-# input of the repeater that stands MEMORY_CLOCK_LEVELS levels above the registers on the way to that leaf.
-# With two levels the memory skips one repeater delay of its registers' path, less its own long wire, which
-# is the lead that the clock plan schedules at the slow corner. The buffer stands beside the repeater that
-# it parallels, so that the long wire to the memory hangs on its own output and does not slow the
-# registers' branch. A memory with a clock gate of its own takes the gate in the buffer's place, fed
-# MEMORY_GATE_LEVELS levels above the registers, since the gate is slower than the buffer.
-set leaves_of [dict create]
-set count 0
-set direct 0
-set gates {}
-foreach entry $::memory_clock_pins {
-  lassign $entry inst_name pin_name net_name sink
-  set inst  [$block findInst $inst_name]
-  set iterm [$inst findITerm $pin_name]
-  set root  [$block findNet $net_name]
-  set gated [string match ICG* [[$inst getMaster] getName]]
-  lassign [split $sink /] sink_inst sink_pin
-  lassign [[[$block findInst $sink_inst] findITerm $sink_pin] getAvgXY] found x y
-
-  if {![dict exists $leaves_of $net_name]} {
-    dict set leaves_of $net_name [leaf_repeaters $root]
-  }
-  set leaves [dict get $leaves_of $net_name]
-  if {![llength $leaves]} {
-    $iterm connect $root
-    incr direct
-    continue
-  }
-
-  set nearest [lindex $leaves 0]
-  foreach leaf $leaves {
-    if {[distance $leaf $x $y] < [distance $nearest $x $y]} {
-      set nearest $leaf
-    }
-  }
-  set levels [expr {$gated ? $::env(MEMORY_GATE_LEVELS) : $::env(MEMORY_CLOCK_LEVELS)}]
-  set beside $nearest
-  set inversions [string match INV* [[$nearest getMaster] getName]]
-  for {set level 1} {$level < $levels} {incr level} {
-    set upper [[[input_iterm $beside] getNet] getFirstOutput]
-    if {$upper eq "NULL" || ![is_repeater [$upper getInst]]} break
-    set beside [$upper getInst]
-    incr inversions [string match INV* [[$beside getMaster] getName]]
-  }
-  set feed [[input_iterm $beside] getNet]
-
-  if {$gated} {
-    if {$inversions % 2} {
-      error "cts_repair: the feed of $inst_name is inverted, and a clock gate cannot restore the polarity"
-    }
-    $inst swapMaster [[ord::get_db] findMaster $::env(MEMORY_GATE_CELL)]
-    $inst setLocation {*}[$beside getLocation]
-    $inst setPlacementStatus PLACED
-    $iterm connect $feed
-    lappend gates $inst_name
-    continue
-  }
-
-  incr count
-  # The new cell keeps the polarity of the repeaters that it parallels: a buffer over an even number of
-  # inverters, an inverter over an odd one.
-  if {$inversions % 2} {
-    set master [[ord::get_db] findMaster INVx8_ASAP7_75t_SL]
-  } else {
-    set master [[ord::get_db] findMaster BUFx12f_ASAP7_75t_SL]
-  }
-  set buffer [odb::dbInst_create $block $master "memory_clock_buffer_$count"]
-  $buffer setLocation {*}[$beside getLocation]
-  $buffer setPlacementStatus PLACED
-  set net [odb::dbNet_create $block "memory_clock_$count"]
-  $net setSigType CLOCK
-  [input_iterm $buffer] connect $feed
-  [output_iterm $buffer] connect $net
-  $iterm connect $net
-}
-global_connect
-set_dont_touch [get_cells memory_clock_buffer_*]
-if {[llength $gates]} {
-  set_dont_touch [get_cells $gates]
-}
-puts "cts_repair: $count memory clock pins on buffers of their own, [llength $gates] on their own gates,\
-  $direct on their branch net"
-
-# ---------------------------------------------------------------------------
-# Constraints with the built tree
-# ---------------------------------------------------------------------------
-
-# Port delays count from the mean clock arrival at the registers, which exists only now, so the constraints
-# are read again.
-set ::clock_tree_built 1
-read_sdc $::env(PWE_SDC_FILE)
-estimate_parasitics -placement
-
-# ---------------------------------------------------------------------------
-# Gated branches
-# ---------------------------------------------------------------------------
-
-# The tree builder balances the gated branches of clk_core against each other only coarsely, and the ring
-# branch, which spans the ring memories, comes out about a repeater later than the replay branch. The earlier
-# branch gets buffers between its gate and its tree for as long as each brings the mean arrivals at the two
-# branches' registers closer, which takes that offset out of the domain's skew. The clk_cfg branch is then
-# brought to the mean of all clk_core registers in the same way, since the crossings between the two are timed
-# as one-cycle paths, and last by the size and flavour of its gate, which moves it by a few picoseconds.
+# Register clock pins below a net, through repeaters and clock gates but those named in skip.
 proc clock_flops {net skip} {
   set pins  {}
   set queue [list $net]
@@ -223,6 +111,187 @@ proc mean_arrival {pins} {
   return [expr {$total / $count}]
 }
 
+proc distance {inst x y} {
+  lassign [$inst getLocation] ix iy
+  return [expr {abs($ix - $x) + abs($iy - $y)}]
+}
+
+# ---------------------------------------------------------------------------
+# Memory clock pins onto the register tree
+# ---------------------------------------------------------------------------
+
+# Each memory clock pin gets a repeater of its own beside the nearest leaf repeater. It is fed from the
+# input of the repeater that stands MEMORY_CLOCK_LEVELS levels above the registers on the way to that leaf.
+# With two levels the memory skips one repeater delay of its registers' path, less its own long wire, which
+# is the lead that the clock plan schedules at the slow corner. The buffer stands beside the repeater that
+# it parallels, so that the long wire to the memory hangs on its own output and does not slow the
+# registers' branch. A memory with a clock gate of its own takes the gate in the buffer's place, fed
+# MEMORY_GATE_LEVELS levels above the registers, since the gate is slower than the buffer.
+set leaves_of [dict create]
+set ::memory_feeds {}
+set count 0
+set direct 0
+set gates {}
+foreach entry $::memory_clock_pins {
+  lassign $entry inst_name pin_name net_name sink
+  set inst  [$block findInst $inst_name]
+  set iterm [$inst findITerm $pin_name]
+  set root  [$block findNet $net_name]
+  set gated [string match ICG* [[$inst getMaster] getName]]
+  lassign [split $sink /] sink_inst sink_pin
+  lassign [[[$block findInst $sink_inst] findITerm $sink_pin] getAvgXY] found x y
+
+  if {![dict exists $leaves_of $net_name]} {
+    dict set leaves_of $net_name [leaf_repeaters $root]
+  }
+  set leaves [dict get $leaves_of $net_name]
+  if {![llength $leaves]} {
+    $iterm connect $root
+    incr direct
+    continue
+  }
+
+  set nearest [lindex $leaves 0]
+  foreach leaf $leaves {
+    if {[distance $leaf $x $y] < [distance $nearest $x $y]} {
+      set nearest $leaf
+    }
+  }
+  set levels [expr {$gated ? $::env(MEMORY_GATE_LEVELS) : $::env(MEMORY_CLOCK_LEVELS)}]
+  set chain [list $nearest]
+  while {[llength $chain] < 5} {
+    set upper [[[input_iterm [lindex $chain end]] getNet] getFirstOutput]
+    if {$upper eq "NULL" || ![is_repeater [$upper getInst]]} break
+    lappend chain [$upper getInst]
+  }
+  set levels [expr {min($levels, [llength $chain])}]
+  set beside [lindex $chain [expr {$levels - 1}]]
+  set inversions 0
+  foreach repeater [lrange $chain 0 [expr {$levels - 1}]] {
+    incr inversions [string match INV* [[$repeater getMaster] getName]]
+  }
+  set feed [[input_iterm $beside] getNet]
+
+  if {$gated} {
+    if {$inversions % 2} {
+      error "cts_repair: the feed of $inst_name is inverted, and a clock gate cannot restore the polarity"
+    }
+    $inst swapMaster [[ord::get_db] findMaster $::env(MEMORY_GATE_CELL)]
+    $inst setLocation {*}[$beside getLocation]
+    $inst setPlacementStatus PLACED
+    $iterm connect $feed
+    lappend gates $inst_name
+    continue
+  }
+
+  incr count
+  # The new cell keeps the polarity of the repeaters that it parallels: a buffer over an even number of
+  # inverters, an inverter over an odd one.
+  if {$inversions % 2} {
+    set master [[ord::get_db] findMaster INVx8_ASAP7_75t_SL]
+  } else {
+    set master [[ord::get_db] findMaster BUFx12f_ASAP7_75t_SL]
+  }
+  set buffer [odb::dbInst_create $block $master "memory_clock_buffer_$count"]
+  $buffer setLocation {*}[$beside getLocation]
+  $buffer setPlacementStatus PLACED
+  set net [odb::dbNet_create $block "memory_clock_$count"]
+  $net setSigType CLOCK
+  [input_iterm $buffer] connect $feed
+  [output_iterm $buffer] connect $net
+  $iterm connect $net
+  lappend ::memory_feeds [list [$buffer getName] $sink $chain $levels]
+}
+global_connect
+set_dont_touch [get_cells memory_clock_buffer_*]
+if {[llength $gates]} {
+  set_dont_touch [get_cells $gates]
+}
+puts "cts_repair: $count memory clock pins on buffers of their own, [llength $gates] on their own gates,\
+  $direct on their branch net"
+
+# ---------------------------------------------------------------------------
+# Constraints with the built tree
+# ---------------------------------------------------------------------------
+
+# Port delays count from the mean clock arrival at the registers, which exists only now, so the constraints
+# are read again.
+set ::clock_tree_built 1
+read_sdc $::env(PWE_SDC_FILE)
+estimate_parasitics -placement
+
+# ---------------------------------------------------------------------------
+# Memory lead
+# ---------------------------------------------------------------------------
+
+# The lead of a memory over the mean of the clk_core registers depends on how far its repeater lies from its
+# registers and how long its own wire is, so the fixed level leaves some memories far ahead and others late.
+# Each memory is moved to the level whose input, by the arrivals there, brings its lead nearest
+# MEMORY_LEAD_TARGET without passing MEMORY_LEAD_LIMIT. Levels with an odd number of inverters below them are
+# passed over, so that no cell changes polarity. The memory clock gates stay where they are: the estimate of
+# their long wires was far from the routed delay, and moving them up the small ring tree made its registers
+# about 30 ps later.
+proc pin_arrival {pin} {
+  set arrival [get_property [get_pins $pin] arrival_max_rise]
+  if {![string is double -strict $arrival]} {
+    error "cts_repair: no clock arrival at $pin"
+  }
+  return $arrival
+}
+
+proc input_pin {inst} {
+  return [$inst getName]/[[[::input_iterm $inst] getMTerm] getName]
+}
+
+set core_mean [mean_arrival [clock_flops [[[$block findInst u_clkctl.u_mux_core.u_cell] findITerm Y] getNet] \
+                               [list u_clkctl.u_gate_cfg.u_cell]]]
+set moved 0
+set leads {}
+foreach entry $::memory_feeds {
+  lassign $entry driver_name sink chain levels
+  set driver [$block findInst $driver_name]
+  set lead [expr {$core_mean - [pin_arrival $sink]}]
+  set base [pin_arrival [input_pin [lindex $chain [expr {$levels - 1}]]]]
+  set best $levels
+  set best_lead $lead
+  set inversions 0
+  for {set level 1} {$level <= [llength $chain]} {incr level} {
+    set repeater [lindex $chain [expr {$level - 1}]]
+    incr inversions [string match INV* [[$repeater getMaster] getName]]
+    if {$inversions % 2} continue
+    set value [expr {$lead + $base - [pin_arrival [input_pin $repeater]]}]
+    if {$value > $::env(MEMORY_LEAD_LIMIT)} continue
+    if {$best_lead > $::env(MEMORY_LEAD_LIMIT) ||
+        abs($value - $::env(MEMORY_LEAD_TARGET)) < abs($best_lead - $::env(MEMORY_LEAD_TARGET))} {
+      set best $level
+      set best_lead $value
+    }
+  }
+  lappend leads $best_lead
+  if {$best == $levels} continue
+  set repeater [lindex $chain [expr {$best - 1}]]
+  set input [input_iterm $driver]
+  $driver setDoNotTouch 0
+  $input disconnect
+  $input connect [[input_iterm $repeater] getNet]
+  $driver setLocation {*}[$repeater getLocation]
+  $driver setDoNotTouch 1
+  incr moved
+}
+estimate_parasitics -placement
+puts [format "cts_repair: %d memory clock cells moved to another level, estimated leads %.1f to %.1f ps" $moved \
+        [tcl::mathfunc::min {*}$leads] [tcl::mathfunc::max {*}$leads]]
+
+# ---------------------------------------------------------------------------
+# Gated branches
+# ---------------------------------------------------------------------------
+
+# The tree builder balances the gated branches of clk_core against each other only coarsely, and the ring
+# branch, which spans the ring memories, comes out about a repeater later than the replay branch. The earlier
+# branch gets buffers between its gate and its tree for as long as each brings the mean arrivals at the two
+# branches' registers closer, which takes that offset out of the domain's skew. The clk_cfg branch is then
+# brought to the mean of all clk_core registers in the same way, since the crossings between the two are timed
+# as one-cycle paths, and last by the size and flavour of its gate, which moves it by a few picoseconds.
 # Mean arrival of the late group less that of the early one
 proc offset {late early} {
   estimate_parasitics -placement
