@@ -392,12 +392,13 @@ check-floorplan: $(BUILD)/place/$(DESIGN).odb
 early: $(BUILD)/place/$(DESIGN).odb
 	$(SIGNOFF_RUN) signoff/$(DESIGN).toml --early $(BUILD)/place/$(DESIGN).def --out build/early
 
-# The sign-off command, then the project's own checks, on release 1.0 and then on the 1.1 ECO built from it;
-# every part runs, and any miss fails the target.
+# The sign-off command, then the project's own checks, the skewed reset run and equivalence; every part runs,
+# and any miss fails the target.
 signoff: $(BUILD)/final/$(DESIGN).gds
 	status=0; $(SIGNOFF_RUN) signoff/$(DESIGN).toml || status=1; \
 	$(MAKE) --no-print-directory -k own-checks || status=1; \
-	$(MAKE) --no-print-directory -k eco-signoff || status=1; exit $$status
+	$(MAKE) --no-print-directory reset-skew || status=1; \
+	$(MAKE) --no-print-directory equivalence || status=1; exit $$status
 
 picture: $(BUILD)/place/$(DESIGN).odb $(BUILD)/final/$(DESIGN).odb
 	PICTURE_LEFS="$(TECH_LEF) $(CELL_LEFS) $(MEMORY_LEFS)" PICTURE_DEF=$(BUILD)/place/$(DESIGN).def \
@@ -423,7 +424,7 @@ ci-flow: check-floorplan early route-checks
 # Own checks
 # ---------------------------------------------------------------------------
 
-.PHONY: model-tests unit-tests xcheck scan-sim-place scan-sim equivalence clock-report cell-shares idle-power own-checks ci
+.PHONY: model-tests unit-tests reset-skew xcheck scan-sim-place scan-sim equivalence clock-report cell-shares idle-power own-checks ci
 
 model-tests:
 	python3 model/test_fft.py
@@ -431,6 +432,11 @@ model-tests:
 
 unit-tests:
 	$(UNIT_SIM_RUN) --out $(BUILD)/unit $(sort $(wildcard tests/unit/*_tb.sv))
+
+# The bench's reset_crossing run with the read pointer skew of a core reset, which the isolation of the hand-off's
+# clk_dmd side must absorb.
+reset-skew:
+	$(SKEW_SIM_RUN) --design $(DESIGN_JSON) --bench-root . --out $(BUILD)/skew --expect pass
 
 xcheck: $(BUILD)/synth/$(DESIGN).v
 	$(XCHECK_RUN) rtl --design $(DESIGN_JSON) --out $(BUILD)/xcheck/rtl
@@ -482,7 +488,7 @@ ci:
 # its sources named from its own folder.
 SDF_LAYOUT  ?= $(BUILD)/final
 SDF_SIM     ?= $(BUILD)/sdf_sim
-SDF_RUNS    ?= axi long_prefix
+SDF_RUNS    ?= axi resets power_on errors long_prefix
 SDF_DESIGN  ?= $(DESIGN_JSON)
 SDF_CORNERS ?= ss ff
 
@@ -524,9 +530,9 @@ sdf-sim: $(foreach corner,$(SDF_CORNERS),$(SDF_SIM)/$(DESIGN)_$(corner).sdf)
 	$(foreach corner,$(SDF_CORNERS),tail -12 $(SDF_SIM)/sdf_sim_$(corner).log;) exit $$status
 
 # The run resets with its first core reset 14 clk_core cycles later, which puts the hand-off read side's reset
-# assertion against a clk_dmd edge on the slow corner's netlist. It fails on the 1.0 layout, where the hand-off
-# output register takes a stray word, and passes on 1.1, which isolates the read side first. The fast corner's
-# early delays run with SDF_CROSSING_CORNER=ff, in a folder of their own.
+# assertion against a clk_dmd edge on the slow corner's netlist. A layout without the read side's isolation
+# takes a stray word into the hand-off output register there. The fast corner's early delays run with
+# SDF_CROSSING_CORNER=ff, in a folder of their own.
 SDF_CROSSING_CORNER ?= ss
 SDF_CROSSING_DIR     = $(SDF_SIM)/reset_crossing$(if $(filter-out ss,$(SDF_CROSSING_CORNER)),_$(SDF_CROSSING_CORNER))
 
@@ -569,149 +575,6 @@ scan-sim-timed: $(SCAN_TIMED)/$(DESIGN)_shift_ss.sdf $(SCAN_TIMED)/$(DESIGN)_shi
 	  --sdf $(SCAN_TIMED)/$(DESIGN)_shift_ff.sdf --delays min || status=1; \
 	exit $$status
 
-# ---------------------------------------------------------------------------
-# Release 1.1: clk_cfg from a clock gate, as an ECO on the released layout
-# ---------------------------------------------------------------------------
-
-# The RTL, test and constraint changes of 1.1 are a patch, applied to a copy of the 1.0 sources in the build
-# folder. The ECO's own build folder then holds its synthesis, layout, views and checks, made by the rules above
-# with the copy's design file and constraints; the layout stages before the ECO are never remade there.
-ECO_BUILD   = build/$(DESIGN)_eco
-ECO_SRC     = $(ECO_BUILD)/src
-ECO_PATCH   = eco/$(DESIGN)_eco.patch
-ECO_TREES   = rtl sim tb tests constraints model
-ECO_BASE    = $(DESIGN_JSON) $(sort $(shell find $(ECO_TREES) -type f 2>/dev/null))
-ECO_JSON    = $(ECO_BUILD)/design.json
-ECO_FUNC    = $(ECO_SRC)/constraints/func.sdc
-ECO_SHIFT   = $(ECO_SRC)/constraints/shift.sdc
-
-ECO_MAKE = $(MAKE) --no-print-directory BUILD=$(ECO_BUILD) DESIGN_JSON=$(ECO_JSON) FUNC_SDC=$(ECO_FUNC) \
-           SHIFT_SDC=$(ECO_SHIFT) SHARES_DBS="start=$(BUILD)/final/$(DESIGN).odb eco=$(ECO_BUILD)/final/$(DESIGN).odb"
-
-# The edited database, which the ECO build's own rules must not remake from the earlier stages of 1.0.
-ECO_KEEP = -o $(ECO_BUILD)/eco/$(DESIGN).odb
-
-# The ECO's own rules stand only in the calling make, since in the ECO build folder the edited database takes
-# the repair stage's place.
-ifneq ($(BUILD),$(ECO_BUILD))
-
-$(ECO_BUILD)/src.sha: FORCE
-	$(call stamp,$@,$(ECO_PATCH) $(ECO_BASE),$(ECO_TREES))
-
-# The copy's design file names its sources from the project's root, as the sign-off command reads it.
-$(ECO_JSON): $(ECO_BUILD)/src.sha
-	rm -rf $(ECO_SRC)
-	@mkdir -p $(ECO_SRC)
-	cp -r $(DESIGN_JSON) $(ECO_TREES) $(ECO_SRC)/
-	patch -p1 -s -f --no-backup-if-mismatch -d $(ECO_SRC) < $(ECO_PATCH)
-	python3 -c 'import json, sys; d = json.load(open(sys.argv[1])); p = sys.argv[2] + "/"; \
-	  d["files"] = [p + f for f in d["files"]]; d["inc"] = [p + f for f in d["inc"]]; \
-	  d["bench"]["files"] = [p + f for f in d["bench"]["files"]]; d["bench"]["inc"] = [p + f for f in d["bench"]["inc"]]; \
-	  d["bench"]["data"] = [p + f for f in d["bench"]["data"]]; d["flow"]["sdc"] = [p + f for f in d["flow"]["sdc"]]; \
-	  json.dump(d, open(sys.argv[3], "w"), indent=1)' $(ECO_SRC)/$(notdir $(DESIGN_JSON)) $(ECO_SRC) $@
-
-.PHONY: eco-source eco-synth eco-layout eco-gds eco-unit-tests eco-function eco-route-checks eco-views eco-equivalence \
-        eco-own-checks eco-signoff eco-sdf-sim eco-sdf-sim-reset-crossing eco-reset-skew eco-scan-sim-timed
-
-eco-source: $(ECO_JSON)
-
-eco-synth: $(ECO_JSON)
-	$(ECO_MAKE) synth
-
-# The clock edit on the routed and filled 1.0 database, which must exist first: the arrival at the clk_cfg tree
-# root on 1.0 is the target, measured in a session of its own, then the edit, placement and routing.
-ECO_LAYOUT_INPUTS = $(BUILD)/final/$(DESIGN).def $(ECO_JSON) $(ECO_FUNC) flow/eco_clock_target.tcl flow/eco_clock.tcl \
-                    flow/eco_reset.tcl \
-                    flow/global_route_layers.tcl tools/tools.mk
-ECO_CLOCK_SETTINGS = ECO_GATE_CELL=ICGx2_ASAP7_75t_R ECO_DELAY_CELL=BUFx4_ASAP7_75t_R ECO_WINDOW_UM=1.5 \
-                     ECO_TRIM_CELLS="$(foreach vt,R L SL,$(foreach size,2 3 4,BUFx$(size)_ASAP7_75t_$(vt)))"
-# The hand-off isolation: six delay stages of the core reset as in the RTL, and the inverter of the FIFO's empty
-# compare ahead of the load enable, found and checked by the script.
-ECO_RESET_SETTINGS = ECO_RESET_TCL=flow/eco_reset.tcl ECO_RESET_STAGES=6 ECO_RESET_WINDOW_UM=3.0 \
-                     ECO_FLOP_CELL=DFFHQNx1_ASAP7_75t_R ECO_SYNC_CELL=DFFASRHQNx1_ASAP7_75t_R \
-                     ECO_INV_CELL=INVx1_ASAP7_75t_R ECO_DRIVE_CELL=INVx2_ASAP7_75t_R ECO_OR_CELL=OR2x2_ASAP7_75t_R \
-                     ECO_TIE_CELL=TIEHIx1_ASAP7_75t_R ECO_LINE_NOR_CELL=NOR3x1_ASAP7_75t_R \
-                     ECO_LINE_AND_CELL=AND4x1_ASAP7_75t_R ECO_EMPTY_INV=_094967_
-
-$(ECO_BUILD)/eco/inputs.sha: $(BUILD)/final/$(DESIGN).gds $(ECO_JSON) FORCE
-	$(call stamp,$@,$(ECO_LAYOUT_INPUTS),$(ECO_CLOCK_SETTINGS) $(ECO_RESET_SETTINGS) $(LAYOUT_DONT_USE_CELLS))
-
-$(ECO_BUILD)/eco/$(DESIGN).odb: $(ECO_BUILD)/eco/inputs.sha
-	@mkdir -p $(@D) $(ECO_BUILD)/route $(ECO_BUILD)/place
-	ECO_LIBS="$(SLOW_CELL_LIBS) $(MEMORY_LIBS)" ECO_START=$(BUILD)/final/$(DESIGN).odb ECO_START_SDC=$(FUNC_SDC) \
-	ECO_TARGET=$(@D)/target.txt PLATFORM_DIR=$(PLATFORM_DIR) \
-	  $(LAYOUT_SCRIPT) flow/eco_clock_target.tcl > $(@D)/eco_clock_target.log 2>&1 || \
-	  { tail -20 $(@D)/eco_clock_target.log; exit 1; }
-	ECO_LIBS="$(SLOW_CELL_LIBS) $(MEMORY_LIBS)" ECO_START=$(BUILD)/final/$(DESIGN).odb ECO_TARGET=$(@D)/target.txt \
-	ECO_SDC=$(ECO_FUNC) ECO_REPORT=$(@D)/eco_clock.rpt ECO_DRC=$(@D)/5_route_drc.rpt ECO_OUT=$(@D)/work.odb \
-	ECO_OUT_SDC=$(ECO_BUILD)/route/$(DESIGN).sdc \
-	ECO_LAYERS_TCL=flow/global_route_layers.tcl MIN_ROUTING_LAYER=M2 MAX_ROUTING_LAYER=M7 MIN_CLK_ROUTING_LAYER=M4 \
-	FILL_CELLS="$(strip $(ECO_FILL_CELLS))" PLATFORM_DIR=$(PLATFORM_DIR) $(ECO_CLOCK_SETTINGS) $(ECO_RESET_SETTINGS) \
-	  $(LAYOUT_SCRIPT) flow/eco_clock.tcl > $(@D)/eco_clock.log 2>&1 || { tail -20 $(@D)/eco_clock.log; exit 1; }
-	grep -q '^set_timing_derate' $(ECO_BUILD)/route/$(DESIGN).sdc || \
-	  { echo "eco: the written constraints $(ECO_BUILD)/route/$(DESIGN).sdc have no derate"; exit 1; }
-	@sed 's/^/eco clock: /' $(@D)/eco_clock.rpt
-	cp $(ECO_BUILD)/route/$(DESIGN).sdc $(@D)/$(DESIGN).sdc
-	cp $(BUILD)/place/scan_chains.rpt $(ECO_BUILD)/place/
-	mv $(@D)/work.odb $@
-	STAGE_DB=$@ STAGE_DEF=$(@D)/$(DESIGN).def $(LAYOUT_SCRIPT) flow/write_def.tcl > $(@D)/write_def.log
-
-eco-layout: $(ECO_BUILD)/eco/$(DESIGN).odb
-
-# The final report and GDS of the 1.0 flow, on the ECO database.
-eco-gds: $(ECO_BUILD)/eco/$(DESIGN).odb eco-synth
-	$(ECO_MAKE) $(ECO_KEEP) gds
-
-eco-unit-tests: $(ECO_JSON)
-	cd $(ECO_SRC) && $(abspath $(UNIT_SIM_RUN)) --out $(abspath $(ECO_BUILD)/unit) $(sort $(wildcard tests/unit/*_tb.sv))
-	$(MAKE) --no-print-directory eco-reset-skew
-
-# Run reset_crossing of the patched bench with the read pointer skew of a core reset: it must pass on the
-# patched RTL and find the stray word on the 1.0 RTL.
-eco-reset-skew: $(ECO_JSON)
-	$(SKEW_SIM_RUN) --design $(ECO_SRC)/$(notdir $(DESIGN_JSON)) --bench-root $(ECO_SRC) --out $(ECO_BUILD)/skew/eco \
-	  --expect pass
-	$(SKEW_SIM_RUN) --design $(DESIGN_JSON) --bench-root $(ECO_SRC) --out $(ECO_BUILD)/skew/base --expect fail
-
-# The function group of the sign-off command on the patched sources, as CI runs it for 1.0.
-eco-function: $(ECO_JSON)
-	$(SIGNOFF_RUN) signoff/$(DESIGN)_eco.toml --only lock,design,bench,coverage,mutants --out build/ci/eco_function
-
-eco-route-checks: $(ECO_BUILD)/eco/$(DESIGN).odb
-	$(ECO_MAKE) $(ECO_KEEP) route-checks
-
-eco-views: eco-gds
-	$(ECO_MAKE) $(ECO_KEEP) views
-
-eco-equivalence: $(ECO_BUILD)/eco/$(DESIGN).odb eco-synth
-	$(ECO_MAKE) $(ECO_KEEP) equivalence
-
-eco-own-checks: eco-gds eco-views
-	$(ECO_MAKE) $(ECO_KEEP) -k own-checks
-
-# Sign-off of the ECO design, then its own checks, the skewed reset run and equivalence; every part runs.
-eco-signoff: eco-gds
-	status=0; $(SIGNOFF_RUN) signoff/$(DESIGN)_eco.toml || status=1; \
-	$(MAKE) --no-print-directory -k eco-own-checks || status=1; \
-	$(MAKE) --no-print-directory eco-reset-skew || status=1; \
-	$(MAKE) --no-print-directory eco-equivalence || status=1; exit $$status
-
-# The timed shift through every chain of the ECO's routed netlist, with its own shift constraints, at SS and FF.
-# The chains are 1.0's: the ECO stitched no new flip-flop into them.
-eco-scan-sim-timed: eco-views
-	$(ECO_MAKE) $(ECO_KEEP) scan-sim-timed
-
-# The timed runs of the patched bench on the ECO's routed netlist, at both corners.
-ECO_SDF_RUNS = axi resets power_on errors long_prefix
-
-eco-sdf-sim-reset-crossing: eco-views
-	$(ECO_MAKE) $(ECO_KEEP) SDF_DESIGN=$(ECO_SRC)/design.json sdf-sim-reset-crossing
-
-eco-sdf-sim: eco-views
-	$(ECO_MAKE) $(ECO_KEEP) SDF_DESIGN=$(ECO_SRC)/design.json SDF_RUNS="$(ECO_SDF_RUNS)" sdf-sim
-
-endif
-
 .PHONY: clean
 clean:
-	rm -rf $(BUILD) $(ECO_BUILD) build/early
+	rm -rf $(BUILD) build/early

@@ -45,6 +45,7 @@ step() {
 # function: model, unit testbenches, lock, design, bench and mutants
 step model make model-tests
 step unit make unit-tests
+step reset_skew make reset-skew
 step function signoff run signoff/pwe.toml --only lock,design,bench,coverage,mutants --out build/ci/function
 step xcheck make xcheck
 
@@ -52,12 +53,6 @@ step xcheck make xcheck
 step flow make ci-flow
 step scan make scan-sim-place
 step equivalence make equivalence
-
-# release 1.1: the patched sources, and the clock ECO on the 1.0 layout through detailed routing
-step eco_unit make eco-unit-tests
-step eco_function make eco-function
-step eco_flow make eco-route-checks
-step eco_equivalence make eco-equivalence
 
 echo "disk: $(du -sh build/ 2>/dev/null | cut -f1) written to build/"
 echo "failed steps:${failures:- none}"

@@ -110,8 +110,8 @@ reason = "lockup latches where a scan chain passes from one clock tree to anothe
 
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_capture.sample_toggle", "u_handoff.dmd_alive", "u_handoff.last_taken", "u_handoff.taken_gray", "u_handoff.write_gray"]
-reason = "receive sample toggle; Gray pointers and link state of the hand-off FIFO"
+from = ["u_capture.sample_toggle", "u_clkctl.core_ready", "u_handoff.dmd_alive", "u_handoff.last_taken", "u_handoff.taken_gray", "u_handoff.write_gray"]
+reason = "receive sample toggle; core isolation of the hand-off's clk_dmd side; Gray pointers and link state of the hand-off FIFO"
 
 [[crossing]]
 scheme = "reset"
@@ -135,7 +135,7 @@ reason = "core reset request synchronizer; the core reset and the isolation of t
 scheme = "reset"
 from = ["rst_cfg_n"]
 to = ["u_clkctl.u_rst_cfg.release_stage1", "u_clkctl.u_rst_cfg.release_stage2", "u_clkctl.u_rst_div.release_stage1", "u_clkctl.u_rst_div.release_stage2"]
-reason = "configuration reset synchronizers, one on the ungated core clock for the divider and one on clk_cfg"
+reason = "configuration reset synchronizers, one on the ungated core clock for the phase flag and one on clk_cfg"
 
 [[crossing]]
 scheme = "reset"
