@@ -133,6 +133,7 @@ module pwe
     .clk          (clk_cfg),
     .rst_n        (rst_cfg_sync_n),
     .rst_config_n (rst_config_sync_n),
+    .scan_mode    (scan_mode),
     .axi_awaddr   (axi_awaddr),
     .axi_awvalid  (axi_awvalid),
     .axi_awready  (axi_awready),

@@ -8,6 +8,7 @@ module pwe_regs
   input  logic               clk,
   input  logic               rst_n,
   input  logic               rst_config_n,
+  input  logic               scan_mode,
 
   // AXI4-Lite slave
   input  logic [11:0]        axi_awaddr,
@@ -89,6 +90,11 @@ module pwe_regs
     return result;
   endfunction
 
+  // gated bank clocks
+  logic clk_port;
+  logic clk_event;
+  logic clk_config;
+
   // -------------------------------------------------------------------------
   // Core isolation
   // -------------------------------------------------------------------------
@@ -118,7 +124,7 @@ module pwe_regs
   // already sees the core isolation.
   logic port_open;
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge clk_port or negedge rst_n) begin
     if (!rst_n) begin
       port_open <= 1'b0;
     end else begin
@@ -142,7 +148,7 @@ module pwe_regs
   assign read_accept  = read_ready && axi_arvalid;
 
   // ready is raised for one cycle once both channels are valid
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge clk_port or negedge rst_n) begin
     if (!rst_n) begin
       write_ready <= 1'b0;
       read_ready  <= 1'b0;
@@ -162,7 +168,7 @@ module pwe_regs
   logic [3:0]  write_strobe;
   logic [11:0] read_address;
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge clk_port or negedge rst_n) begin
     if (!rst_n) begin
       write_address <= '0;
       write_data    <= '0;
@@ -252,7 +258,7 @@ module pwe_regs
   // The configuration registers take their reset from the clk_core side,
   // after the core has stopped taking arm commands, so that no copy of them
   // is taken while they change.
-  always_ff @(posedge clk or negedge rst_config_n) begin
+  always_ff @(posedge clk_config or negedge rst_config_n) begin
     if (!rst_config_n) begin
       irq_en_q     <= '0;
       n_id_q       <= '0;
@@ -316,7 +322,7 @@ module pwe_regs
   // Arm command
   // -------------------------------------------------------------------------
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge clk_port or negedge rst_n) begin
     if (!rst_n) begin
       cmd_arm <= 1'b0;
     end else begin
@@ -331,6 +337,7 @@ module pwe_regs
   logic [6:0] event_clear;
   logic [6:0] event_next;
   logic [6:0] irq_en_next;
+  logic       irq_next;
 
   assign event_clear = (write_do && write_index == A_EVENT) ?
                        (write_data[6:0] & {7{write_strobe[0]}}) : 7'd0;
@@ -340,14 +347,15 @@ module pwe_regs
 
   assign irq_en_next = (write_do && write_index == A_IRQ_EN) ?
                        write_value[6:0] : irq_en_q;
+  assign irq_next    = |(event_next & irq_en_next);
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge clk_event or negedge rst_n) begin
     if (!rst_n) begin
       event_q <= '0;
       irq     <= 1'b0;
     end else begin
       event_q <= event_next;
-      irq     <= |(event_next & irq_en_next);
+      irq     <= irq_next;
     end
   end
 
@@ -355,7 +363,7 @@ module pwe_regs
   // Write response
   // -------------------------------------------------------------------------
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge clk_port or negedge rst_n) begin
     if (!rst_n) begin
       axi_bvalid <= 1'b0;
       axi_bresp  <= OKAY;
@@ -383,7 +391,7 @@ module pwe_regs
     read_value = register_value(read_index);
   end
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge clk_port or negedge rst_n) begin
     if (!rst_n) begin
       axi_rvalid <= 1'b0;
       axi_rresp  <= OKAY;
@@ -396,5 +404,48 @@ module pwe_regs
       axi_rvalid <= 1'b0;
     end
   end
+
+  // -------------------------------------------------------------------------
+  // Clock gates
+  // -------------------------------------------------------------------------
+
+  // Each bank is clocked only in the cycles in which its next state can
+  // differ from its state, so an idle port costs the gates and their
+  // enables. The port bank opens on any valid or ready, on a pending
+  // response or arm pulse and in the first cycle after its reset. A request
+  // register that would load while both request channels are idle is only
+  // ever read after a cycle in which its channel was valid. The event bank
+  // opens on a core event, on any accepted write and when the interrupt
+  // differs from its events and enables, as after a configuration reset. The configuration bank opens on an accepted write and while
+  // its reset is asserted, so it still takes its reset value on clock edges.
+  logic port_enable;
+  logic event_enable;
+  logic config_enable;
+
+  assign port_enable   = !port_open || write_ready || read_ready || cmd_arm || axi_bvalid || axi_rvalid ||
+                         axi_awvalid || axi_wvalid || axi_arvalid;
+  assign event_enable  = (|events_seen) || write_accept || (irq != |(event_q & irq_en_q));
+  assign config_enable = write_accept || !rst_config_n;
+
+  pwe_clock_gate u_gate_port (
+    .clk         (clk),
+    .enable      (port_enable),
+    .test_enable (scan_mode),
+    .gclk        (clk_port)
+  );
+
+  pwe_clock_gate u_gate_event (
+    .clk         (clk),
+    .enable      (event_enable),
+    .test_enable (scan_mode),
+    .gclk        (clk_event)
+  );
+
+  pwe_clock_gate u_gate_config (
+    .clk         (clk),
+    .enable      (config_enable),
+    .test_enable (scan_mode),
+    .gclk        (clk_config)
+  );
 
 endmodule

@@ -13,6 +13,7 @@ module pwe_regs_tb;
   logic               clk = 1'b0;
   logic               rst_n = 1'b0;
   logic               rst_config_n = 1'b0;
+  logic               scan_mode = 1'b0;
   logic [11:0]        axi_awaddr = '0;
   logic               axi_awvalid = 1'b0;
   logic               axi_awready;
