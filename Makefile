@@ -424,7 +424,7 @@ ci-flow: check-floorplan early route-checks
 # Own checks
 # ---------------------------------------------------------------------------
 
-.PHONY: model-tests unit-tests reset-skew xcheck scan-sim-place scan-sim equivalence clock-report cell-shares idle-power own-checks ci
+.PHONY: power-breakdown model-tests unit-tests reset-skew xcheck scan-sim-place scan-sim equivalence clock-report cell-shares idle-power own-checks ci
 
 model-tests:
 	python3 model/test_fft.py
@@ -468,13 +468,27 @@ cell-shares: $(BUILD)/final/$(DESIGN).odb
 	SHARES_DBS="$(SHARES_DBS)" SHARES_REPORT=$(BUILD)/reports/cell_shares.txt \
 	  $(LAYOUT_SCRIPT) scripts/cell_shares.tcl
 
+# The DRX capture bounds of the release stand in the sign-off configuration's [vars].
+SIGNOFF_VAR = $(shell python3 -c 'import sys, tomllib; print(tomllib.load(open(sys.argv[1], "rb"))["vars"][sys.argv[2]])' \
+                signoff/$(DESIGN).toml $(1))
+
 idle-power: $(BUILD)/final/$(DESIGN).odb
 	$(POWER_SIM_RUN) --netlist $(BUILD)/final/$(DESIGN).v --design $(DESIGN_JSON) --out $(BUILD)/power
 	POWER_SDC=$(FUNC_SDC) POWER_NETLIST=$(BUILD)/final/$(DESIGN).v POWER_SPEF=$(BUILD)/final/$(DESIGN).spef POWER_CAPTURE=$(BUILD)/power/capture.saif \
 	POWER_REPLAY=$(BUILD)/power/replay.saif POWER_REPORT=$(BUILD)/reports/idle_power.txt \
+	POWER_CAPTURE_CELLS_MAX_MW=$(call SIGNOFF_VAR,CAPTURE_CELLS_MAX_MW) \
+	POWER_CAPTURE_BLOCK_MAX_MW=$(call SIGNOFF_VAR,CAPTURE_BLOCK_MAX_MW) \
 	  $(POWER_SCRIPT) scripts/idle_power.tcl
 
-own-checks: xcheck scan-sim clock-report cell-shares idle-power
+# Capture and replay power split by memory, clock branch, register bank and threshold flavour, on the
+# idle-power check's activity.
+power-breakdown: idle-power
+	POWER_SDC=$(FUNC_SDC) POWER_NETLIST=$(BUILD)/final/$(DESIGN).v POWER_SPEF=$(BUILD)/final/$(DESIGN).spef \
+	POWER_CAPTURE=$(BUILD)/power/capture.saif POWER_REPLAY=$(BUILD)/power/replay.saif \
+	POWER_IDLE_REPORT=$(BUILD)/reports/idle_power.txt POWER_REPORT=$(BUILD)/reports/power_breakdown.txt \
+	  $(POWER_SCRIPT) scripts/power_breakdown.tcl
+
+own-checks: xcheck scan-sim clock-report cell-shares idle-power power-breakdown
 
 # The whole test command of CI, named in the README.
 ci:

@@ -232,6 +232,22 @@ if {$ratio_pct > $ratio_limit_pct} {
   lappend misses [format "capture at %.2f %% of replay > %.0f %%" $ratio_pct $ratio_limit_pct]
 }
 
+# DRX capture bounds of the release, from the sign-off configuration
+foreach name {POWER_CAPTURE_CELLS_MAX_MW POWER_CAPTURE_BLOCK_MAX_MW} {
+  if {![string is double -strict [env_or_empty $name]]} {
+    fail "no capture bound $name"
+  }
+}
+lassign [dict get $results capture] - - - - - - - - - - capture_macro capture_cells
+set capture_cells_mw [expr {$capture_cells * 1e3}]
+set capture_block_mw [expr {($capture_cells + $capture_macro) * 1e3}]
+if {$capture_cells_mw > $::env(POWER_CAPTURE_CELLS_MAX_MW)} {
+  lappend misses [format "capture standard cells %.4f mW > %s mW" $capture_cells_mw $::env(POWER_CAPTURE_CELLS_MAX_MW)]
+}
+if {$capture_block_mw > $::env(POWER_CAPTURE_BLOCK_MAX_MW)} {
+  lappend misses [format "capture block %.4f mW > %s mW" $capture_block_mw $::env(POWER_CAPTURE_BLOCK_MAX_MW)]
+}
+
 set format "%-8s %11s %9s %10s %10s %10s %10s %10s %10s"
 set stream [open $report_file w]
 foreach target [list stdout $stream] {
@@ -242,6 +258,9 @@ foreach target [list stdout $stream] {
   puts $target ""
   puts $target [format "capture/replay standard-cell power %.2f %% (limit %.0f %%), corner %s" $ratio_pct \
                   $ratio_limit_pct $corner]
+  puts $target [format "capture standard cells %.4f mW (bound %s mW), cells and memories %.4f mW (bound %s mW)" \
+                  $capture_cells_mw $::env(POWER_CAPTURE_CELLS_MAX_MW) $capture_block_mw \
+                  $::env(POWER_CAPTURE_BLOCK_MAX_MW)]
   foreach miss $misses {
     puts $target "miss: $miss"
   }

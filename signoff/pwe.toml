@@ -6,6 +6,12 @@ include = "signoff/pwe.limits.toml"
 design  = "design.json"
 patience = 3
 
+# Release 1.2 goals for DRX capture at TT, 20% below release 1.1 (7.94 mW in all, 1.55 mW in standard cells),
+# measured by the idle-power check (make idle-power)
+[vars]
+CAPTURE_BLOCK_MAX_MW = "6.35"
+CAPTURE_CELLS_MAX_MW = "1.24"
+
 [files]
 synth = "build/pwe/synth/pwe.v"
 def   = "build/pwe/final/pwe.def"
@@ -163,3 +169,12 @@ scheme = "other"
 from = ["u_handoff.ho_data*"]
 to = ["scan_out"]
 reason = "the last scan chain ends on a hand-off output flip-flop; scan_out carries no data in functional mode"
+
+# ---------------------------------------------------------------------------
+# Release goals
+# ---------------------------------------------------------------------------
+
+# workload power not above release 1.1's (106.54 mW, release run 38)
+[[goal]]
+figure = "power_mw"
+max = 106.54
