@@ -458,8 +458,7 @@ early, at the root.
 
 Release 1.0 took clk_cfg from the divider register itself, through a
 buffer cell and a fourth root mux, on the same edges at 50% duty. Release
-1.1 replaced them by the gate as an ECO on the routed 1.0 layout (section
-7.5).
+1.1 replaced them by the gate.
 
 The insertion budget is about 80 ps for the mux and gate at the root and
 300 ps for the tree. The macro clock pins are scheduled about 25 ps early
@@ -584,21 +583,56 @@ time. The sequence with its cycle counts, the shortest reset pulse and
 what a reset of one domain alone does are specified in the interface
 document, section 6.
 
-7.5 Release 1.1 clock ECO
--------------------------
+7.5 Clock gates for standby power
+---------------------------------
 
-Release 1.1 changes only the source of clk_cfg (section 7.2), as an
-edit of the routed 1.0 database with no new placement and no new tree.
-The clk_cfg mux with its select inverter, the divider buffer, the
-inverter between it and the divider, and the clk_cfg tree's shift-mode
-delay chain are removed. The gate is placed in the freed sites beside
-the clk_core root mux, on the root net, with the divider's next state as
-enable. The gate's clock pin loads the clk_core root net, so every
-clk_core branch arrives about 10 ps later than in 1.0 at the slow corner.
-Delay buffers behind the gate bring the root net of the unchanged clk_cfg
-tree to its 1.0 delay behind the clk_core root, so that the two trees
-keep their relation and the paths between them their margins. Only the nets that gained or lost a pin are routed
-again. The pins, their order and the outline are unchanged.
+In DRX capture the block waits for samples at 30.72 MHz while clk_core
+runs at 1.41 GHz, so every clock edge that reaches an idle register or
+memory is paid for in the standby budget. Release 1.2 therefore gates
+each ring memory and each register bank of clk_cfg by its own activity,
+following the activity-driven gating of reference document "A Multilevel
+Low Power Clock Network Driven Placement", section 2.7.2: a gate pays
+where the switched capacitance behind it is large and its enable is low
+most of the time. Every gate is a ``pwe_clock_gate`` cell whose test
+enable is ``scan_mode``, so every register and memory behind it sees
+``clk_scan`` in shift mode. The gates of the block are listed below.
+
+===============================  ===========  ==================================  ===========================================
+Gate                             Clock in     Clocks                              Enable
+===============================  ===========  ==================================  ===========================================
+``u_clkctl.u_gate_ring``         clk_core     ring branch                         ring wake, replay active, core reset
+``u_clkctl.u_gate_replay``       clk_core     replay branch                       replay wake, replay active, core reset
+``u_clkctl.u_gate_cfg``          clk_core     clk_cfg                             divider next state (section 7.2)
+``u_ring.g_macro[m].u_gate``     ring branch  ring memory ``m`` (18 gates)        chip enable of memory ``m``
+``u_regs.u_gate_port``           clk_cfg      AXI4-Lite handshake, request and    any AXI valid, ready, ``BVALID``, ``RVALID``,
+                                              response registers, arm pulse       arm pulse, or port not yet open
+``u_regs.u_gate_event``          clk_cfg      ``EVENT`` register, ``cfg_irq``     core event, accepted write, or ``cfg_irq``
+                                                                                  unequal to its events and enables
+``u_regs.u_gate_config``         clk_cfg      configuration registers             accepted write, or configuration reset
+===============================  ===========  ==================================  ===========================================
+
+A ring memory's chip enable is high only in a cycle that reads or writes
+it, and the memory does nothing on an edge without it, so the gate
+changes no memory's contents or output. In a capture one memory is
+written per sample, and in a replay one memory is read per cycle. The
+ring gate takes the place of the memory's own clock buffer in the tree
+(section 7.2), so the memory clock pins keep their schedule.
+
+Each clk_cfg bank is clocked in every cycle in which its next state can
+differ from its state. The request registers are the exception: with
+every request channel idle they would load the idle bus, and they are
+read only in the handshake cycle, which follows a cycle in which both of
+their channels were valid and the gate was open. The port bank is also
+open in the first cycle after the port reset, so an access in that cycle
+is answered as before. The configuration bank is open while the
+configuration reset is asserted, so its registers still take their reset
+value on clock edges. Only the port reset synchronizer sees every clk_cfg
+edge. Every AXI4-Lite signal, ``cfg_irq`` and ``cfg_phase`` keeps the
+cycle that the interface document gives it.
+
+The enables are ordinary synchronous paths of their gate's clock and are
+timed at every corner as clock-gating checks. The port bank's enable
+takes the AXI4-Lite valid inputs directly, within their input budget.
 
 8. Modes and scan
 =================
@@ -676,3 +710,52 @@ boundary (0.5%) and margin (1.5%).
 At three lanes a round can span two symbols that lie in different ring
 macros, and the ring must serve two reads a cycle. The RTL rejects
 ``LANES`` other than 1 and 2 at elaboration.
+
+11. Power
+=========
+
+The standby budget pays for DRX capture, in which the block waits with
+its ring armed and takes one sample every 32.55 ns. Power is judged at
+TT on the routed netlist with extracted parasitics, with the activity of
+the testbench's ``workload`` run in two windows. The capture window runs
+from the arm command to the last sample of the burst (468 ns to
+150,470 ns) and the replay window from the replay's start to its end
+(150,470 ns to 178,930 ns). Memory power comes from their typical-only
+Liberty views and is an estimate.
+
+Release 1.1 drew 7.96 mW in capture in its breakdown run, of which the
+memories took 6.39 mW; its integration notes give 7.94 mW, from a report
+written before its last netlist change. The goals below count from the
+notes' figures. The table gives the main classes from the breakdown run
+(``make power-breakdown``, run record of 2026-12-23).
+
+===============================================  ===========
+Class in DRX capture, release 1.1                Power (uW)
+===============================================  ===========
+Memory leakage, 38 memories                      4,898
+Ring memory clock pins, 18 memories              1,487
+clk_cfg register clock pins, 385 flip-flops      353
+clk_cfg tree                                     181
+Always-on branch tree and its flip-flops         315
+clk_dmd tree and its flip-flops                  398
+Standard-cell leakage                            129
+Other logic                                      207
+===============================================  ===========
+
+Memory leakage is fixed by the memories, so release 1.2 takes the
+clock pins of idle ring memories and idle clk_cfg banks (section 7.5)
+and the leakage of cells with setup slack to spare, which a stage after
+routing moves to a higher threshold flavour of the same footprint. The
+goals of release 1.2 are listed below.
+
+===============================================  ===========  ==========
+Figure, at TT                                    Release 1.1  Goal
+===============================================  ===========  ==========
+Cells and memories in DRX capture                7.94 mW      6.35 mW
+Standard cells in DRX capture                    1.55 mW      1.24 mW
+Capture against replay, standard cells           2.7%         15%
+Workload power of the sign-off command           106.54 mW    106.54 mW
+===============================================  ===========  ==========
+
+The clk_dmd side of the hand-off runs with the demodulator's clock and is
+not gated in release 1.2.
