@@ -251,17 +251,62 @@ $(BUILD)/eco/$(DESIGN).odb: $(BUILD)/eco/inputs.sha
 eco: $(BUILD)/eco/$(DESIGN).odb
 
 # ---------------------------------------------------------------------------
+# Threshold recovery on the repaired database
+# ---------------------------------------------------------------------------
+
+# Cells with setup slack to spare at SS move up to a higher threshold flavour of the same footprint, and a swap
+# on any path short of the hold margin at FF or SS is undone. Every step that times loads one corner alone. The
+# setup margin leaves room for the difference between the layout tool's timer and sign-off's.
+TYPICAL_CELL_LIBS = $(subst _SS_,_TT_,$(SLOW_CELL_LIBS))
+VT_INPUTS   = $(BUILD)/eco/$(DESIGN).odb flow/vt_recover.tcl flow/final_rc.tcl $(FUNC_SDC) $(SHIFT_SDC) tools/tools.mk
+VT_SETTINGS = VT_SETUP_MARGIN=15 VT_HOLD_MARGIN=$(HOLD_MARGIN)
+VT_CORNERS  = ss tt ff
+VT_LIBS_ss  = $(SLOW_CELL_LIBS) $(MEMORY_LIBS)
+VT_LIBS_tt  = $(TYPICAL_CELL_LIBS) $(MEMORY_LIBS)
+VT_LIBS_ff  = $(FAST_CELL_LIBS) $(MEMORY_LIBS)
+
+# One step on the work database: $(1) step, $(2) corner, $(3) log name, $(4) settings of the step.
+define vt_step
+	STAGE_DB=$(@D)/work.odb VT_STEP=$(1) VT_CORNER=$(2) VT_LIBS="$(VT_LIBS_$(2))" VT_CORNERS="$(VT_CORNERS)" \
+	VT_SPEF=$(@D)/$(DESIGN).spef VT_FUNC_SDC=$(FUNC_SDC) VT_SHIFT_SDC=$(SHIFT_SDC) VT_RC=flow/final_rc.tcl \
+	VT_DIR=$(@D) VT_SWAPS=$(@D)/swaps.txt VT_SWAP_LOG=$(@D)/swap.rpt VT_REPORT=$(@D)/vt.rpt \
+	VT_HOLD_LOGS="$(@D)/hold_ff.rpt $(@D)/hold_ss.rpt" PLATFORM_DIR=$(PLATFORM_DIR) $(VT_SETTINGS) $(4) \
+	  $(LAYOUT_SCRIPT) flow/vt_recover.tcl > $(@D)/vt_$(3).log 2>&1 || { tail -20 $(@D)/vt_$(3).log; exit 1; }
+endef
+
+$(BUILD)/vt/inputs.sha: $(BUILD)/eco/$(DESIGN).odb FORCE
+	$(call stamp,$@,$(VT_INPUTS),$(VT_SETTINGS) $(VT_CORNERS))
+
+$(BUILD)/vt/$(DESIGN).odb: $(BUILD)/vt/inputs.sha
+	cp $(BUILD)/eco/$(DESIGN).odb $(@D)/work.odb
+	$(call vt_step,extract,ss,extract)
+	$(foreach corner,$(VT_CORNERS),$(call vt_step,time,$(corner),before_$(corner),VT_TABLE=$(@D)/before_$(corner).txt);)
+	$(call vt_step,swap,ss,swap)
+	$(call vt_step,hold,ff,hold_ff,VT_HOLD_LOG=$(@D)/hold_ff.rpt)
+	$(call vt_step,hold,ss,hold_ss,VT_HOLD_LOG=$(@D)/hold_ss.rpt)
+	$(foreach corner,$(VT_CORNERS),$(call vt_step,time,$(corner),after_$(corner),VT_TABLE=$(@D)/after_$(corner).txt);)
+	$(call vt_step,report,ss,report)
+	@sed -n '/^mode/,/^$$/p' $(@D)/vt.rpt
+	cp $(BUILD)/eco/$(DESIGN).sdc $(@D)/$(DESIGN).sdc
+	cp $(BUILD)/eco/5_route_drc.rpt $(@D)/
+	mv $(@D)/work.odb $@
+	STAGE_DB=$@ STAGE_DEF=$(@D)/$(DESIGN).def $(LAYOUT_SCRIPT) flow/write_def.tcl > $(@D)/write_def.log
+
+.PHONY: vt
+vt: $(BUILD)/vt/$(DESIGN).odb
+
+# ---------------------------------------------------------------------------
 # Final report, DEF and GDS
 # ---------------------------------------------------------------------------
 
-FINAL_INPUTS = $(BUILD)/eco/$(DESIGN).odb $(BUILD)/route/$(DESIGN).sdc flow/config.mk flow/final_rc.tcl flow/final_timing.tcl tools/tools.mk
+FINAL_INPUTS = $(BUILD)/vt/$(DESIGN).odb $(BUILD)/route/$(DESIGN).sdc flow/config.mk flow/final_rc.tcl flow/final_timing.tcl tools/tools.mk
 
-$(BUILD)/final/inputs.sha: $(BUILD)/eco/$(DESIGN).odb FORCE
+$(BUILD)/final/inputs.sha: $(BUILD)/vt/$(DESIGN).odb FORCE
 	$(call stamp,$@,$(FINAL_INPUTS),)
 
 $(BUILD)/final/$(DESIGN).odb: $(BUILD)/final/inputs.sha
 	@mkdir -p $(FLOW_RESULTS) $(FLOW_REPORTS)
-	cp $(BUILD)/eco/$(DESIGN).odb $(FLOW_RESULTS)/5_route.odb
+	cp $(BUILD)/vt/$(DESIGN).odb $(FLOW_RESULTS)/5_route.odb
 	cp $(BUILD)/route/$(DESIGN).sdc $(FLOW_RESULTS)/5_route.sdc
 	$(FLOW_MAKE) do-finish
 	cp $(FLOW_RESULTS)/6_final.odb $@
@@ -282,7 +327,6 @@ gds: $(BUILD)/final/$(DESIGN).gds
 # Views for the top: layout, abstract, netlist, and timing, parasitics and constraints per corner
 # ---------------------------------------------------------------------------
 
-TYPICAL_CELL_LIBS = $(subst _SS_,_TT_,$(SLOW_CELL_LIBS))
 VIEW_DIR          = $(BUILD)/views
 VIEW_WORK         = $(VIEW_DIR)/work
 VIEW_CORNERS      = ss tt ff
@@ -406,16 +450,17 @@ picture: $(BUILD)/place/$(DESIGN).odb $(BUILD)/final/$(DESIGN).odb
 	PICTURE_LEFS="$(TECH_LEF) $(CELL_LEFS) $(MEMORY_LEFS)" PICTURE_DEF=$(BUILD)/final/$(DESIGN).def \
 	PICTURE_PNG=doc/layout.png $(PICTURE_SCRIPT) flow/picture.py
 
-# Constraints, macros, supplies, wiring and extracted slack of the routed database, read afresh on every call.
-route-checks: $(BUILD)/eco/$(DESIGN).odb
-	rm -f $(BUILD)/eco/checks.rpt
-	STAGE_DB=$< CHECK_REPORT=$(BUILD)/eco/checks.rpt CHECK_SDC=$(FUNC_SDC) CHECK_RC=flow/final_rc.tcl \
+# Constraints, macros, supplies, wiring and extracted slack of the repaired and recovered database, read afresh on
+# every call.
+route-checks: $(BUILD)/vt/$(DESIGN).odb
+	rm -f $(BUILD)/vt/checks.rpt
+	STAGE_DB=$< CHECK_REPORT=$(BUILD)/vt/checks.rpt CHECK_SDC=$(FUNC_SDC) CHECK_RC=flow/final_rc.tcl \
 	PLATFORM_DIR=$(PLATFORM_DIR) CHECK_SLOW_LIBS="$(SLOW_CELL_LIBS) $(MEMORY_LIBS)" \
 	CHECK_FAST_LIBS="$(FAST_CELL_LIBS) $(MEMORY_LIBS)" \
-	$(LAYOUT_SCRIPT) flow/route_checks.tcl > $(BUILD)/eco/route_checks.log 2>&1 || \
-	  { tail -20 $(BUILD)/eco/route_checks.log; rm -f $(BUILD)/eco/checks.rpt; exit 1; }
-	python3 scripts/check_flow.py --design $(DESIGN) --checks $(BUILD)/eco/checks.rpt \
-	  --drc $(BUILD)/eco/5_route_drc.rpt --pending signoff/pending
+	$(LAYOUT_SCRIPT) flow/route_checks.tcl > $(BUILD)/vt/route_checks.log 2>&1 || \
+	  { tail -20 $(BUILD)/vt/route_checks.log; rm -f $(BUILD)/vt/checks.rpt; exit 1; }
+	python3 scripts/check_flow.py --design $(DESIGN) --checks $(BUILD)/vt/checks.rpt \
+	  --drc $(BUILD)/vt/5_route_drc.rpt --pending signoff/pending
 
 # The flow at full size through detailed routing, as CI runs it.
 ci-flow: check-floorplan early route-checks
@@ -449,11 +494,11 @@ scan-sim: $(BUILD)/final/$(DESIGN).odb
 	$(SCAN_SIM_RUN) $(BUILD)/final/$(DESIGN).v $(BUILD)/place/scan_chains.rpt $(BUILD)/scan_sim
 
 # The synthesized netlist against the RTL, then the routed netlist against the synthesized one, scan held off.
-equivalence: $(BUILD)/eco/$(DESIGN).odb $(BUILD)/synth/$(DESIGN).v
-	STAGE_DB=$< STAGE_DEF=$(BUILD)/eco/$(DESIGN).def STAGE_VERILOG=$(BUILD)/eco/$(DESIGN).v \
-	  $(LAYOUT_SCRIPT) flow/write_def.tcl > $(BUILD)/eco/write_verilog.log
+equivalence: $(BUILD)/vt/$(DESIGN).odb $(BUILD)/synth/$(DESIGN).v
+	STAGE_DB=$< STAGE_DEF=$(BUILD)/vt/$(DESIGN).def STAGE_VERILOG=$(BUILD)/vt/$(DESIGN).v \
+	  $(LAYOUT_SCRIPT) flow/write_def.tcl > $(BUILD)/vt/write_verilog.log
 	$(EQUIVALENCE_RUN) $(BUILD)/synth/$(DESIGN).v
-	$(EQUIVALENCE_RUN) $(BUILD)/eco/$(DESIGN).v --scan --golden $(BUILD)/synth/$(DESIGN).v
+	$(EQUIVALENCE_RUN) $(BUILD)/vt/$(DESIGN).v --scan --golden $(BUILD)/synth/$(DESIGN).v
 
 clock-report: $(BUILD)/final/$(DESIGN).odb $(VIEW_DIR)/$(DESIGN).lef
 	@mkdir -p $(BUILD)/reports
