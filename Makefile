@@ -251,17 +251,62 @@ $(BUILD)/eco/$(DESIGN).odb: $(BUILD)/eco/inputs.sha
 eco: $(BUILD)/eco/$(DESIGN).odb
 
 # ---------------------------------------------------------------------------
+# Threshold recovery on the repaired database
+# ---------------------------------------------------------------------------
+
+# Cells with setup slack to spare at SS move up to a higher threshold flavour of the same footprint, and a swap
+# on any path short of the hold margin at FF or SS is undone. Every step that times loads one corner alone. The
+# setup margin leaves room for the difference between the layout tool's timer and sign-off's.
+TYPICAL_CELL_LIBS = $(subst _SS_,_TT_,$(SLOW_CELL_LIBS))
+VT_INPUTS   = $(BUILD)/eco/$(DESIGN).odb flow/vt_recover.tcl flow/final_rc.tcl $(FUNC_SDC) $(SHIFT_SDC) tools/tools.mk
+VT_SETTINGS = VT_SETUP_MARGIN=15 VT_HOLD_MARGIN=$(HOLD_MARGIN)
+VT_CORNERS  = ss tt ff
+VT_LIBS_ss  = $(SLOW_CELL_LIBS) $(MEMORY_LIBS)
+VT_LIBS_tt  = $(TYPICAL_CELL_LIBS) $(MEMORY_LIBS)
+VT_LIBS_ff  = $(FAST_CELL_LIBS) $(MEMORY_LIBS)
+
+# One step on the work database: $(1) step, $(2) corner, $(3) log name, $(4) settings of the step.
+define vt_step
+	STAGE_DB=$(@D)/work.odb VT_STEP=$(1) VT_CORNER=$(2) VT_LIBS="$(VT_LIBS_$(2))" VT_CORNERS="$(VT_CORNERS)" \
+	VT_SPEF=$(@D)/$(DESIGN).spef VT_FUNC_SDC=$(FUNC_SDC) VT_SHIFT_SDC=$(SHIFT_SDC) VT_RC=flow/final_rc.tcl \
+	VT_DIR=$(@D) VT_SWAPS=$(@D)/swaps.txt VT_SWAP_LOG=$(@D)/swap.rpt VT_REPORT=$(@D)/vt.rpt \
+	VT_HOLD_LOGS="$(@D)/hold_ff.rpt $(@D)/hold_ss.rpt" PLATFORM_DIR=$(PLATFORM_DIR) $(VT_SETTINGS) $(4) \
+	  $(LAYOUT_SCRIPT) flow/vt_recover.tcl > $(@D)/vt_$(3).log 2>&1 || { tail -20 $(@D)/vt_$(3).log; exit 1; }
+endef
+
+$(BUILD)/vt/inputs.sha: $(BUILD)/eco/$(DESIGN).odb FORCE
+	$(call stamp,$@,$(VT_INPUTS),$(VT_SETTINGS) $(VT_CORNERS))
+
+$(BUILD)/vt/$(DESIGN).odb: $(BUILD)/vt/inputs.sha
+	cp $(BUILD)/eco/$(DESIGN).odb $(@D)/work.odb
+	$(call vt_step,extract,ss,extract)
+	$(foreach corner,$(VT_CORNERS),$(call vt_step,time,$(corner),before_$(corner),VT_TABLE=$(@D)/before_$(corner).txt);)
+	$(call vt_step,swap,ss,swap)
+	$(call vt_step,hold,ff,hold_ff,VT_HOLD_LOG=$(@D)/hold_ff.rpt)
+	$(call vt_step,hold,ss,hold_ss,VT_HOLD_LOG=$(@D)/hold_ss.rpt)
+	$(foreach corner,$(VT_CORNERS),$(call vt_step,time,$(corner),after_$(corner),VT_TABLE=$(@D)/after_$(corner).txt);)
+	$(call vt_step,report,ss,report)
+	@sed -n '/^mode/,/^$$/p' $(@D)/vt.rpt
+	cp $(BUILD)/eco/$(DESIGN).sdc $(@D)/$(DESIGN).sdc
+	cp $(BUILD)/eco/5_route_drc.rpt $(@D)/
+	mv $(@D)/work.odb $@
+	STAGE_DB=$@ STAGE_DEF=$(@D)/$(DESIGN).def $(LAYOUT_SCRIPT) flow/write_def.tcl > $(@D)/write_def.log
+
+.PHONY: vt
+vt: $(BUILD)/vt/$(DESIGN).odb
+
+# ---------------------------------------------------------------------------
 # Final report, DEF and GDS
 # ---------------------------------------------------------------------------
 
-FINAL_INPUTS = $(BUILD)/eco/$(DESIGN).odb $(BUILD)/route/$(DESIGN).sdc flow/config.mk flow/final_rc.tcl flow/final_timing.tcl tools/tools.mk
+FINAL_INPUTS = $(BUILD)/vt/$(DESIGN).odb $(BUILD)/route/$(DESIGN).sdc flow/config.mk flow/final_rc.tcl flow/final_timing.tcl tools/tools.mk
 
-$(BUILD)/final/inputs.sha: $(BUILD)/eco/$(DESIGN).odb FORCE
+$(BUILD)/final/inputs.sha: $(BUILD)/vt/$(DESIGN).odb FORCE
 	$(call stamp,$@,$(FINAL_INPUTS),)
 
 $(BUILD)/final/$(DESIGN).odb: $(BUILD)/final/inputs.sha
 	@mkdir -p $(FLOW_RESULTS) $(FLOW_REPORTS)
-	cp $(BUILD)/eco/$(DESIGN).odb $(FLOW_RESULTS)/5_route.odb
+	cp $(BUILD)/vt/$(DESIGN).odb $(FLOW_RESULTS)/5_route.odb
 	cp $(BUILD)/route/$(DESIGN).sdc $(FLOW_RESULTS)/5_route.sdc
 	$(FLOW_MAKE) do-finish
 	cp $(FLOW_RESULTS)/6_final.odb $@
@@ -282,7 +327,6 @@ gds: $(BUILD)/final/$(DESIGN).gds
 # Views for the top: layout, abstract, netlist, and timing, parasitics and constraints per corner
 # ---------------------------------------------------------------------------
 
-TYPICAL_CELL_LIBS = $(subst _SS_,_TT_,$(SLOW_CELL_LIBS))
 VIEW_DIR          = $(BUILD)/views
 VIEW_WORK         = $(VIEW_DIR)/work
 VIEW_CORNERS      = ss tt ff
@@ -392,12 +436,13 @@ check-floorplan: $(BUILD)/place/$(DESIGN).odb
 early: $(BUILD)/place/$(DESIGN).odb
 	$(SIGNOFF_RUN) signoff/$(DESIGN).toml --early $(BUILD)/place/$(DESIGN).def --out build/early
 
-# The sign-off command, then the project's own checks, on release 1.0 and then on the 1.1 ECO built from it;
-# every part runs, and any miss fails the target.
+# The sign-off command, then the project's own checks, the skewed reset run and equivalence; every part runs,
+# and any miss fails the target.
 signoff: $(BUILD)/final/$(DESIGN).gds
 	status=0; $(SIGNOFF_RUN) signoff/$(DESIGN).toml || status=1; \
 	$(MAKE) --no-print-directory -k own-checks || status=1; \
-	$(MAKE) --no-print-directory -k eco-signoff || status=1; exit $$status
+	$(MAKE) --no-print-directory reset-skew || status=1; \
+	$(MAKE) --no-print-directory equivalence || status=1; exit $$status
 
 picture: $(BUILD)/place/$(DESIGN).odb $(BUILD)/final/$(DESIGN).odb
 	PICTURE_LEFS="$(TECH_LEF) $(CELL_LEFS) $(MEMORY_LEFS)" PICTURE_DEF=$(BUILD)/place/$(DESIGN).def \
@@ -405,16 +450,17 @@ picture: $(BUILD)/place/$(DESIGN).odb $(BUILD)/final/$(DESIGN).odb
 	PICTURE_LEFS="$(TECH_LEF) $(CELL_LEFS) $(MEMORY_LEFS)" PICTURE_DEF=$(BUILD)/final/$(DESIGN).def \
 	PICTURE_PNG=doc/layout.png $(PICTURE_SCRIPT) flow/picture.py
 
-# Constraints, macros, supplies, wiring and extracted slack of the routed database, read afresh on every call.
-route-checks: $(BUILD)/eco/$(DESIGN).odb
-	rm -f $(BUILD)/eco/checks.rpt
-	STAGE_DB=$< CHECK_REPORT=$(BUILD)/eco/checks.rpt CHECK_SDC=$(FUNC_SDC) CHECK_RC=flow/final_rc.tcl \
+# Constraints, macros, supplies, wiring and extracted slack of the repaired and recovered database, read afresh on
+# every call.
+route-checks: $(BUILD)/vt/$(DESIGN).odb
+	rm -f $(BUILD)/vt/checks.rpt
+	STAGE_DB=$< CHECK_REPORT=$(BUILD)/vt/checks.rpt CHECK_SDC=$(FUNC_SDC) CHECK_RC=flow/final_rc.tcl \
 	PLATFORM_DIR=$(PLATFORM_DIR) CHECK_SLOW_LIBS="$(SLOW_CELL_LIBS) $(MEMORY_LIBS)" \
 	CHECK_FAST_LIBS="$(FAST_CELL_LIBS) $(MEMORY_LIBS)" \
-	$(LAYOUT_SCRIPT) flow/route_checks.tcl > $(BUILD)/eco/route_checks.log 2>&1 || \
-	  { tail -20 $(BUILD)/eco/route_checks.log; rm -f $(BUILD)/eco/checks.rpt; exit 1; }
-	python3 scripts/check_flow.py --design $(DESIGN) --checks $(BUILD)/eco/checks.rpt \
-	  --drc $(BUILD)/eco/5_route_drc.rpt --pending signoff/pending
+	$(LAYOUT_SCRIPT) flow/route_checks.tcl > $(BUILD)/vt/route_checks.log 2>&1 || \
+	  { tail -20 $(BUILD)/vt/route_checks.log; rm -f $(BUILD)/vt/checks.rpt; exit 1; }
+	python3 scripts/check_flow.py --design $(DESIGN) --checks $(BUILD)/vt/checks.rpt \
+	  --drc $(BUILD)/vt/5_route_drc.rpt --pending signoff/pending
 
 # The flow at full size through detailed routing, as CI runs it.
 ci-flow: check-floorplan early route-checks
@@ -423,7 +469,7 @@ ci-flow: check-floorplan early route-checks
 # Own checks
 # ---------------------------------------------------------------------------
 
-.PHONY: model-tests unit-tests xcheck scan-sim-place scan-sim equivalence clock-report cell-shares idle-power own-checks ci
+.PHONY: power-breakdown model-tests unit-tests reset-skew xcheck scan-sim-place scan-sim equivalence clock-report cell-shares idle-power own-checks ci
 
 model-tests:
 	python3 model/test_fft.py
@@ -431,6 +477,11 @@ model-tests:
 
 unit-tests:
 	$(UNIT_SIM_RUN) --out $(BUILD)/unit $(sort $(wildcard tests/unit/*_tb.sv))
+
+# The bench's reset_crossing run with the read pointer skew of a core reset, which the isolation of the hand-off's
+# clk_dmd side must absorb.
+reset-skew:
+	$(SKEW_SIM_RUN) --design $(DESIGN_JSON) --bench-root . --out $(BUILD)/skew --expect pass
 
 xcheck: $(BUILD)/synth/$(DESIGN).v
 	$(XCHECK_RUN) rtl --design $(DESIGN_JSON) --out $(BUILD)/xcheck/rtl
@@ -443,11 +494,11 @@ scan-sim: $(BUILD)/final/$(DESIGN).odb
 	$(SCAN_SIM_RUN) $(BUILD)/final/$(DESIGN).v $(BUILD)/place/scan_chains.rpt $(BUILD)/scan_sim
 
 # The synthesized netlist against the RTL, then the routed netlist against the synthesized one, scan held off.
-equivalence: $(BUILD)/eco/$(DESIGN).odb $(BUILD)/synth/$(DESIGN).v
-	STAGE_DB=$< STAGE_DEF=$(BUILD)/eco/$(DESIGN).def STAGE_VERILOG=$(BUILD)/eco/$(DESIGN).v \
-	  $(LAYOUT_SCRIPT) flow/write_def.tcl > $(BUILD)/eco/write_verilog.log
+equivalence: $(BUILD)/vt/$(DESIGN).odb $(BUILD)/synth/$(DESIGN).v
+	STAGE_DB=$< STAGE_DEF=$(BUILD)/vt/$(DESIGN).def STAGE_VERILOG=$(BUILD)/vt/$(DESIGN).v \
+	  $(LAYOUT_SCRIPT) flow/write_def.tcl > $(BUILD)/vt/write_verilog.log
 	$(EQUIVALENCE_RUN) $(BUILD)/synth/$(DESIGN).v
-	$(EQUIVALENCE_RUN) $(BUILD)/eco/$(DESIGN).v --scan --golden $(BUILD)/synth/$(DESIGN).v
+	$(EQUIVALENCE_RUN) $(BUILD)/vt/$(DESIGN).v --scan --golden $(BUILD)/synth/$(DESIGN).v
 
 clock-report: $(BUILD)/final/$(DESIGN).odb $(VIEW_DIR)/$(DESIGN).lef
 	@mkdir -p $(BUILD)/reports
@@ -462,13 +513,27 @@ cell-shares: $(BUILD)/final/$(DESIGN).odb
 	SHARES_DBS="$(SHARES_DBS)" SHARES_REPORT=$(BUILD)/reports/cell_shares.txt \
 	  $(LAYOUT_SCRIPT) scripts/cell_shares.tcl
 
+# The DRX capture bounds of the release stand in the sign-off configuration's [vars].
+SIGNOFF_VAR = $(shell python3 -c 'import sys, tomllib; print(tomllib.load(open(sys.argv[1], "rb"))["vars"][sys.argv[2]])' \
+                signoff/$(DESIGN).toml $(1))
+
 idle-power: $(BUILD)/final/$(DESIGN).odb
 	$(POWER_SIM_RUN) --netlist $(BUILD)/final/$(DESIGN).v --design $(DESIGN_JSON) --out $(BUILD)/power
 	POWER_SDC=$(FUNC_SDC) POWER_NETLIST=$(BUILD)/final/$(DESIGN).v POWER_SPEF=$(BUILD)/final/$(DESIGN).spef POWER_CAPTURE=$(BUILD)/power/capture.saif \
 	POWER_REPLAY=$(BUILD)/power/replay.saif POWER_REPORT=$(BUILD)/reports/idle_power.txt \
+	POWER_CAPTURE_CELLS_MAX_MW=$(call SIGNOFF_VAR,CAPTURE_CELLS_MAX_MW) \
+	POWER_CAPTURE_BLOCK_MAX_MW=$(call SIGNOFF_VAR,CAPTURE_BLOCK_MAX_MW) \
 	  $(POWER_SCRIPT) scripts/idle_power.tcl
 
-own-checks: xcheck scan-sim clock-report cell-shares idle-power
+# Capture and replay power split by memory, clock branch, register bank and threshold flavour, on the
+# idle-power check's activity.
+power-breakdown: idle-power
+	POWER_SDC=$(FUNC_SDC) POWER_NETLIST=$(BUILD)/final/$(DESIGN).v POWER_SPEF=$(BUILD)/final/$(DESIGN).spef \
+	POWER_CAPTURE=$(BUILD)/power/capture.saif POWER_REPLAY=$(BUILD)/power/replay.saif \
+	POWER_IDLE_REPORT=$(BUILD)/reports/idle_power.txt POWER_REPORT=$(BUILD)/reports/power_breakdown.txt \
+	  $(POWER_SCRIPT) scripts/power_breakdown.tcl
+
+own-checks: xcheck scan-sim clock-report cell-shares idle-power power-breakdown
 
 # The whole test command of CI, named in the README.
 ci:
@@ -482,7 +547,7 @@ ci:
 # its sources named from its own folder.
 SDF_LAYOUT  ?= $(BUILD)/final
 SDF_SIM     ?= $(BUILD)/sdf_sim
-SDF_RUNS    ?= axi long_prefix
+SDF_RUNS    ?= axi resets power_on errors long_prefix
 SDF_DESIGN  ?= $(DESIGN_JSON)
 SDF_CORNERS ?= ss ff
 
@@ -524,9 +589,9 @@ sdf-sim: $(foreach corner,$(SDF_CORNERS),$(SDF_SIM)/$(DESIGN)_$(corner).sdf)
 	$(foreach corner,$(SDF_CORNERS),tail -12 $(SDF_SIM)/sdf_sim_$(corner).log;) exit $$status
 
 # The run resets with its first core reset 14 clk_core cycles later, which puts the hand-off read side's reset
-# assertion against a clk_dmd edge on the slow corner's netlist. It fails on the 1.0 layout, where the hand-off
-# output register takes a stray word, and passes on 1.1, which isolates the read side first. The fast corner's
-# early delays run with SDF_CROSSING_CORNER=ff, in a folder of their own.
+# assertion against a clk_dmd edge on the slow corner's netlist. A layout without the read side's isolation
+# takes a stray word into the hand-off output register there. The fast corner's early delays run with
+# SDF_CROSSING_CORNER=ff, in a folder of their own.
 SDF_CROSSING_CORNER ?= ss
 SDF_CROSSING_DIR     = $(SDF_SIM)/reset_crossing$(if $(filter-out ss,$(SDF_CROSSING_CORNER)),_$(SDF_CROSSING_CORNER))
 
@@ -569,149 +634,6 @@ scan-sim-timed: $(SCAN_TIMED)/$(DESIGN)_shift_ss.sdf $(SCAN_TIMED)/$(DESIGN)_shi
 	  --sdf $(SCAN_TIMED)/$(DESIGN)_shift_ff.sdf --delays min || status=1; \
 	exit $$status
 
-# ---------------------------------------------------------------------------
-# Release 1.1: clk_cfg from a clock gate, as an ECO on the released layout
-# ---------------------------------------------------------------------------
-
-# The RTL, test and constraint changes of 1.1 are a patch, applied to a copy of the 1.0 sources in the build
-# folder. The ECO's own build folder then holds its synthesis, layout, views and checks, made by the rules above
-# with the copy's design file and constraints; the layout stages before the ECO are never remade there.
-ECO_BUILD   = build/$(DESIGN)_eco
-ECO_SRC     = $(ECO_BUILD)/src
-ECO_PATCH   = eco/$(DESIGN)_eco.patch
-ECO_TREES   = rtl sim tb tests constraints model
-ECO_BASE    = $(DESIGN_JSON) $(sort $(shell find $(ECO_TREES) -type f 2>/dev/null))
-ECO_JSON    = $(ECO_BUILD)/design.json
-ECO_FUNC    = $(ECO_SRC)/constraints/func.sdc
-ECO_SHIFT   = $(ECO_SRC)/constraints/shift.sdc
-
-ECO_MAKE = $(MAKE) --no-print-directory BUILD=$(ECO_BUILD) DESIGN_JSON=$(ECO_JSON) FUNC_SDC=$(ECO_FUNC) \
-           SHIFT_SDC=$(ECO_SHIFT) SHARES_DBS="start=$(BUILD)/final/$(DESIGN).odb eco=$(ECO_BUILD)/final/$(DESIGN).odb"
-
-# The edited database, which the ECO build's own rules must not remake from the earlier stages of 1.0.
-ECO_KEEP = -o $(ECO_BUILD)/eco/$(DESIGN).odb
-
-# The ECO's own rules stand only in the calling make, since in the ECO build folder the edited database takes
-# the repair stage's place.
-ifneq ($(BUILD),$(ECO_BUILD))
-
-$(ECO_BUILD)/src.sha: FORCE
-	$(call stamp,$@,$(ECO_PATCH) $(ECO_BASE),$(ECO_TREES))
-
-# The copy's design file names its sources from the project's root, as the sign-off command reads it.
-$(ECO_JSON): $(ECO_BUILD)/src.sha
-	rm -rf $(ECO_SRC)
-	@mkdir -p $(ECO_SRC)
-	cp -r $(DESIGN_JSON) $(ECO_TREES) $(ECO_SRC)/
-	patch -p1 -s -f --no-backup-if-mismatch -d $(ECO_SRC) < $(ECO_PATCH)
-	python3 -c 'import json, sys; d = json.load(open(sys.argv[1])); p = sys.argv[2] + "/"; \
-	  d["files"] = [p + f for f in d["files"]]; d["inc"] = [p + f for f in d["inc"]]; \
-	  d["bench"]["files"] = [p + f for f in d["bench"]["files"]]; d["bench"]["inc"] = [p + f for f in d["bench"]["inc"]]; \
-	  d["bench"]["data"] = [p + f for f in d["bench"]["data"]]; d["flow"]["sdc"] = [p + f for f in d["flow"]["sdc"]]; \
-	  json.dump(d, open(sys.argv[3], "w"), indent=1)' $(ECO_SRC)/$(notdir $(DESIGN_JSON)) $(ECO_SRC) $@
-
-.PHONY: eco-source eco-synth eco-layout eco-gds eco-unit-tests eco-function eco-route-checks eco-views eco-equivalence \
-        eco-own-checks eco-signoff eco-sdf-sim eco-sdf-sim-reset-crossing eco-reset-skew eco-scan-sim-timed
-
-eco-source: $(ECO_JSON)
-
-eco-synth: $(ECO_JSON)
-	$(ECO_MAKE) synth
-
-# The clock edit on the routed and filled 1.0 database, which must exist first: the arrival at the clk_cfg tree
-# root on 1.0 is the target, measured in a session of its own, then the edit, placement and routing.
-ECO_LAYOUT_INPUTS = $(BUILD)/final/$(DESIGN).def $(ECO_JSON) $(ECO_FUNC) flow/eco_clock_target.tcl flow/eco_clock.tcl \
-                    flow/eco_reset.tcl \
-                    flow/global_route_layers.tcl tools/tools.mk
-ECO_CLOCK_SETTINGS = ECO_GATE_CELL=ICGx2_ASAP7_75t_R ECO_DELAY_CELL=BUFx4_ASAP7_75t_R ECO_WINDOW_UM=1.5 \
-                     ECO_TRIM_CELLS="$(foreach vt,R L SL,$(foreach size,2 3 4,BUFx$(size)_ASAP7_75t_$(vt)))"
-# The hand-off isolation: six delay stages of the core reset as in the RTL, and the inverter of the FIFO's empty
-# compare ahead of the load enable, found and checked by the script.
-ECO_RESET_SETTINGS = ECO_RESET_TCL=flow/eco_reset.tcl ECO_RESET_STAGES=6 ECO_RESET_WINDOW_UM=3.0 \
-                     ECO_FLOP_CELL=DFFHQNx1_ASAP7_75t_R ECO_SYNC_CELL=DFFASRHQNx1_ASAP7_75t_R \
-                     ECO_INV_CELL=INVx1_ASAP7_75t_R ECO_DRIVE_CELL=INVx2_ASAP7_75t_R ECO_OR_CELL=OR2x2_ASAP7_75t_R \
-                     ECO_TIE_CELL=TIEHIx1_ASAP7_75t_R ECO_LINE_NOR_CELL=NOR3x1_ASAP7_75t_R \
-                     ECO_LINE_AND_CELL=AND4x1_ASAP7_75t_R ECO_EMPTY_INV=_094967_
-
-$(ECO_BUILD)/eco/inputs.sha: $(BUILD)/final/$(DESIGN).gds $(ECO_JSON) FORCE
-	$(call stamp,$@,$(ECO_LAYOUT_INPUTS),$(ECO_CLOCK_SETTINGS) $(ECO_RESET_SETTINGS) $(LAYOUT_DONT_USE_CELLS))
-
-$(ECO_BUILD)/eco/$(DESIGN).odb: $(ECO_BUILD)/eco/inputs.sha
-	@mkdir -p $(@D) $(ECO_BUILD)/route $(ECO_BUILD)/place
-	ECO_LIBS="$(SLOW_CELL_LIBS) $(MEMORY_LIBS)" ECO_START=$(BUILD)/final/$(DESIGN).odb ECO_START_SDC=$(FUNC_SDC) \
-	ECO_TARGET=$(@D)/target.txt PLATFORM_DIR=$(PLATFORM_DIR) \
-	  $(LAYOUT_SCRIPT) flow/eco_clock_target.tcl > $(@D)/eco_clock_target.log 2>&1 || \
-	  { tail -20 $(@D)/eco_clock_target.log; exit 1; }
-	ECO_LIBS="$(SLOW_CELL_LIBS) $(MEMORY_LIBS)" ECO_START=$(BUILD)/final/$(DESIGN).odb ECO_TARGET=$(@D)/target.txt \
-	ECO_SDC=$(ECO_FUNC) ECO_REPORT=$(@D)/eco_clock.rpt ECO_DRC=$(@D)/5_route_drc.rpt ECO_OUT=$(@D)/work.odb \
-	ECO_OUT_SDC=$(ECO_BUILD)/route/$(DESIGN).sdc \
-	ECO_LAYERS_TCL=flow/global_route_layers.tcl MIN_ROUTING_LAYER=M2 MAX_ROUTING_LAYER=M7 MIN_CLK_ROUTING_LAYER=M4 \
-	FILL_CELLS="$(strip $(ECO_FILL_CELLS))" PLATFORM_DIR=$(PLATFORM_DIR) $(ECO_CLOCK_SETTINGS) $(ECO_RESET_SETTINGS) \
-	  $(LAYOUT_SCRIPT) flow/eco_clock.tcl > $(@D)/eco_clock.log 2>&1 || { tail -20 $(@D)/eco_clock.log; exit 1; }
-	grep -q '^set_timing_derate' $(ECO_BUILD)/route/$(DESIGN).sdc || \
-	  { echo "eco: the written constraints $(ECO_BUILD)/route/$(DESIGN).sdc have no derate"; exit 1; }
-	@sed 's/^/eco clock: /' $(@D)/eco_clock.rpt
-	cp $(ECO_BUILD)/route/$(DESIGN).sdc $(@D)/$(DESIGN).sdc
-	cp $(BUILD)/place/scan_chains.rpt $(ECO_BUILD)/place/
-	mv $(@D)/work.odb $@
-	STAGE_DB=$@ STAGE_DEF=$(@D)/$(DESIGN).def $(LAYOUT_SCRIPT) flow/write_def.tcl > $(@D)/write_def.log
-
-eco-layout: $(ECO_BUILD)/eco/$(DESIGN).odb
-
-# The final report and GDS of the 1.0 flow, on the ECO database.
-eco-gds: $(ECO_BUILD)/eco/$(DESIGN).odb eco-synth
-	$(ECO_MAKE) $(ECO_KEEP) gds
-
-eco-unit-tests: $(ECO_JSON)
-	cd $(ECO_SRC) && $(abspath $(UNIT_SIM_RUN)) --out $(abspath $(ECO_BUILD)/unit) $(sort $(wildcard tests/unit/*_tb.sv))
-	$(MAKE) --no-print-directory eco-reset-skew
-
-# Run reset_crossing of the patched bench with the read pointer skew of a core reset: it must pass on the
-# patched RTL and find the stray word on the 1.0 RTL.
-eco-reset-skew: $(ECO_JSON)
-	$(SKEW_SIM_RUN) --design $(ECO_SRC)/$(notdir $(DESIGN_JSON)) --bench-root $(ECO_SRC) --out $(ECO_BUILD)/skew/eco \
-	  --expect pass
-	$(SKEW_SIM_RUN) --design $(DESIGN_JSON) --bench-root $(ECO_SRC) --out $(ECO_BUILD)/skew/base --expect fail
-
-# The function group of the sign-off command on the patched sources, as CI runs it for 1.0.
-eco-function: $(ECO_JSON)
-	$(SIGNOFF_RUN) signoff/$(DESIGN)_eco.toml --only lock,design,bench,coverage,mutants --out build/ci/eco_function
-
-eco-route-checks: $(ECO_BUILD)/eco/$(DESIGN).odb
-	$(ECO_MAKE) $(ECO_KEEP) route-checks
-
-eco-views: eco-gds
-	$(ECO_MAKE) $(ECO_KEEP) views
-
-eco-equivalence: $(ECO_BUILD)/eco/$(DESIGN).odb eco-synth
-	$(ECO_MAKE) $(ECO_KEEP) equivalence
-
-eco-own-checks: eco-gds eco-views
-	$(ECO_MAKE) $(ECO_KEEP) -k own-checks
-
-# Sign-off of the ECO design, then its own checks, the skewed reset run and equivalence; every part runs.
-eco-signoff: eco-gds
-	status=0; $(SIGNOFF_RUN) signoff/$(DESIGN)_eco.toml || status=1; \
-	$(MAKE) --no-print-directory -k eco-own-checks || status=1; \
-	$(MAKE) --no-print-directory eco-reset-skew || status=1; \
-	$(MAKE) --no-print-directory eco-equivalence || status=1; exit $$status
-
-# The timed shift through every chain of the ECO's routed netlist, with its own shift constraints, at SS and FF.
-# The chains are 1.0's: the ECO stitched no new flip-flop into them.
-eco-scan-sim-timed: eco-views
-	$(ECO_MAKE) $(ECO_KEEP) scan-sim-timed
-
-# The timed runs of the patched bench on the ECO's routed netlist, at both corners.
-ECO_SDF_RUNS = axi resets power_on errors long_prefix
-
-eco-sdf-sim-reset-crossing: eco-views
-	$(ECO_MAKE) $(ECO_KEEP) SDF_DESIGN=$(ECO_SRC)/design.json sdf-sim-reset-crossing
-
-eco-sdf-sim: eco-views
-	$(ECO_MAKE) $(ECO_KEEP) SDF_DESIGN=$(ECO_SRC)/design.json SDF_RUNS="$(ECO_SDF_RUNS)" sdf-sim
-
-endif
-
 .PHONY: clean
 clean:
-	rm -rf $(BUILD) $(ECO_BUILD) build/early
+	rm -rf $(BUILD) build/early

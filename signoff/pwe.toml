@@ -6,6 +6,12 @@ include = "signoff/pwe.limits.toml"
 design  = "design.json"
 patience = 3
 
+# Release 1.2 goals for DRX capture at TT, 20% below release 1.1 (7.94 mW in all, 1.55 mW in standard cells),
+# measured by the idle-power check (make idle-power)
+[vars]
+CAPTURE_BLOCK_MAX_MW = "6.35"
+CAPTURE_CELLS_MAX_MW = "1.24"
+
 [files]
 synth = "build/pwe/synth/pwe.v"
 def   = "build/pwe/final/pwe.def"
@@ -110,8 +116,8 @@ reason = "lockup latches where a scan chain passes from one clock tree to anothe
 
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_capture.sample_toggle", "u_handoff.dmd_alive", "u_handoff.last_taken", "u_handoff.taken_gray", "u_handoff.write_gray"]
-reason = "receive sample toggle; Gray pointers and link state of the hand-off FIFO"
+from = ["u_capture.sample_toggle", "u_clkctl.core_ready", "u_handoff.dmd_alive", "u_handoff.last_taken", "u_handoff.taken_gray", "u_handoff.write_gray"]
+reason = "receive sample toggle; core isolation of the hand-off's clk_dmd side; Gray pointers and link state of the hand-off FIFO"
 
 [[crossing]]
 scheme = "reset"
@@ -135,7 +141,7 @@ reason = "core reset request synchronizer; the core reset and the isolation of t
 scheme = "reset"
 from = ["rst_cfg_n"]
 to = ["u_clkctl.u_rst_cfg.release_stage1", "u_clkctl.u_rst_cfg.release_stage2", "u_clkctl.u_rst_div.release_stage1", "u_clkctl.u_rst_div.release_stage2"]
-reason = "configuration reset synchronizers, one on the ungated core clock for the divider and one on clk_cfg"
+reason = "configuration reset synchronizers, one on the ungated core clock for the phase flag and one on clk_cfg"
 
 [[crossing]]
 scheme = "reset"
@@ -163,3 +169,12 @@ scheme = "other"
 from = ["u_handoff.ho_data*"]
 to = ["scan_out"]
 reason = "the last scan chain ends on a hand-off output flip-flop; scan_out carries no data in functional mode"
+
+# ---------------------------------------------------------------------------
+# Release goals
+# ---------------------------------------------------------------------------
+
+# workload power not above release 1.1's (106.54 mW, release run 38)
+[[goal]]
+figure = "power_mw"
+max = 106.54
