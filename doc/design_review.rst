@@ -149,8 +149,7 @@ C11   The zero-delay chain simulation does not see chain timing    minor     clo
                                                                              the routed netlist with SS late and FF early delays, and        patterns, 0 mismatches and 0 check
                                                                              fails on a mismatch, an instance without delays or any          misses at SS and FF, every instance
                                                                              timing-check miss                                               but the tie cells annotated; the
-                                                                                                                                             same on 1.1 (``make
-                                                                                                                                             eco-scan-sim-timed``)
+                                                                                                                                             same on 1.1
 C12   Shift-mode insertion exceeds the functional insertion        minor     specified: the clock targets hold in functional mode; the       none (specification section 8)
       limits, and unscanned synchronizers have no stated reason              synchronizers carry no test data
 C13   With every clock port low, the divider can still hold        minor     open in 1.0: on entry clk_cfg only falls; on exit the four      1.0: seen in the clock controller
@@ -171,7 +170,7 @@ final version's RTL. The cases are listed below.
 ====  ===========================================================  ========  ==============================================================  ===================================
 ID    Failing case                                                 Severity  Fix                                                             Test or run
 ====  ===========================================================  ========  ==============================================================  ===================================
-E1    The phase flag clears asynchronously when ``rst_cfg_n``      serious   fixed: the gate is enabled by the divider's next state; the     ``make eco-unit-tests``, clock
+E1    The phase flag clears asynchronously when ``rst_cfg_n``      serious   fixed: the gate is enabled by the divider's next state; the     ``make unit-tests``, clock
       falls. As the gate's enable it can change inside the                   divider has no reset and stops only through its data input      controller testbench: the enable
       gate latch's window (24 ps an enabled edge at SS) and                                                                                  changes only at a rising clk_core
       shorten a clk_cfg pulse                                                                                                                edge, and 64 configuration resets
@@ -187,14 +186,14 @@ E3    After shift mode the unscanned divider, now the gate's       moderate  spe
 E4    The first version loaded the phase flag's net with 90 um     minor     fixed by the change of E1: the enable runs from the divider     sign-off slack and the views'
       of wire to the gate: ``cfg_phase``'s setup slack at SS                 beside the gate                                                 port timing
       fell from 146.7 to 64.8 ps
-E5    The integration notes defined clk_cfg at the divider         moderate  the notes give the gate's output and the ECO's figures          ``make eco-views``, read back
+E5    The integration notes defined clk_cfg at the divider         moderate  the notes give the gate's output and the ECO's figures          ``make views``, read back
       buffer's output, which 1.1 removes, and the arrival at
       the definition point moved by 55 ps at SS
 E6    The ECO's final report read the constraints without the      moderate  the edit writes its constraints with the tree in place for      final report of the ECO
       built tree: -238.5 ps setup at SS where the routed                     the final report; sign-off reads its own
       database had +20.2 ps
-E7    The timer passes clk_core through the gate as well, so       moderate  the functional constraints stop clk_core at the loads of the    ``make clock-report`` on the ECO,
-      the 386 clk_cfg registers were also timed on clk_core                  gate's output                                                   which fails on a register of a
+E7    The timer passes clk_core through the gate as well, so       moderate  the functional constraints stop clk_core at the loads of the    ``make clock-report``, which
+      the 386 clk_cfg registers were also timed on clk_core                  gate's output                                                   fails on a register of a
       at its period                                                                                                                          domain that its tree walk misses
 E8    Hold between clk_core and clk_cfg at FF, with the gate       no fault  the clk_cfg tree root is held to its 1.0 delay behind the       sign-off slack at SS, TT and FF
       matched at one corner                                                  clk_core root; first version: clk_cfg to clk_core hold at FF
@@ -247,6 +246,6 @@ F7    Shift exit with the delay line holding zeros and clk_scan    minor     spe
 ====  ===========================================================  ========  ==============================================================  ===================================
 
 The fault itself is shown in a zero-delay run by ``reset_crossing`` with
-the read pointer skew of the netlist (``make eco-reset-skew``): it fails
-on the 1.0 RTL with a data word outside a message and passes on 1.1.
+the read pointer skew of the netlist (``make reset-skew``): it failed
+on the 1.0 RTL with a data word outside a message and passes from 1.1 on.
 

@@ -84,8 +84,8 @@ export PWE_SDC_FILE           = $(PWE_BUILD)/synth/pwe.sdc
 export MEMORY_CLOCK_LEVELS = 2
 export MEMORY_GATE_LEVELS  = 2
 export MEMORY_GATE_CELL    = ICGx4_ASAP7_75t_SL
-export MEMORY_LEAD_TARGET  = 12
-export MEMORY_LEAD_LIMIT   = 20
+export MEMORY_LEAD_TARGET  = 8
+export MEMORY_LEAD_LIMIT   = 15
 
 # Repair margins (ps)
 export HOLD_SLACK_MARGIN  = 5
