@@ -249,3 +249,50 @@ The fault itself is shown in a zero-delay run by ``reset_crossing`` with
 the read pointer skew of the netlist (``make reset-skew``): it failed
 on the 1.0 RTL with a data word outside a message and passes from 1.1 on.
 
+
+9. Release 1.2 clock gates
+==========================
+
+The clock gates of release 1.2 (specification, sections 7.5 and 11) were
+read by a reviewer with only the requirements, the specification with its
+power plan and the interface document, who then read the RTL to confirm
+or refute each case. The reviewer wrote two unit testbenches that run the
+gated register block and the gated ring beside their 1.1 versions under
+random traffic and resets and compare every output on every clk_core half
+cycle, and showed each to fail on broken copies of the gates. P10 and P11
+came from the layout runs. The cases are listed below.
+
+====  ===========================================================  ========  ==============================================================  ===================================
+ID    Failing case                                                 Severity  Fix                                                             Test or run
+====  ===========================================================  ========  ==============================================================  ===================================
+P1    The flow hung every memory clock pin back on the net it      serious   fixed: a ring gate takes the place of the memory's clock        ``make clock-report``: memory lead
+      came from, so a ring memory would sit on its gate at leaf              buffer, fed two levels above the registers, and each memory     and skew at SS, TT and FF; sign-off
+      depth and arrive a gate delay late                                     is moved to the level that brings its lead nearest 8 ps         hold at FF
+P2    The fake memories' Liberty charges clock energy on every     moderate  specified: section 11 gives the block figure as an estimate     ``make idle-power``, both figures;
+      edge whatever the chip enable, so most of the block's                  of the memory model and judges standard cells on their own      ``make power-breakdown``
+      saving is credited by the model; a compiled memory gates               figure as well
+      its own clock
+P3    The event gate's term for an interrupt unequal to its        minor     kept: it covers a state left by shift mode; the comment and     ``pwe_regs_gating_tb``: a copy
+      events and enables is unreachable after any reset                      section 7.5 say so                                              without the term passes, as
+                                                                                                                                             expected
+P4    The capture window has no AXI4-Lite or event activity and    minor     specified: section 11 states both; a polling master opens the   workload probe of the reviewer,
+      clk_dmd runs through it                                                port bank for each access                                       not committed
+P5    A ring access in the cycle in which its gate opens, replay   no fault  the gate's enable is the memory's own chip enable               ``pwe_ring_gating_tb``: five seeds,
+      start, pass boundaries, read after write, reads across                                                                                 lockstep with 1.1, a ring model,
+      memories                                                                                                                               and each memory clocked exactly on
+                                                                                                                                             its enabled edges
+P6    First access after each reset, accesses in the first cycle,  no fault  each bank opens whenever its next state can differ             ``pwe_regs_gating_tb``: eight
+      long response stalls, split address and data, events                                                                                   seeds of 1,000,000 cycles in
+      against an ``EVENT`` clear, ``IRQ_EN`` writes                                                                                          lockstep with 1.1; the bench's
+                                                                                                                                             twelve runs
+P7    Shift entry and exit with gates in the ring and clk_cfg      no fault  every gate opens on ``scan_mode``; the gated flip-flops are    both unit testbenches; ``make
+      trees                                                                  on the chains                                                   scan-sim`` on the routed netlist
+P8    The port gate's enable comes straight from the AXI4-Lite     no fault  the gate's latch is open only while its clock is low;          sign-off slack, gating checks at
+      valid inputs and could pass a glitch                                   the enable is timed as a clock-gating check                     SS, TT and FF
+P9    Gate enables are unknown at power-on                         no fault  every register behind a gate is held in reset, and a memory    ``make xcheck``; both unit
+                                                                             with an unknown chip enable does not write                      testbenches
+P10   The tree builder took the clk_cfg gate for a clk_core leaf   serious   fixed: while the tree is built, clk_core passes the gate and    ``make clock-report``: clk_cfg
+      sink, so the clk_cfg registers came out 110 ps late                    the generated clock is defined again afterwards                 registers within 5 ps of clk_core
+P11   With the first lead aim (12 ps within 20) a memory led by    moderate  fixed: aim of 8 ps within 15                                    ``make clock-report``
+      27.8 ps and clk_core skew reached 60.5 ps at SS
+====  ===========================================================  ========  ==============================================================  ===================================

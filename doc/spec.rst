@@ -626,7 +626,9 @@ their channels were valid and the gate was open. The port bank is also
 open in the first cycle after the port reset, so an access in that cycle
 is answered as before. The configuration bank is open while the
 configuration reset is asserted, so its registers still take their reset
-value on clock edges. Only the port reset synchronizer sees every clk_cfg
+value on clock edges. The event bank's term for ``cfg_irq`` unequal to its
+events and enables is reached only from a state that shift mode leaves,
+since every reset clears both. Only the port reset synchronizer sees every clk_cfg
 edge. Every AXI4-Lite signal, ``cfg_irq`` and ``cfg_phase`` keeps the
 cycle that the interface document gives it.
 

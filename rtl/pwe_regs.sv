@@ -415,9 +415,9 @@ module pwe_regs
   // response or arm pulse and in the first cycle after its reset. A request
   // register that would load while both request channels are idle is only
   // ever read after a cycle in which its channel was valid. The event bank
-  // opens on a core event, on any accepted write and when the interrupt
-  // differs from its events and enables, as after a configuration reset. The configuration bank opens on an accepted write and while
-  // its reset is asserted, so it still takes its reset value on clock edges.
+  // opens on a core event, on an accepted write and when the interrupt
+  // differs from its events and enables, which shift mode can leave. The
+  // configuration bank opens on an accepted write and during its reset.
   logic port_enable;
   logic event_enable;
   logic config_enable;
