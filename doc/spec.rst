@@ -452,20 +452,25 @@ register on the ungated clk_core, which has no reset and stops and starts
 only through its data input, so that clk_cfg has no shortened pulse.
 ``scan_mode`` drives its test enable. ``cfg_phase`` is high in the
 clk_core cycle that ends on a rising edge of clk_cfg, as the gate's enable
-is, and low while a configuration reset stops clk_cfg. It comes from a
-flip-flop on an ordinary leaf of the tree, because the divider is clocked
-early, at the root.
+is, and low while a configuration reset stops clk_cfg. The divider and
+the phase flag are flip-flops on ordinary leaves of the always-on branch.
 
 Release 1.0 took clk_cfg from the divider register itself, through a
 buffer cell and a fourth root mux, on the same edges at 50% duty. Release
 1.1 replaced them by the gate.
 
 The insertion budget is about 80 ps for the mux and gate at the root and
-300 ps for the tree. The macro clock pins are scheduled about 25 ps early
+300 ps for the tree. The macro clock pins are scheduled up to 25 ps early
 at the slow corner and the flip-flops are balanced within 30 ps, so every
 sink of a domain lies within 60 ps (reference document "A Multilevel Low
-Power Clock Network Driven Placement", section 3.4). The clk_cfg tree is
-balanced to the gated clk_core branches. The tree builder balances the
+Power Clock Network Driven Placement", section 3.4). Each memory clock
+pin has a buffer of its own, or a ring memory its gate, beside a leaf
+repeater of the register tree, fed from the level that brings its lead
+nearest 8 ps on estimated wires, and never over 15 ps. The clk_cfg tree
+is balanced to the gated clk_core branches. While the tree is built,
+clk_core passes the clk_cfg gate, so that the tree builder balances the
+clk_cfg registers with clk_core's instead of taking the gate for a leaf;
+clk_cfg is defined on the gate's output again afterwards. The tree builder balances the
 two gated branches against each other only coarsely, and the ring branch,
 which spans the ring memories, comes out about one repeater later. The
 earlier branch therefore gets buffers between its gate and its tree
@@ -504,7 +509,7 @@ register launches the ring memories' write data, and a memory input
 needs about 50 ps of hold, so without correction these paths alone
 would need hold buffers on some 2,000 endpoints.
 
-Each of the three shorter trees therefore receives a chain of delay
+Each of the shorter trees therefore receives a chain of delay
 buffers (``BUFx2``) on its clk_scan branch, between the scan clock's
 distribution and its root mux. The functional clock does not pass
 through the chain, so functional insertion is unchanged. The chain
@@ -515,23 +520,21 @@ each buffer lowers the total shift-mode hold miss. Data runs both ways
 between the trees, so the chain stops where the misses into and out of
 the tree weigh least. The table below gives the chains and the median
 arrivals from the ``clk_scan`` port at the slow corner, on the placed
-tree with estimated wires, of run 26, the layout of release 1.0.
+tree with estimated wires, of run 39, the layout of release 1.2.
 
 ==========  ==============  ===================  ===================
 Tree        Delay buffers   Median before (ps)   Median after (ps)
 ==========  ==============  ===================  ===================
-clk_core    0               491                  491
-clk_cfg     6               340                  492
-clk_rx      7               374                  551
-clk_dmd     9               292                  516
+clk_core    0               476                  476
+clk_rx      10              440                  690
+clk_dmd     7               315                  492
 ==========  ==============  ===================  ===================
 
 The clk_rx tree ends latest because its registers mostly launch into the
-clk_core tree's memories, and few paths run the other way. In release 1.1
-the clk_cfg tree takes clk_scan through the clk_core root mux and the
-open clk_cfg gate, so in shift mode it starts where the clk_core tree
-does, which its delay chain had been sized to reach. That chain was
-removed with the clk_cfg mux. The hold
+clk_core tree's memories, and few paths run the other way. The clk_cfg
+tree takes clk_scan through the clk_core root mux and the open clk_cfg
+gate, so in shift mode it starts where the clk_core tree does and needs
+no chain. The hold
 misses that remain are repaired after the tree, and again on the routed
 and extracted database, by hold buffers. Shift mode runs at 10 ns, so the
 chains cost no setup margin.
@@ -644,8 +647,8 @@ The modes are ``func`` (``scan_mode`` and ``scan_en`` low) and ``shift``
 through the root muxes and the open clock gates, and twelve chains from ``scan_in[11:0]`` to
 ``scan_out[11:0]`` are balanced within 10%. A chain that passes from one
 tree to another passes through a lockup latch clocked by the launching
-tree. Reset and crossing synchronizers and the divider are not scanned,
-and no chain ends on a synchronizer's first stage, because their inputs
+tree. Only the stages of the reset and crossing synchronizers are not
+scanned, and no chain ends on a synchronizer's first stage, because their inputs
 cross from another clock and carry no test data. Mode pins change only
 while every clock port is low and has been for at least 1 ns, and
 ``clk_scan`` is held low in functional mode. In the RTL the scan outputs
@@ -662,9 +665,8 @@ the block is used again.
 The clock targets (insertion and skew per domain) hold in functional
 mode. In shift mode the insertion from ``clk_scan`` is longer by the
 delay chains of section 7.3, which cost no margin at 10 ns. The 60 ps
-skew bound covers every register and memory clock pin of a domain except
-the divider flip-flop, which is clocked early on purpose at the root,
-where it enables the clk_cfg gate.
+skew bound covers every register and memory clock pin of a domain, every
+gate of section 7.5 included.
 
 The clock structure is built in this order: the tree with clk_cfg
 balanced to clk_core, the memory clock pins, the balancing of the gated
@@ -672,7 +674,10 @@ clk_core branches, setup repair,
 functional hold repair at the fast corner, the shift-mode delay chains,
 and shift-mode hold repair. After routing, shift-mode hold, functional
 hold, setup and slew are repaired in that order, and every later round
-times the earlier rounds' changes again in its own mode.
+times the earlier rounds' changes again in its own mode. Last, cells with
+more than 15 ps of setup slack at SS move to a higher threshold flavour
+of the same footprint, one flavour a pass, and a swap on any path short
+of 5 ps of hold at FF or SS is undone.
 
 9. Floorplan and power
 ======================
