@@ -526,8 +526,8 @@ idle-power: $(BUILD)/final/$(DESIGN).odb
 	  $(POWER_SCRIPT) scripts/idle_power.tcl
 
 # Capture and replay power split by memory, clock branch, register bank and threshold flavour, on the
-# idle-power check's activity.
-power-breakdown: idle-power
+# activity and against the report of the idle-power check, which must have run first.
+power-breakdown:
 	POWER_SDC=$(FUNC_SDC) POWER_NETLIST=$(BUILD)/final/$(DESIGN).v POWER_SPEF=$(BUILD)/final/$(DESIGN).spef \
 	POWER_CAPTURE=$(BUILD)/power/capture.saif POWER_REPLAY=$(BUILD)/power/replay.saif \
 	POWER_IDLE_REPORT=$(BUILD)/reports/idle_power.txt POWER_REPORT=$(BUILD)/reports/power_breakdown.txt \

@@ -289,6 +289,10 @@ proc measure_window {window corner saif_file out_file} {
         } elseif {[regexp {^(BUF|INV|HB|CKINV)} $cell]} {
           set out_branch $branch
           dict set cell_branch $name $branch
+        } elseif {[string match ICG* $cell] && [[$iterm getMTerm] getName] eq "CLK"} {
+          # a gate below the controller keeps the branch of its clock
+          set out_branch $branch
+          dict set cell_branch $name $branch
         } else {
           dict lappend sinks $name [list [[$iterm getMTerm] getName] $branch [plain [$net getName]]]
           continue
@@ -433,7 +437,7 @@ proc measure_window {window corner saif_file out_file} {
       set flavour memory
     } elseif {[dict exists $cell_branch $name]} {
       set branch [dict get $cell_branch $name]
-      if {[dict exists $branch_cells $name]} {
+      if {[dict exists $branch_cells $name] || [string match ICG* $cell]} {
         set kind gate
       } elseif {[string match INV* $cell] || [string match CKINV* $cell]} {
         set kind inverter
@@ -578,7 +582,7 @@ if {$idle_report ne ""} {
   need_file $idle_report
   set stream [open $idle_report]
   while {[gets $stream line] >= 0} {
-    if {[regexp {^(capture|replay)\s} $line -> window]} {
+    if {[regexp {^(capture|replay)\s+[0-9]} $line -> window]} {
       if {[llength $line] != 9} { fail "unparsed line of $idle_report: $line" }
       dict set idle $window [list [lindex $line 7] [lindex $line 8]]
     }
