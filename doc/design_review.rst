@@ -281,16 +281,16 @@ P5    A ring access in the cycle in which its gate opens, replay   no fault  the
       start, pass boundaries, read after write, reads across                                                                                 lockstep with 1.1, a ring model,
       memories                                                                                                                               and each memory clocked exactly on
                                                                                                                                              its enabled edges
-P6    First access after each reset, accesses in the first cycle,  no fault  each bank opens whenever its next state can differ             ``pwe_regs_gating_tb``: eight
-      long response stalls, split address and data, events                                                                                   seeds of 1,000,000 cycles in
-      against an ``EVENT`` clear, ``IRQ_EN`` writes                                                                                          lockstep with 1.1; the bench's
+P6    First access after each reset, accesses in the first         no fault  each bank opens whenever its next state can                     ``pwe_regs_gating_tb``: eight
+      cycle, long response stalls, split address and data,                   differ                                                          seeds of 1,000,000 cycles in
+      events against an ``EVENT`` clear, ``IRQ_EN`` writes                                                                                   lockstep with 1.1; the bench's
                                                                                                                                              twelve runs
-P7    Shift entry and exit with gates in the ring and clk_cfg      no fault  every gate opens on ``scan_mode``; the gated flip-flops are    both unit testbenches; ``make
-      trees                                                                  on the chains                                                   scan-sim`` on the routed netlist
-P8    The port gate's enable comes straight from the AXI4-Lite     no fault  the gate's latch is open only while its clock is low;          sign-off slack, gating checks at
-      valid inputs and could pass a glitch                                   the enable is timed as a clock-gating check                     SS, TT and FF
-P9    Gate enables are unknown at power-on                         no fault  every register behind a gate is held in reset, and a memory    ``make xcheck``; both unit
-                                                                             with an unknown chip enable does not write                      testbenches
+P7    Shift entry and exit with gates in the ring and clk_cfg      no fault  every gate opens on ``scan_mode``; the gated                    both unit testbenches; ``make
+      trees                                                                  flip-flops are on the chains                                    scan-sim`` on the routed netlist
+P8    The port gate's enable comes straight from the AXI4-Lite     no fault  the gate's latch is open only while its clock is                sign-off slack, gating checks at
+      valid inputs and could pass a glitch                                   low; the enable is timed as a clock-gating check                SS, TT and FF
+P9    Gate enables are unknown at power-on                         no fault  every register behind a gate is held in reset, and              ``make xcheck``; both unit
+                                                                             a memory with an unknown chip enable does not write             testbenches
 P10   The tree builder took the clk_cfg gate for a clk_core leaf   serious   fixed: while the tree is built, clk_core passes the gate and    ``make clock-report``: clk_cfg
       sink, so the clk_cfg registers came out 110 ps late                    the generated clock is defined again afterwards                 registers within 5 ps of clk_core
 P11   With the first lead aim (12 ps within 20) a memory led by    moderate  fixed: aim of 8 ps within 15                                    ``make clock-report``

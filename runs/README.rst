@@ -61,6 +61,9 @@ Run   Design   Stage reached                    WNS (ps)   TNS (ps)   Hold WNS  
 36    1 lane   1.1 ECO, skew runner failed      18.3       0.0        7.1       0         0        13,633    2026-12-23-reset-isolation
 37    1 lane   1.1 ECO, release 1.1 sign-off    18.3       0.0        7.1       0         0        13,633    2026-12-23-reset-isolation
 38    1 lane   1.1 ECO, release 1.1 sign-off    18.3       0.0        7.1       0         0        13,633    2026-12-23-release-checks
+38a   1 lane   1.2 ring gates, full layout      17.3       0.0        6.3       12        0        13,646    2026-12-23-release-1.2
+38b   1 lane   1.2 bank gates, lead aim 12      15.3       0.0        n/a       n/a       0        n/a       2026-12-23-release-1.2
+39    1 lane   1.2, lead aim 8, sign-off        15.0       0.0        9.6       44        0        13,564    2026-12-23-release-1.2
 ====  =======  ===============================  =========  =========  ========  ========  =======  ========  ==========================================
 
 Runs 26 to 30 are the RTL with the reset synchronization of review case
@@ -98,10 +101,47 @@ M6 and M7 (``flow/global_route_layers.tcl``). Every run ended without overflow,
 with 6 to 30 gcell edges over the reduced capacity and free tracks on all of
 them, and this first setting was kept.
 
+Runs 38a to 39 are release 1.2, full layouts of the 1.1 RTL with the
+clock gates of the specification, section 7.5. Run 38a's setup and hold
+are sign-off's; its layout was built with four threads. The figures of
+run 38b that are not given were not kept. From run 39 on, the recovery
+stage swaps threshold flavours after the routed repair, and the final
+report reads its database. Its overflow of 44 gcell edges counts edges
+over the reduced capacity, each with free tracks.
+
 2. Clock trees
 ==============
 
-The clock figures of run 26, the released layout, are listed below at each
+The clock figures of run 39, the layout of release 1.2, are listed below
+at each corner, from the routed and extracted layout without derates
+(``scripts/clock_report.tcl``). Insertion counts from the clock's source
+port, root mux and gates included. The clk_core skew is over every
+register and memory clock pin, every gate included. The memory lead is
+the flip-flops' mean arrival less the latest and the earliest memory
+clock pin.
+
+======  ========  ==============  =========  ==================
+Corner  Clock     Insertion (ps)  Skew (ps)  Memory lead (ps)
+======  ========  ==============  =========  ==================
+SS      clk_core  304.6 to 358.3  53.6       -29.3 to 12.2
+SS      clk_cfg   322.8 to 332.8  10.0
+SS      clk_rx    108.6 to 116.0  7.4
+SS      clk_dmd   196.1 to 202.5  6.4
+TT      clk_core  229.5 to 272.5  43.0       -23.0 to 10.5
+TT      clk_cfg   238.3 to 244.4  6.1
+TT      clk_rx    78.6 to 84.6    6.0
+TT      clk_dmd   148.2 to 154.3  6.0
+FF      clk_core  187.8 to 227.4  39.6       -20.8 to 8.7
+FF      clk_cfg   190.8 to 196.8  6.0
+FF      clk_rx    62.6 to 67.8    5.2
+FF      clk_dmd   122.2 to 128.8  6.6
+======  ========  ==============  =========  ==================
+
+The clk_cfg flip-flops' mean lies 4.5 ps after clk_core's at SS. Hold
+buffers take 0.86% of the standard-cell area and SLVT cells 5.27% of the
+cells (``scripts/cell_shares.tcl``, routed database).
+
+The figures of run 26, the layout of release 1.0, are listed below at each
 corner, from the routed and extracted layout without derates
 (``scripts/clock_report.tcl``). Insertion counts from the clock's source
 port, root mux and gates included. The clk_core skew is over every register
