@@ -15,22 +15,21 @@ mesh. It holds 38 of the kit's fake memories. The ports, registers and
 link behaviour are specified in the interface document, the clocks and
 resets in the specification, section 7, and the modes in its section 8.
 
-These notes are for release 1.1, whose layout is an edit of release 1.0's
-that changes only the source of clk_cfg (section 11). Figures below name
-the run they come from. Run 26 first built the layout of release 1.0, and
-run 30, the release run of commit ``9a0a3dd`` from a clean checkout, built
-the same final DEF again. Run 33 first built the layout of release 1.1
-from it. Figures that the edit leaves unchanged (pins, supply, drop,
-power, routing) are quoted from run 26. The views of 1.1 were written
-and read back by ``make eco-views`` in the build of run 33, in
-``build/pwe_eco/views``.
+These notes are for release 1.2, a new full layout of the 1.1 RTL with
+clock gates on the ring memories and the clk_cfg registers and a
+threshold recovery after routing (section 11). Figures below name the run
+they come from. Run 39 first built the layout of release 1.2 and was
+signed off, and its views were written and read back by ``make views``
+in its build. The pins, their order and the outline are those of 1.0 and
+1.1.
 
 2. Pins
 =======
 
 Every signal pin is a 0.024 um by 0.084 um shape on the block's edge. The
 pins by side and layer are listed below, with their span along the edge
-measured from the block's origin (abstract of run 26).
+measured from the block's origin (abstract of run 26; the abstract of
+run 39 has the same pins).
 
 =====  =====  ===========================================================  ======  =================
 Side   Layer  Ports                                                        Bits    Span (um)
@@ -61,18 +60,31 @@ add. The block takes the share listed below, measured from its M9 straps
 to its cells with every ring macro active. The memories have
 typical-only views, so their power and the drop are estimates.
 
-==================================  ==========  ====================================
-Figure                              Run 26      Limit
-==================================  ==========  ====================================
-Block drop, ``VDD``                 1.68%       3% of the supply (the block's share)
-Block drop, ``VSS``                 1.65%       3% of the supply (the block's share)
-Power, workload at TT               106.5 mW
-Power of the memories, TT           95.3 mW
-Standard-cell power, DRX capture    1.55 mW     15% of that in replay (58.64 mW);
-at TT                                           2.65% measured
-Power of the memories, DRX          6.39 mW
-capture at TT
-==================================  ==========  ====================================
+==================================  ==========  ==========  ====================================
+Figure                              1.1         Run 39      Limit or goal
+==================================  ==========  ==========  ====================================
+Block drop, ``VDD``                 1.68%       1.67%       3% of the supply (the block's share)
+Block drop, ``VSS``                 1.65%       1.64%       3% of the supply (the block's share)
+Power, workload at TT               106.54 mW   93.86 mW    not above 1.1's
+Power of the memories, workload     95.3 mW     83.3 mW
+at TT
+DRX capture at TT, cells and        7.94 mW     5.92 mW     6.35 mW
+memories
+Standard cells, DRX capture at TT   1.55 mW     0.94 mW     1.24 mW, and 15% of replay
+                                                            (57.71 mW in 1.2; 1.63%)
+Memories, DRX capture at TT         6.39 mW     4.98 mW
+Memory leakage, 38 memories         4.90 mW     4.90 mW
+==================================  ==========  ==========  ====================================
+
+The 1.1 figures are those of run 26 for the drop and of run 38 for
+power. Most of the memories' fall in capture comes from the ring memory
+gates, which stop the clock of the 17 ring memories that a sample does
+not write. The fake memories' Liberty views charge clock energy on every
+clock edge whatever the chip enable, so a compiled memory that gates its
+own clock would gain less from them. The capture figures assume an idle
+AXI4-Lite port and a running clk_dmd. Each access of a polling master
+opens the port bank for its cycles, and clk_dmd's tree and registers take
+0.38 mW of the standard cells' 0.94 mW.
 
 The top's own drop, from its supply to the M9 straps, must stay within
 the modem's budget less the block's 3%.
@@ -110,37 +122,36 @@ data with the block at the mean insertion delay below after the clock
 edge at the block's clock pin, and balance the block's clock pins as
 sinks of that insertion. The insertion counts from the block's clock pin,
 root mux and gates included, with the sign-off's driver (BUFx4) ahead of
-the pin. The clock report of run 33 gives these figures, in ps. The range
+the pin. The clock report of run 39 gives these figures, in ps. The range
 and skew cover every flip-flop and memory clock pin of the domain, and the
 mean is that of the flip-flops.
 
 ======  ========  ================  =========  =========
 Corner  Clock     Insertion range   Mean       Skew
 ======  ========  ================  =========  =========
-SS      clk_core  289.5 to 347.0    316.3      57.5
-SS      clk_cfg   298.6 to 308.6    306.6      10.1
-SS      clk_rx    222.2 to 237.2    235.4      15.0
-SS      clk_dmd   212.2 to 213.6    212.8      1.4
-TT      clk_core  213.6 to 268.7    233.9      55.1
-TT      clk_cfg   213.0 to 222.1    219.0      9.1
-TT      clk_rx    175.2 to 187.3    185.5      12.1
-TT      clk_dmd   165.7 to 166.7    166.2      1.0
-FF      clk_core  172.8 to 228.6    189.0      55.8
-FF      clk_cfg   165.1 to 173.8    170.0      8.7
-FF      clk_rx    149.9 to 160.4    158.7      10.5
-FF      clk_dmd   140.4 to 141.6    141.0      1.1
+SS      clk_core  304.6 to 358.3    324.0      53.6
+SS      clk_cfg   322.8 to 332.8    328.5      10.0
+SS      clk_rx    108.6 to 116.0    115.3      7.4
+SS      clk_dmd   196.1 to 202.5    198.3      6.4
+TT      clk_core  229.5 to 272.5    243.6      43.0
+TT      clk_cfg   238.3 to 244.4    242.4      6.1
+TT      clk_rx    78.6 to 84.6      84.0       6.0
+TT      clk_dmd   148.2 to 154.3    149.9      6.0
+FF      clk_core  187.8 to 227.4    200.0      39.6
+FF      clk_cfg   190.8 to 196.8    195.0      6.0
+FF      clk_rx    62.6 to 67.8      67.2       5.2
+FF      clk_dmd   122.2 to 128.8    124.1      6.6
 ======  ========  ================  =========  =========
 
 The clk_cfg figures count from the ``clk_core`` pin, through the clock
-gate and the delay buffers behind it. The timing views give the shortest
-and longest clock path into the block instead of the mean. The shortest
-``clk_core`` path of the SS view ends at the root of the tree, among the
-root clock gates and the divider register, which are no sinks to balance
-against. The earliest sink at SS is reached at 289.5 ps.
+gates. The timing views give the shortest and longest clock path into the
+block instead of the mean. The shortest ``clk_core`` path of the SS view
+ends at the root of the tree, among the root clock gates, which are no
+sinks to balance against. The earliest sink at SS is reached at 304.6 ps.
 
-In shift mode ``clk_scan`` reaches the 196 registers at the ports at a
-mean of 411.0 ps at SS, 292.9 ps at TT and 228.4 ps at FF, and the latest
-of them 56.5 ps after that mean at SS (sign-off report of run 33).
+In shift mode ``clk_scan`` reaches the registers at the ports at a mean
+of 396.9 ps at SS, 287.1 ps at TT and 228.0 ps at FF (sign-off report of
+run 39).
 
 6. AXI4-Lite master and cfg_phase
 =================================
@@ -213,22 +224,25 @@ asserted for the minimum pulse above before the block is used again
 =======
 
 Twelve chains run from ``scan_in[11:0]`` to ``scan_out[11:0]`` on the
-south edge. The chains of run 26 are listed below.
+south edge. Every flip-flop is on a chain but the 44 synchronizer stages.
+The chains of run 39 are listed below.
 
 ==============================  ====================================================
-Figure                          Run 26
+Figure                          Run 39
 ==============================  ====================================================
-Chains                          12, of 1,155 (chain 0) and 1,154 flip-flops
-Lockup latches                  3 (chain 0, clk_rx to clk_core; chain 11, clk_core
-                                to clk_cfg and clk_cfg to clk_dmd)
-Chain polarity                  chain 0 inverts from ``scan_in`` to ``scan_out``
-Shift-mode delay chains         7 and 9 delay buffers on the clk_rx and clk_dmd
+Chains                          12, 13,854 flip-flops, of 1,155 (chains 0 to 5)
+                                and 1,154 flip-flops
+Lockup latches                  2 (chain 0, clk_rx to clk_core; chain 11, clk_core
+                                to clk_dmd)
+Chain polarity                  chains 0 to 5 invert from ``scan_in`` to
+                                ``scan_out``
+Shift-mode delay chains         10 and 7 delay buffers on the clk_rx and clk_dmd
                                 trees, which take their median insertion to
-                                550.7 and 516.1 ps against 491.1 ps on clk_core
-                                (clock tree stage estimate of 1.0); the clk_cfg
-                                tree takes clk_scan through the clk_core root
-                                and the open gate (run 33)
-Shift hold, SS and FF           +23.4 and +4.0 ps (run 33)
+                                689.8 and 491.5 ps against 475.5 ps on clk_core
+                                (clock tree stage estimate); the clk_cfg tree
+                                takes clk_scan through the clk_core root and the
+                                open gate
+Shift hold, SS and FF           +20.5 and +7.65 ps (views read-back)
 Shift simulation                12 chains, three patterns each, no mismatch
 ==============================  ====================================================
 
@@ -257,7 +271,7 @@ scan\_     chains, shift mode  clk_scan  4,000 ps (40%)      4,000 ps (40%)
 
 The block's own timing at its ports is listed below, with every port
 delay at zero against the clock at the block's pin (views read-back of
-run 33, in ps). Setup and hold are the times before and after the clock
+run 39, in ps). Setup and hold are the times before and after the clock
 edge for which an input must be stable. Both are largest at SS, where the
 block's clock path is longest, and hold is given at FF as well. The
 clock-to-output figures are the latest at SS and the earliest at FF. The
@@ -267,18 +281,17 @@ AXI4-Lite and ``cfg_`` figures count from a ``clk_core`` edge.
 Interface  Setup     Hold      Hold      Clock-to-output      Clock-to-output
            SS        SS        FF        longest, SS          shortest, FF
 =========  ========  ========  ========  ===================  ===================
-rx\_       291.0     157.1     127.4
-ho\_       254.4     128.1     102.3     481.4                189.0
-axi\_      155.5     198.2     126.2     596.5                215.8
-cfg\_                                    591.5                256.0
+rx\_       365.8     50.4      40.0
+ho\_       365.3     81.9      65.8      589.1                201.0
+axi\_      228.8     263.1     162.9     632.9                235.4
+cfg\_                                    603.5                259.3
 =========  ========  ========  ========  ===================  ===================
 
 10. Views
 =========
 
 ``make views`` writes the views below into ``build/pwe/views`` from the
-final layout of 1.0, and ``make eco-views`` into ``build/pwe_eco/views``
-from that of 1.1, and reads every one of them back (``make views-check`` runs
+final layout and reads every one of them back (``make views-check`` runs
 the read-back alone). Each timing view and each set of constraints is
 written in a session with that corner alone loaded.
 
@@ -300,11 +313,11 @@ Constraints           ``pwe_func_{ss,tt,ff}.sdc``,        none
 The timing views hold setup and hold checks with the block's derates
 already in them, but their delay arcs carry no derate. The top must
 derate the block's instance by 5% early and late, as it does every cell.
-Without the derate, the views make the outputs at SS up to 27.7 ps
-faster at their latest and up to 23.6 ps slower at their earliest than
+Without the derate, the views make the outputs at SS up to 29.1 ps
+faster at their latest and up to 23.4 ps slower at their earliest than
 they are, which is optimistic for both setup and hold at the top. With
-it, they stay within 0.9 ps of the block's own timing at SS and 0.5 ps at
-FF (views read-back of run 33). Setup and hold at the inputs match the
+it, they stay within 1.1 ps of the block's own timing at SS and 0.5 ps at
+FF (views read-back of run 39). Setup and hold at the inputs match the
 block within 0.1 ps without any derate.
 
 The constraints are written from the block's own, one file for each mode
@@ -315,13 +328,34 @@ clk_cfg count from its edge at the clock gate's output
 (``u_clkctl.u_gate_cfg.u_cell/GCLK``), where it is defined. The driving cells and
 loads are those of the block's sign-off, for the top to replace. Inputs
 time exactly as with the block's own constraints. Outputs time up to
-49.9 ps more pessimistically (``scan_out`` in shift mode at SS, views
-read-back of run 33), because a number
+31.8 ps more pessimistically (AXI4-Lite outputs in shift mode at SS,
+views read-back of run 39), because a number
 cannot take the credit for the clock path that an output register shares
 with the register that the block's own constraints count from.
 
-11. Changes from release 1.0
+11. Changes from release 1.1
 ============================
+
+Release 1.2 is a new layout of the 1.1 RTL with 21 more clock gates
+(specification, section 7.5) and a threshold recovery after routing. The
+ports, their timing against the interface document, the pins, their
+order, the outline and the supply straps are those of 1.1. For the top
+the changes are these:
+
+* Power in DRX capture falls from 7.94 to 5.92 mW and the workload power
+  from 106.54 to 93.86 mW at TT (section 3).
+* The clock insertion and the block's own port timing change with the new
+  tree (sections 5 and 9): clk_core's mean at SS is 324.0 ps against
+  316.3 ps, and clk_rx's is 115.3 ps against 235.4 ps. The top balances
+  against the figures of section 5, and views of 1.1 do not fit 1.2.
+* Every flip-flop but the synchronizer stages is on the twelve chains, so
+  the chains are as long as in 1.1 but hold other flip-flops, with two
+  lockup latches against three.
+* An AXI4-Lite access, an event and ``cfg_irq`` keep their cycles; the
+  gated banks open for them (interface document).
+
+11.1 Changes from release 1.0 to 1.1
+------------------------------------
 
 Release 1.1 changes the source of clk_cfg and the core reset's sequence.
 The pins, their order, the outline, the supply and the routing over the
