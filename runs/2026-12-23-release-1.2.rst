@@ -133,7 +133,46 @@ check on RTL and netlist, the clock report, cell shares (SLVT 5.27%, hold
 buffers 0.86%) and the idle-power check with both capture bounds; the
 skewed reset run and both equivalence proofs passed as well.
 
-4. Not done
+4. Release run
+==============
+
+Run 40 was ``make signoff`` from a clean checkout of commit ``ac106e4``
+with an empty build folder and an empty ``HOME``, at eight threads. It
+took 63 minutes and wrote the same final DEF as run 39 (MD5
+``791f030e32644246a660d052db3eacf2``). Both equivalence proofs, RTL to
+synthesis and synthesis to the recovered routed netlist with scan held
+off, ended equivalent. Its last lines follow.
+
+::
+
+    PASS  slack        48 of 48 items passed, 375 s
+    PASS  goals        3 of 3 items passed, 0 s
+    PASS  record       21 of 21 items passed, 0 s
+    SIGNOFF PASS pwe: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+    SCAN PASS: 12 chains, three patterns each
+    CLOCK PASS
+    SHARES PASS
+    POWER PASS
+    POWER BREAKDOWN PASS
+    SKEW SIM PASS
+
+Its idle-power report read as follows.
+
+::
+
+    window     window_ns  active_% parasitics     seq_mw    comb_mw   clock_mw   cells_mw   macro_mw
+    capture     150004.9     100.0       SPEF     0.3123     0.1665     0.4611     0.9406     4.9824
+    replay       28455.9     100.0       SPEF    28.1425    18.0190    11.5322    57.7051   114.4851
+
+    capture/replay standard-cell power 1.63 % (limit 15 %), corner TT
+    capture standard cells 0.9406 mW (bound 1.24 mW), cells and memories 5.9230 mW (bound 6.35 mW)
+
+The bounds of the idle-power check were seen to fail on release 1.1's
+netlist and activity, with 1.5760 mW and 7.9629 mW against them. A CI
+dry run on a clean clone of commit ``e1d7ae6``, which holds the code of
+the release commit, passed its eight steps in 21 minutes.
+
+5. Not done
 ===========
 
 - The clk_dmd tree and registers (380 uW in capture) run with the

@@ -122,7 +122,7 @@ minutes. The reports, in part::
    SIGNOFF PASS pwe-eco: 30 passed; not applicable: antenna, rebuilt, levels, faults
    reset_crossing with skew: bench pass, expected pass
    reset_crossing with skew: bench fail, expected fail
-   eqcheck.sh: equivalent, /var/cache/rel12-build/pwe_eco/eqcheck/eco-scan
+   equivalence: equivalent, routed netlist with scan held off
 
 Both final DEFs equal run 37's and the working build's (1.0
 ``a381facf957ad5f256e717b830656e8f``, 1.1

@@ -176,7 +176,7 @@ passed. The reports, in part::
    SIGNOFF PASS pwe-eco: 30 passed; not applicable: antenna, rebuilt, levels, faults
    reset_crossing with skew: bench pass, expected pass
    reset_crossing with skew: bench fail, expected fail
-   eqcheck.sh: equivalent (synthesis), equivalent (routed netlist, scan held off)
+   equivalence: equivalent (synthesis), equivalent (routed netlist, scan held off)
 
 Both final DEFs equal the
 working build's and run 36's: 1.0's ``a381facf957ad5f256e717b830656e8f``,

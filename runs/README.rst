@@ -64,6 +64,7 @@ Run   Design   Stage reached                    WNS (ps)   TNS (ps)   Hold WNS  
 38a   1 lane   1.2 ring gates, full layout      17.3       0.0        6.3       12        0        13,646    2026-12-23-release-1.2
 38b   1 lane   1.2 bank gates, lead aim 12      15.3       0.0        n/a       n/a       0        n/a       2026-12-23-release-1.2
 39    1 lane   1.2, lead aim 8, sign-off        15.0       0.0        9.6       44        0        13,564    2026-12-23-release-1.2
+40    1 lane   1.2, release sign-off            15.0       0.0        9.6       44        0        13,564    2026-12-23-release-1.2
 ====  =======  ===============================  =========  =========  ========  ========  =======  ========  ==========================================
 
 Runs 26 to 30 are the RTL with the reset synchronization of review case
@@ -101,7 +102,7 @@ M6 and M7 (``flow/global_route_layers.tcl``). Every run ended without overflow,
 with 6 to 30 gcell edges over the reduced capacity and free tracks on all of
 them, and this first setting was kept.
 
-Runs 38a to 39 are release 1.2, full layouts of the 1.1 RTL with the
+Runs 38a to 40 are release 1.2, full layouts of the 1.1 RTL with the
 clock gates of the specification, section 7.5. Run 38a's setup and hold
 are sign-off's; its layout was built with four threads. The figures of
 run 38b that are not given were not kept. From run 39 on, the recovery
