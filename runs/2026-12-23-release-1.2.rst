@@ -172,7 +172,38 @@ netlist and activity, with 1.5760 mW and 7.9629 mW against them. A CI
 dry run on a clean clone of commit ``e1d7ae6``, which holds the code of
 the release commit, passed its eight steps in 21 minutes.
 
-5. Not done
+5. Timed netlist runs
+=====================
+
+``make sdf-sim`` ran on run 39's layout after its sign-off. Its summary
+at each corner follows.
+
+::
+
+    SS, late delays
+    run            rtl        layout        rtl s layout s  violations  off synch.  trace
+    axi            BENCH PASS BENCH PASS        0        4           4           2  same
+    resets         BENCH PASS exit 1            4     5366         362           6  differ
+    power_on       BENCH PASS BENCH PASS        1     1664       25640           2  same
+    errors         BENCH PASS BENCH PASS        1      852          52           2  same
+    long_prefix    BENCH PASS BENCH PASS        1     1302         104           2  same
+    MISS resets: candidate run: BENCH FAIL: 1 failures, 1 of them on the link, 1 FAIL lines
+    SDF SIM FAIL
+
+    FF, early delays
+    axi, resets, power_on, errors, long_prefix: BENCH PASS on both, traces same, 0 off synch.
+    SDF SIM PASS
+
+At SS the netlist's ``resets`` run fails with ``ho_valid`` high at
+491,710 ns while ``rst_dmd_n`` is low, and every run has timing-check
+misses off the synchronizers, the first at 12,002 ns in the hand-off's
+write pointer synchronizer and the first FFT stage's line 2 write
+pointer and register file. Release 1.1 passed the five runs at both
+corners. The cause was not found in this session. The reset-crossing
+case at SS and FF and ``reset_isolation`` at SS and FF were still running
+at the stop.
+
+6. Not done
 ===========
 
 - The clk_dmd tree and registers (380 uW in capture) run with the
