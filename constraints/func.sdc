@@ -143,9 +143,13 @@ set_false_path -hold -from [get_clocks clk_dmd] -to $core_pair
 
 set reset_inputs [get_ports {rst_core_n rst_cfg_n rst_rx_n rst_dmd_n}]
 
-# Reset inputs assert asynchronously and reach only the reset synchronizers, which time the release; the wire
-# to them is bounded to one core period.
+# Reset inputs assert asynchronously and reach the reset synchronizers, which time the release; the wire to
+# them is bounded to one core period.
 set_max_delay $core_period -ignore_clock_latency -from $reset_inputs
+# rst_dmd_n also gates ho_valid, which must be low 300 ps after the port falls, before the link's next sample
+# half a clk_dmd period later. The bound counts over the port's 400 ps output budget, so it leaves 300 ps
+# from port to port.
+set_max_delay 700.0 -ignore_clock_latency -from [get_ports rst_dmd_n] -to [get_ports ho_valid]
 # rst_core_n reaches only the data pin of its request synchronizer, so it is given the synchronizer's clock;
 # the bound above still sets its budget.
 set_input_delay 0.0 -clock clk_core [get_ports rst_core_n]

@@ -77,6 +77,9 @@ set reset_inputs [get_ports {rst_core_n rst_cfg_n rst_rx_n rst_dmd_n}]
 # Reset inputs assert asynchronously and reach only the reset synchronizers, which scan_mode holds inactive
 # at their outputs; the wire to them is bounded to one core period as in functional mode.
 set_max_delay 709.22 -ignore_clock_latency -from $reset_inputs
+# The gate from rst_dmd_n to ho_valid keeps its 300 ps from port to port, over that output's budget here.
+set_max_delay [expr {0.4 * $scan_period + 300.0}] -ignore_clock_latency -from [get_ports rst_dmd_n] \
+  -to [get_ports ho_valid]
 # rst_core_n reaches only the data pin of its request synchronizer, a clk_scan register in shift mode, so it is
 # given that clock; the bound above still sets its budget.
 set_input_delay 0.0 -clock clk_scan [get_ports rst_core_n]

@@ -430,6 +430,7 @@ A reset of one domain alone has the effects below.
 * ``rst_rx_n``: the clk_rx sample register clears. If capture is armed it
   ends with ``RX_RESET`` and no replay starts.
 * ``rst_dmd_n``: the clk_dmd side of the FIFO and the output register
-  clear and ``ho_valid`` falls. The core side empties its side of the FIFO
+  clear and ``ho_valid`` falls, within 300 ps of ``rst_dmd_n`` at the
+  ports (a path from port to port through one gate). The core side empties its side of the FIFO
   and, if a message was in progress, sends it again from the header once
   the reset has been released.

@@ -550,6 +550,16 @@ releases on a clk_core edge. Only the clk_cfg port logic and ``cfg_phase``
 take ``rst_cfg_n`` directly, so that the port closes at once. In shift mode
 every synchronized reset is held inactive.
 
+``ho_valid`` is the output register's flag gated by ``rst_dmd_n`` itself,
+so that it is low within 300 ps of the port falling, before the link's
+next sample half a clk_dmd period later. The register's own reset comes
+through the synchronizer's asynchronous clear and the clk_dmd reset tree,
+which timing leaves out; with the clear arcs timed, that path took 779 ps
+at SS on run 39's layout, so the flag alone falls too late. The gate is a path from port to port,
+bounded in both modes to 300 ps (constraints, section "Asynchronous
+resets"). The register is clear before ``rst_dmd_n`` is released, so the
+gate adds no edge at the release.
+
 The two domains isolate each other around these resets, from one clk_core
 cycle before the reset asserts to one cycle after its release, because a
 path through an asynchronous reset pin is not timed. The isolated

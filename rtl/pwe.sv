@@ -398,6 +398,8 @@ module pwe
   // Hand-off
   // -------------------------------------------------------------------------
 
+  logic ho_valid_reg;
+
   pwe_handoff u_handoff (
     .clk           (clk_replay),
     .rst_n         (rst_core_sync_n),
@@ -420,11 +422,17 @@ module pwe
     .core_ready    (core_ready),
     .scan_mode     (scan_mode),
     .ho_data       (ho_data),
-    .ho_valid      (ho_valid),
+    .ho_valid      (ho_valid_reg),
     .ho_first      (ho_first),
     .ho_last       (ho_last),
     .ho_ready      (ho_ready)
   );
+
+  // The demodulator reset takes ho_valid low at once, through a gate on the port itself. The output
+  // register's own reset comes through the reset synchronizer's asynchronous clear and the clk_dmd reset
+  // tree, which at SS take longer than the half clk_dmd period before the link's next sample. The register
+  // is clear before rst_dmd_n is released, so the gate adds no edge at the release.
+  assign ho_valid = ho_valid_reg & rst_dmd_n;
 
   // -------------------------------------------------------------------------
   // Events and scan
