@@ -59,7 +59,7 @@ fail() {
 command -v poppy > /dev/null || fail "poppy is not on PATH"
 command -v python3 > /dev/null || fail "python3 is not on PATH"
 for file in "$netlist" "$sdf" "$arrivals" "$design" "$repo/tb/pwe_layout.sv" "$repo/tb/pwe_tb_trace.sv" \
-            "$repo/tb/pwe_tb_memcheck.sv" \
+            "$repo/tb/pwe_tb_memcheck.sv" "$repo/scripts/reset_levels.sv" \
             "$repo/scripts/compare_trace.py"; do
   [ -s "$file" ] || fail "missing or empty input $file"
 done
@@ -124,6 +124,7 @@ done
 { echo "$out/pwe_layout.v"; echo "$repo/tb/pwe_layout.sv"; } >> "$out/layout.f"
 echo "$repo/tb/pwe_tb_trace.sv" | tee -a "$out/rtl.f" >> "$out/layout.f"
 echo "$repo/tb/pwe_tb_memcheck.sv" >> "$out/layout.f"
+echo "$repo/scripts/reset_levels.sv" >> "$out/layout.f"
 
 # ---------------------------------------------------------------------------
 # Runs
@@ -146,7 +147,7 @@ simulate() {
     timeout "$wall_s" poppy sim -f "$out/rtl.f" "${common[@]}" "+test=$run" > "$out/rtl_$run.log" 2>&1
   else
     rm -f "$out/layout_${run}_checks.txt"
-    timeout "$wall_s" poppy sim -f "$out/layout.f" "${common[@]}" --top pwe_tb_memcheck --timescale-override 1ns/1ps \
+    timeout "$wall_s" poppy sim -f "$out/layout.f" "${common[@]}" --top pwe_tb_memcheck --top pwe_reset_levels --timescale-override 1ns/1ps \
       -sdf "$delays:$bench_top.dut.u_layout=$sdf" -sdf_macro "$macros" +no_notifier \
       -tchk_report "$out/layout_${run}_checks.txt" "+test=$run" \
       "+core_arrival_ps=$core_arrival" "+dmd_arrival_ps=$dmd_arrival" > "$out/layout_$run.log" 2>&1
@@ -203,15 +204,27 @@ for run in $runs; do
   # asynchronously to clk_dmd up to 12 clk_core cycles after its port falls (ten in release 1.1), so misses of
   # those flip-flops count as reset misses for that long. The ring memories' own checks take every input on
   # every edge, so the testbench's enabled checks (tb/pwe_tb_memcheck.sv) stand in for them. Any other miss is
-  # a timing fault of the layout.
+  # a timing fault of the layout. Nor is a miss while all four reset ports are low (scripts/reset_levels.sv
+  # prints their levels): every domain is then held in reset, and at power-on the flip-flops that the resets
+  # hold and the register files come out of X as the clocks start, some of them on a clock edge.
   checks=$out/layout_${run}_checks.txt
-  if [ -f "$checks" ]; then
+  if [ -f "$checks" ] && ! grep -q "^RESETS 0 " "$out/layout_$run.log"; then
+    violations="no levels"
+    faults="no levels"
+  elif [ -f "$checks" ]; then
     violations=$(awk 'NR > 1' "$checks" | wc -l)
     awk -F'\t' -v limits="$lockup_limits" -v read_side_ps="$(awk -v p="$period" 'BEGIN { print 2000 + 12000 * p }')" '
       FILENAME == limits { split($0, field, " "); lockup[field[1] " " field[2]] = 1; next }
-      FILENAME != checks { if ($0 ~ /^RESET [0-9]+$/) { split($0, field, " "); reset[++resets] = field[2] } next }
+      FILENAME != checks {
+        if ($0 ~ /^RESET [0-9]+$/) { split($0, field, " "); reset[++resets] = field[2] }
+        if ($0 ~ /^RESETS [0-9]+ [01x][01x][01x][01x]$/) { split($0, field, " "); change[++changes] = field[2]; level[changes] = field[3] }
+        next
+      }
       FNR > 1 && $2 !~ /\.sync_stage1(\[|\$)/ && $2 !~ /\.release_stage[12]\$/ &&
       $2 !~ /\.u_ring\.g_macro\[[0-9]+\]\.u_sram\.g_wide\.u_macro$/ {
+        held = ""
+        for (i = 1; i <= changes && change[i] <= $1; i++) held = level[i]
+        if (held == "0000") next
         for (i = 1; i <= resets; i++) if ($1 >= reset[i] && $1 <= reset[i] + 2000) next
         if ($2 ~ /\.u_handoff\.(u_write_sync\.|fetch_ptr|taken_ptr|taken_gray|presented_counted)/)
           for (i = 1; i <= resets; i++) if ($1 >= reset[i] && $1 <= reset[i] + read_side_ps) next
