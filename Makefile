@@ -212,24 +212,28 @@ route: $(BUILD)/route/$(DESIGN).odb
 # Repair on the routed database
 # ---------------------------------------------------------------------------
 
-# Shift-mode hold first, then functional hold at the fast corner, setup, and slew and capacitance, each on
-# extracted wires with only the touched nets routed again. Nothing later in the flow repairs timing, so no
+# Shift-mode hold first, at the slow and then the fast corner, then functional hold at the fast corner, setup at
+# the slow corner, and slew and capacitance at both, each on extracted wires with only the touched nets routed
+# again. Timing rounds load one corner, as sign-off times one corner at a time, and time the extracted wires
+# read back from a SPEF file: without them, the rounds of run 41 read shift hold at 7.3 ps and setup at 22.5
+# where extracted wires at SS alone gave -2.4 and 8.9. The setup margin leaves room for sign-off's setup at
+# SS, which read 11.8 ps below the layout tool's in run 39. Nothing later in the flow repairs timing, so no
 # round can be undone.
 ECO_INPUTS     = $(BUILD)/route/$(DESIGN).odb flow/config.mk flow/eco.tcl flow/global_route_layers.tcl \
                  $(FUNC_SDC) $(SHIFT_SDC) tools/tools.mk
 ECO_FILL_CELLS = $(foreach flavor,$(FLAVORS),$(foreach cell,FILLERxp5 FILLER DECAPx1 DECAPx2 DECAPx4 DECAPx6 DECAPx10, \
                    $(cell)_ASAP7_75t_$(flavor)))
-ECO_SETTINGS   = ECO_SLEW_MARGIN=10 ECO_CAP_MARGIN=10 ECO_SETUP_MARGIN=5
+ECO_SETTINGS   = ECO_SLEW_MARGIN=10 ECO_CAP_MARGIN=10 ECO_SETUP_MARGIN=15
 
 define eco_round
 	STAGE_DB=$(@D)/work.odb ECO_ACTION=$(1) ECO_SDC=$(2) ECO_CORNERS="$(3)" ECO_HOLD_MARGIN=$(HOLD_MARGIN) \
-	ECO_REPORT=$(@D)/eco_$(1)_$(basename $(notdir $(2))).rpt ECO_DRC=$(@D)/eco_$(1)_drc.rpt \
+	ECO_REPORT=$(@D)/eco_$(1)_$(basename $(notdir $(2)))$(4).rpt ECO_DRC=$(@D)/eco_$(1)_drc.rpt ECO_SPEF=$(@D)/eco.spef \
 	ECO_SLOW_LIBS="$(SLOW_CELL_LIBS) $(MEMORY_LIBS)" ECO_FAST_LIBS="$(FAST_CELL_LIBS) $(MEMORY_LIBS)" \
 	ECO_LAYERS_TCL=flow/global_route_layers.tcl PLATFORM_DIR=$(PLATFORM_DIR) RCX_RULES=$(PLATFORM_DIR)/rcx_patterns.rules \
 	MIN_ROUTING_LAYER=M2 MAX_ROUTING_LAYER=M7 MIN_CLK_ROUTING_LAYER=M4 FILL_CELLS="$(strip $(ECO_FILL_CELLS))" \
-	$(ECO_SETTINGS) $(LAYOUT_SCRIPT) flow/eco.tcl > $(@D)/eco_$(1)_$(basename $(notdir $(2))).log 2>&1 || \
-	  { tail -20 $(@D)/eco_$(1)_$(basename $(notdir $(2))).log; exit 1; }
-	@sed 's/^/eco $(1) $(basename $(notdir $(2))): /' $(@D)/eco_$(1)_$(basename $(notdir $(2))).rpt
+	$(ECO_SETTINGS) $(LAYOUT_SCRIPT) flow/eco.tcl > $(@D)/eco_$(1)_$(basename $(notdir $(2)))$(4).log 2>&1 || \
+	  { tail -20 $(@D)/eco_$(1)_$(basename $(notdir $(2)))$(4).log; exit 1; }
+	@sed 's/^/eco $(1) $(basename $(notdir $(2)))$(4): /' $(@D)/eco_$(1)_$(basename $(notdir $(2)))$(4).rpt
 endef
 
 $(BUILD)/eco/inputs.sha: $(BUILD)/route/$(DESIGN).odb FORCE
@@ -238,9 +242,10 @@ $(BUILD)/eco/inputs.sha: $(BUILD)/route/$(DESIGN).odb FORCE
 $(BUILD)/eco/$(DESIGN).odb: $(BUILD)/eco/inputs.sha
 	@mkdir -p $(@D)
 	cp $(BUILD)/route/$(DESIGN).odb $(@D)/work.odb
-	$(call eco_round,hold,$(SHIFT_SDC),slow fast)
+	$(call eco_round,hold,$(SHIFT_SDC),slow,_ss)
+	$(call eco_round,hold,$(SHIFT_SDC),fast,_ff)
 	$(call eco_round,hold,$(FUNC_SDC),fast)
-	$(call eco_round,setup,$(FUNC_SDC),slow fast)
+	$(call eco_round,setup,$(FUNC_SDC),slow)
 	$(call eco_round,design,$(FUNC_SDC),slow fast)
 	cp $(@D)/eco_design_drc.rpt $(@D)/5_route_drc.rpt
 	cp $(BUILD)/route/$(DESIGN).sdc $(@D)/$(DESIGN).sdc
@@ -254,12 +259,15 @@ eco: $(BUILD)/eco/$(DESIGN).odb
 # Threshold recovery on the repaired database
 # ---------------------------------------------------------------------------
 
-# Cells with setup slack to spare at SS move up to a higher threshold flavour of the same footprint, and a swap
-# on any path short of the hold margin at FF or SS is undone. Every step that times loads one corner alone. The
-# setup margin leaves room for the difference between the layout tool's timer and sign-off's.
+# Cells on paths under the setup margin at SS first move down to a lower threshold flavour of the same footprint
+# (the mend), then cells with setup slack to spare at SS move up to a higher one, and a swap or a mend on any
+# path short of the hold margin at FF or SS is undone. Every step that times loads one corner alone. The
+# setup margin leaves room for the difference between the layout tool's timer and sign-off's. A swap that takes
+# a net over 288 ps (the repair's 10% slew margin under the kit's 320 ps) is undone, and cells on nets that
+# the case analysis holds constant keep their flavour: run 42's recovery had put 24 pins over 320 ps at SS.
 TYPICAL_CELL_LIBS = $(subst _SS_,_TT_,$(SLOW_CELL_LIBS))
 VT_INPUTS   = $(BUILD)/eco/$(DESIGN).odb flow/vt_recover.tcl flow/final_rc.tcl $(FUNC_SDC) $(SHIFT_SDC) tools/tools.mk
-VT_SETTINGS = VT_SETUP_MARGIN=15 VT_HOLD_MARGIN=$(HOLD_MARGIN)
+VT_SETTINGS = VT_SETUP_MARGIN=15 VT_HOLD_MARGIN=$(HOLD_MARGIN) VT_SLEW_MAX=288
 VT_CORNERS  = ss tt ff
 VT_LIBS_ss  = $(SLOW_CELL_LIBS) $(MEMORY_LIBS)
 VT_LIBS_tt  = $(TYPICAL_CELL_LIBS) $(MEMORY_LIBS)
@@ -270,6 +278,7 @@ define vt_step
 	STAGE_DB=$(@D)/work.odb VT_STEP=$(1) VT_CORNER=$(2) VT_LIBS="$(VT_LIBS_$(2))" VT_CORNERS="$(VT_CORNERS)" \
 	VT_SPEF=$(@D)/$(DESIGN).spef VT_FUNC_SDC=$(FUNC_SDC) VT_SHIFT_SDC=$(SHIFT_SDC) VT_RC=flow/final_rc.tcl \
 	VT_DIR=$(@D) VT_SWAPS=$(@D)/swaps.txt VT_SWAP_LOG=$(@D)/swap.rpt VT_REPORT=$(@D)/vt.rpt \
+	VT_MENDS=$(@D)/mends.txt VT_MEND_LOG=$(@D)/mend.rpt \
 	VT_HOLD_LOGS="$(@D)/hold_ff.rpt $(@D)/hold_ss.rpt" PLATFORM_DIR=$(PLATFORM_DIR) $(VT_SETTINGS) $(4) \
 	  $(LAYOUT_SCRIPT) flow/vt_recover.tcl > $(@D)/vt_$(3).log 2>&1 || { tail -20 $(@D)/vt_$(3).log; exit 1; }
 endef
@@ -281,6 +290,9 @@ $(BUILD)/vt/$(DESIGN).odb: $(BUILD)/vt/inputs.sha
 	cp $(BUILD)/eco/$(DESIGN).odb $(@D)/work.odb
 	$(call vt_step,extract,ss,extract)
 	$(foreach corner,$(VT_CORNERS),$(call vt_step,time,$(corner),before_$(corner),VT_TABLE=$(@D)/before_$(corner).txt);)
+	rm -f $(@D)/mends.txt
+	$(call vt_step,mend,ss,mend)
+	@cat $(@D)/mend.rpt
 	$(call vt_step,swap,ss,swap)
 	$(call vt_step,hold,ff,hold_ff,VT_HOLD_LOG=$(@D)/hold_ff.rpt)
 	$(call vt_step,hold,ss,hold_ss,VT_HOLD_LOG=$(@D)/hold_ss.rpt)

@@ -27,9 +27,16 @@ set block  [ord::get_db_block]
 set action $::env(ECO_ACTION)
 set report [open $::env(ECO_REPORT) w]
 
+# The timer sees extracted wires only once they are read back from a SPEF file, for each corner. Without that,
+# the figures before the edits were timed with no wires at all, and the repair with the router's estimates.
 proc extract {} {
+  global corners
   define_process_corner -ext_model_index 0 X
   extract_parasitics -ext_model_file $::env(RCX_RULES)
+  write_spef $::env(ECO_SPEF)
+  foreach corner $corners {
+    read_spef -corner $corner $::env(ECO_SPEF)
+  }
 }
 
 # ---------------------------------------------------------------------------

@@ -2,7 +2,7 @@
 # vt_recover.tcl : threshold recovery on the routed database
 # ===========================================================================
 
-# Each session runs one step of the stage, named by VT_STEP: extract, time, swap, hold or report. A step that
+# Each session runs one step of the stage, named by VT_STEP: extract, time, mend, swap, hold or report. A step that
 # times loads one corner, with a scene for each mode, because with several corners in one session the divided
 # clock takes the slow corner's latency at the fast one too.
 
@@ -141,6 +141,20 @@ proc next_master {master} {
   return $target
 }
 
+# The worst slew, in ps, over the pins of the nets that a cell drives.
+proc net_slew {name} {
+  set worst 0.0
+  foreach pin [get_pins -quiet -of_objects [get_cells $name] -filter "direction == output"] {
+    foreach other [get_pins -quiet -of_objects [get_nets -quiet -of_objects $pin]] {
+      set slew [get_property $other slew_max]
+      if {[string is double -strict $slew] && $slew > $worst} {
+        set worst $slew
+      }
+    }
+  }
+  return $worst
+}
+
 # Members of a batch, each {name master_before master_now}, on paths below the margin go back, the worst
 # half at a time, so that a long path keeps some of its swaps.
 proc settle {members margin} {
@@ -244,6 +258,114 @@ proc step_time {} {
 }
 
 # ---------------------------------------------------------------------------
+# Setup mend at the slow corner
+# ---------------------------------------------------------------------------
+
+# The repair rounds on the routed database time with the router's estimates while they edit, and can leave
+# setup at SS under the margin on extracted wires (run 41: 8.9 ps where the repair round read 22.5). The
+# combinational cells of each such path take the next lower threshold flavour of the same footprint, which
+# moves no wire, a round at a time, until every path meets the margin or a round gains nothing.
+
+proc lower_master {master} {
+  global ladder
+  set db [ord::get_db]
+  lassign [flavour $master] base vt
+  set index [lsearch $ladder $vt]
+  if {$index <= 0} {
+    return ""
+  }
+  set name ${base}_ASAP7_75t_[lindex $ladder [expr {$index - 1}]]
+  set from [$db findMaster $master]
+  set to   [$db findMaster $name]
+  if {$to eq "NULL" || ![llength [get_lib_cells -quiet */$name]] || [footprint $from] ne [footprint $to]} {
+    return ""
+  }
+  return $name
+}
+
+proc read_mends {} {
+  set mends [dict create]
+  if {[file exists $::env(VT_MENDS)]} {
+    set stream [open $::env(VT_MENDS)]
+    while {[gets $stream line] >= 0} {
+      lassign $line name from to
+      dict set mends $name $from
+    }
+    close $stream
+  }
+  return $mends
+}
+
+proc write_mends {mends} {
+  set block  [ord::get_db_block]
+  set stream [open $::env(VT_MENDS) w]
+  dict for {name from} $mends {
+    puts $stream "$name $from [[[$block findInst $name] getMaster] getName]"
+  }
+  close $stream
+}
+
+proc step_mend {} {
+  load_design
+  load_timing
+  set block  [ord::get_db_block]
+  set margin $::env(VT_SETUP_MARGIN)
+  set log    [open $::env(VT_MEND_LOG) w]
+  set mends  [dict create]
+  foreach mode {func shift} {
+    puts $log [format "%-28s %8.2f" "setup slack $mode before ps" [worst_slack -max -scene $mode]]
+  }
+  puts $log [format "%-6s %7s %9s %9s" round paths changed setup_ps]
+
+  set last [expr {min([worst_slack -max -scene func], [worst_slack -max -scene shift])}]
+  for {set round 1} {$round <= 8 && $last < $margin} {incr round} {
+    set paths 0
+    set batch [dict create]
+    foreach mode {func shift} {
+      foreach end [find_timing_paths -path_delay max -scene $mode -group_path_count 200 -endpoint_path_count 1 \
+                     -slack_max $margin] {
+        incr paths
+        foreach pin [[$end path] pins] {
+          if {[get_property $pin direction] ne "output" || [get_property $pin is_clock]} continue
+          set cell [get_cells -of_objects $pin]
+          if {[get_property $cell is_sequential] || [get_property $cell is_clock_gate]} continue
+          set name [get_full_name $cell]
+          set inst [$block findInst $name]
+          if {$inst eq "NULL" || [$inst isDoNotTouch] || [string match u_clkctl.* $name]} continue
+          set master [[$inst getMaster] getName]
+          set target [lower_master $master]
+          if {$target ne "" && ![dict exists $batch $name]} {
+            dict set batch $name [list $master $target]
+          }
+        }
+      }
+    }
+    if {![dict size $batch]} break
+    dict for {name pair} $batch {
+      lassign $pair from to
+      replace_cell $name $to
+      if {![dict exists $mends $name]} {
+        dict set mends $name $from
+      }
+    }
+    set now [expr {min([worst_slack -max -scene func], [worst_slack -max -scene shift])}]
+    puts $log [format "%-6d %7d %9d %9.2f" $round $paths [dict size $batch] $now]
+    flush $log
+    if {$now <= $last + 0.01} {
+      break
+    }
+    set last $now
+  }
+  foreach mode {func shift} {
+    puts $log [format "%-28s %8.2f" "setup slack $mode after ps" [worst_slack -max -scene $mode]]
+  }
+  puts $log [format "%-28s %8d" "cells mended" [dict size $mends]]
+  close $log
+  write_mends $mends
+  write_db $::env(STAGE_DB)
+}
+
+# ---------------------------------------------------------------------------
 # Swaps at the slow corner
 # ---------------------------------------------------------------------------
 
@@ -254,8 +376,9 @@ proc step_swap {} {
   set block  [ord::get_db_block]
   set margin $::env(VT_SETUP_MARGIN)
   set log    [open $::env(VT_SWAP_LOG) w]
+  set mended [read_mends]
 
-  # Candidates: combinational cells of a lower flavour, clear of every clock
+  # Candidates: combinational cells of a lower flavour, clear of every clock, and not mended for setup
   # Flip-flops and latches stay as they are. Their clock pins load the tree's leaf nets, and the load changes
   # with the flavour (0.56, 0.54 and 0.52 fF on SDFHx1), and the hold time of SDFHx1's scan input at FF rises
   # by up to 9 ps from SL to R, on chain hops that have 7 ps of hold slack.
@@ -271,7 +394,9 @@ proc step_swap {} {
     if {[regexp {^(FILLER|DECAP|TAPCELL)} $base]} continue
     if {$vt eq "R"} continue
     set reason ""
-    if {[$inst isDoNotTouch]} {
+    if {[dict exists $mended $name]} {
+      set reason mended
+    } elseif {[$inst isDoNotTouch]} {
       set reason dont_touch
     } elseif {[string match u_clkctl.* $name]} {
       set reason clock_control
@@ -296,6 +421,16 @@ proc step_swap {} {
       foreach pin [get_pins -quiet -of_objects [get_cells $name]] {
         if {[get_property $pin is_clock]} {
           set reason clock_net
+          break
+        }
+      }
+    }
+    # A cell whose output the case analysis holds constant, on the scan_mode and scan_en trees, has no slew
+    # in this timer, but sign-off checks its slew with the mode pins free: it keeps its flavour.
+    if {$reason eq ""} {
+      foreach pin [get_pins -quiet -of_objects [get_cells $name] -filter "direction == output"] {
+        if {[get_property $pin slew_max] == 0} {
+          set reason constant
           break
         }
       }
@@ -373,6 +508,18 @@ proc step_swap {} {
     incr undone $count
   }
   puts $log [format "%-28s %8d" "undone in the last sweep" $undone]
+
+  # A higher flavour drives its net more slowly. Every swapped cell with a pin of its output nets over the
+  # slew bound (VT_SLEW_MAX, ps) goes back to its own flavour.
+  set slow 0
+  dict for {name from} $swaps {
+    if {[net_slew $name] > $::env(VT_SLEW_MAX)} {
+      replace_cell $name $from
+      dict unset swaps $name
+      incr slow
+    }
+  }
+  puts $log [format "%-28s %8d" "undone for slew" $slow]
   puts $log [format "%-28s %8.2f" "setup slack after ps" [worst_slack -max -scene func]]
   puts $log [format "%-28s %8d" "cells swapped" [dict size $swaps]]
   close $log
@@ -412,6 +559,19 @@ proc step_hold {} {
     }
   }
   puts $log [format "%-28s %8d" "swaps undone" $undone]
+
+  # A mended cell on a path short of the hold margin goes back too.
+  set mends  [read_mends]
+  set undone 0
+  dict for {name from} $mends {
+    if {[cell_slack $name min] < $margin} {
+      replace_cell $name $from
+      dict unset mends $name
+      incr undone
+    }
+  }
+  write_mends $mends
+  puts $log [format "%-28s %8d" "mends undone" $undone]
   puts $log [format "%-28s %8.2f" "hold slack func after ps" [worst_slack -min -scene func]]
   puts $log [format "%-28s %8.2f" "hold slack shift after ps" [worst_slack -min -scene shift]]
   close $log
@@ -464,10 +624,12 @@ proc step_report {} {
         set old [dict get $before $key]
         set new [dict get $after $key]
         set allowed [expr {$check eq "setup" ? $::env(VT_SETUP_MARGIN) : $::env(VT_HOLD_MARGIN)}]
+        # A slack that falls by more than the margin is a fault where it ends below the margin. A fall that
+        # leaves more than the margin, such as setup at TT or FF, which the swap does not judge, costs nothing.
         set flag ""
-        if {$new < $old - $allowed} {
-          set flag "  worse by more than $allowed"
-          lappend faults "$check slack of $mode at $corner fell from $old to $new ps"
+        if {$new < $old - $allowed && $new < $allowed} {
+          set flag "  worse by more than $allowed, under $allowed"
+          lappend faults "$check slack of $mode at $corner fell from $old to $new ps, under the $allowed ps margin"
         }
         puts $out [format "%-6s %-3s %-6s %9.2f %9.2f %9.2f%s" $mode $corner $check $old $new \
                      [expr {$new - $old}] $flag]
