@@ -45,8 +45,10 @@ proc extract {} {
 
 extract
 report_check_types -max_slew -max_capacitance -violators
-puts $report [format "%-28s %8.1f" "before hold slack ps" [worst_slack -min]]
-puts $report [format "%-28s %8.1f" "before setup slack ps" [worst_slack -max]]
+set hold_before  [worst_slack -min]
+set setup_before [worst_slack -max]
+puts $report [format "%-28s %8.1f" "before hold slack ps" $hold_before]
+puts $report [format "%-28s %8.1f" "before setup slack ps" $setup_before]
 puts $report [format "%-28s %8d" "before slew violations" [sta::max_slew_violation_count]]
 puts $report [format "%-28s %8d" "before cap violations" [sta::max_capacitance_violation_count]]
 
@@ -81,13 +83,20 @@ switch $action {
     set_case_analysis 0 [get_ports scan_en]
   }
   hold {
-    repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -skip_vt_swap -skip_crit_vt_swap
+    # A round whose extracted hold slack already meets the margin edits nothing: the repair's own estimate of
+    # the wires found misses there and put 182 buffers on shift paths in run 44's first pass, some of them on
+    # D nets that functional data shares behind a scan mux.
+    if {$hold_before < $::env(ECO_HOLD_MARGIN)} {
+      repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -skip_vt_swap -skip_crit_vt_swap
+    }
   }
   setup {
     # Hold buffers stay, the clock trees are left as they are and only cells of failing paths change, so that
-    # the rounds before hold.
-    repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -skip_buffer_removal -skip_last_gasp -few_cells \
-      -skip_vt_swap -skip_crit_vt_swap
+    # the rounds before hold. As for hold, a round that meets the margin edits nothing.
+    if {$setup_before < $::env(ECO_SETUP_MARGIN)} {
+      repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -skip_buffer_removal -skip_last_gasp -few_cells \
+        -skip_vt_swap -skip_crit_vt_swap
+    }
   }
   default {
     error "eco: unknown ECO_ACTION $action"

@@ -166,6 +166,49 @@ if {[llength $delay_buffers]} {
 }
 
 # ---------------------------------------------------------------------------
+# Chain inputs
+# ---------------------------------------------------------------------------
+
+# A chain's first flip-flop takes its scan input from a scan_in port. Where that path misses hold, the repair
+# would put its buffers on the flip-flop's D net, which the functional data shares behind the scan mux of a
+# set or reset flip-flop, and lengthen the functional path: run 43 put 460 ps at SS on rx_data[104]. Delay
+# buffers go on the port's own branch instead, just ahead of the mux or scan pin, one at a time, until the
+# port's paths meet the hold margin at both corners.
+set chain_delay_cell HB4xp67_ASAP7_75t_R
+set chain_delays {}
+foreach port [get_ports scan_in*] {
+  set port_name [get_full_name $port]
+  for {set count 1} {$count <= 20} {incr count} {
+    set ends [find_timing_paths -from $port -path_delay min -group_path_count 1]
+    if {![llength $ends]} break
+    set end [lindex $ends 0]
+    if {[$end slack] >= $::env(HOLD_MARGIN) * 1e-12} break
+    # the pin where the port's branch meets the flip-flop: a scan mux input or a scan pin
+    set join ""
+    foreach pin [[$end path] pins] {
+      if {[get_property $pin direction] ne "input"} continue
+      set cell_name [get_full_name [get_cells -of_objects $pin]]
+      set pin_name  [get_property $pin lib_pin_name]
+      if {[string match *_scan_mux $cell_name] || $pin_name eq "SI"} {
+        set join $pin
+        break
+      }
+    }
+    if {$join eq ""} {
+      error "shift_hold: no scan mux or scan pin on the hold path from $port_name"
+    }
+    set name scan_in_delay_[string map {[ _ ] {}} $port_name]_$count
+    set buffer [insert_buffer -load_pins $join -buffer_cell $chain_delay_cell -buffer_name $name -net_name ${name}_net]
+    lappend chain_delays [$buffer getName]
+    estimate_parasitics -placement
+  }
+}
+puts "shift_hold: [llength $chain_delays] delay buffers on the chain inputs"
+if {[llength $chain_delays]} {
+  set_dont_touch [get_cells $chain_delays]
+}
+
+# ---------------------------------------------------------------------------
 # Hold repair
 # ---------------------------------------------------------------------------
 
@@ -177,6 +220,6 @@ detailed_placement
 check_placement
 estimate_parasitics -placement
 report_worst_slack -min
-puts "shift_hold: [expr {[llength [$block getInsts]] - $before - [llength $delay_buffers]}] hold buffers added"
+puts "shift_hold: [expr {[llength [$block getInsts]] - $before - [llength $delay_buffers] - [llength $chain_delays]}] hold buffers added"
 
 write_db $::env(STAGE_DB)
