@@ -73,11 +73,19 @@ SYNTH_INPUTS = $(DESIGN_JSON) $(RTL_FILES) $(FUNC_SDC) tools/synth.tcl tools/too
 
 $(BUILD)/synth/inputs.sha: FORCE
 	@test -f $(DESIGN_JSON) || { echo "make: $(DESIGN_JSON) is missing"; exit 1; }
-	$(call stamp,$@,$(SYNTH_INPUTS),$(DONT_USE_CELLS) $(SLOW_CELL_LIBS) $(MEMORY_LIBS))
+	$(call stamp,$@,$(SYNTH_INPUTS),$(DONT_USE_CELLS) $(SLOW_CELL_LIBS) $(MEMORY_LIBS) $(SYNTH_SDC_DROP))
 
+SYNTH_SDC_DROP = /^set_max_delay .* -from $$rx_inputs$$/d
+
+# Synthesis reads the functional constraints without the sample inputs' 600 ps bound. It leaves the buffers of
+# rx_valid's enable tree to layout and estimates that tree at over a nanosecond, so with the bound it took the
+# clock as out of reach and relaxed every path (run 45's first synthesis: 73,080 cells against 78,138). The
+# layout stages and sign-off read the bound, and layout meets it.
 $(BUILD)/synth/$(DESIGN).v: $(BUILD)/synth/inputs.sha
 	@mkdir -p $(@D)
-	SYNTH_TOP=$(DESIGN) SYNTH_SOURCES="$(RTL_FILES)" SYNTH_SDC=$(FUNC_SDC) SYNTH_SDC_DIR=/opt/signoff \
+	sed '$(SYNTH_SDC_DROP)' $(FUNC_SDC) > $(@D)/func_synth.sdc
+	@! cmp -s $(FUNC_SDC) $(@D)/func_synth.sdc || { echo "make: the sample inputs' bound is not in $(FUNC_SDC)"; exit 1; }
+	SYNTH_TOP=$(DESIGN) SYNTH_SOURCES="$(RTL_FILES)" SYNTH_SDC=$(@D)/func_synth.sdc SYNTH_SDC_DIR=/opt/signoff \
 	SYNTH_OUT_DIR=$(@D) SYNTH_CELL_LIBS="$(SLOW_CELL_LIBS)" SYNTH_MACRO_LIBS="$(MEMORY_LIBS)" \
 	SYNTH_DONT_USE="$(DONT_USE_CELLS)" SYNTH_THREADS=$(NUM_CORES) \
 	$(SYNTH_RUN) > $(@D)/synth.log 2>&1 || { tail -20 $(@D)/synth.log; exit 1; }
