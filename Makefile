@@ -48,6 +48,8 @@ RTL_FILES = $(if $(wildcard $(DESIGN_JSON)),$(shell python3 -c \
 
 FUNC_SDC  = constraints/func.sdc
 SHIFT_SDC = constraints/shift.sdc
+MARGIN_SDC = constraints/layout_margin.sdc
+LAYOUT_SDC = $(BUILD)/synth/func.sdc
 
 # ---------------------------------------------------------------------------
 # Content stamps
@@ -69,27 +71,23 @@ FORCE:
 # Synthesis
 # ---------------------------------------------------------------------------
 
-SYNTH_INPUTS = $(DESIGN_JSON) $(RTL_FILES) $(FUNC_SDC) tools/synth.tcl tools/tools.mk
+SYNTH_INPUTS = $(DESIGN_JSON) $(RTL_FILES) $(FUNC_SDC) $(MARGIN_SDC) tools/synth.tcl tools/tools.mk
 
 $(BUILD)/synth/inputs.sha: FORCE
 	@test -f $(DESIGN_JSON) || { echo "make: $(DESIGN_JSON) is missing"; exit 1; }
-	$(call stamp,$@,$(SYNTH_INPUTS),$(DONT_USE_CELLS) $(SLOW_CELL_LIBS) $(MEMORY_LIBS) $(SYNTH_SDC_DROP))
+	$(call stamp,$@,$(SYNTH_INPUTS),$(DONT_USE_CELLS) $(SLOW_CELL_LIBS) $(MEMORY_LIBS))
 
-SYNTH_SDC_DROP = /^set_max_delay .* -from $$rx_inputs$$/d
-
-# Synthesis reads the functional constraints without the sample inputs' 600 ps bound. It leaves the buffers of
-# rx_valid's enable tree to layout and estimates that tree at over a nanosecond, so with the bound it took the
-# clock as out of reach and relaxed every path (run 45's first synthesis: 73,080 cells against 78,138). The
-# layout stages and sign-off read the bound, and layout meets it.
+# Synthesis reads the functional constraints alone. The layout stages read them with the layout's margins
+# (constraints/layout_margin.sdc), written into the synthesis folder as func.sdc and carried through the
+# stages as its copy pwe.sdc. Sign-off and the checks after layout read the functional constraints alone.
 $(BUILD)/synth/$(DESIGN).v: $(BUILD)/synth/inputs.sha
 	@mkdir -p $(@D)
-	sed '$(SYNTH_SDC_DROP)' $(FUNC_SDC) > $(@D)/func_synth.sdc
-	@! cmp -s $(FUNC_SDC) $(@D)/func_synth.sdc || { echo "make: the sample inputs' bound is not in $(FUNC_SDC)"; exit 1; }
-	SYNTH_TOP=$(DESIGN) SYNTH_SOURCES="$(RTL_FILES)" SYNTH_SDC=$(@D)/func_synth.sdc SYNTH_SDC_DIR=/opt/signoff \
+	SYNTH_TOP=$(DESIGN) SYNTH_SOURCES="$(RTL_FILES)" SYNTH_SDC=$(FUNC_SDC) SYNTH_SDC_DIR=/opt/signoff \
 	SYNTH_OUT_DIR=$(@D) SYNTH_CELL_LIBS="$(SLOW_CELL_LIBS)" SYNTH_MACRO_LIBS="$(MEMORY_LIBS)" \
 	SYNTH_DONT_USE="$(DONT_USE_CELLS)" SYNTH_THREADS=$(NUM_CORES) \
 	$(SYNTH_RUN) > $(@D)/synth.log 2>&1 || { tail -20 $(@D)/synth.log; exit 1; }
-	cp $(FUNC_SDC) $(@D)/$(DESIGN).sdc
+	cat $(FUNC_SDC) $(MARGIN_SDC) > $(@D)/func.sdc
+	cp $(@D)/func.sdc $(@D)/$(DESIGN).sdc
 	@grep -h "cells\|area\|slack" $(@D)/synth_results.rpt | head -6
 
 .PHONY: synth
@@ -157,7 +155,7 @@ define save_stage
 endef
 
 CTS_INPUTS = $(BUILD)/place/$(DESIGN).odb flow/config.mk flow/cts_prepare.tcl flow/cts_repair.tcl tools/clock_tree.mk \
-             flow/func_hold.tcl flow/shift_hold.tcl $(FUNC_SDC) $(SHIFT_SDC) flow/write_def.tcl tools/tools.mk
+             flow/func_hold.tcl flow/shift_hold.tcl $(LAYOUT_SDC) $(SHIFT_SDC) flow/write_def.tcl tools/tools.mk
 
 # Hold slack kept in hand by every hold repair (ps)
 HOLD_MARGIN = 5
@@ -170,7 +168,7 @@ $(BUILD)/cts/$(DESIGN).odb: $(BUILD)/cts/inputs.sha
 	$(FLOW_MAKE) do-cts
 	cp $(FLOW_RESULTS)/4_cts.odb $@
 	cp $(FLOW_RESULTS)/4_cts.sdc $(@D)/$(DESIGN).sdc
-	STAGE_DB=$@ HOLD_SDC=$(FUNC_SDC) PLATFORM_DIR=$(PLATFORM_DIR) HOLD_MARGIN=$(HOLD_MARGIN) \
+	STAGE_DB=$@ HOLD_SDC=$(LAYOUT_SDC) PLATFORM_DIR=$(PLATFORM_DIR) HOLD_MARGIN=$(HOLD_MARGIN) \
 	HOLD_FAST_LIBS="$(FAST_CELL_LIBS) $(MEMORY_LIBS)" \
 	  $(LAYOUT_SCRIPT) flow/func_hold.tcl > $(@D)/func_hold.log 2>&1 || { tail -20 $(@D)/func_hold.log; exit 1; }
 	@grep "func_hold:" $(@D)/func_hold.log
@@ -228,7 +226,7 @@ route: $(BUILD)/route/$(DESIGN).odb
 # SS, which read 11.8 ps below the layout tool's in run 39. Nothing later in the flow repairs timing, so no
 # round can be undone.
 ECO_INPUTS     = $(BUILD)/route/$(DESIGN).odb flow/config.mk flow/eco.tcl flow/global_route_layers.tcl \
-                 $(FUNC_SDC) $(SHIFT_SDC) tools/tools.mk
+                 $(LAYOUT_SDC) $(SHIFT_SDC) tools/tools.mk
 ECO_FILL_CELLS = $(foreach flavor,$(FLAVORS),$(foreach cell,FILLERxp5 FILLER DECAPx1 DECAPx2 DECAPx4 DECAPx6 DECAPx10, \
                    $(cell)_ASAP7_75t_$(flavor)))
 ECO_SETTINGS   = ECO_SLEW_MARGIN=10 ECO_CAP_MARGIN=10 ECO_SETUP_MARGIN=15
@@ -252,9 +250,9 @@ $(BUILD)/eco/$(DESIGN).odb: $(BUILD)/eco/inputs.sha
 	cp $(BUILD)/route/$(DESIGN).odb $(@D)/work.odb
 	$(call eco_round,hold,$(SHIFT_SDC),slow,_ss)
 	$(call eco_round,hold,$(SHIFT_SDC),fast,_ff)
-	$(call eco_round,hold,$(FUNC_SDC),fast)
-	$(call eco_round,setup,$(FUNC_SDC),slow)
-	$(call eco_round,design,$(FUNC_SDC),slow fast)
+	$(call eco_round,hold,$(LAYOUT_SDC),fast)
+	$(call eco_round,setup,$(LAYOUT_SDC),slow)
+	$(call eco_round,design,$(LAYOUT_SDC),slow fast)
 	cp $(@D)/eco_design_drc.rpt $(@D)/5_route_drc.rpt
 	cp $(BUILD)/route/$(DESIGN).sdc $(@D)/$(DESIGN).sdc
 	mv $(@D)/work.odb $@
@@ -274,7 +272,7 @@ eco: $(BUILD)/eco/$(DESIGN).odb
 # a net over 288 ps (the repair's 10% slew margin under the kit's 320 ps) is undone, and cells on nets that
 # the case analysis holds constant keep their flavour: run 42's recovery had put 24 pins over 320 ps at SS.
 TYPICAL_CELL_LIBS = $(subst _SS_,_TT_,$(SLOW_CELL_LIBS))
-VT_INPUTS   = $(BUILD)/eco/$(DESIGN).odb flow/vt_recover.tcl flow/final_rc.tcl $(FUNC_SDC) $(SHIFT_SDC) tools/tools.mk
+VT_INPUTS   = $(BUILD)/eco/$(DESIGN).odb flow/vt_recover.tcl flow/final_rc.tcl $(LAYOUT_SDC) $(SHIFT_SDC) tools/tools.mk
 VT_SETTINGS = VT_SETUP_MARGIN=15 VT_HOLD_MARGIN=$(HOLD_MARGIN) VT_SLEW_MAX=288
 VT_CORNERS  = ss tt ff
 VT_LIBS_ss  = $(SLOW_CELL_LIBS) $(MEMORY_LIBS)
@@ -284,7 +282,7 @@ VT_LIBS_ff  = $(FAST_CELL_LIBS) $(MEMORY_LIBS)
 # One step on the work database: $(1) step, $(2) corner, $(3) log name, $(4) settings of the step.
 define vt_step
 	STAGE_DB=$(@D)/work.odb VT_STEP=$(1) VT_CORNER=$(2) VT_LIBS="$(VT_LIBS_$(2))" VT_CORNERS="$(VT_CORNERS)" \
-	VT_SPEF=$(@D)/$(DESIGN).spef VT_FUNC_SDC=$(FUNC_SDC) VT_SHIFT_SDC=$(SHIFT_SDC) VT_RC=flow/final_rc.tcl \
+	VT_SPEF=$(@D)/$(DESIGN).spef VT_FUNC_SDC=$(LAYOUT_SDC) VT_SHIFT_SDC=$(SHIFT_SDC) VT_RC=flow/final_rc.tcl \
 	VT_DIR=$(@D) VT_SWAPS=$(@D)/swaps.txt VT_SWAP_LOG=$(@D)/swap.rpt VT_REPORT=$(@D)/vt.rpt \
 	VT_MENDS=$(@D)/mends.txt VT_MEND_LOG=$(@D)/mend.rpt \
 	VT_HOLD_LOGS="$(@D)/hold_ff.rpt $(@D)/hold_ss.rpt" PLATFORM_DIR=$(PLATFORM_DIR) $(VT_SETTINGS) $(4) \

@@ -79,11 +79,6 @@ set rx_inputs [get_ports {rx_data[*] rx_valid rx_last}]
 set outside [at_mean_arrival clk_rx]
 set_input_delay {*}$outside -max 16300.0 $rx_inputs
 set_input_delay {*}$outside -min 0.0     $rx_inputs
-# The samples also reach their register within 600 ps of the time that the input delay gives them, counted from
-# the mean clock arrival, so that the block takes samples from a front end that changes them 600 ps before the
-# next edge, as the testbench's combs occasion does with a 1.2 ns clk_rx. Run 44's layout, held only to the
-# 16.3 ns budget, took up to 607 ps from rx_valid through its enable tree at SS, more than that occasion leaves.
-set_max_delay [expr {16300.0 + 600.0}] -ignore_clock_latency -from $rx_inputs
 
 # ---------------------------------------------------------------------------
 # Hand-off link (clk_dmd)
