@@ -6,7 +6,7 @@
 set -u
 
 usage="usage: tools/sdf_sim.sh --netlist V --sdf SDF --arrivals TXT --out DIR [--design JSON] [--runs 'NAME ...']
-       [--period NS] [--delays max|min] [--seed N] [--jobs N] [--plusargs 'TEXT']"
+       [--period NS] [--delays max|min] [--seed N] [--jobs N] [--plusargs 'TEXT'] [--analyze]"
 
 repo=$(cd "$(dirname "$0")/.." && pwd)
 design=$repo/design.json
@@ -19,6 +19,7 @@ delays=max
 seed=1
 jobs=3
 plusargs=""
+analyze=0
 wall_s=${SDF_SIM_WALL_S:-3600}
 kit_models=${KIT_MODELS:-${FLOW_HOME:-/opt/orfs/flow}/platforms/asap7/verilog/stdcell}
 
@@ -40,6 +41,7 @@ while [ $# -gt 0 ]; do
     --seed)     seed=$2; shift ;;
     --jobs)     jobs=$2; shift ;;
     --plusargs) plusargs=$2; shift ;;
+    --analyze)  analyze=1 ;;
     *)          echo "$usage"; echo "SDF SIM FAIL"; exit 2 ;;
   esac
   shift
@@ -156,7 +158,14 @@ simulate() {
   echo "$status $((SECONDS - start))" > "$out/${side}_$run.status"
 }
 
+# --analyze judges the logs of an earlier run in the same folder again, without simulating.
 for run in $runs; do
+  if [ "$analyze" -eq 1 ]; then
+    for side in rtl layout; do
+      [ -s "$out/${side}_$run.status" ] && [ -s "$out/${side}_$run.log" ] || fail "--analyze: no $side run of $run in $out"
+    done
+    continue
+  fi
   while [ "$(jobs -rp | wc -l)" -ge "$jobs" ]; do
     wait -n
   done
@@ -206,18 +215,25 @@ for run in $runs; do
   # every edge, so the testbench's enabled checks (tb/pwe_tb_memcheck.sv) stand in for them. Any other miss is
   # a timing fault of the layout. Nor is a miss while all four reset ports are low (scripts/reset_levels.sv
   # prints their levels): every domain is then held in reset, and at power-on the flip-flops that the resets
-  # hold and the register files come out of X as the clocks start, some of them on a clock edge.
+  # hold and the register files come out of X as the clocks start, some of them on a clock edge. A core reset
+  # acts inside the block at the ninth clk_core edge after its port falls (interface document, section 6.2),
+  # so misses from eight to twelve clk_core cycles after rst_core_n falls count as reset misses as well.
   checks=$out/layout_${run}_checks.txt
   if [ -f "$checks" ] && ! grep -q "^RESETS 0 " "$out/layout_$run.log"; then
     violations="no levels"
     faults="no levels"
   elif [ -f "$checks" ]; then
     violations=$(awk 'NR > 1' "$checks" | wc -l)
-    awk -F'\t' -v limits="$lockup_limits" -v read_side_ps="$(awk -v p="$period" 'BEGIN { print 2000 + 12000 * p }')" '
+    awk -F'\t' -v limits="$lockup_limits" -v read_side_ps="$(awk -v p="$period" 'BEGIN { print 2000 + 12000 * p }')" \
+      -v period_ps="$(awk -v p="$period" 'BEGIN { print 1000 * p }')" '
       FILENAME == limits { split($0, field, " "); lockup[field[1] " " field[2]] = 1; next }
       FILENAME != checks {
         if ($0 ~ /^RESET [0-9]+$/) { split($0, field, " "); reset[++resets] = field[2] }
-        if ($0 ~ /^RESETS [0-9]+ [01x][01x][01x][01x]$/) { split($0, field, " "); change[++changes] = field[2]; level[changes] = field[3] }
+        if ($0 ~ /^RESETS [0-9]+ [01x][01x][01x][01x]$/) {
+          split($0, field, " "); change[++changes] = field[2]; level[changes] = field[3]
+          if (changes > 1 && substr(level[changes - 1], 1, 1) == "1" && substr(field[3], 1, 1) == "0")
+            core_fall[++core_falls] = field[2]
+        }
         next
       }
       FNR > 1 && $2 !~ /\.sync_stage1(\[|\$)/ && $2 !~ /\.release_stage[12]\$/ &&
@@ -226,6 +242,7 @@ for run in $runs; do
         for (i = 1; i <= changes && change[i] <= $1; i++) held = level[i]
         if (held == "0000") next
         for (i = 1; i <= resets; i++) if ($1 >= reset[i] && $1 <= reset[i] + 2000) next
+        for (i = 1; i <= core_falls; i++) if ($1 >= core_fall[i] + 8 * period_ps && $1 <= core_fall[i] + 12 * period_ps) next
         if ($2 ~ /\.u_handoff\.(u_write_sync\.|fetch_ptr|taken_ptr|taken_gray|presented_counted)/)
           for (i = 1; i <= resets; i++) if ($1 >= reset[i] && $1 <= reset[i] + read_side_ps) next
         name = $2; sub(/^pwe_tb\.dut\.u_layout\./, "", name)
