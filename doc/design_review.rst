@@ -260,7 +260,10 @@ or refute each case. The reviewer wrote two unit testbenches that run the
 gated register block and the gated ring beside their 1.1 versions under
 random traffic and resets and compare every output on every clk_core half
 cycle, and showed each to fail on broken copies of the gates. P10 and P11
-came from the layout runs. The cases are listed below.
+came from the layout runs, and P12 to P18 from the timed netlist runs and
+sign-off of the layouts that followed (run record "Release 1.2: the
+demodulator reset gate and the repair on extracted wires"). The cases are
+listed below.
 
 ====  ===========================================================  ========  ==============================================================  ===================================
 ID    Failing case                                                 Severity  Fix                                                             Test or run
@@ -295,4 +298,34 @@ P10   The tree builder took the clk_cfg gate for a clk_core leaf   serious   fix
       sink, so the clk_cfg registers came out 110 ps late                    the generated clock is defined again afterwards                 registers within 5 ps of clk_core
 P11   With the first lead aim (12 ps within 20) a memory led by    moderate  fixed: aim of 8 ps within 15                                    ``make clock-report``
       27.8 ps and clk_core skew reached 60.5 ps at SS
+P12   ``ho_valid`` fell 779 ps after ``rst_dmd_n`` at SS, through  serious   fixed: ``ho_valid`` is the register's flag gated by             ``make sdf-sim``: ``resets`` at SS;
+      the synchronizer's clear, the reset tree and the register's            ``rst_dmd_n`` itself, bounded to 300 ps from port to port in    sign-off slack of the bound in both
+      clear, which timing leaves out; the link samples half a                both modes (specification, section 7.4)                         modes
+      clk_dmd period after the reset
+P13   The repair rounds on the routed database timed with no       serious   fixed: each round reads its extraction back from a SPEF file    sign-off slack and electrical, runs
+      extracted wires: shift hold at SS read 7.3 ps where                    and times one corner; setup under the margin is mended by a     41 to 43
+      sign-off read -4.1, and threshold recovery slowed drivers              lower flavour of the same footprint, and recovery keeps cells
+      on the scan enable tree, which its timer holds constant,               on constant nets and undoes a swap that takes a net over
+      and elsewhere, so that up to 24 pins broke the slew limit              288 ps
+      at SS
+P14   Threshold recovery's check failed a setup fall of 15.2 ps    minor     fixed: a fall past the margin fails only where the slack ends   ``make vt`` on altered tables: a
+      at TT that left 104 ps                                                 under it                                                        fall from 40 to 4 ps at SS fails
+P15   At power-on the timed runs counted two setup misses while    no fault  the runner leaves out misses while all four reset ports are     ``make sdf-sim``; a copy of the SS
+      every reset port was low: a flip-flop held by its set pin              low, read from a monitor of its own                             SDF with a 900 ps setup limit on a
+      and a register file whose inputs came out of X on a                                                                                    toggling flip-flop fails ``axi``
+      clk_core edge
+P16   Shift-mode hold from ``scan_in[0]`` into chain 0's first    serious   fixed: delay buffers on each scan_in port's own branch, ahead   ``make sdf-sim``: ``power_on`` at
+      flip-flop, in the late shift-mode clk_rx tree, had the                 of the scan mux, until its paths meet the hold margin at both   SS, run 43 against run 45
+      repair put 460 ps of hold buffers on that flip-flop's D                corners, before the repair
+      net, which ``rx_data[104]`` shares behind the scan mux; at
+      SS the sample then missed the testbench's 1.2 ns clk_rx
+      and the channel estimate changed
+P17   The sample inputs were held only to their 16.3 ns budget:   serious   fixed: the layout stages bound the sample inputs to 600 ps     ``make sdf-sim``: ``power_on`` at
+      in run 44, ``rx_valid`` reached the sample register                    over their input delay, from the mean clock arrival, as a       SS, run 45
+      607 ps after the port at SS, after the next edge of the                margin of their own; sign-off times the interface's budget
+      testbench's 1.2 ns clk_rx, which changes the samples 600 ps
+      before it
+P18   On the placement of runs 45 and 46 a ring memory's clock    serious   open: the tree stage bounds how far a memory clock leads, not   ``make clock-report``: four limits
+      pin is 49.8 ps after the flip-flops' mean at SS; clk_core              how far it lags (its estimate was -18.3 ps); to be mended        missed on run 46
+      insertion reaches 387.8 ps and skew 71.9 ps                            before main is released again
 ====  ===========================================================  ========  ==============================================================  ===================================
