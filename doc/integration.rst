@@ -199,7 +199,12 @@ side is isolated before the reset reaches it.
 
 The reset inputs have no port budget. Inside the block each runs to its
 synchronizer within one clk_core period (709.22 ps), and they have no hold
-check, since their release is synchronized.
+check, since their release is synchronized. On main after release 1.2,
+``rst_dmd_n`` also gates ``ho_valid`` through one gate, so that ``ho_valid`` is low within 300 ps
+of ``rst_dmd_n`` falling at the pins (specification, section 7.4). The
+timing views carry this arc from port to port, and the top must not
+count on ``ho_valid`` changing only on clk_dmd edges while ``rst_dmd_n``
+falls.
 
 The modes are set by two static pins, listed below with what the top
 must hold in each.
@@ -354,7 +359,21 @@ the changes are these:
 * An AXI4-Lite access, an event and ``cfg_irq`` keep their cycles; the
   gated banks open for them (interface document).
 
-11.1 Changes from release 1.0 to 1.1
+11.1 Changes on main after release 1.2
+--------------------------------------
+
+Main is not released (README, section 2), and the figures of these notes
+remain release 1.2's. For a top that takes main, these change:
+
+* ``ho_valid`` falls within 300 ps of ``rst_dmd_n`` through a gate on the
+  port, where 1.2 let it fall through the output register's own reset
+  (section 7); the timing views carry an arc from ``rst_dmd_n`` to
+  ``ho_valid``.
+* The shift-mode delay chains are 23 and 10 buffers on the clk_rx and
+  clk_dmd trees, with 15 delay buffers on the ``scan_in`` branches
+  (section 8 gives 1.2's).
+
+11.2 Changes from release 1.0 to 1.1
 ------------------------------------
 
 Release 1.1 changes the source of clk_cfg and the core reset's sequence.
