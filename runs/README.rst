@@ -65,6 +65,13 @@ Run   Design   Stage reached                    WNS (ps)   TNS (ps)   Hold WNS  
 38b   1 lane   1.2 bank gates, lead aim 12      15.3       0.0        n/a       n/a       0        n/a       2026-12-23-release-1.2
 39    1 lane   1.2, lead aim 8, sign-off        15.0       0.0        9.6       44        0        13,564    2026-12-23-release-1.2
 40    1 lane   1.2, release sign-off            15.0       0.0        9.6       44        0        13,564    2026-12-23-release-1.2
+41    1 lane   1.2 + reset gate, one-corner     n/a        n/a        n/a       n/a       n/a       n/a       2026-12-23-reset-gate-repair
+               repair rounds
+42    1 lane   repair on extracted wires        n/a        n/a        n/a       n/a       n/a       n/a       2026-12-23-reset-gate-repair
+43    1 lane   recovery kept off constant nets  n/a        n/a        n/a       n/a       n/a       n/a       2026-12-23-reset-gate-repair
+44    1 lane   scan_in branch delays, stopped   n/a        n/a        n/a       n/a       n/a       n/a       2026-12-23-reset-gate-repair
+45    1 lane   sample input bound, timed runs   15.0       0.0        5.0       34        0        13,489    2026-12-23-reset-gate-repair
+46    1 lane   bound as layout margin, sign-off 15.0       0.0        5.0       34        0        13,489    2026-12-23-reset-gate-repair
 ====  =======  ===============================  =========  =========  ========  ========  =======  ========  ==========================================
 
 Runs 26 to 30 are the RTL with the reset synchronization of review case
@@ -109,6 +116,16 @@ run 38b that are not given were not kept. From run 39 on, the recovery
 stage swaps threshold flavours after the routed repair, and the final
 report reads its database. Its overflow of 44 gcell edges counts edges
 over the reduced capacity, each with free tracks.
+
+Runs 41 to 46 add the demodulator reset gate of ``ho_valid`` to the 1.2
+RTL and change the routed repair, threshold recovery, shift hold and the
+layout's margin for the sample inputs (record
+2026-12-23-reset-gate-repair). Each of runs 41 to 44 was built again over
+the one before, so their final reports were not kept; their sign-off
+figures are in the record. Runs 45 and 46 wrote the same DEF. Run 46's
+own clock report misses four limits (insertion 387.8 ps and skew 71.9 ps
+at SS), so it is not a release; the clock figures below are still run
+39's.
 
 2. Clock trees
 ==============
