@@ -218,7 +218,8 @@ route: $(BUILD)/route/$(DESIGN).odb
 # Repair on the routed database
 # ---------------------------------------------------------------------------
 
-# Shift-mode hold first, at the slow and then the fast corner, then functional hold at the fast corner, setup at
+# The clk_cfg gate's flavour first, which moves clk_cfg's registers against clk_core's on extracted wires at the
+# slow corner and so changes the crossings' hold. Shift-mode hold next, at the slow and then the fast corner, then functional hold at the fast corner, setup at
 # the slow corner, and slew and capacitance at both, each on extracted wires with only the touched nets routed
 # again. Timing rounds load one corner, as sign-off times one corner at a time, and time the extracted wires
 # read back from a SPEF file: without them, the rounds of run 41 read shift hold at 7.3 ps and setup at 22.5
@@ -229,7 +230,7 @@ ECO_INPUTS     = $(BUILD)/route/$(DESIGN).odb flow/config.mk flow/eco.tcl flow/g
                  $(LAYOUT_SDC) $(SHIFT_SDC) tools/tools.mk
 ECO_FILL_CELLS = $(foreach flavor,$(FLAVORS),$(foreach cell,FILLERxp5 FILLER DECAPx1 DECAPx2 DECAPx4 DECAPx6 DECAPx10, \
                    $(cell)_ASAP7_75t_$(flavor)))
-ECO_SETTINGS   = ECO_SLEW_MARGIN=10 ECO_CAP_MARGIN=10 ECO_SETUP_MARGIN=15
+ECO_SETTINGS   = ECO_SLEW_MARGIN=10 ECO_CAP_MARGIN=10 ECO_SETUP_MARGIN=15 ECO_CFG_GATE=u_clkctl.u_gate_cfg.u_cell
 
 define eco_round
 	STAGE_DB=$(@D)/work.odb ECO_ACTION=$(1) ECO_SDC=$(2) ECO_CORNERS="$(3)" ECO_HOLD_MARGIN=$(HOLD_MARGIN) \
@@ -248,6 +249,7 @@ $(BUILD)/eco/inputs.sha: $(BUILD)/route/$(DESIGN).odb FORCE
 $(BUILD)/eco/$(DESIGN).odb: $(BUILD)/eco/inputs.sha
 	@mkdir -p $(@D)
 	cp $(BUILD)/route/$(DESIGN).odb $(@D)/work.odb
+	$(call eco_round,clock,$(LAYOUT_SDC),slow)
 	$(call eco_round,hold,$(SHIFT_SDC),slow,_ss)
 	$(call eco_round,hold,$(SHIFT_SDC),fast,_ff)
 	$(call eco_round,hold,$(LAYOUT_SDC),fast)

@@ -78,14 +78,19 @@ export POST_CTS_TCL = $(PWE_FLOW)/cts_repair.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
 export PWE_SDC_FILE           = $(PWE_BUILD)/synth/pwe.sdc
 
-# Memory clock buffers are first fed this many repeater levels above the registers, and memory clock gates,
-# which take a buffer's place, this many with this cell. Each buffer is then moved to the level that brings
-# its lead over the registers' mean nearest the target, within the limit (ps, slow corner, estimated wires).
+# Memory clock buffers are first fed this many repeater levels above the registers, and the buffers of
+# memories with a clock gate of their own this many; the gate, of this cell, stands this far (um) from the
+# memory beside its clock pin. Each buffer is then moved to the level that brings its lead over the registers'
+# mean nearest the target, within the window from the lag limit after the mean to the lead limit before it,
+# and takes the size among the sizes that brings it nearer (ps, slow corner, estimated wires).
 export MEMORY_CLOCK_LEVELS = 2
 export MEMORY_GATE_LEVELS  = 2
 export MEMORY_GATE_CELL    = ICGx4_ASAP7_75t_SL
+export MEMORY_GATE_HALO    = 1.08
 export MEMORY_LEAD_TARGET  = 8
 export MEMORY_LEAD_LIMIT   = 15
+export MEMORY_LAG_LIMIT    = 15
+export MEMORY_BUFFER_SIZES = BUFx12f BUFx10 BUFx8 BUFx6f BUFx4f
 
 # Repair margins (ps)
 export HOLD_SLACK_MARGIN  = 5

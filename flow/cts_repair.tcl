@@ -125,8 +125,11 @@ proc distance {inst x y} {
 # With two levels the memory skips one repeater delay of its registers' path, less its own long wire, which
 # is the lead that the clock plan schedules at the slow corner. The buffer stands beside the repeater that
 # it parallels, so that the long wire to the memory hangs on its own output and does not slow the
-# registers' branch. A memory with a clock gate of its own takes the gate in the buffer's place, fed
-# MEMORY_GATE_LEVELS levels above the registers, since the gate is slower than the buffer.
+# registers' branch. A memory with a clock gate of its own keeps the buffer, fed MEMORY_GATE_LEVELS levels
+# above the registers, and the gate stands in the channel beside the memory's clock pin, so that the long
+# wire lies between the buffer and the gate's light clock input. Standing beside the repeater, the gates had
+# driven up to 115 um of wire into the memories' 25 fF clock pins, 41 ps at SS on routed wires, and put a
+# ring memory 49.8 ps after the registers' mean (runs 45 and 46).
 set leaves_of [dict create]
 set ::memory_feeds {}
 set count 0
@@ -173,15 +176,21 @@ foreach entry $::memory_clock_pins {
   set feed [[input_iterm $beside] getNet]
 
   if {$gated} {
-    if {$inversions % 2} {
-      error "cts_repair: the feed of $inst_name is inverted, and a clock gate cannot restore the polarity"
-    }
+    # The gate stands in the channel that the clock pin faces, one halo away from the memory, and is
+    # legalised with the rest at the end of this stage.
     $inst swapMaster [[ord::get_db] findMaster $::env(MEMORY_GATE_CELL)]
-    $inst setLocation {*}[$beside getLocation]
+    set box    [[$block findInst $sink_inst] getBBox]
+    set halo   [expr {int($::env(MEMORY_GATE_HALO) * [$block getDbUnitsPerMicron])}]
+    set width  [[$inst getMaster] getWidth]
+    set height [[$inst getMaster] getHeight]
+    if {abs($x - [$box xMin]) <= abs($x - [$box xMax])} {
+      set gate_x [expr {[$box xMin] - $halo - $width}]
+    } else {
+      set gate_x [expr {[$box xMax] + $halo}]
+    }
+    $inst setLocation $gate_x [expr {$y - $height / 2}]
     $inst setPlacementStatus PLACED
-    $iterm connect $feed
     lappend gates $inst_name
-    continue
   }
 
   incr count
@@ -207,8 +216,8 @@ set_dont_touch [get_cells memory_clock_buffer_*]
 if {[llength $gates]} {
   set_dont_touch [get_cells $gates]
 }
-puts "cts_repair: $count memory clock pins on buffers of their own, [llength $gates] on their own gates,\
-  $direct on their branch net"
+puts "cts_repair: $count memory clock pins on buffers of their own, [llength $gates] of them behind their own\
+  gates beside the memory, $direct on their branch net"
 
 # ---------------------------------------------------------------------------
 # Constraints with the built tree
@@ -226,11 +235,12 @@ estimate_parasitics -placement
 
 # The lead of a memory over the mean of the clk_core registers depends on how far its repeater lies from its
 # registers and how long its own wire is, so the fixed level leaves some memories far ahead and others late.
-# Each memory is moved to the level whose input, by the arrivals there, brings its lead nearest
-# MEMORY_LEAD_TARGET without passing MEMORY_LEAD_LIMIT. Levels with an odd number of inverters below them are
-# passed over, so that no cell changes polarity. The memory clock gates stay where they are: the estimate of
-# their long wires was far from the routed delay, and moving them up the small ring tree made its registers
-# about 30 ps later.
+# Each memory's cell is moved to the level whose input, by the arrivals there, brings its lead nearest
+# MEMORY_LEAD_TARGET within the window from MEMORY_LAG_LIMIT after the mean to MEMORY_LEAD_LIMIT before it;
+# where no level falls in the window, to the one nearest it. Levels with an odd number of inverters below
+# them are passed over, so that no cell changes polarity. A level is a repeater delay, up to 50 ps at SS,
+# so a buffer then takes the size among MEMORY_BUFFER_SIZES that brings the lead nearest the target within
+# the window. Earlier flows bounded only the lead, and left a gated ring memory 49.8 ps late (run 46).
 proc pin_arrival {pin} {
   set arrival [get_property [get_pins $pin] arrival_max_rise]
   if {![string is double -strict $arrival]} {
@@ -243,10 +253,22 @@ proc input_pin {inst} {
   return [$inst getName]/[[[::input_iterm $inst] getMTerm] getName]
 }
 
+# How far a lead lies outside the window, zero inside it.
+proc window_miss {lead} {
+  return [expr {max(0.0, $lead - $::env(MEMORY_LEAD_LIMIT), -$::env(MEMORY_LAG_LIMIT) - $lead)}]
+}
+
+# Whether lead a is better than lead b: nearer the window, then nearer the target.
+proc better_lead {a b} {
+  set miss_a [window_miss $a]
+  set miss_b [window_miss $b]
+  if {$miss_a != $miss_b} { return [expr {$miss_a < $miss_b}] }
+  return [expr {abs($a - $::env(MEMORY_LEAD_TARGET)) < abs($b - $::env(MEMORY_LEAD_TARGET))}]
+}
+
 set core_mean [mean_arrival [clock_flops [[[$block findInst u_clkctl.u_mux_core.u_cell] findITerm Y] getNet] \
                                [list u_clkctl.u_gate_cfg.u_cell]]]
 set moved 0
-set leads {}
 foreach entry $::memory_feeds {
   lassign $entry driver_name sink chain levels
   set driver [$block findInst $driver_name]
@@ -260,14 +282,11 @@ foreach entry $::memory_feeds {
     incr inversions [string match INV* [[$repeater getMaster] getName]]
     if {$inversions % 2} continue
     set value [expr {$lead + $base - [pin_arrival [input_pin $repeater]]}]
-    if {$value > $::env(MEMORY_LEAD_LIMIT)} continue
-    if {$best_lead > $::env(MEMORY_LEAD_LIMIT) ||
-        abs($value - $::env(MEMORY_LEAD_TARGET)) < abs($best_lead - $::env(MEMORY_LEAD_TARGET))} {
+    if {[better_lead $value $best_lead]} {
       set best $level
       set best_lead $value
     }
   }
-  lappend leads $best_lead
   if {$best == $levels} continue
   set repeater [lindex $chain [expr {$best - 1}]]
   set input [input_iterm $driver]
@@ -279,8 +298,34 @@ foreach entry $::memory_feeds {
   incr moved
 }
 estimate_parasitics -placement
-puts [format "cts_repair: %d memory clock cells moved to another level, estimated leads %.1f to %.1f ps" $moved \
-        [tcl::mathfunc::min {*}$leads] [tcl::mathfunc::max {*}$leads]]
+
+set resized 0
+set leads {}
+foreach entry $::memory_feeds {
+  lassign $entry driver_name sink
+  set driver [$block findInst $driver_name]
+  set best_master [[$driver getMaster] getName]
+  set best_lead [expr {$core_mean - [pin_arrival $sink]}]
+  if {[string match BUF* $best_master]} {
+    set first $best_master
+    $driver setDoNotTouch 0
+    foreach size $::env(MEMORY_BUFFER_SIZES) {
+      $driver swapMaster [[ord::get_db] findMaster ${size}_ASAP7_75t_SL]
+      set value [expr {$core_mean - [pin_arrival $sink]}]
+      if {[better_lead $value $best_lead]} {
+        set best_master ${size}_ASAP7_75t_SL
+        set best_lead $value
+      }
+    }
+    $driver swapMaster [[ord::get_db] findMaster $best_master]
+    $driver setDoNotTouch 1
+    if {$best_master ne $first} { incr resized }
+  }
+  lappend leads $best_lead
+}
+estimate_parasitics -placement
+puts [format "cts_repair: %d memory clock cells moved to another level, %d resized, estimated leads %.1f to %.1f ps" \
+        $moved $resized [tcl::mathfunc::min {*}$leads] [tcl::mathfunc::max {*}$leads]]
 
 # ---------------------------------------------------------------------------
 # Gated branches
