@@ -262,15 +262,18 @@ random traffic and resets and compare every output on every clk_core half
 cycle, and showed each to fail on broken copies of the gates. P10 and P11
 came from the layout runs, and P12 to P18 from the timed netlist runs and
 sign-off of the layouts that followed (run record "Release 1.2: the
-demodulator reset gate and the repair on extracted wires"). The cases are
+demodulator reset gate and the repair on extracted wires"), and P19 from
+the clock report of the layout that mended P18 (run record "Release 1.2:
+the memory clock gates beside their memories"). The cases are
 listed below.
 
 ====  ===========================================================  ========  ==============================================================  ===================================
 ID    Failing case                                                 Severity  Fix                                                             Test or run
 ====  ===========================================================  ========  ==============================================================  ===================================
 P1    The flow hung every memory clock pin back on the net it      serious   fixed: a ring gate takes the place of the memory's clock        ``make clock-report``: memory lead
-      came from, so a ring memory would sit on its gate at leaf              buffer, fed two levels above the registers, and each memory     and skew at SS, TT and FF; sign-off
-      depth and arrive a gate delay late                                     is moved to the level that brings its lead nearest 8 ps         hold at FF
+      came from, so a ring memory would sit on its gate at leaf              buffer, fed two levels above the registers, and each memory is  and skew at SS, TT and FF; sign-off
+      depth and arrive a gate delay late                                     moved to the level that brings its lead nearest 8 ps; since     hold at FF
+                                                                             run 48 the gate stands beside its memory behind a buffer (P18)
 P2    The fake memories' Liberty charges clock energy on every     moderate  specified: section 11 gives the block figure as an estimate     ``make idle-power``, both figures;
       edge whatever the chip enable, so most of the block's                  of the memory model and judges standard cells on their own      ``make power-breakdown``
       saving is credited by the model; a compiled memory gates               figure as well
@@ -314,18 +317,24 @@ P15   At power-on the timed runs counted two setup misses while    no fault  the
       every reset port was low: a flip-flop held by its set pin              low, read from a monitor of its own                             SDF with a 900 ps setup limit on a
       and a register file whose inputs came out of X on a                                                                                    toggling flip-flop fails ``axi``
       clk_core edge
-P16   Shift-mode hold from ``scan_in[0]`` into chain 0's first    serious   fixed: delay buffers on each scan_in port's own branch, ahead   ``make sdf-sim``: ``power_on`` at
+P16   Shift-mode hold from ``scan_in[0]`` into chain 0's first     serious   fixed: delay buffers on each scan_in port's own branch, ahead   ``make sdf-sim``: ``power_on`` at
       flip-flop, in the late shift-mode clk_rx tree, had the                 of the scan mux, until its paths meet the hold margin at both   SS, run 43 against run 45
       repair put 460 ps of hold buffers on that flip-flop's D                corners, before the repair
       net, which ``rx_data[104]`` shares behind the scan mux; at
-      SS the sample then missed the testbench's 1.2 ns clk_rx
-      and the channel estimate changed
-P17   The sample inputs were held only to their 16.3 ns budget:   serious   fixed: the layout stages bound the sample inputs to 600 ps     ``make sdf-sim``: ``power_on`` at
-      in run 44, ``rx_valid`` reached the sample register                    over their input delay, from the mean clock arrival, as a       SS, run 45
-      607 ps after the port at SS, after the next edge of the                margin of their own; sign-off times the interface's budget
+      SS the sample then missed the testbench's 1.2 ns clk_rx and
+      the channel estimate changed
+P17   The sample inputs were held only to their 16.3 ns budget:    serious   fixed: the layout stages bound the sample inputs to 600 ps      ``make sdf-sim``: ``power_on`` at
+      in run 44, ``rx_valid`` reached the sample register 607 ps             over their input delay, from the mean clock arrival, as a       SS, run 45
+      after the port at SS, after the next edge of the                       margin of their own; sign-off times the interface's budget
       testbench's 1.2 ns clk_rx, which changes the samples 600 ps
       before it
-P18   On the placement of runs 45 and 46 a ring memory's clock    serious   open: the tree stage bounds how far a memory clock leads, not   ``make clock-report``: four limits
-      pin is 49.8 ps after the flip-flops' mean at SS; clk_core              how far it lags (its estimate was -18.3 ps); to be mended        missed on run 46
-      insertion reaches 387.8 ps and skew 71.9 ps                            before main is released again
+P18   On the placement of runs 45 and 46 a ring memory's clock     serious   fixed: the gate stands beside the memory's clock pin behind a   ``make clock-report`` on run 48:
+      pin is 49.8 ps after the flip-flops' mean at SS; clk_core              buffer of its own; the tree stage bounds the lead on both       insertion 377.8 ps, skew 56.2 ps at SS
+      insertion reaches 387.8 ps and skew 71.9 ps. Each ring                 sides (15 ps late to 15 ps early) and tunes the buffer's size
+      memory's gate stood beside a repeater of the tree and drove
+      up to 115 um of wire into the memory's 25 fF clock pin, 41
+      ps at SS
+P19   The clk_cfg flip-flops' mean came out 9.6 ps after           minor     fixed: a round on the routed database gives the clk_cfg gate    ``make clock-report`` on run 48: 1.1 ps
+      clk_core's at SS on routed wires (run 46), where the tree              the threshold flavour with the smallest extracted offset at SS  at SS (10.9 ps before the round)
+      stage's estimate gave -0.1 ps
 ====  ===========================================================  ========  ==============================================================  ===================================

@@ -464,10 +464,15 @@ The insertion budget is about 80 ps for the mux and gate at the root and
 at the slow corner and the flip-flops are balanced within 30 ps, so every
 sink of a domain lies within 60 ps (reference document "A Multilevel Low
 Power Clock Network Driven Placement", section 3.4). Each memory clock
-pin has a buffer of its own, or a ring memory its gate, beside a leaf
-repeater of the register tree, fed from the level that brings its lead
-nearest 8 ps on estimated wires, and never over 15 ps. The clk_cfg tree
-is balanced to the gated clk_core branches. While the tree is built,
+pin has a buffer of its own beside a repeater of the register tree, fed
+from the level, and of the size, that brings its lead nearest 8 ps on
+estimated wires within a window from 15 ps late to 15 ps early. A ring
+memory's gate stands beside the memory's clock pin behind that buffer,
+so that the gate drives only a short wire into the memory's clock pin
+and the long wire lies between the buffer and the gate. The clk_cfg tree
+is balanced to the gated clk_core branches, and after routing the clk_cfg
+gate takes the threshold flavour that brings the clk_cfg flip-flops'
+mean nearest clk_core's on extracted wires at SS. While the tree is built,
 clk_core passes the clk_cfg gate, so that the tree builder balances the
 clk_cfg registers with clk_core's instead of taking the gate for a leaf;
 clk_cfg is defined on the gate's output again afterwards. The tree builder balances the
@@ -628,7 +633,7 @@ A ring memory's chip enable is high only in a cycle that reads or writes
 it, and the memory does nothing on an edge without it, so the gate
 changes no memory's contents or output. In a capture one memory is
 written per sample, and in a replay one memory is read per cycle. The
-ring gate takes the place of the memory's own clock buffer in the tree
+ring gate stands between the memory's own clock buffer and its clock pin
 (section 7.2), so the memory clock pins keep their schedule.
 
 Each clk_cfg bank is clocked in every cycle in which its next state can

@@ -2,9 +2,9 @@
 .. 2026-12-23-power-breakdown.rst : idle-power windows of 1.1 by class
 .. ===========================================================================
 
-==========================================
+===========================================
 Release 1.1: idle power by class and branch
-==========================================
+===========================================
 
 1. Run
 ======

@@ -71,7 +71,9 @@ Run   Design   Stage reached                    WNS (ps)   TNS (ps)   Hold WNS  
 43    1 lane   recovery kept off constant nets  n/a        n/a        n/a       n/a       n/a       n/a       2026-12-23-reset-gate-repair
 44    1 lane   scan_in branch delays, stopped   n/a        n/a        n/a       n/a       n/a       n/a       2026-12-23-reset-gate-repair
 45    1 lane   sample input bound, timed runs   15.0       0.0        5.0       34        0        13,489    2026-12-23-reset-gate-repair
-46    1 lane   bound as layout margin, sign-off 15.0       0.0        5.0       34        0        13,489    2026-12-23-reset-gate-repair
+46    1 lane   bound in layout only, sign-off   15.0       0.0        5.0       34        0        13,489    2026-12-23-reset-gate-repair
+47    1 lane   clean checkout, clock misses     15.0       0.0        5.0       34        0        13,489    2026-12-23-reset-gate-repair
+48    1 lane   gates at memories, sign-off      15.0       0.0        8.2       35        0        13,547    2026-12-24-memory-clock-gates
 ====  =======  ===============================  =========  =========  ========  ========  =======  ========  ==========================================
 
 Runs 26 to 30 are the RTL with the reset synchronization of review case

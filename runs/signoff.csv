@@ -5,16 +5,16 @@ pwe,bench_pass_cycles,20062
 pwe,bench_replay_end_ns,178930
 pwe,bench_replay_start_ns,150474
 pwe,bench_warmup_ns,30196
-pwe,cell_area_um2,13488.8
+pwe,cell_area_um2,13547
 pwe,core_area_um2,75192.1
 pwe,die_area_um2,77629
 pwe,excepted_endpoints,5102
 pwe,exceptions,17
-pwe,hold_slack_ns,0.004907
+pwe,hold_slack_ns,0.00773
 pwe,max_delays_ns,5.70922
 pwe,period_ns,0.70922
-pwe,power_mw,93.7306
-pwe,setup_slack_ns,0.002565
+pwe,power_mw,93.817
+pwe,setup_slack_ns,0.001613
 pwe,synth_cells,78100
 pwe,timed_endpoints,62099
-pwe,wire_length_um,898532
+pwe,wire_length_um,905134
