@@ -24,6 +24,9 @@ write_sdc -digits 4 $raw
 # (early for -max, late for -min), as the timer takes them. A generated clock starts at its own pin, so its
 # source latency comes off, for an input at the other extreme, which cancels a common-path credit that the
 # reference form never gave. An output loses its common-path credit as a number and is pessimistic by it.
+# The change of each output's latest delay, by port, for the port-to-port bounds below.
+set ::output_shift [dict create]
+
 proc clock_arrival {pin timing edge} {
   return [get_property [get_pins $pin] arrival_${timing}_$edge]
 }
@@ -59,6 +62,11 @@ proc resolved_delays {line} {
       set latency [clock_arrival $source $other $edge]
       set delay [expr {$command eq "set_input_delay" ? $delay - $latency : $delay + $latency}]
     }
+    if {$command eq "set_output_delay" && $kind eq "max"} {
+      foreach port [regexp -all -inline {[^\s\{\}\[\]]+} [string map {get_ports ""} $ports]] {
+        dict set ::output_shift $port [expr {$delay - $value}]
+      }
+    }
     set kind_options $options
     if {[llength $kinds] > 1} {
       append kind_options " -$kind"
@@ -77,6 +85,9 @@ proc exception_reason {command} {
   switch -regexp -- $command {
     {^set_case_analysis} {
       return "# Mode pins held by case analysis for this mode"
+    }
+    {^set_max_delay.*-from \[get_ports \{rst_dmd_n\}\] *-to \[get_ports \{ho_valid\}\]} {
+      return "# rst_dmd_n gates ho_valid: the bound counts over the output's delay and leaves 300 ps from port to port"
     }
     {^set_max_delay.*get_ports} {
       return "# Reset inputs reach only the reset synchronizers; the wire is bounded to one clk_core period"
@@ -141,8 +152,31 @@ foreach line [split $text "\n"] {
   set command ""
 }
 
+# A bound from an input port to an output port counts over the output's delay, so it moves with that delay
+# when the delay is written as a number, and the bound from port to port stays what the block's constraints
+# give.
+set shifted 0
+set adjusted {}
+foreach entry $output {
+  set flat [string map {"\\\n" " "} $entry]
+  if {[regexp {^set_max_delay .*-from \[get_ports \{([^\}]+)\}\] *-to \[get_ports \{([^\}]+)\}\] +([-0-9.]+)$} \
+         $flat -> from to value]} {
+    if {![dict exists $::output_shift $to]} {
+      error "write_constraints: no written output delay for $to, bound from $from"
+    }
+    set entry [format "set_max_delay -ignore_clock_latency -from \[get_ports {%s}\] -to \[get_ports {%s}\] %.4f" \
+                 $from $to [expr {$value + [dict get $::output_shift $to]}]]
+    if {![string match "*-ignore_clock_latency*" $flat]} {
+      error "write_constraints: port bound without -ignore_clock_latency: $flat"
+    }
+    incr shifted
+  }
+  lappend adjusted $entry
+}
+set output $adjusted
+
 set stream [open $::env(VIEW_OUT_SDC) w]
 puts -nonewline $stream [join $output "\n"]
 close $stream
 file delete $raw
-puts "write_constraints: $mode at $corner, $resolved port delays resolved"
+puts "write_constraints: $mode at $corner, $resolved port delays resolved, $shifted port-to-port bounds moved"

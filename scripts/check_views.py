@@ -24,9 +24,11 @@ MEMORY_CELLS = re.compile(r"^fake(ram|regfile)_")
 
 # An input delay written as a number must time exactly as the block's own. An output loses the timer's
 # credit for the clock path that its register shares with the reference register, which is at most the
-# derate spread of a clock path: 10% of an insertion under 450 ps.
+# derate spread (5% early and 5% late) of the longest clock path in that mode and corner, as the block's
+# read-back reports it. In functional mode that is under 45 ps; in shift mode, where the delay chains
+# lengthen the trees, it reached 63.4 ps at SS (run 49).
 INPUT_TOLERANCE_PS = 0.05
-OUTPUT_CREDIT_PS = 50.0
+OUTPUT_CREDIT_SHARE = 0.10
 
 # The model, derated at the top as every cell is, against the block's own timing at its ports; what is left
 # comes from reading the model's tables between their points.
@@ -201,6 +203,11 @@ def check_readback(written, block, name, result):
         result.fail(f"{name}: {written.get('unconstrained_endpoints')} unconstrained endpoints, "
                     f"the block's own constraints leave {block.get('unconstrained_endpoints')}")
 
+    if "longest_clock_arrival" not in block:
+        result.fail(f"{name}: block report has no longest_clock_arrival")
+        credit = 0.0
+    else:
+        credit = OUTPUT_CREDIT_SHARE * block["longest_clock_arrival"]
     rows = []
     for key in sorted(set(written["slack"]) | set(block["slack"])):
         prefix, direction, delay = key
@@ -215,8 +222,9 @@ def check_readback(written, block, name, result):
         rows.append((prefix, direction, delay, theirs, mine, difference))
         if direction == "input" and abs(difference) > INPUT_TOLERANCE_PS:
             result.fail(f"{name}: {prefix} input {delay} slack {mine:.2f}, the block's own {theirs:.2f}")
-        if direction == "output" and not -OUTPUT_CREDIT_PS <= difference <= INPUT_TOLERANCE_PS:
-            result.fail(f"{name}: {prefix} output {delay} slack {mine:.2f}, the block's own {theirs:.2f}")
+        if direction == "output" and not -credit <= difference <= INPUT_TOLERANCE_PS:
+            result.fail(f"{name}: {prefix} output {delay} slack {mine:.2f}, the block's own {theirs:.2f}, "
+                        f"beyond the credit of {credit:.1f} ps")
     return rows
 
 

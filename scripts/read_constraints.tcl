@@ -122,6 +122,19 @@ foreach prefix {rx_ ho_ axi_ cfg_ scan_in scan_out rst_} {
     }
   }
 }
+# The longest clock arrival at a register, which bounds the credit for a shared clock path that an output
+# written as a number loses.
+set longest none
+foreach pin [all_registers -clock_pins] {
+  set arrival [get_property $pin arrival_max_rise]
+  if {[string is double -strict $arrival] && ($longest eq "none" || $arrival > $longest)} {
+    set longest $arrival
+  }
+}
+if {$longest eq "none"} {
+  error "read_constraints: no register clock pin has an arrival"
+}
+puts $report "longest_clock_arrival [format %.2f $longest]"
 puts $report "worst_setup [format %.2f [worst_slack -max]]"
 puts $report "worst_hold [format %.2f [worst_slack -min]]"
 
