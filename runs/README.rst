@@ -74,6 +74,8 @@ Run   Design   Stage reached                    WNS (ps)   TNS (ps)   Hold WNS  
 46    1 lane   bound in layout only, sign-off   15.0       0.0        5.0       34        0        13,489    2026-12-23-reset-gate-repair
 47    1 lane   clean checkout, clock misses     15.0       0.0        5.0       34        0        13,489    2026-12-23-reset-gate-repair
 48    1 lane   gates at memories, sign-off      15.0       0.0        8.2       35        0        13,547    2026-12-24-memory-clock-gates
+49    1 lane   clean checkout, views failed     15.0       0.0        8.2       35        0        13,547    2026-12-24-memory-clock-gates
+50    1 lane   1.2, release sign-off            15.0       0.0        8.2       35        0        13,547    2026-12-24-memory-clock-gates
 ====  =======  ===============================  =========  =========  ========  ========  =======  ========  ==========================================
 
 Runs 26 to 30 are the RTL with the reset synchronization of review case
@@ -126,40 +128,46 @@ layout's margin for the sample inputs (record
 the one before, so their final reports were not kept; their sign-off
 figures are in the record. Runs 45 and 46 wrote the same DEF. Run 46's
 own clock report misses four limits (insertion 387.8 ps and skew 71.9 ps
-at SS), so it is not a release; the clock figures below are still run
-39's.
+at SS), so it is not a release. Run 48 places each ring memory's gate
+beside the memory and meets the clock limits (record
+2026-12-24-memory-clock-gates); runs 49 and 50 are release runs from
+clean checkouts that wrote its DEF, and run 50 is the release run of
+1.2.
 
 2. Clock trees
 ==============
 
-The clock figures of run 39, the layout of release 1.2, are listed below
-at each corner, from the routed and extracted layout without derates
-(``scripts/clock_report.tcl``). Insertion counts from the clock's source
-port, root mux and gates included. The clk_core skew is over every
-register and memory clock pin, every gate included. The memory lead is
-the flip-flops' mean arrival less the latest and the earliest memory
-clock pin.
+The clock figures of run 50, the release run of 1.2 (the layout of run
+48), are listed below at each corner, from the routed and extracted
+layout without derates (``scripts/clock_report.tcl``). Insertion counts
+from the clock's source port, root mux and gates included. The clk_core
+skew is over every register and memory clock pin, every gate included.
+The memory lead is the flip-flops' mean arrival less the latest and the
+earliest memory clock pin.
 
 ======  ========  ==============  =========  ==================
 Corner  Clock     Insertion (ps)  Skew (ps)  Memory lead (ps)
 ======  ========  ==============  =========  ==================
-SS      clk_core  304.6 to 358.3  53.6       -29.3 to 12.2
-SS      clk_cfg   322.8 to 332.8  10.0
-SS      clk_rx    108.6 to 116.0  7.4
-SS      clk_dmd   196.1 to 202.5  6.4
-TT      clk_core  229.5 to 272.5  43.0       -23.0 to 10.5
-TT      clk_cfg   238.3 to 244.4  6.1
-TT      clk_rx    78.6 to 84.6    6.0
-TT      clk_dmd   148.2 to 154.3  6.0
-FF      clk_core  187.8 to 227.4  39.6       -20.8 to 8.7
-FF      clk_cfg   190.8 to 196.8  6.0
-FF      clk_rx    62.6 to 67.8    5.2
-FF      clk_dmd   122.2 to 128.8  6.6
+SS      clk_core  321.5 to 377.8  56.2       -39.8 to 16.4
+SS      clk_cfg   334.6 to 341.2  6.6
+SS      clk_rx    116.8 to 123.5  6.7
+SS      clk_dmd   170.1 to 171.8  1.7
+TT      clk_core  240.8 to 290.4  49.6       -38.6 to 11.0
+TT      clk_cfg   250.1 to 255.8  5.7
+TT      clk_rx    83.5 to 88.7    5.2
+TT      clk_dmd   127.2 to 129.6  2.4
+FF      clk_core  196.1 to 245.2  49.1       -38.6 to 9.5
+FF      clk_cfg   203.8 to 209.9  6.1
+FF      clk_rx    65.7 to 70.0    4.4
+FF      clk_dmd   104.0 to 107.5  3.6
 ======  ========  ==============  =========  ==================
 
-The clk_cfg flip-flops' mean lies 4.5 ps after clk_core's at SS. Hold
-buffers take 0.86% of the standard-cell area and SLVT cells 5.27% of the
-cells (``scripts/cell_shares.tcl``, routed database).
+The clk_cfg flip-flops' mean lies 1.1 ps after clk_core's at SS. Hold
+buffers take 0.62% of the standard-cell area and SLVT cells 5.02% of the
+cells (``scripts/cell_shares.tcl``, routed database). Run 39, the layout
+of release 1.2's first cut, had clk_core at 304.6 to 358.3 ps with 53.6
+ps of skew and a memory lead of -29.3 to 12.2 ps at SS
+(``runs/2026-12-23-release-1.2.rst``).
 
 The figures of run 26, the layout of release 1.0, are listed below at each
 corner, from the routed and extracted layout without derates
