@@ -262,10 +262,10 @@ random traffic and resets and compare every output on every clk_core half
 cycle, and showed each to fail on broken copies of the gates. P10 and P11
 came from the layout runs, and P12 to P18 from the timed netlist runs and
 sign-off of the layouts that followed (run record "Release 1.2: the
-demodulator reset gate and the repair on extracted wires"), and P19 from
-the clock report of the layout that mended P18 (run record "Release 1.2:
-the memory clock gates beside their memories"). The cases are
-listed below.
+demodulator reset gate and the repair on extracted wires"), and P19 and
+P20 from the clock report and timed runs of the layout that mended P18
+(run record "Release 1.2: the memory clock gates beside their memories").
+The cases are listed below.
 
 ====  ===========================================================  ========  ==============================================================  ===================================
 ID    Failing case                                                 Severity  Fix                                                             Test or run
@@ -337,4 +337,8 @@ P18   On the placement of runs 45 and 46 a ring memory's clock     serious   fix
 P19   The clk_cfg flip-flops' mean came out 9.6 ps after           minor     fixed: a round on the routed database gives the clk_cfg gate    ``make clock-report`` on run 48: 1.1 ps
       clk_core's at SS on routed wires (run 46), where the tree              the threshold flavour with the smallest extracted offset at SS  at SS (10.9 ps before the round)
       stage's estimate gave -0.1 ps
+P20   On run 48's netlist at SS, ``reset_isolation`` shows         minor     open: the hand-off's end reaches the core through a clk_dmd to  ``tools/sdf_sim.sh --runs
+      ``DONE`` in ``EVENT`` one read later than the RTL, and the             clk_core synchronizer, which may take one cycle more with the   reset_isolation``: traces differ at
+      testbench's later accesses differ; the testbench passes on             netlist's insertions; not shown in a waveform                   SS, equal at FF
+      both
 ====  ===========================================================  ========  ==============================================================  ===================================

@@ -16,12 +16,15 @@ link behaviour are specified in the interface document, the clocks and
 resets in the specification, section 7, and the modes in its section 8.
 
 These notes are for release 1.2, a new full layout of the 1.1 RTL with
-clock gates on the ring memories and the clk_cfg registers and a
-threshold recovery after routing (section 11). Figures below name the run
-they come from. Run 39 first built the layout of release 1.2 and was
-signed off, and its views were written and read back by ``make views``
-in its build. The pins, their order and the outline are those of 1.0 and
-1.1.
+clock gates on the ring memories and the clk_cfg registers, a threshold
+recovery after routing, and a gate that takes ``ho_valid`` low with
+``rst_dmd_n`` (section 11). Figures below name the run they come from.
+Run 48 first built the layout of release 1.2 and was signed off; run 50,
+the release run from a clean checkout, wrote the same DEF, and its views
+were written and read back by ``make views`` in its build. The pins, their
+order and the outline are those of 1.0 and 1.1. Release 1.2's first cut
+(run 40) is not for integration: its ``ho_valid`` fell through untimed
+reset paths (section 11).
 
 2. Pins
 =======
@@ -29,7 +32,7 @@ in its build. The pins, their order and the outline are those of 1.0 and
 Every signal pin is a 0.024 um by 0.084 um shape on the block's edge. The
 pins by side and layer are listed below, with their span along the edge
 measured from the block's origin (abstract of run 26; the abstract of
-run 39 has the same pins).
+run 50 has the same pins).
 
 =====  =====  ===========================================================  ======  =================
 Side   Layer  Ports                                                        Bits    Span (um)
@@ -61,17 +64,17 @@ to its cells with every ring macro active. The memories have
 typical-only views, so their power and the drop are estimates.
 
 ==================================  ==========  ==========  ====================================
-Figure                              1.1         Run 39      Limit or goal
+Figure                              1.1         Run 50      Limit or goal
 ==================================  ==========  ==========  ====================================
 Block drop, ``VDD``                 1.68%       1.67%       3% of the supply (the block's share)
 Block drop, ``VSS``                 1.65%       1.64%       3% of the supply (the block's share)
-Power, workload at TT               106.54 mW   93.86 mW    not above 1.1's
+Power, workload at TT               106.54 mW   93.82 mW    not above 1.1's
 Power of the memories, workload     95.3 mW     83.3 mW
 at TT
-DRX capture at TT, cells and        7.94 mW     5.92 mW     6.35 mW
+DRX capture at TT, cells and        7.94 mW     5.98 mW     6.35 mW
 memories
-Standard cells, DRX capture at TT   1.55 mW     0.94 mW     1.24 mW, and 15% of replay
-                                                            (57.71 mW in 1.2; 1.63%)
+Standard cells, DRX capture at TT   1.55 mW     1.00 mW     1.24 mW, and 15% of replay
+                                                            (57.20 mW in 1.2; 1.75%)
 Memories, DRX capture at TT         6.39 mW     4.98 mW
 Memory leakage, 38 memories         4.90 mW     4.90 mW
 ==================================  ==========  ==========  ====================================
@@ -84,7 +87,7 @@ clock edge whatever the chip enable, so a compiled memory that gates its
 own clock would gain less from them. The capture figures assume an idle
 AXI4-Lite port and a running clk_dmd. Each access of a polling master
 opens the port bank for its cycles, and clk_dmd's tree and registers take
-0.38 mW of the standard cells' 0.94 mW.
+0.42 mW of the standard cells' 1.00 mW.
 
 The top's own drop, from its supply to the M9 straps, must stay within
 the modem's budget less the block's 3%.
@@ -122,36 +125,39 @@ data with the block at the mean insertion delay below after the clock
 edge at the block's clock pin, and balance the block's clock pins as
 sinks of that insertion. The insertion counts from the block's clock pin,
 root mux and gates included, with the sign-off's driver (BUFx4) ahead of
-the pin. The clock report of run 39 gives these figures, in ps. The range
+the pin. The clock report of run 50 gives these figures, in ps. The range
 and skew cover every flip-flop and memory clock pin of the domain, and the
 mean is that of the flip-flops.
 
 ======  ========  ================  =========  =========
 Corner  Clock     Insertion range   Mean       Skew
 ======  ========  ================  =========  =========
-SS      clk_core  304.6 to 358.3    324.0      53.6
-SS      clk_cfg   322.8 to 332.8    328.5      10.0
-SS      clk_rx    108.6 to 116.0    115.3      7.4
-SS      clk_dmd   196.1 to 202.5    198.3      6.4
-TT      clk_core  229.5 to 272.5    243.6      43.0
-TT      clk_cfg   238.3 to 244.4    242.4      6.1
-TT      clk_rx    78.6 to 84.6      84.0       6.0
-TT      clk_dmd   148.2 to 154.3    149.9      6.0
-FF      clk_core  187.8 to 227.4    200.0      39.6
-FF      clk_cfg   190.8 to 196.8    195.0      6.0
-FF      clk_rx    62.6 to 67.8      67.2       5.2
-FF      clk_dmd   122.2 to 128.8    124.1      6.6
+SS      clk_core  321.5 to 377.8    338.0      56.2
+SS      clk_cfg   334.6 to 341.2    339.0      6.6
+SS      clk_rx    116.8 to 123.5    122.9      6.7
+SS      clk_dmd   170.1 to 171.8    171.0      1.7
+TT      clk_core  240.8 to 290.4    251.8      49.6
+TT      clk_cfg   250.1 to 255.8    253.3      5.7
+TT      clk_rx    83.5 to 88.7      88.2       5.2
+TT      clk_dmd   127.2 to 129.6    128.7      2.4
+FF      clk_core  196.1 to 245.2    206.6      49.1
+FF      clk_cfg   203.8 to 209.9    207.2      6.1
+FF      clk_rx    65.7 to 70.0      69.5       4.4
+FF      clk_dmd   104.0 to 107.5    106.3      3.6
 ======  ========  ================  =========  =========
 
 The clk_cfg figures count from the ``clk_core`` pin, through the clock
 gates. The timing views give the shortest and longest clock path into the
 block instead of the mean. The shortest ``clk_core`` path of the SS view
 ends at the root of the tree, among the root clock gates, which are no
-sinks to balance against. The earliest sink at SS is reached at 304.6 ps.
+sinks to balance against. The earliest sink at SS is reached at 321.5 ps,
+and the latest are two ring memories' clock pins, 377.3 and 377.8 ps;
+each ring memory's clock gate stands beside the memory (specification,
+section 7.2).
 
 In shift mode ``clk_scan`` reaches the registers at the ports at a mean
-of 396.9 ps at SS, 287.1 ps at TT and 228.0 ps at FF (sign-off report of
-run 39).
+of 657.6 ps at SS, 463.7 ps at TT and 356.8 ps at FF (sign-off report of
+run 50).
 
 6. AXI4-Lite master and cfg_phase
 =================================
@@ -199,7 +205,7 @@ side is isolated before the reset reaches it.
 
 The reset inputs have no port budget. Inside the block each runs to its
 synchronizer within one clk_core period (709.22 ps), and they have no hold
-check, since their release is synchronized. On main after release 1.2,
+check, since their release is synchronized. In release 1.2,
 ``rst_dmd_n`` also gates ``ho_valid`` through one gate, so that ``ho_valid`` is low within 300 ps
 of ``rst_dmd_n`` falling at the pins (specification, section 7.4). The
 timing views carry this arc from port to port, and the top must not
@@ -230,10 +236,10 @@ asserted for the minimum pulse above before the block is used again
 
 Twelve chains run from ``scan_in[11:0]`` to ``scan_out[11:0]`` on the
 south edge. Every flip-flop is on a chain but the 44 synchronizer stages.
-The chains of run 39 are listed below.
+The chains of run 50 are listed below.
 
 ==============================  ====================================================
-Figure                          Run 39
+Figure                          Run 50
 ==============================  ====================================================
 Chains                          12, 13,854 flip-flops, of 1,155 (chains 0 to 5)
                                 and 1,154 flip-flops
@@ -241,13 +247,16 @@ Lockup latches                  2 (chain 0, clk_rx to clk_core; chain 11, clk_co
                                 to clk_dmd)
 Chain polarity                  chains 0 to 5 invert from ``scan_in`` to
                                 ``scan_out``
-Shift-mode delay chains         10 and 7 delay buffers on the clk_rx and clk_dmd
+Shift-mode delay chains         21 and 10 delay buffers on the clk_rx and clk_dmd
                                 trees, which take their median insertion to
-                                689.8 and 491.5 ps against 475.5 ps on clk_core
+                                1,077.1 and 882.7 ps against 830.0 ps on clk_core
                                 (clock tree stage estimate); the clk_cfg tree
                                 takes clk_scan through the clk_core root and the
-                                open gate
-Shift hold, SS and FF           +20.5 and +7.65 ps (views read-back)
+                                open gate; 15 delay buffers on the ``scan_in``
+                                ports' own branches ahead of the scan muxes
+Shift hold, SS and FF           +27.3 and +9.95 ps with the block's constraints,
+                                +21.3 and +0.92 ps with the written ones (views
+                                read-back)
 Shift simulation                12 chains, three patterns each, no mismatch
 ==============================  ====================================================
 
@@ -276,7 +285,7 @@ scan\_     chains, shift mode  clk_scan  4,000 ps (40%)      4,000 ps (40%)
 
 The block's own timing at its ports is listed below, with every port
 delay at zero against the clock at the block's pin (views read-back of
-run 39, in ps). Setup and hold are the times before and after the clock
+run 50, in ps). Setup and hold are the times before and after the clock
 edge for which an input must be stable. Both are largest at SS, where the
 block's clock path is longest, and hold is given at FF as well. The
 clock-to-output figures are the latest at SS and the earliest at FF. The
@@ -286,10 +295,10 @@ AXI4-Lite and ``cfg_`` figures count from a ``clk_core`` edge.
 Interface  Setup     Hold      Hold      Clock-to-output      Clock-to-output
            SS        SS        FF        longest, SS          shortest, FF
 =========  ========  ========  ========  ===================  ===================
-rx\_       365.8     50.4      40.0
-ho\_       365.3     81.9      65.8      589.1                201.0
-axi\_      228.8     263.1     162.9     632.9                235.4
-cfg\_                                    603.5                259.3
+rx\_       215.7     63.4      45.0
+ho\_       389.1     69.2      60.6      434.7                154.4
+axi\_      218.9     242.7     162.6     631.5                242.7
+cfg\_                                    583.1                260.0
 =========  ========  ========  ========  ===================  ===================
 
 10. Views
@@ -318,11 +327,11 @@ Constraints           ``pwe_func_{ss,tt,ff}.sdc``,        none
 The timing views hold setup and hold checks with the block's derates
 already in them, but their delay arcs carry no derate. The top must
 derate the block's instance by 5% early and late, as it does every cell.
-Without the derate, the views make the outputs at SS up to 29.1 ps
-faster at their latest and up to 23.4 ps slower at their earliest than
+Without the derate, the views make the outputs at SS up to 29.3 ps
+faster at their latest and up to 23.7 ps slower at their earliest than
 they are, which is optimistic for both setup and hold at the top. With
-it, they stay within 1.1 ps of the block's own timing at SS and 0.5 ps at
-FF (views read-back of run 39). Setup and hold at the inputs match the
+it, they stay within 0.9 ps of the block's own timing at SS and 0.5 ps at
+FF (views read-back of run 50). Setup and hold at the inputs match the
 block within 0.1 ps without any derate.
 
 The constraints are written from the block's own, one file for each mode
@@ -333,8 +342,9 @@ clk_cfg count from its edge at the clock gate's output
 (``u_clkctl.u_gate_cfg.u_cell/GCLK``), where it is defined. The driving cells and
 loads are those of the block's sign-off, for the top to replace. Inputs
 time exactly as with the block's own constraints. Outputs time up to
-31.8 ps more pessimistically (AXI4-Lite outputs in shift mode at SS,
-views read-back of run 39), because a number
+78.0 ps more pessimistically (``scan_out`` hold in shift mode at SS, and
+63.4 ps for the AXI4-Lite outputs there; views read-back of run 50),
+within 10% of the longest clock path of that mode and corner, because a number
 cannot take the credit for the clock path that an output register shares
 with the register that the block's own constraints count from.
 
@@ -342,38 +352,33 @@ with the register that the block's own constraints count from.
 ============================
 
 Release 1.2 is a new layout of the 1.1 RTL with 21 more clock gates
-(specification, section 7.5) and a threshold recovery after routing. The
-ports, their timing against the interface document, the pins, their
-order, the outline and the supply straps are those of 1.1. For the top
-the changes are these:
+(specification, section 7.5), a threshold recovery after routing, and a
+gate on ``ho_valid``. The ports, their timing against the interface
+document, the pins, their order, the outline and the supply straps are
+those of 1.1. For the top the changes are these:
 
-* Power in DRX capture falls from 7.94 to 5.92 mW and the workload power
-  from 106.54 to 93.86 mW at TT (section 3).
+* Power in DRX capture falls from 7.94 to 5.98 mW and the workload power
+  from 106.54 to 93.82 mW at TT (section 3).
 * The clock insertion and the block's own port timing change with the new
-  tree (sections 5 and 9): clk_core's mean at SS is 324.0 ps against
-  316.3 ps, and clk_rx's is 115.3 ps against 235.4 ps. The top balances
+  tree (sections 5 and 9): clk_core's mean at SS is 338.0 ps against
+  316.3 ps, and clk_rx's is 122.9 ps against 235.4 ps. The top balances
   against the figures of section 5, and views of 1.1 do not fit 1.2.
+* ``ho_valid`` falls within 300 ps of ``rst_dmd_n`` through a gate on the
+  port, where 1.1 let it fall through the output register's own reset
+  (section 7); the timing views carry an arc from ``rst_dmd_n`` to
+  ``ho_valid``.
 * Every flip-flop but the synchronizer stages is on the twelve chains, so
   the chains are as long as in 1.1 but hold other flip-flops, with two
-  lockup latches against three.
+  lockup latches against three. The shift-mode delay chains and the
+  ``scan_in`` delays are those of section 8.
 * An AXI4-Lite access, an event and ``cfg_irq`` keep their cycles; the
   gated banks open for them (interface document).
 
-11.1 Changes on main after release 1.2
---------------------------------------
+The first cut of 1.2 (run 40, commit ``ac106e4``) had the same ports and
+pins, but no gate on ``ho_valid``, other clock figures and other views,
+and is not for integration.
 
-Main is not released (README, section 2), and the figures of these notes
-remain release 1.2's. For a top that takes main, these change:
-
-* ``ho_valid`` falls within 300 ps of ``rst_dmd_n`` through a gate on the
-  port, where 1.2 let it fall through the output register's own reset
-  (section 7); the timing views carry an arc from ``rst_dmd_n`` to
-  ``ho_valid``.
-* The shift-mode delay chains are 23 and 10 buffers on the clk_rx and
-  clk_dmd trees, with 15 delay buffers on the ``scan_in`` branches
-  (section 8 gives 1.2's).
-
-11.2 Changes from release 1.0 to 1.1
+11.1 Changes from release 1.0 to 1.1
 ------------------------------------
 
 Release 1.1 changes the source of clk_cfg and the core reset's sequence.

@@ -525,14 +525,15 @@ each buffer lowers the total shift-mode hold miss. Data runs both ways
 between the trees, so the chain stops where the misses into and out of
 the tree weigh least. The table below gives the chains and the median
 arrivals from the ``clk_scan`` port at the slow corner, on the placed
-tree with estimated wires, of run 39, the layout of release 1.2.
+tree with estimated wires, of run 50, the release run of 1.2 (run 39,
+its first cut, had 10 and 7 buffers).
 
 ==========  ==============  ===================  ===================
 Tree        Delay buffers   Median before (ps)   Median after (ps)
 ==========  ==============  ===================  ===================
-clk_core    0               476                  476
-clk_rx      10              440                  690
-clk_dmd     7               315                  492
+clk_core    0               830                  830
+clk_rx      21              560                  1,077
+clk_dmd     10              634                  883
 ==========  ==============  ===================  ===================
 
 The clk_rx tree ends latest because its registers mostly launch into the
