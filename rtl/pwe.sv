@@ -306,6 +306,7 @@ module pwe
     pwe_lane u_lane (
       .clk        (clk_replay),
       .rst_n      (rst_core_sync_n),
+      .scan_mode  (scan_mode),
       .cfg        (cfg_shadow),
       .in_valid   (lane_valid[lane]),
       .in_first   (lane_first[lane]),
@@ -353,6 +354,7 @@ module pwe
   pwe_cestore u_cestore (
     .clk             (clk_replay),
     .rst_n           (rst_core_sync_n),
+    .scan_mode       (scan_mode),
     .lane_rd_req     (cs_lane_rd_req),
     .lane_rd_antenna (cs_lane_rd_antenna),
     .lane_rd_bank    (cs_lane_rd_bank),

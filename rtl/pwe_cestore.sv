@@ -7,6 +7,7 @@ module pwe_cestore
 (
   input  logic                   clk,
   input  logic                   rst_n,
+  input  logic                   scan_mode,
 
   // lane read ports, read data two cycles after the request
   input  logic [LANES-1:0]       lane_rd_req,
@@ -93,12 +94,13 @@ module pwe_cestore
         .WORDS (256),
         .BITS  (64)
       ) u_sram (
-        .clk   (clk),
-        .ce    (enable),
-        .we    (write),
-        .addr  (row),
-        .wdata (wdata),
-        .rdata (macro_rdata[BANKS * a + k])
+        .clk       (clk),
+        .scan_mode (scan_mode),
+        .ce        (enable),
+        .we        (write),
+        .addr      (row),
+        .wdata     (wdata),
+        .rdata     (macro_rdata[BANKS * a + k])
       );
     end
   end

@@ -7,6 +7,7 @@ module pwe_fft
 (
   input  logic                  clk,
   input  logic                  rst_n,
+  input  logic                  scan_mode,
 
   // one frame sample or one drain cycle per advance
   input  logic                  in_advance,
@@ -111,6 +112,7 @@ module pwe_fft
   ) u_stage0 (
     .clk        (clk),
     .rst_n      (rst_n),
+    .scan_mode  (scan_mode),
     .advance    (advance),
     .index_next (index_next),
     .in_re      (x_re),
@@ -125,6 +127,7 @@ module pwe_fft
   ) u_stage1 (
     .clk        (clk),
     .rst_n      (rst_n),
+    .scan_mode  (scan_mode),
     .advance    (advance),
     .index_next (index_next),
     .in_re      (stage0_re),
@@ -139,6 +142,7 @@ module pwe_fft
   ) u_stage2 (
     .clk        (clk),
     .rst_n      (rst_n),
+    .scan_mode  (scan_mode),
     .advance    (advance),
     .index_next (index_next),
     .in_re      (stage1_re),
@@ -153,6 +157,7 @@ module pwe_fft
   ) u_stage3 (
     .clk        (clk),
     .rst_n      (rst_n),
+    .scan_mode  (scan_mode),
     .advance    (advance),
     .index_next (index_next),
     .in_re      (stage2_re),
@@ -167,6 +172,7 @@ module pwe_fft
   ) u_stage4 (
     .clk        (clk),
     .rst_n      (rst_n),
+    .scan_mode  (scan_mode),
     .advance    (advance),
     .index_next (index_next),
     .in_re      (stage3_re),

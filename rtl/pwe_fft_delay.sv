@@ -9,6 +9,7 @@ module pwe_fft_delay #(
 ) (
   input  logic                    clk,
   input  logic                    rst_n,
+  input  logic                    scan_mode,
   input  logic                    advance,
   input  logic signed [WIDTH-1:0] in_re,
   input  logic signed [WIDTH-1:0] in_im,
@@ -75,13 +76,14 @@ module pwe_fft_delay #(
       .WORDS (WORDS),
       .BITS  (64)
     ) u_rf (
-      .clk   (clk),
-      .wen   (advance && write_bank == BANK_W'(b)),
-      .waddr (write_ptr[ROW_W-1:0]),
-      .wdata (write_word),
-      .ren   (advance && read_bank == BANK_W'(b)),
-      .raddr (read_ptr[ROW_W-1:0]),
-      .rdata (bank_data[b])
+      .clk       (clk),
+      .scan_mode (scan_mode),
+      .wen       (advance && write_bank == BANK_W'(b)),
+      .waddr     (write_ptr[ROW_W-1:0]),
+      .wdata     (write_word),
+      .ren       (advance && read_bank == BANK_W'(b)),
+      .raddr     (read_ptr[ROW_W-1:0]),
+      .rdata     (bank_data[b])
     );
   end
 

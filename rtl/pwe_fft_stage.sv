@@ -10,6 +10,7 @@ module pwe_fft_stage #(
 ) (
   input  logic                    clk,
   input  logic                    rst_n,
+  input  logic                    scan_mode,
   input  logic                    advance,
   input  logic [9:0]              index_next,
   input  logic signed [IN_W-1:0]  in_re,
@@ -128,9 +129,10 @@ module pwe_fft_stage #(
       .WORDS ((HALF >= 128) ? 128 : 64),
       .WIDTH (IN_W + 1)
     ) u_line1 (
-      .clk     (clk),
-      .rst_n   (rst_n),
-      .advance (advance),
+      .clk       (clk),
+      .rst_n     (rst_n),
+      .scan_mode (scan_mode),
+      .advance   (advance),
       .in_re   (line1_in_re),
       .in_im   (line1_in_im),
       .out_re  (line1_out_re),
@@ -156,9 +158,10 @@ module pwe_fft_stage #(
       .WORDS ((QUARTER >= 128) ? 128 : 64),
       .WIDTH (IN_W + 2)
     ) u_line2 (
-      .clk     (clk),
-      .rst_n   (rst_n),
-      .advance (advance),
+      .clk       (clk),
+      .rst_n     (rst_n),
+      .scan_mode (scan_mode),
+      .advance   (advance),
       .in_re   (line2_in_re),
       .in_im   (line2_in_im),
       .out_re  (line2_out_re),

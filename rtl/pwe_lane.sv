@@ -7,6 +7,7 @@ module pwe_lane
 (
   input  logic                     clk,
   input  logic                     rst_n,
+  input  logic                     scan_mode,
   input  pwe_config_t              cfg,
 
   // samples
@@ -134,6 +135,7 @@ module pwe_lane
   pwe_fft u_fft (
     .clk        (clk),
     .rst_n      (rst_n),
+    .scan_mode  (scan_mode),
     .in_advance (fft_advance),
     .in_start   (fft_start),
     .in_tag     (fft_tag),

@@ -68,12 +68,13 @@ module pwe_ring
       .WORDS (256),
       .BITS  (128)
     ) u_sram (
-      .clk   (macro_clk),
-      .ce    (write_hit | read_hit),
-      .we    (write_hit),
-      .addr  (address),
-      .wdata (wr_data),
-      .rdata (macro_rdata[m])
+      .clk       (macro_clk),
+      .scan_mode (scan_mode),
+      .ce        (write_hit | read_hit),
+      .we        (write_hit),
+      .addr      (address),
+      .wdata     (wr_data),
+      .rdata     (macro_rdata[m])
     );
   end
 

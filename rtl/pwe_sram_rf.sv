@@ -7,6 +7,7 @@ module pwe_sram_rf #(
   parameter int BITS  = 64
 ) (
   input  logic                     clk,
+  input  logic                     scan_mode,
   input  logic                     wen,
   input  logic [$clog2(WORDS)-1:0] waddr,
   input  logic [BITS-1:0]          wdata,
@@ -15,15 +16,23 @@ module pwe_sram_rf #(
   output logic [BITS-1:0]          rdata
 );
 
+  // Shift mode holds the macro idle, so that shift data on its inputs never
+  // reaches the array and its input paths carry no test data.
+  logic macro_wen;
+  logic macro_ren;
+
+  assign macro_wen = wen & ~scan_mode;
+  assign macro_ren = ren & ~scan_mode;
+
   // whole-word writes only, so the mask is tied high
   if (WORDS == 128) begin : g_128x64
     fakeregfile_128x64 u_macro (
       .rclk      (clk),
       .wclk      (clk),
-      .ren_in    (ren),
+      .ren_in    (macro_ren),
       .raddr_in  (raddr),
       .rdata_out (rdata),
-      .wen_in    (wen),
+      .wen_in    (macro_wen),
       .waddr_in  (waddr),
       .wdata_in  (wdata),
       .wmask_in  ({BITS{1'b1}})
@@ -32,10 +41,10 @@ module pwe_sram_rf #(
     fakeregfile_64x64 u_macro (
       .rclk      (clk),
       .wclk      (clk),
-      .ren_in    (ren),
+      .ren_in    (macro_ren),
       .raddr_in  (raddr),
       .rdata_out (rdata),
-      .wen_in    (wen),
+      .wen_in    (macro_wen),
       .waddr_in  (waddr),
       .wdata_in  (wdata),
       .wmask_in  ({BITS{1'b1}})

@@ -7,6 +7,7 @@ module pwe_sram_sp #(
   parameter int BITS  = 128
 ) (
   input  logic                     clk,
+  input  logic                     scan_mode,
   input  logic                     ce,
   input  logic                     we,
   input  logic [$clog2(WORDS)-1:0] addr,
@@ -14,11 +15,19 @@ module pwe_sram_sp #(
   output logic [BITS-1:0]          rdata
 );
 
+  // Shift mode holds the macro idle, so that shift data on its inputs never
+  // reaches the array and its input paths carry no test data.
+  logic macro_ce;
+  logic macro_we;
+
+  assign macro_ce = ce & ~scan_mode;
+  assign macro_we = we & ~scan_mode;
+
   if (BITS == 128) begin : g_wide
     fakeram_256x128 u_macro (
       .clk     (clk),
-      .ce_in   (ce),
-      .we_in   (we),
+      .ce_in   (macro_ce),
+      .we_in   (macro_we),
       .addr_in (addr),
       .wd_in   (wdata),
       .rd_out  (rdata)
@@ -26,8 +35,8 @@ module pwe_sram_sp #(
   end else begin : g_narrow
     fakeram_256x64 u_macro (
       .clk     (clk),
-      .ce_in   (ce),
-      .we_in   (we),
+      .ce_in   (macro_ce),
+      .we_in   (macro_we),
       .addr_in (addr),
       .wd_in   (wdata),
       .rd_out  (rdata)

@@ -47,6 +47,7 @@ module pwe_cestore_tb;
   pwe_cestore dut (
     .clk             (clk),
     .rst_n           (rst_n),
+    .scan_mode       (1'b0),
     .lane_rd_req     (lane_rd_req),
     .lane_rd_antenna (lane_rd_antenna),
     .lane_rd_bank    (lane_rd_bank),

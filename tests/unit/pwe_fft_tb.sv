@@ -30,6 +30,7 @@ module pwe_fft_tb;
   pwe_fft u_dut (
     .clk        (clk),
     .rst_n      (rst_n),
+    .scan_mode  (1'b0),
     .in_advance (in_advance),
     .in_start   (in_start),
     .in_tag     (in_tag),

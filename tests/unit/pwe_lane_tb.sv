@@ -45,6 +45,7 @@ module pwe_lane_tb;
   pwe_lane u_dut (
     .clk           (clk),
     .rst_n         (rst_n),
+    .scan_mode     (1'b0),
     .cfg           (cfg),
     .in_valid      (in_valid),
     .in_first      (in_first),

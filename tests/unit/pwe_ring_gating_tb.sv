@@ -447,12 +447,13 @@ module pwe_ring_release11
       .WORDS (256),
       .BITS  (128)
     ) u_sram (
-      .clk   (clk),
-      .ce    (write_hit | read_hit),
-      .we    (write_hit),
-      .addr  (address),
-      .wdata (wr_data),
-      .rdata (macro_rdata[m])
+      .clk       (clk),
+      .scan_mode (1'b0),
+      .ce        (write_hit | read_hit),
+      .we        (write_hit),
+      .addr      (address),
+      .wdata     (wr_data),
+      .rdata     (macro_rdata[m])
     );
   end
 
