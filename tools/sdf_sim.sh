@@ -6,7 +6,7 @@
 set -u
 
 usage="usage: tools/sdf_sim.sh --netlist V --sdf SDF --arrivals TXT --out DIR [--design JSON] [--runs 'NAME ...']
-       [--period NS] [--delays max|min] [--seed N] [--jobs N] [--plusargs 'TEXT'] [--analyze]"
+       [--period NS] [--delays max|min] [--seed N] [--jobs N] [--plusargs 'TEXT'] [--probe SV] [--analyze]"
 
 repo=$(cd "$(dirname "$0")/.." && pwd)
 design=$repo/design.json
@@ -19,6 +19,7 @@ delays=max
 seed=1
 jobs=3
 plusargs=""
+probe=""
 analyze=0
 wall_s=${SDF_SIM_WALL_S:-3600}
 kit_models=${KIT_MODELS:-${FLOW_HOME:-/opt/orfs/flow}/platforms/asap7/verilog/stdcell}
@@ -41,6 +42,7 @@ while [ $# -gt 0 ]; do
     --seed)     seed=$2; shift ;;
     --jobs)     jobs=$2; shift ;;
     --plusargs) plusargs=$2; shift ;;
+    --probe)    probe=$2; shift ;;
     --analyze)  analyze=1 ;;
     *)          echo "$usage"; echo "SDF SIM FAIL"; exit 2 ;;
   esac
@@ -68,6 +70,16 @@ done
 [ -n "$runs" ] || fail "no run named"
 case "$delays" in max|min) ;; *) fail "--delays takes max or min" ;; esac
 ls "$kit_models"/asap7sc7p5t_*.v > /dev/null 2>&1 || fail "no cell models in $kit_models"
+
+# A probe is a module of the caller's that dumps a few signals. It runs as one more top on both sides, and
+# SDF_SIM_LAYOUT tells it the netlist's names. It gets +probe_dump with a file in the output folder.
+probe_top=""
+if [ -n "$probe" ]; then
+  [ -s "$probe" ] || fail "missing or empty probe $probe"
+  probe=$(cd "$(dirname "$probe")" && pwd)/$(basename "$probe")
+  probe_top=$(sed -n 's/^[[:space:]]*module[[:space:]]\+\([A-Za-z_][A-Za-z0-9_]*\).*/\1/p' "$probe" | head -n 1)
+  [ -n "$probe_top" ] || fail "no module in probe $probe"
+fi
 
 arrival() {
   awk -v clock="$1" '$1 == clock && $2 ~ /^[0-9.]+$/ && $2 > 0 { print $2; found = 1 } END { exit !found }' "$arrivals"
@@ -145,11 +157,16 @@ done
 
 simulate() {
   local side=$1 run=$2 start=$SECONDS status
+  local probe_args=()
+  if [ -n "$probe" ]; then
+    [ "$side" = rtl ] || probe_args+=(+define+SDF_SIM_LAYOUT)
+    probe_args+=("$probe" --top "$probe_top" "+probe_dump=$out/${side}_$run.vcd")
+  fi
   if [ "$side" = rtl ]; then
-    timeout "$wall_s" poppy sim -f "$out/rtl.f" "${common[@]}" "+test=$run" > "$out/rtl_$run.log" 2>&1
+    timeout "$wall_s" poppy sim -f "$out/rtl.f" "${probe_args[@]}" "${common[@]}" "+test=$run" > "$out/rtl_$run.log" 2>&1
   else
     rm -f "$out/layout_${run}_checks.txt"
-    timeout "$wall_s" poppy sim -f "$out/layout.f" "${common[@]}" --top pwe_tb_memcheck --top pwe_reset_levels --timescale-override 1ns/1ps \
+    timeout "$wall_s" poppy sim -f "$out/layout.f" "${probe_args[@]}" "${common[@]}" --top pwe_tb_memcheck --top pwe_reset_levels --timescale-override 1ns/1ps \
       -sdf "$delays:$bench_top.dut.u_layout=$sdf" -sdf_macro "$macros" +no_notifier \
       -tchk_report "$out/layout_${run}_checks.txt" "+test=$run" \
       "+core_arrival_ps=$core_arrival" "+dmd_arrival_ps=$dmd_arrival" > "$out/layout_$run.log" 2>&1
