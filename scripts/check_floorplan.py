@@ -31,6 +31,7 @@ PIN_SIDES = [
 PLAIN_FLOP = re.compile(r"^DFF(H|L)QNx\d_")
 RESET_FLOP = re.compile(r"^DFFASRHQNx\d_")
 SYNCHRONIZER = re.compile(r"sync_stage[12]|release_stage[12]")
+SPARE = re.compile(r"^spare_")
 CHAINS = 12
 CHAIN_SPREAD = 0.10
 
@@ -225,11 +226,14 @@ def check(args):
     if top != TOP_ROUTING_LAYER:
         errors.append(f"MAX_ROUTING_LAYER is {top}, the signal routing ends at {TOP_ROUTING_LAYER}")
 
-    # Scan: every flop but the synchronizer stages is a scan flop or stands behind a scan mux
+    # Scan: every flop but the synchronizer stages and the spares is a scan flop or stands behind a scan mux
     names = {c["name"] for c in cells}
-    plain = [c["name"] for c in cells if PLAIN_FLOP.match(c["master"]) and not SYNCHRONIZER.search(c["name"])]
-    plain += [c["name"] for c in cells if RESET_FLOP.match(c["master"]) and not SYNCHRONIZER.search(c["name"])
-              and c["name"] + "_scan_mux" not in names]
+    spares = [c for c in cells if SPARE.match(c["name"])]
+    figures["spare_cells"] = len(spares)
+    figures["spare_flops"] = sum(1 for c in spares if PLAIN_FLOP.match(c["master"]) or RESET_FLOP.match(c["master"]))
+    functional = [c for c in cells if not SPARE.match(c["name"]) and not SYNCHRONIZER.search(c["name"])]
+    plain = [c["name"] for c in functional if PLAIN_FLOP.match(c["master"])]
+    plain += [c["name"] for c in functional if RESET_FLOP.match(c["master"]) and c["name"] + "_scan_mux" not in names]
     if plain:
         errors.append(f"{len(plain)} flops without scan, such as {plain[0]}")
     scanned = sum(1 for c in cells if c["master"].startswith("SDF"))
