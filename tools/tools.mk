@@ -42,6 +42,11 @@ FLOW_MAKE = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 # A script of plain database commands, run on the layout tool's own databases.
 LAYOUT_SCRIPT = $(LAYOUT_EXE) -exit -no_splash -threads $(NUM_CORES)
 
+# Routed wires are extracted by OpenROAD from the DEF, as sign-off extracts them, for the repair rounds, the
+# recovery and the final report. The layout tool's own extraction read setup at SS 13.6 ps over sign-off's on
+# run 50's layout.
+EXTRACT_SCRIPT = openroad -exit -no_splash -threads $(NUM_CORES)
+
 # Pictures are drawn by KLayout's Python module from the DEF, since the layout tool draws none.
 PICTURE_SCRIPT = python3
 
