@@ -54,6 +54,24 @@ set_output_delay {*}$outside -max [expr {0.4 * $scan_period}] [get_ports {scan_o
 set_output_delay {*}$outside -min 0.0 [get_ports {scan_out[*]}]
 
 # ---------------------------------------------------------------------------
+# Memories and synchronizers (clk_scan)
+# ---------------------------------------------------------------------------
+
+# The memory wrappers hold every chip, read and write enable low while scan_mode is high, so the address and data
+# pins of the macros are never sampled in shift mode. Their paths carry no test data and are left out.
+set memory_inputs [get_pins {*/addr_in[*] */wd_in[*] */raddr_in[*] */waddr_in[*] */wdata_in[*]}]
+set_false_path -to $memory_inputs
+
+# The first stages of the synchronizers are on no scan chain, and in shift mode no scan flop reads their
+# outputs, so what they capture while shifting is never used. Only the stages fed from a register are named.
+# Those of the reset synchronizers and of the receive reset and configuration requests take a constant in shift
+# mode, and the core reset request's takes its reset input, which is bounded below.
+set sync_first_stages [get_pins {u_capture.u_toggle_sync.sync_stage1*/D u_capture.u_arm_sync.sync_stage1*/D
+                                 u_handoff.u_taken_sync.sync_stage1*/D u_handoff.u_status_sync.sync_stage1*/D
+                                 u_handoff.u_write_sync.sync_stage1*/D u_handoff.u_core_ready_sync.sync_stage1*/D}]
+set_false_path -to $sync_first_stages
+
+# ---------------------------------------------------------------------------
 # Functional ports (clk_scan)
 # ---------------------------------------------------------------------------
 
