@@ -126,7 +126,7 @@ floorplan: $(BUILD)/floorplan/$(DESIGN).odb
 # ---------------------------------------------------------------------------
 
 PLACE_INPUTS = $(BUILD)/floorplan/$(DESIGN).odb flow/config.mk flow/place_repair.tcl flow/scan_stitch.tcl \
-               flow/write_def.tcl tools/tools.mk
+               flow/spares.tcl flow/write_def.tcl tools/tools.mk
 
 $(BUILD)/place/inputs.sha: $(BUILD)/floorplan/$(DESIGN).odb FORCE
 	$(call stamp,$@,$(PLACE_INPUTS),$(LAYOUT_DONT_USE_CELLS) $(NUM_CORES))
@@ -136,6 +136,9 @@ $(BUILD)/place/$(DESIGN).odb: $(BUILD)/place/inputs.sha
 	$(FLOW_MAKE) do-place
 	cp $(FLOW_RESULTS)/3_place.odb $@
 	cp $(FLOW_REPORTS)/scan_chains.rpt $(@D)/
+	STAGE_DB=$@ SPARE_REPORT=$(@D)/spares.rpt SPARE_FLOORPLAN=$(BUILD)/floorplan/floorplan.json \
+	  $(LAYOUT_SCRIPT) flow/spares.tcl > $(@D)/spares.log 2>&1 || { tail -20 $(@D)/spares.log; exit 1; }
+	@grep "spares:" $(@D)/spares.log
 	STAGE_DB=$@ STAGE_DEF=$(@D)/$(DESIGN).def STAGE_VERILOG=$(@D)/$(DESIGN).v \
 	  $(LAYOUT_SCRIPT) flow/write_def.tcl > $(@D)/write_def.log
 
@@ -215,28 +218,48 @@ grt: $(BUILD)/grt/$(DESIGN).odb
 route: $(BUILD)/route/$(DESIGN).odb
 
 # ---------------------------------------------------------------------------
+# Extraction of routed wires
+# ---------------------------------------------------------------------------
+
+# The repair rounds, the recovery and the final report time wires that OpenROAD extracts from the DEF, as
+# sign-off does (flow/extract_rc.tcl). On run 50's layout the layout tool's own extraction read setup at SS
+# 13.6 ps over sign-off's and hold at FF 0.3 ps over it, and sign-off's wires in the layout tool's timer read
+# both within 0.2 ps of sign-off.
+EXTRACT_ENV = EXTRACT_LEFS="$(TECH_LEF) $(CELL_LEFS) $(MEMORY_LEFS)" EXTRACT_LIB=$(firstword $(SLOW_CELL_LIBS)) \
+              PLATFORM_DIR=$(PLATFORM_DIR)
+
+# $(1) DEF, $(2) SPEF, $(3) log
+define extract_wires
+	EXTRACT_DEF=$(1) EXTRACT_SPEF=$(2) $(EXTRACT_ENV) $(EXTRACT_SCRIPT) flow/extract_rc.tcl > $(3) 2>&1 || \
+	  { tail -20 $(3); exit 1; }
+endef
+
+# ---------------------------------------------------------------------------
 # Repair on the routed database
 # ---------------------------------------------------------------------------
 
 # The clk_cfg gate's flavour first, which moves clk_cfg's registers against clk_core's on extracted wires at the
 # slow corner and so changes the crossings' hold. Shift-mode hold next, at the slow and then the fast corner, then functional hold at the fast corner, setup at
 # the slow corner, and slew and capacitance at both, each on extracted wires with only the touched nets routed
-# again. Timing rounds load one corner, as sign-off times one corner at a time, and time the extracted wires
+# again. Shift-mode hold at the fast corner comes again last, since the functional rounds' resizing left a scan
+# path at -2.0 ps on run 52. Timing rounds load one corner, as sign-off times one corner at a time, and time the extracted wires
 # read back from a SPEF file: without them, the rounds of run 41 read shift hold at 7.3 ps and setup at 22.5
-# where extracted wires at SS alone gave -2.4 and 8.9. The setup margin leaves room for sign-off's setup at
-# SS, which read 11.8 ps below the layout tool's in run 39. Nothing later in the flow repairs timing, so no
-# round can be undone.
-ECO_INPUTS     = $(BUILD)/route/$(DESIGN).odb flow/config.mk flow/eco.tcl flow/global_route_layers.tcl \
-                 $(LAYOUT_SDC) $(SHIFT_SDC) tools/tools.mk
+# where extracted wires at SS alone gave -2.4 and 8.9. The wires are extracted as sign-off extracts them
+# (see above), which leaves 0.2 ps between the rounds' setup at SS and sign-off's on run 50, against 13.4 with
+# the layout tool's extraction. The setup margin, 2 ps over recovery's, covers the repair's own estimates on
+# the nets that it routes again. Nothing later in the flow repairs timing, so no round can be undone.
+ECO_INPUTS     = $(BUILD)/route/$(DESIGN).odb flow/config.mk flow/eco.tcl flow/extract_rc.tcl \
+                 flow/global_route_layers.tcl $(LAYOUT_SDC) $(SHIFT_SDC) tools/tools.mk
 ECO_FILL_CELLS = $(foreach flavor,$(FLAVORS),$(foreach cell,FILLERxp5 FILLER DECAPx1 DECAPx2 DECAPx4 DECAPx6 DECAPx10, \
                    $(cell)_ASAP7_75t_$(flavor)))
-ECO_SETTINGS   = ECO_SLEW_MARGIN=10 ECO_CAP_MARGIN=10 ECO_SETUP_MARGIN=15 ECO_CFG_GATE=u_clkctl.u_gate_cfg.u_cell
+ECO_SETTINGS   = ECO_SLEW_MARGIN=10 ECO_CAP_MARGIN=10 ECO_SETUP_MARGIN=5 ECO_CFG_GATE=u_clkctl.u_gate_cfg.u_cell
 
 define eco_round
 	STAGE_DB=$(@D)/work.odb ECO_ACTION=$(1) ECO_SDC=$(2) ECO_CORNERS="$(3)" ECO_HOLD_MARGIN=$(HOLD_MARGIN) \
 	ECO_REPORT=$(@D)/eco_$(1)_$(basename $(notdir $(2)))$(4).rpt ECO_DRC=$(@D)/eco_$(1)_drc.rpt ECO_SPEF=$(@D)/eco.spef \
+	ECO_DEF=$(@D)/eco.def ECO_EXTRACT="$(EXTRACT_SCRIPT) flow/extract_rc.tcl" $(EXTRACT_ENV) \
 	ECO_SLOW_LIBS="$(SLOW_CELL_LIBS) $(MEMORY_LIBS)" ECO_FAST_LIBS="$(FAST_CELL_LIBS) $(MEMORY_LIBS)" \
-	ECO_LAYERS_TCL=flow/global_route_layers.tcl PLATFORM_DIR=$(PLATFORM_DIR) RCX_RULES=$(PLATFORM_DIR)/rcx_patterns.rules \
+	ECO_LAYERS_TCL=flow/global_route_layers.tcl \
 	MIN_ROUTING_LAYER=M2 MAX_ROUTING_LAYER=M7 MIN_CLK_ROUTING_LAYER=M4 FILL_CELLS="$(strip $(ECO_FILL_CELLS))" \
 	$(ECO_SETTINGS) $(LAYOUT_SCRIPT) flow/eco.tcl > $(@D)/eco_$(1)_$(basename $(notdir $(2)))$(4).log 2>&1 || \
 	  { tail -20 $(@D)/eco_$(1)_$(basename $(notdir $(2)))$(4).log; exit 1; }
@@ -255,6 +278,7 @@ $(BUILD)/eco/$(DESIGN).odb: $(BUILD)/eco/inputs.sha
 	$(call eco_round,hold,$(LAYOUT_SDC),fast)
 	$(call eco_round,setup,$(LAYOUT_SDC),slow)
 	$(call eco_round,design,$(LAYOUT_SDC),slow fast)
+	$(call eco_round,hold,$(SHIFT_SDC),fast,_ff_last)
 	cp $(@D)/eco_design_drc.rpt $(@D)/5_route_drc.rpt
 	cp $(BUILD)/route/$(DESIGN).sdc $(@D)/$(DESIGN).sdc
 	mv $(@D)/work.odb $@
@@ -269,13 +293,16 @@ eco: $(BUILD)/eco/$(DESIGN).odb
 
 # Cells on paths under the setup margin at SS first move down to a lower threshold flavour of the same footprint
 # (the mend), then cells with setup slack to spare at SS move up to a higher one, and a swap or a mend on any
-# path short of the hold margin at FF or SS is undone. Every step that times loads one corner alone. The
-# setup margin leaves room for the difference between the layout tool's timer and sign-off's. A swap that takes
-# a net over 288 ps (the repair's 10% slew margin under the kit's 320 ps) is undone, and cells on nets that
-# the case analysis holds constant keep their flavour: run 42's recovery had put 24 pins over 320 ps at SS.
+# path short of the hold margin at FF or SS is undone. Every step that times loads one corner alone, on wires
+# extracted as sign-off extracts them. The setup margin leaves room for the difference between the layout
+# tool's timer and sign-off's on the same wires, 0.2 ps at SS on run 50, where the layout tool's own
+# extraction had left 13.4 ps under a margin of 15. A swap that takes a net over 288 ps (the repair's 10% slew
+# margin under the kit's 320 ps) is undone, and cells on nets that the case analysis holds constant keep their
+# flavour: run 42's recovery had put 24 pins over 320 ps at SS.
 TYPICAL_CELL_LIBS = $(subst _SS_,_TT_,$(SLOW_CELL_LIBS))
-VT_INPUTS   = $(BUILD)/eco/$(DESIGN).odb flow/vt_recover.tcl flow/final_rc.tcl $(LAYOUT_SDC) $(SHIFT_SDC) tools/tools.mk
-VT_SETTINGS = VT_SETUP_MARGIN=15 VT_HOLD_MARGIN=$(HOLD_MARGIN) VT_SLEW_MAX=288
+VT_INPUTS   = $(BUILD)/eco/$(DESIGN).odb flow/vt_recover.tcl flow/final_rc.tcl flow/extract_rc.tcl $(LAYOUT_SDC) \
+              $(SHIFT_SDC) tools/tools.mk
+VT_SETTINGS = VT_SETUP_MARGIN=3 VT_HOLD_MARGIN=$(HOLD_MARGIN) VT_SLEW_MAX=288
 VT_CORNERS  = ss tt ff
 VT_LIBS_ss  = $(SLOW_CELL_LIBS) $(MEMORY_LIBS)
 VT_LIBS_tt  = $(TYPICAL_CELL_LIBS) $(MEMORY_LIBS)
@@ -285,9 +312,10 @@ VT_LIBS_ff  = $(FAST_CELL_LIBS) $(MEMORY_LIBS)
 define vt_step
 	STAGE_DB=$(@D)/work.odb VT_STEP=$(1) VT_CORNER=$(2) VT_LIBS="$(VT_LIBS_$(2))" VT_CORNERS="$(VT_CORNERS)" \
 	VT_SPEF=$(@D)/$(DESIGN).spef VT_FUNC_SDC=$(LAYOUT_SDC) VT_SHIFT_SDC=$(SHIFT_SDC) VT_RC=flow/final_rc.tcl \
+	VT_DEF=$(@D)/work.def VT_EXTRACT="$(EXTRACT_SCRIPT) flow/extract_rc.tcl" $(EXTRACT_ENV) \
 	VT_DIR=$(@D) VT_SWAPS=$(@D)/swaps.txt VT_SWAP_LOG=$(@D)/swap.rpt VT_REPORT=$(@D)/vt.rpt \
 	VT_MENDS=$(@D)/mends.txt VT_MEND_LOG=$(@D)/mend.rpt \
-	VT_HOLD_LOGS="$(@D)/hold_ff.rpt $(@D)/hold_ss.rpt" PLATFORM_DIR=$(PLATFORM_DIR) $(VT_SETTINGS) $(4) \
+	VT_HOLD_LOGS="$(@D)/hold_ff.rpt $(@D)/hold_ss.rpt" $(VT_SETTINGS) $(4) \
 	  $(LAYOUT_SCRIPT) flow/vt_recover.tcl > $(@D)/vt_$(3).log 2>&1 || { tail -20 $(@D)/vt_$(3).log; exit 1; }
 endef
 
@@ -319,7 +347,17 @@ vt: $(BUILD)/vt/$(DESIGN).odb
 # Final report, DEF and GDS
 # ---------------------------------------------------------------------------
 
-FINAL_INPUTS = $(BUILD)/vt/$(DESIGN).odb $(BUILD)/route/$(DESIGN).sdc flow/config.mk flow/final_rc.tcl flow/final_timing.tcl tools/tools.mk
+FINAL_INPUTS = $(BUILD)/vt/$(DESIGN).odb $(BUILD)/route/$(DESIGN).sdc flow/config.mk flow/final_rc.tcl flow/final_timing.tcl \
+               flow/extract_rc.tcl $(LAYOUT_SDC) tools/tools.mk
+
+# The slack of each corner in a session of its own, on the final DEF's wires extracted as sign-off extracts
+# them, with the layout's constraints: $(1) corner, $(2) libraries.
+define final_timing
+	STAGE_DB=$(@D)/$(DESIGN).odb FINAL_LIBS="$(2)" FINAL_CORNER=$(1) FINAL_SPEF=$(@D)/extracted.spef \
+	FINAL_SDC=$(LAYOUT_SDC) FINAL_REPORT=$(@D)/6_timing.rpt PLATFORM_DIR=$(PLATFORM_DIR) \
+	  $(LAYOUT_SCRIPT) flow/final_timing.tcl > $(@D)/final_timing_$(1).log 2>&1 || \
+	  { tail -20 $(@D)/final_timing_$(1).log; exit 1; }
+endef
 
 $(BUILD)/final/inputs.sha: $(BUILD)/vt/$(DESIGN).odb FORCE
 	$(call stamp,$@,$(FINAL_INPUTS),)
@@ -333,7 +371,11 @@ $(BUILD)/final/$(DESIGN).odb: $(BUILD)/final/inputs.sha
 	cp $(FLOW_RESULTS)/6_final.sdc $(@D)/$(DESIGN).sdc
 	cp $(FLOW_RESULTS)/6_final.def $(@D)/$(DESIGN).def
 	cp $(FLOW_RESULTS)/6_final.v $(@D)/$(DESIGN).v
-	cp $(FLOW_REPORTS)/6_timing.rpt $(@D)/
+	$(call extract_wires,$(@D)/$(DESIGN).def,$(@D)/extracted.spef,$(@D)/extract.log)
+	rm -f $(@D)/6_timing.rpt
+	$(call final_timing,slow,$(SLOW_CELL_LIBS) $(MEMORY_LIBS))
+	$(call final_timing,fast,$(FAST_CELL_LIBS) $(MEMORY_LIBS))
+	@cat $(@D)/6_timing.rpt
 
 $(BUILD)/final/$(DESIGN).gds: $(BUILD)/final/$(DESIGN).odb
 	$(FLOW_MAKE) do-gds
@@ -363,6 +405,7 @@ $(VIEW_WORK)/func_model.sdc: $(FUNC_SDC)
 # Each corner is written in sessions of its own, since a session with several corners gives every view the
 # slow corner's clock-to-output. The constraints for the top read the parasitics that the first one wrote.
 define write_view
+	cp $(BUILD)/final/extracted.spef $(VIEW_DIR)/$(DESIGN)_$(1).spef
 	VIEW_LIBS="$(VIEW_LIBS_$(1))" VIEW_CORNER=$(1) VIEW_LIB=$(VIEW_DIR)/$(DESIGN)_$(1).lib \
 	VIEW_SPEF=$(VIEW_DIR)/$(DESIGN)_$(1).spef STAGE_DB=$(BUILD)/final/$(DESIGN).odb VIEW_SDC=$(VIEW_WORK)/func_model.sdc \
 	VIEW_RC=flow/final_rc.tcl PLATFORM_DIR=$(PLATFORM_DIR) $(2) \

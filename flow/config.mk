@@ -92,6 +92,9 @@ export MEMORY_LEAD_LIMIT   = 15
 export MEMORY_LAG_LIMIT    = 15
 export MEMORY_BUFFER_SIZES = BUFx12f BUFx10 BUFx8 BUFx6f BUFx4f
 
+# A register on a port path this far (ps) ahead of its domain's mean clock arrival gets clock delay buffers.
+export PORT_REGISTER_LIMIT = 15
+
 # Repair margins (ps)
 export HOLD_SLACK_MARGIN  = 5
 
@@ -113,6 +116,6 @@ export PRE_GLOBAL_ROUTE_TCL  = $(PWE_FLOW)/global_route_layers.tcl
 # Final report
 # ---------------------------------------------------------------------------
 
+# The slack per corner comes after this report, from flow/final_timing.tcl (see the Makefile).
 export PRE_FINAL_REPORT_TCL  = $(PWE_FLOW)/final_rc.tcl
-export POST_FINAL_REPORT_TCL = $(PWE_FLOW)/final_timing.tcl
 export SKIP_REPORT_METRICS   = 1

@@ -334,7 +334,8 @@ puts [format "cts_repair: %d memory clock cells moved to another level, %d resiz
 # The tree builder balances the gated branches of clk_core against each other only coarsely, and the ring
 # branch, which spans the ring memories, comes out about a repeater later than the replay branch. The earlier
 # branch gets buffers between its gate and its tree for as long as each brings the mean arrivals at the two
-# branches' registers closer, which takes that offset out of the domain's skew. The clk_cfg branch is then
+# branches' registers closer, which takes that offset out of the domain's skew. The buffer is an RVT BUFx8:
+# a BUFx12f SLVT behind the gate sped the gate up by as much as it added on run 52's tree, and moved nothing. The clk_cfg branch is then
 # brought to the mean of all clk_core registers in the same way, since the crossings between the two are timed
 # as one-cycle paths, and last by the size and flavour of its gate, which moves it by a few picoseconds.
 # Mean arrival of the late group less that of the early one
@@ -352,7 +353,7 @@ proc delay_branch {gate} {
   set inst [$block findInst $gate]
   set location [lmap value [$inst getLocation] {expr {$value / double([$block getDbUnitsPerMicron])}}]
   unset_dont_touch [get_cells $gate]
-  set buffer [insert_buffer -net [[gate_output $gate] getName] -buffer_cell BUFx12f_ASAP7_75t_SL \
+  set buffer [insert_buffer -net [[gate_output $gate] getName] -buffer_cell BUFx8_ASAP7_75t_R \
                 -buffer_name branch_delay -net_name branch_delay_net -location $location]
   set_dont_touch [get_cells $gate]
   set_dont_touch [get_cells [$buffer getName]]
@@ -428,6 +429,70 @@ set_dont_touch [get_cells $cfg_gate]
 puts [format "cts_repair: %d branch buffers, ring registers %.1f ps after replay, clk_cfg gate %s,\
   clk_cfg registers %.1f ps after clk_core" $::branch_buffers [offset $ring_pins $replay_pins] $best_master \
   $best_offset]
+
+# ---------------------------------------------------------------------------
+# Port registers
+# ---------------------------------------------------------------------------
+
+# Port budgets count from the mean arrival of a domain's registers, so a register on a port path that the tree
+# clocks early takes that lead out of the port's budget, and sign-off bounds it. A register that comes more than
+# PORT_REGISTER_LIMIT ps ahead of its domain's mean gets delay buffers at its clock pin while each one brings it
+# nearer the mean. One that comes late is only reported.
+proc domain_pins {mux} {
+  return [clock_flops [[[[ord::get_db_block] findInst u_clkctl.u_mux_$mux.u_cell] findITerm Y] getNet] {}]
+}
+
+set domains [dict create core $core_pins cfg $cfg_pins rx [domain_pins rx] dmd [domain_pins dmd]]
+set port_registers {}
+foreach port [get_ports *] {
+  if {[regexp {^(clk_|rst_|scan_en|scan_mode)} [get_full_name $port]]} continue
+  if {[get_property $port direction] eq "output"} {
+    set cells [get_fanin -to $port -startpoints_only -only_cells]
+  } else {
+    set cells [get_fanout -from $port -endpoints_only -only_cells]
+  }
+  foreach cell $cells {
+    if {[get_property $cell is_sequential] && [llength [get_pins -quiet [get_full_name $cell]/CLK]]} {
+      lappend port_registers [get_full_name $cell]/CLK
+    }
+  }
+}
+set port_registers [lsort -unique $port_registers]
+
+set port_buffers 0
+set late_registers 0
+estimate_parasitics -placement
+foreach name [dict keys $domains] {
+  set pins [dict get $domains $name]
+  set mean [mean_arrival $pins]
+  foreach pin $port_registers {
+    if {$pin ni $pins} continue
+    set lead [expr {$mean - [pin_arrival $pin]}]
+    if {$lead < -$::env(PORT_REGISTER_LIMIT)} {
+      puts [format "cts_repair: port register %s %.1f ps after the %s mean" $pin [expr {-$lead}] $name]
+      incr late_registers
+      continue
+    }
+    set count 0
+    while {$lead > $::env(PORT_REGISTER_LIMIT) && $count < 4} {
+      incr count
+      set buffer [insert_buffer -load_pins [get_pins $pin] -buffer_cell BUFx2_ASAP7_75t_R \
+                    -buffer_name port_clock_delay -net_name port_clock_delay_net]
+      estimate_parasitics -placement
+      set next [expr {$mean - [pin_arrival $pin]}]
+      puts [format "cts_repair: port register %s %.1f -> %.1f ps ahead of the %s mean" $pin $lead $next $name]
+      if {abs($next) >= abs($lead)} {
+        remove_buffers [list [$buffer getName]]
+        estimate_parasitics -placement
+        break
+      }
+      set_dont_touch [get_cells [$buffer getName]]
+      incr port_buffers
+      set lead $next
+    }
+  }
+}
+puts "cts_repair: [llength $port_registers] port registers, $port_buffers clock delay buffers, $late_registers late"
 
 # Port delays count from the arrivals that the buffers moved.
 read_sdc $::env(PWE_SDC_FILE)

@@ -18,9 +18,6 @@ foreach corner $corners {
   }
 }
 read_db $::env(STAGE_DB)
-
-set ::clock_tree_built 1
-read_sdc $::env(ECO_SDC)
 source $::env(PLATFORM_DIR)/setRC.tcl
 source $::env(ECO_LAYERS_TCL)
 
@@ -30,11 +27,14 @@ set report [open $::env(ECO_REPORT) w]
 
 # The timer sees extracted wires only once they are read back from a SPEF file, for each corner. Without that,
 # the figures before the edits were timed with no wires at all, and the repair with the router's estimates.
+# The wires are extracted from the DEF by ECO_EXTRACT (flow/extract_rc.tcl), as sign-off extracts them.
 proc extract {} {
   global corners
-  define_process_corner -ext_model_index 0 X
-  extract_parasitics -ext_model_file $::env(RCX_RULES)
-  write_spef $::env(ECO_SPEF)
+  write_def $::env(ECO_DEF)
+  set ::env(EXTRACT_DEF)  $::env(ECO_DEF)
+  set ::env(EXTRACT_SPEF) $::env(ECO_SPEF)
+  file delete $::env(ECO_SPEF)
+  exec {*}$::env(ECO_EXTRACT) >@ stdout 2>@ stderr
   foreach corner $corners {
     read_spef -corner $corner $::env(ECO_SPEF)
   }
@@ -44,7 +44,12 @@ proc extract {} {
 # Timing before
 # ---------------------------------------------------------------------------
 
+# The constraints come after the wires, so that the port budgets take their reference registers by the
+# extracted clock arrivals, as sign-off's do. Read first, they took other registers and put hold at FF
+# 0.5 ps under sign-off's on run 50.
 extract
+set ::clock_tree_built 1
+read_sdc $::env(ECO_SDC)
 report_check_types -max_slew -max_capacitance -violators
 set hold_before  [worst_slack -min]
 set setup_before [worst_slack -max]

@@ -95,11 +95,11 @@ foreach tree {core rx dmd} {
 # Scan clock delays
 # ---------------------------------------------------------------------------
 
-# Buffers are added one at a time at the mux's scan input, first until the tree's median arrival at the slow
-# corner reaches the core tree's, then for as long as each one lowers the total hold miss of shift mode. Data
-# runs both ways between the trees, so the best delay is where the misses into and out of the tree weigh
-# least. A buffer that gains nothing is taken out again. The chain stands beside the mux and is kept from
-# repair.
+# Buffers are added one at a time at the mux's scan input for as long as each one lowers the total hold miss of
+# shift mode. Data runs both ways between the trees, so the best delay is where the misses into and out of the
+# tree weigh least. The memories' inputs and the synchronizers' first stages carry no test data and are left out
+# of shift mode's timing, so a tree is no longer lengthened to the core tree's arrival for them. A buffer that
+# gains nothing is taken out again. The chain stands beside the mux and is kept from repair.
 set delay_cell    BUFx2_ASAP7_75t_R
 set max_delays    30
 set delay_buffers {}
@@ -144,12 +144,11 @@ foreach tree {rx dmd} {
   set tns   [hold_tns]
   set added 0
   while {$added < $max_delays} {
-    set median [median_arrival [dict get $sinks $tree]]
     set name [add_delay $tree [expr {$added + 1}] $location]
     set next_tns [hold_tns]
     puts [format "shift_hold: %-4s delay %2d median %.1f ps, hold TNS %.1f ps" $tree [expr {$added + 1}] \
             [median_arrival [dict get $sinks $tree]] $next_tns]
-    if {$median >= $core_median && $next_tns <= $tns} {
+    if {$next_tns <= $tns} {
       take_out_delay $tree $name
       set next_tns [hold_tns]
       break

@@ -34,8 +34,12 @@ proc load_design {} {
   source $::env(VT_RC)
 }
 
+# The wires are read for the default scene too before the constraints, so that the port budgets take their
+# reference registers by extracted clock arrivals, as sign-off's do. Named wires alone reach the timer only
+# with the scenes, and took other registers, with hold at FF 0.5 ps under sign-off's on run 50.
 proc load_timing {} {
   require $::env(VT_SPEF) $::env(VT_FUNC_SDC) $::env(VT_SHIFT_SDC)
+  read_spef $::env(VT_SPEF)
   read_spef -name wires $::env(VT_SPEF)
   set ::clock_tree_built 1
   read_sdc -mode func  $::env(VT_FUNC_SDC)
@@ -191,11 +195,16 @@ proc settle {members margin} {
 # Parasitics
 # ---------------------------------------------------------------------------
 
+# The kit has one set of extraction rules, so every corner reads this file. No swap moves a wire. The wires
+# are extracted from the DEF by VT_EXTRACT (flow/extract_rc.tcl), as sign-off extracts them.
 proc step_extract {} {
-  # The kit has one set of extraction rules, so every corner reads this file. No swap moves a wire.
   load_design
-  extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
-  write_spef $::env(VT_SPEF)
+  write_def $::env(VT_DEF)
+  set ::env(EXTRACT_DEF)  $::env(VT_DEF)
+  set ::env(EXTRACT_SPEF) $::env(VT_SPEF)
+  file delete $::env(VT_SPEF)
+  exec {*}$::env(VT_EXTRACT) >@ stdout 2>@ stderr
+  require $::env(VT_SPEF)
 }
 
 # ---------------------------------------------------------------------------

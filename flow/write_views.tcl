@@ -11,11 +11,10 @@ read_db $::env(STAGE_DB)
 # Parasitics
 # ---------------------------------------------------------------------------
 
-# The kit has one set of extraction rules, so every corner's file carries the same wires.
+# The kit has one set of extraction rules, so every corner's file carries the same wires, those that the final
+# stage extracted as sign-off does.
 source $::env(PLATFORM_DIR)/setRC.tcl
 source $::env(VIEW_RC)
-extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
-write_spef $::env(VIEW_SPEF)
 read_spef $::env(VIEW_SPEF)
 
 # ---------------------------------------------------------------------------
