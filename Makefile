@@ -134,11 +134,12 @@ $(BUILD)/place/inputs.sha: $(BUILD)/floorplan/$(DESIGN).odb FORCE
 $(BUILD)/place/$(DESIGN).odb: $(BUILD)/place/inputs.sha
 	@mkdir -p $(@D)
 	$(FLOW_MAKE) do-place
-	cp $(FLOW_RESULTS)/3_place.odb $@
+	cp $(FLOW_RESULTS)/3_place.odb $(@D)/work.odb
 	cp $(FLOW_REPORTS)/scan_chains.rpt $(@D)/
-	STAGE_DB=$@ SPARE_REPORT=$(@D)/spares.rpt SPARE_FLOORPLAN=$(BUILD)/floorplan/floorplan.json \
+	STAGE_DB=$(@D)/work.odb SPARE_REPORT=$(@D)/spares.rpt SPARE_FLOORPLAN=$(BUILD)/floorplan/floorplan.json \
 	  $(LAYOUT_SCRIPT) flow/spares.tcl > $(@D)/spares.log 2>&1 || { tail -20 $(@D)/spares.log; exit 1; }
 	@grep "spares:" $(@D)/spares.log
+	mv $(@D)/work.odb $@
 	STAGE_DB=$@ STAGE_DEF=$(@D)/$(DESIGN).def STAGE_VERILOG=$(@D)/$(DESIGN).v \
 	  $(LAYOUT_SCRIPT) flow/write_def.tcl > $(@D)/write_def.log
 
@@ -386,6 +387,60 @@ final: $(BUILD)/final/$(DESIGN).odb
 gds: $(BUILD)/final/$(DESIGN).gds
 
 # ---------------------------------------------------------------------------
+# Metal-only change with spare cells (trial)
+# ---------------------------------------------------------------------------
+
+# A spare flop and a spare inverter put one clk_cfg cycle into the interrupt register's next state, wired in metal
+# only on a copy of the final database. It is a trial of the stage for the next release, not a release of its own.
+SPARE_ECO      = $(BUILD)/spare_eco
+SPARE_RESULTS  = $(SPARE_ECO)/flow/results/asap7/$(DESIGN)/base
+SPARE_REGISTER = u_regs.irq$$_DFF_PP0_
+SPARE_FLOP     = spare_regs_0_flop_0
+
+$(SPARE_ECO)/$(DESIGN).odb: $(BUILD)/final/$(DESIGN).odb flow/spare_eco.tcl flow/global_route_layers.tcl
+	@mkdir -p $(@D)
+	STAGE_DB=$< ECO_LAYERS_TCL=flow/global_route_layers.tcl MIN_ROUTING_LAYER=M2 MAX_ROUTING_LAYER=M7 \
+	SPARE_REGISTER='$(SPARE_REGISTER)' SPARE_DRC=$(@D)/spare_eco_drc.rpt SPARE_REPORT=$(@D)/spare_eco.rpt \
+	SPARE_DB=$@ SPARE_DEF=$(@D)/$(DESIGN).def \
+	  $(LAYOUT_SCRIPT) flow/spare_eco.tcl > $(@D)/spare_eco.log 2>&1 || { tail -20 $(@D)/spare_eco.log; exit 1; }
+	@cat $(@D)/spare_eco.rpt
+
+$(SPARE_ECO)/$(DESIGN).gds: $(SPARE_ECO)/$(DESIGN).odb
+	@mkdir -p $(SPARE_RESULTS)
+	cp $(SPARE_ECO)/$(DESIGN).def $(SPARE_RESULTS)/6_final.def
+	cp $< $(SPARE_RESULTS)/6_final.odb
+	$(FLOW_MAKE) WORK_HOME=$(abspath $(SPARE_ECO)/flow) do-gds
+	cp $(SPARE_RESULTS)/6_final.gds $@
+
+$(SPARE_ECO)/extracted.spef: $(SPARE_ECO)/$(DESIGN).odb flow/extract_rc.tcl
+	$(call extract_wires,$(SPARE_ECO)/$(DESIGN).def,$@,$(SPARE_ECO)/extract.log)
+
+define spare_timing
+	SPARE_LIBS="$(2)" STAGE_DB=$(SPARE_ECO)/$(DESIGN).odb PLATFORM_DIR=$(PLATFORM_DIR) SPARE_SPEF=$< \
+	SPARE_SDC=$(FUNC_SDC) SPARE_CORNER=$(1) SPARE_FLOP=$(SPARE_FLOP) SPARE_REGISTER='$(SPARE_REGISTER)' \
+	SPARE_TIMING_REPORT=$@ $(LAYOUT_SCRIPT) flow/spare_eco_timing.tcl > $(SPARE_ECO)/timing_$(1).log 2>&1 || \
+	  { tail -20 $(SPARE_ECO)/timing_$(1).log; exit 1; }
+endef
+
+$(SPARE_ECO)/timing.rpt: $(SPARE_ECO)/extracted.spef flow/spare_eco_timing.tcl $(FUNC_SDC)
+	rm -f $@
+	$(call spare_timing,slow,$(SLOW_CELL_LIBS) $(MEMORY_LIBS))
+	$(call spare_timing,fast,$(FAST_CELL_LIBS) $(MEMORY_LIBS))
+	@cat $@
+
+$(SPARE_ECO)/$(DESIGN).toml: signoff/$(DESIGN).toml flow/spare_eco_config.py $(SPARE_ECO)/$(DESIGN).gds
+	python3 flow/spare_eco_config.py --base $< --synth $(abspath $(BUILD)/synth/$(DESIGN).v) \
+	  --def $(abspath $(SPARE_ECO)/$(DESIGN).def) --gds $(abspath $(SPARE_ECO)/$(DESIGN).gds) \
+	  --start $(abspath $(BUILD)/final/$(DESIGN).def) --out $@
+
+.PHONY: spare-eco spare-eco-signoff
+spare-eco: $(SPARE_ECO)/$(DESIGN).gds $(SPARE_ECO)/timing.rpt $(SPARE_ECO)/$(DESIGN).toml
+
+# The frozen check keeps the base layers and every layer from V6 up; the change may use M1 to M6.
+spare-eco-signoff: spare-eco
+	$(SIGNOFF_RUN) $(SPARE_ECO)/$(DESIGN).toml --only frozen,routing,drc,lvs --out $(SPARE_ECO)/signoff
+
+# ---------------------------------------------------------------------------
 # Views for the top: layout, abstract, netlist, and timing, parasitics and constraints per corner
 # ---------------------------------------------------------------------------
 
@@ -532,7 +587,7 @@ ci-flow: check-floorplan early route-checks
 # Own checks
 # ---------------------------------------------------------------------------
 
-.PHONY: power-breakdown model-tests unit-tests reset-skew xcheck scan-sim-place scan-sim equivalence clock-report cell-shares idle-power own-checks ci
+.PHONY: shift-proofs power-breakdown model-tests unit-tests reset-skew xcheck scan-sim-place scan-sim equivalence clock-report cell-shares idle-power own-checks ci
 
 model-tests:
 	python3 model/test_fft.py
@@ -562,6 +617,12 @@ equivalence: $(BUILD)/vt/$(DESIGN).odb $(BUILD)/synth/$(DESIGN).v
 	  $(LAYOUT_SCRIPT) flow/write_def.tcl > $(BUILD)/vt/write_verilog.log
 	$(EQUIVALENCE_RUN) $(BUILD)/synth/$(DESIGN).v
 	$(EQUIVALENCE_RUN) $(BUILD)/vt/$(DESIGN).v --scan --golden $(BUILD)/synth/$(DESIGN).v
+
+# The two properties that the shift-mode exceptions rest on, proved on the routed netlist: no memory enable is
+# high while scan_mode is, and in shift mode no scan flop reads a synchronizer stage.
+shift-proofs: $(BUILD)/final/$(DESIGN).odb
+	python3 scripts/shift_proofs.py --netlist $(BUILD)/final/$(DESIGN).v --liberty $(SLOW_CELL_LIBS) $(MEMORY_LIBS) \
+	  --report $(BUILD)/shift_proofs/shift_proofs.txt
 
 clock-report: $(BUILD)/final/$(DESIGN).odb $(VIEW_DIR)/$(DESIGN).lef
 	@mkdir -p $(BUILD)/reports
@@ -596,7 +657,7 @@ power-breakdown:
 	POWER_IDLE_REPORT=$(BUILD)/reports/idle_power.txt POWER_REPORT=$(BUILD)/reports/power_breakdown.txt \
 	  $(POWER_SCRIPT) scripts/power_breakdown.tcl
 
-own-checks: xcheck scan-sim clock-report cell-shares idle-power power-breakdown
+own-checks: xcheck scan-sim shift-proofs clock-report cell-shares idle-power power-breakdown
 
 # The whole test command of CI, named in the README.
 ci:
