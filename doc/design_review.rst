@@ -231,9 +231,20 @@ F1    A core reset pulse of four to six clk_core cycles, which     serious   fix
 F2    The lead with a long pulse: last clk_dmd load edge against   no fault  margin of at least 437 ps on the three-cycle budget of the      interface document, section 6.5
       the earliest clear at SS                                               synchronizer with the crossing's 709.22 ps bound, and 1.45 ns
                                                                              with two edges; it holds for a clk_dmd period up to 1.16 ns
-F3    clk_dmd stopped at the start of a core reset and restarted   minor     specified: clk_dmd must run through a core reset, or stay       none; by reading
-      within about two of its periods before the clear: the                  stopped from before it until after the release
-      synchronizer still shows the core ready
+F3    clk_dmd stopped at the start of a core reset and restarted   minor     specified: clk_dmd must run through a core reset, or stay       ``make unit-tests``,
+      within about two of its periods before the clear: the                  stopped from before it until after the release                  ``pwe_handoff_dmd_stop_tb``: 24
+      synchronizer still shows the core ready                                                                                                core resets with clk_dmd at 1,016
+                                                                                                                                             and 1,160 ps and 16 with clk_dmd
+                                                                                                                                             stopped through the reset, read
+                                                                                                                                             pointer skewed at the clear,
+                                                                                                                                             isolated at every clear with no
+                                                                                                                                             word loaded. The unsupported
+                                                                                                                                             restart up to two periods before
+                                                                                                                                             the clear is run and listed. With
+                                                                                                                                             one clk_dmd edge before the clear
+                                                                                                                                             the synchronizer still shows the
+                                                                                                                                             core ready and a word is loaded,
+                                                                                                                                             and the bench checks that outcome
 F4    Demodulator reset alone or overlapping a core reset, and     no fault  the synchronizer clears to isolated and loads stay blocked      ``power_on`` (24 release orders),
       power-on in every order of release                                     until two clk_dmd edges after the release                       ``resets``
 F5    Core reset with words in the FIFO and ``ho_ready`` low or    no fault  the presented word stays, and its take no longer moves the      ``resets``, stalled hand-off
@@ -241,8 +252,24 @@ F5    Core reset with words in the FIFO and ``ho_ready`` low or    no fault  the
 F6    Demodulator reset clearing ``taken_gray`` asynchronously to  no fault  a mixed pointer meets ``link_ok`` falling, which masks every    none; by reading
       clk_core                                                               write, and after realignment the pointer arrives before the
                                                                              link counts as up
-F7    Shift exit with the delay line holding zeros and clk_scan    minor     specified, as C4: the four resets after shift mode              none
-      stopped fires a core reset without isolation
+F7    Shift exit with the delay line holding zeros and clk_scan    minor     specified, as C4: the four resets after shift mode              ``make unit-tests``,
+      stopped fires a core reset without isolation                                                                                           ``pwe_clkctl_shift_exit_tb``: 48
+                                                                                                                                             shift exits, half from the F7
+                                                                                                                                             state, then the four resets, with
+                                                                                                                                             isolations and release order as
+                                                                                                                                             specified and a core and a
+                                                                                                                                             configuration reset after each. The
+                                                                                                                                             unsupported exit without the resets
+                                                                                                                                             is run and listed. The core reset
+                                                                                                                                             acts with neither crossing isolated
+                                                                                                                                             until core edge 1, and the bench
+                                                                                                                                             checks that outcome
+F8    Shift exit from registers that leave the configuration       minor     specified, as C4: the four resets after shift mode; with them   ``make unit-tests``,
+      reset's delay low and ``cfg_ready`` high resets the                    the pulse's own core and configuration resets follow            ``pwe_clkctl_shift_exit_tb`` counts
+      configuration registers at the exit without the core                                                                                   it while the resets are low (2 to 4
+      isolated, the configuration side of F7                                                                                                 times in 1 or 2 of 24 starts, seeds
+                                                                                                                                             1 to 5) and checks the resets that
+                                                                                                                                             follow
 ====  ===========================================================  ========  ==============================================================  ===================================
 
 The fault itself is shown in a zero-delay run by ``reset_crossing`` with
@@ -337,8 +364,171 @@ P18   On the placement of runs 45 and 46 a ring memory's clock     serious   fix
 P19   The clk_cfg flip-flops' mean came out 9.6 ps after           minor     fixed: a round on the routed database gives the clk_cfg gate    ``make clock-report`` on run 48: 1.1 ps
       clk_core's at SS on routed wires (run 46), where the tree              the threshold flavour with the smallest extracted offset at SS  at SS (10.9 ps before the round)
       stage's estimate gave -0.1 ps
-P20   On run 48's netlist at SS, ``reset_isolation`` shows         minor     open: the hand-off's end reaches the core through a clk_dmd to  ``tools/sdf_sim.sh --runs
-      ``DONE`` in ``EVENT`` one read later than the RTL, and the             clk_core synchronizer, which may take one cycle more with the   reset_isolation``: traces differ at
-      testbench's later accesses differ; the testbench passes on             netlist's insertions; not shown in a waveform                   SS, equal at FF
-      both
+P20   On run 48's netlist at SS, ``reset_isolation`` shows         no fault  specified: the last word's write pointer reaches the clk_dmd    ``tools/sdf_sim.sh --probe`` on run
+      ``DONE`` in ``EVENT`` one read later than the RTL, and the             synchronizer 87 ps after a clk_dmd edge at SS and 179 ps        48 at SS and FF and on the 1.2 RTL;
+      testbench's later accesses differ; the testbench passes on             before it on the RTL, so the word and ``DONE`` come one         edge times in the 1.3 run record.
+      both                                                                   clk_dmd cycle later; the end crossing into clk_core takes the   The run's trace still differs at SS
+                                                                             same edges on both; the interface document, section 4.1, says   and stays a listed miss
+                                                                             that a read may show ``DONE`` only at a later read
+====  ===========================================================  ========  ==============================================================  ===================================
+
+
+10. Release 1.3 memories in shift mode and spare cells
+======================================================
+
+The two changes of release 1.3 were read by a reviewer who had no part in
+them, from the requirements, the specification (sections 6, 7.3, 8 and
+9), the interface document (section 6.6), the memory wrappers and the
+modules that instantiate them, the shift-mode constraints, the delay
+chain rule, the spare script, the port-register section of the clock
+script and the place stage of the Makefile, as they stood in the trial
+builds of runs 51 and 52. Read-only queries ran in the layout tool on
+copies of the trial databases. The reviewer ran no flow stage,
+simulation, proof or sign-off. The cases and what was done about each are
+listed below.
+
+====  ===========================================================  ========  ==============================================================  ===================================
+ID    Failing case                                                 Severity  Fix or statement                                                Test or run
+====  ===========================================================  ========  ==============================================================  ===================================
+R1    A failed spare run leaves a placed database without spares   serious   fixed: the spares are added on a work copy of the placed        Makefile, place recipe; the release
+      that make takes as built. The place recipe copies                      database, which replaces the target only when the stage ends    run's place log shows the spares
+      ``3_place.odb`` to the target (Makefile, line 137) before              without error                                                   line
+      ``spares.tcl`` runs (line 140), and ``spares.tcl`` writes
+      the database only at its end (line 786). On an error the
+      recipe exits 1, but the target stays newer than
+      ``inputs.sha`` and the Makefile has no
+      ``.DELETE_ON_ERROR``, so the next make goes on to the clock
+      tree with no spares and no message. ``check_floorplan.py``
+      only counts ``spare_cells`` and ``spare_flops`` (lines 229
+      to 233) and requires neither
+R2    The rule for the later metal change clocks a spare flop      serious   stated: the trial clocks the spare flop from the nearest leaf   make spare-eco: new paths timed at
+      from the nearest leaf of its domain. ``clk_core`` has the              of the clk_cfg tree that clocks its neighbour register, found   SS and FF, hold +12.0 ps at FF into
+      free branch, the ring branch, the replay branch, a gate per            by tracing that register's clock; a later change takes the      the interrupt register
+      ring memory and three ``clk_cfg`` bank gates. The nearest              leaf of the gate that clocks the flop's neighbours and checks
+      leaf can sit behind another gate than the registers that               hold on extracted wires
+      the flop exchanges data with. The flop then takes no clock
+      when its logic runs, or runs through DRX capture. In the
+      1.3 trial tree the ring registers arrive 57.4 ps after the
+      replay registers (``4_1_cts.log``, ``cts_repair`` line), so
+      a pick by distance alone can also lose 57 ps of hold or
+      setup, and the metal change can add no base-layer hold cell
+R3    Interface 6.6 says that no word left from before shift mode  minor     fixed: interface document section 6.6 reworded; no word from    none; by reading the FFT delay line
+      reaches a port or a register, and cites the four-state                 before shift mode reaches a port, and the FFT delay lines'      and its valid flag
+      reset check as evidence. The register half is false. After             first-frame reads are marked invalid
+      a reset each FFT delay line reads entries 2 to DEPTH-1
+      before they are written (``pwe_fft_delay.sv``, ``read_ptr``
+      reset to 2 at line 37). head and next have no reset (line
+      126). The write register's stale word is written at DEPTH-1
+      on the first advance. Words from before the reset therefore
+      pass the butterfly and twiddle registers in the first
+      frame. ``out_valid`` masks them (``pwe_fft.sv``, lines 261
+      and 264), so no port sees them. The ring (full count of
+      4,608 words), the channel store (first reference writes,
+      hand-off reads only tones with a reference,
+      ``pwe_handoff.sv`` line 158) and the solver read only what
+      was written. ``tb/pwe_xcheck_tb.sv`` never arms a capture
+      or starts a replay, so the check it cites reads no memory
+      word
+R4    A memory access in the cycle in which ``scan_mode``          minor     stated: interface document section 6.6 says that an edge        none
+      changes. Both modes hold ``scan_mode`` constant                        between the exit and the resets can write a memory, which the
+      (``func.sdc`` line 53, ``shift.sdc`` line 25), so no path              resets do not undo; the delay from scan_mode is not timed and
+      from ``scan_mode`` to the 38 enable gates                              the 1 ns quiet time is not checked
+      (``pwe_sram_sp.sv`` lines 23 and 24, ``pwe_sram_rf.sv``
+      lines 24 and 25), the ring and bank gates' test enables or
+      the root muxes is ever timed. The 1 ns quiet time of
+      specification section 8 is unverified against that net. On
+      exit the registers hold shift data. An edge before the four
+      resets assert can write any memory, so the contents are
+      kept through shift mode but not across its exit. That is
+      harmless, because 6.6 treats them as unknown afterwards
+R5    The exception patterns were checked against the netlist.     no fault  None                                                            pattern queries in the layout tool
+      ``memory_inputs`` (``shift.sdc`` line 62) matches 3,934                                                                                on the placed 1.3 trial database
+      pins on the placed 1.3 database, all on the 38 macros
+      (2,448 on the ring memories, 864 on the channel store, 546
+      and 76 on the two register files). That is exactly the
+      address and data pins, with no wmask, enable or clock pin.
+      ``sync_first_stages`` (line 69) matches the 13 intended D
+      pins. The TIEHI cells that carry synchronizer names (for
+      example
+      ``u_handoff.u_status_sync.sync_stage1[1]$_DFF_PP0__974`` in
+      ``final/pwe.v``) have no D pin. ``func.sdc`` has no new
+      exception, and the other synchronizers take a constant or a
+      reset port in shift mode
+R6    The proof script keeps its own list of eight synchronizers   minor     partly fixed: make shift-proofs is in the own checks and runs   make shift-proofs (own checks of
+      (``scripts/shift_proofs.py``, lines 22 to 32), while                   on the routed netlist; the script still keeps its own list of   make signoff)
+      ``shift.sdc`` cuts six. A stage added to ``shift.sdc``                 synchronizers, which must follow shift.sdc by hand
+      later would be excepted without a proof. make shift-proofs,
+      which specification section 8 names, is not in the Makefile
+      yet. The property for memory enables does not cover a gate
+      placed between the wrapper's AND and a macro pin by a metal
+      change
+R7    The spare groups have been through no stage after            minor     fixed by the release flow: the spares pass through every        make signoff on run 53's layout
+      placement. ``final/pwe.v`` of the 1.3 build has no                     stage; equivalence and sign-off ran with them in (run record
+      ``spare_`` instance, while ``place/pwe.v`` has 1,152. Clock            of release 1.3)
+      tree, routing, repair, threshold recovery, equivalence
+      (Makefile, equivalence target on ``vt/pwe.v``), the four-
+      state check and sign-off were not run with them. The 216
+      spare flops are unmatched registers for the equivalence
+      checker and for sign-off's equiv and rtl checks. The flops
+      are left without ``dont_touch`` (``spares.tcl``, comment
+      above line 587), and nothing after placement checks that
+      they stay firm, tied and unresized
+R8    A spare flop's power-up and reset state. Each group has one  minor     stated: a register of a metal change that needs a reset value   none
+      DFFASRHQNx1 and two DFFHQNx1 without reset, and none is                uses the reset flop with its reset pin moved onto the domain's
+      scanned. A register of the change that needs a reset value             synchronized reset; the four-state check of a change's netlist
+      may therefore only use the reset flop, with RESETN cut from            is left to that change
+      tie-high onto the synchronized reset net of its domain. The
+      four-state check runs on the synthesized netlist only
+      (Makefile, xcheck target), so a plain flop used for control
+      would go unseen
+R9    The spares are held to no clock or scan check that could     no fault  fixed: specification section 8 names the spare flip-flops       scripts/check_floorplan.py in CI
+      fail. On the placed database, ``check_setup`` finds no                 beside the synchronizer stages as off the chains
+      unconstrained endpoint in either mode, and it reports 216
+      unclocked register pins, all spare clocks tied low.
+      ``check_floorplan.py`` exempts every ``spare_`` flop from
+      the scan rule by name (line 34). A flop wired in by a metal
+      change therefore stays exempt as a functional flop off the
+      chains. That is allowed, but specification section 8 does
+      not say so
+R10   Tie cells and antennas. A group's tie-low net carries up to  no fault  The change rules limit wire length by slew at SS. A cut tie     signoff run ``--only``
+      27 pins, and no slew, capacitance or fanout violation shows            stub stays on its tie cell and never floats                     electrical,antenna on the change's
+      on the placed database. The kit's technology LEF has no                                                                                database
+      antenna rule and its cells no gate area (grep ANTENNA gives
+      0). The antenna check therefore passes for any long wire of
+      a metal change, and the kit has no diode cell. Only slew
+      and capacitance limit such a wire
+R11   Three of the spare masters, NAND2xp5, NOR2xp33 and XOR2xp5   minor     stated: the spares keep the small RVT cells, since the          none
+      (360 cells), are on the design's dont-use list (Makefile               dont-use list serves synthesis and the flow reads only the R,
+      line 38, which the kit barred to ease congestion).                     L and SL flavours
+      Specification section 9 and ``spares.tcl`` call RVT the
+      kit's lowest-leakage flavour. The kit's SRAM flavour leaks
+      less (INVx1 at TT 9.9 against 49.0 in the Liberty leakage
+      tables), although the flow reads only R, L and SL.
+      Standard-cell leakage is 81 uW at TT, and the spares' share
+      of it is negligible
+R12   Port-register clock delay buffers (``cts_repair.tcl``, from  minor     the section ran on the release tree: two BUFx2 on               run 53 tree log; sign-off clocks
+      line 433). In the 1.3 build they have never run on a built             u_clkctl.phase_flag, which sign-off of run 51 had found 38.4    check of run 53
+      tree, because ``4_1_cts.log`` has no port register line.               ps ahead of the clk_core mean; no other register was 15 ps
+      The section changed twice in the working tree during this              ahead
+      review: ``all_fanin`` and ``all_fanout``, which the layout
+      tool does not have (it fails with invalid command name
+      ``all_fanin``), and a factor 1e12 on arrivals that the tool
+      gives in ps. On the placed database the current query finds
+      682 registers, among them 11 chain heads and 12 chain ends
+      through ``scan_in`` and ``scan_out`` in functional mode and
+      289 configuration registers through ``axi_awvalid`` and
+      ``axi_wvalid``. One BUFx2 adds 26.5 ps at SS on a clock pin
+      (``ho_first``, 210.9 to 237.4 ps), so a chain end on a
+      critical functional path can lose setup. Setup margin at SS
+      was +1.6 ps at 1.2 sign-off. Skew cannot grow, since a
+      buffer that brings no pin nearer the mean is removed. Hold
+      is repaired afterwards by ``func_hold.tcl``
+R13   Delay chain rule (``shift_hold.tcl`` line 151). In the       no fault  None beyond recording the hold-buffer share of the shift paths  make cell-shares of run 53
+      trial the first ``clk_rx`` buffer left the hold TNS at                 against its 2% budget
+      -1,879.7 ps and was removed, so the chain has 0 buffers.
+      ``clk_dmd`` kept 4, and 147 hold buffers followed
+      (``cts/shift_hold.log``). ``clk_rx`` now reaches its
+      registers 79 ps before ``clk_core``, so its remaining timed
+      paths into the core, such as ``sample_last`` into
+      ``start_replay``, are repaired by hold buffers
 ====  ===========================================================  ========  ==============================================================  ===================================

@@ -151,7 +151,13 @@ with symbols 1,096 samples apart.
 ``cfg_irq`` is high while ``EVENT & IRQ_EN`` is not zero. ``EVENT`` bits are
 set by the core and stay set until cleared. ``CAPTURED`` is set when
 capture ends on a complete burst and the replay starts. ``DONE`` is set
-when the demodulator has taken the last word of a message.
+when the demodulator has taken the last word of a message. The take
+reaches the core through a two-flop synchronizer, so ``DONE`` is set on
+the third or fourth rising clk_core edge after the clk_dmd edge on which
+the demodulator takes the word, and the word itself may be presented one
+clk_dmd cycle later for the same core timing. A read of ``EVENT`` a fixed
+time after the last word may therefore show ``DONE`` only at a later
+read, and software that waits for ``DONE`` polls ``EVENT``.
 
 ``STATUS.ARMED`` is high while capture is armed, ``STATUS.REPLAY`` from the
 start of the replay to the start of the hand-off, and ``STATUS.HANDOFF``
@@ -434,3 +440,22 @@ A reset of one domain alone has the effects below.
   ports (a path from port to port through one gate). The core side empties its side of the FIFO
   and, if a message was in progress, sends it again from the header once
   the reset has been released.
+
+6.6 Shift mode
+--------------
+
+While ``scan_mode`` is high no memory is read or written, whatever the
+scan chains hold, because the memory wrappers keep every chip, read and
+write enable low. Each memory therefore keeps the contents that it had
+when shift mode began, and the read data at its output stays the last
+word that it read. The four resets that must follow shift mode (section
+6.1 for their pulse) do not clear the memories. After them the block
+treats every memory word as it does after power-on. The ring, the
+channel store and the hand-off read only words that the block has
+written since the resets. The FFT delay lines read unwritten entries in
+the first frame after a reset, and the FFT marks those outputs invalid,
+so no word left from before shift mode reaches a port. ``scan_mode``
+changes only while every clock port is low, so no memory access can fall
+in the cycle in which it changes. An edge on a functional clock between
+the exit from shift mode and the four resets can write a memory with
+whatever the registers hold, which the resets do not undo.

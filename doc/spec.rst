@@ -508,42 +508,50 @@ in the RTL, one clk_cfg cycle early.
 In shift mode one clock, clk_scan, drives all four trees, so every
 crossing and every chain that passes between trees becomes a path of one
 clock. The trees differ in length. The clk_core tree, with its gate and
-its many sinks, is the longest, and the clk_rx, clk_dmd and clk_cfg trees
-would reach their registers 120 to 200 ps earlier. The clk_rx sample
-register launches the ring memories' write data, and a memory input
-needs about 50 ps of hold, so without correction these paths alone
-would need hold buffers on some 2,000 endpoints.
+its many sinks, is the longest, and the clk_rx and clk_dmd trees reach
+their registers 80 to 180 ps earlier. A chain that passes from one tree
+to another does so through a lockup latch, so its hold does not depend on
+the trees' difference.
 
-Each of the shorter trees therefore receives a chain of delay
-buffers (``BUFx2``) on its clk_scan branch, between the scan clock's
-distribution and its root mux. The functional clock does not pass
-through the chain, so functional insertion is unchanged. The chain
-lengths are set by the layout flow after the tree is built. The chain
-first grows until the tree's median arrival at the slow corner reaches
-that of the clk_core tree, and then by one buffer at a time as long as
-each buffer lowers the total shift-mode hold miss. Data runs both ways
-between the trees, so the chain stops where the misses into and out of
-the tree weigh least. The table below gives the chains and the median
+The memory wrappers hold every memory enable low while ``scan_mode`` is
+high (section 8), so the memories' address and data pins are never
+sampled in shift mode, and the synchronizers' first stages carry no test
+data. The shift-mode constraints therefore leave out the paths into the
+memories' address and data pins and into the first stages of the
+synchronizers that are fed from a register. Each of these exceptions
+rests on a proof on the routed netlist (section 8). Before release 1.3
+these paths were timed, and the clk_rx sample register's paths into the
+ring memories' write data alone needed the clk_rx tree to be lengthened
+to the clk_core tree's arrival.
+
+A chain of delay buffers (``BUFx2``) on a tree's clk_scan branch, between
+the scan clock's distribution and its root mux, remains available for the
+paths that are still timed between trees. The functional clock does not
+pass through the chain, so functional insertion is unchanged. The layout
+flow adds one buffer at a time after the tree is built, for as long as
+each one lowers the total shift-mode hold miss, and takes out the first
+one that does not. The table below gives the chains and the median
 arrivals from the ``clk_scan`` port at the slow corner, on the placed
-tree with estimated wires, of run 50, the release run of 1.2 (run 39,
-its first cut, had 10 and 7 buffers).
+tree with estimated wires, for release 1.2 (run 50) and release 1.3.
 
-==========  ==============  ===================  ===================
-Tree        Delay buffers   Median before (ps)   Median after (ps)
-==========  ==============  ===================  ===================
-clk_core    0               830                  830
-clk_rx      21              560                  1,077
-clk_dmd     10              634                  883
-==========  ==============  ===================  ===================
+==========  ===================  ===================  ===================  ===================
+Tree        Delay buffers, 1.2   Median, 1.2 (ps)     Delay buffers, 1.3   Median, 1.3 (ps)
+==========  ===================  ===================  ===================  ===================
+clk_core    0                    830                  0                    548
+clk_rx      21                   1,077                0                    469
+clk_dmd     10                   883                  4                    476
+==========  ===================  ===================  ===================  ===================
 
-The clk_rx tree ends latest because its registers mostly launch into the
-clk_core tree's memories, and few paths run the other way. The clk_cfg
+The clk_dmd chain serves the hand-off outputs. In shift mode they are
+timed on clk_scan from the mean arrival of its registers, which the
+clk_core tree sets, and without the chain 74 of them (``ho_data``,
+``ho_first`` and one ``scan_out``) miss hold by up to 19.3 ps on the
+placed tree of release 1.3. The clk_cfg
 tree takes clk_scan through the clk_core root mux and the open clk_cfg
-gate, so in shift mode it starts where the clk_core tree does and needs
-no chain. The hold
-misses that remain are repaired after the tree, and again on the routed
-and extracted database, by hold buffers. Shift mode runs at 10 ns, so the
-chains cost no setup margin.
+gate, so it starts where the clk_core tree does and needs no chain. The
+hold misses that remain are repaired after the tree, and again on the
+routed and extracted database, by hold buffers. Shift mode runs at 10 ns,
+so the chains cost no setup margin.
 
 7.4 Resets
 ----------
@@ -663,20 +671,35 @@ The modes are ``func`` (``scan_mode`` and ``scan_en`` low) and ``shift``
 through the root muxes and the open clock gates, and twelve chains from ``scan_in[11:0]`` to
 ``scan_out[11:0]`` are balanced within 10%. A chain that passes from one
 tree to another passes through a lockup latch clocked by the launching
-tree. Only the stages of the reset and crossing synchronizers are not
-scanned, and no chain ends on a synchronizer's first stage, because their inputs
-cross from another clock and carry no test data. Mode pins change only
+tree. Only the stages of the reset and crossing synchronizers and the
+spare flip-flops of section 9 are not scanned. No chain ends on a
+synchronizer's first stage, because the stages' inputs cross from
+another clock and carry no test data, and the spare flip-flops have their
+clocks and inputs tied. Mode pins change only
 while every clock port is low and has been for at least 1 ns, and
 ``clk_scan`` is held low in functional mode. In the RTL the scan outputs
 are tied low and the chains are stitched after placement.
 
 Only these two combinations of the mode pins are supported. There is no
 capture mode, so the chains give chain integrity but no test of the
-logic between them. Shift mode leaves the state of every register and
-memory undefined, and the reset synchronizers are held inactive while
+logic between them. Shift mode leaves the state of every register
+undefined, and the reset synchronizers are held inactive while
 ``scan_mode`` is high. All four resets must be asserted after shift mode,
 for the minimum pulse of the interface specification, section 6, before
 the block is used again.
+
+The memory wrappers hold the chip, read and write enables of all 38
+memories low while ``scan_mode`` is high, so no memory is read or
+written in shift mode and each keeps its contents and its last read
+word (interface specification, section 6.6). The gate is an AND with the
+inverted ``scan_mode`` in each wrapper, after the enable's own logic, so
+functional paths gain one gate at their end. Two properties, proved on
+the routed netlist by ``make shift-proofs``, support the shift-mode
+exceptions of section 7.3. No memory enable pin can be high while
+``scan_mode`` is high, whatever the registers hold. With ``scan_mode``
+and ``scan_en`` high, no scan input, scan enable, clock pin, asynchronous
+set or reset pin or output port depends on a synchronizer stage. Each
+property fails on a netlist without the gating.
 
 The clock targets (insertion and skew per domain) hold in functional
 mode. In shift mode the insertion from ``clk_scan`` is longer by the
@@ -710,6 +733,40 @@ lane's eight register files stand in two rows of four at the north-east,
 and the lane logic runs west to east below them. The
 channel store stands as three stacks of four macros between the
 estimators and the hand-off unit at the east edge.
+
+Spare cells for metal-only changes stand in groups across the
+standard-cell area. Each group holds the cells below, all in the RVT
+flavour, the kit's lowest in leakage, with a tie-low and a tie-high cell
+of its own. Every input hangs on the group's tie-low net but the
+asynchronous set and reset of the reset flip-flop, which are active low
+and hang on its tie-high net. The flip-flops' clocks are tied low, so the
+spares take no clock power, and every output is open. A metal-only
+change cuts an input from its tie net and wires the cell in.
+
+============  ==========================  =====
+Kind          Cell                        Count
+============  ==========================  =====
+Inverter      ``INVx1``                   2
+Buffer        ``BUFx2``                   2
+NAND          ``NAND2xp5``                2
+NOR           ``NOR2xp33``                2
+AND-OR        ``AO21x1``                  1
+OR-AND        ``OA21x2``                  1
+XOR           ``XOR2xp5``                 1
+Flip-flop     ``DFFHQNx1``                2
+Reset flop    ``DFFASRHQNx1``             1
+Tie cells     ``TIELOx1``, ``TIEHIx1``    1 each
+============  ==========================  =====
+
+The layout flow adds the groups to the placed database after the scan
+chains are stitched, so no chain reaches a spare flip-flop. It finds
+each unit's region from its registers, gives every unit a first group
+near their median, then adds groups until every row site lies within
+30 um of a group's centre, and shares the rest of 1% of the
+standard-cell area among the units by their register counts. The groups
+are fixed in place, and the cells are named ``spare_UNIT_N_KIND``. Release
+1.3 carries 72 groups of 16 cells, 132 um2 in all; the figures of its
+release run are in the README.
 
 The grid has followpins on M1 and M2, straps on M5 and M6, and a mesh on
 M8 and M9 that carries the supply pins. Signals route on M1 to M7. Static
