@@ -98,6 +98,12 @@ proc exception_reason {command} {
     {^set_false_path -hold.*get_ports} {
       return "# No hold check on the reset inputs: their release is synchronized"
     }
+    {^set_false_path\s+-to.*(addr_in|wd_in|wdata_in)} {
+      return "# The memory wrappers hold every enable low in shift mode, so no memory samples its address or data pins"
+    }
+    {^set_false_path\s+-to.*sync_stage1} {
+      return "# Synchronizer first stages are on no chain, and no scan flop reads them in shift mode"
+    }
     {^set_false_path -hold} {
       return "# No hold check on the asynchronous crossing: the receiver synchronizes it"
     }
