@@ -18,13 +18,13 @@ resets in the specification, section 7, and the modes in its section 8.
 These notes are for release 1.2, a new full layout of the 1.1 RTL with
 clock gates on the ring memories and the clk_cfg registers, a threshold
 recovery after routing, and a gate that takes ``ho_valid`` low with
-``rst_dmd_n`` (section 11). Figures below name the run they come from.
+``rst_dmd_n`` (section 12). Figures below name the run they come from.
 Run 48 first built the layout of release 1.2 and was signed off; run 50,
 the release run from a clean checkout, wrote the same DEF, and its views
 were written and read back by ``make views`` in its build. The pins, their
 order and the outline are those of 1.0 and 1.1. Release 1.2's first cut
 (run 40) is not for integration: its ``ho_valid`` fell through untimed
-reset paths (section 11).
+reset paths (section 12).
 
 2. Pins
 =======
@@ -348,7 +348,31 @@ within 10% of the longest clock path of that mode and corner, because a number
 cannot take the credit for the clock path that an output register shares
 with the register that the block's own constraints count from.
 
-11. Changes from release 1.1
+11. Changes in release 1.3, not yet released
+============================================
+
+Main carries the changes of release 1.3, whose layout is not yet signed
+off (README). They are listed here so that the top can plan for them, and
+no figure of this section is a release figure.
+
+* In shift mode no memory is read or written, whatever the chains hold.
+  The memories keep their contents through shift mode, and the four
+  resets after it do not clear them (interface document, section 6.6). A
+  test program that relied on memory traffic in shift mode would find
+  none, and the memories' address and data pins are not timed in shift
+  mode.
+* The block carries 72 groups of spare cells (``spare_*``, 16 cells each,
+  1% of the standard-cell area) for metal-only changes. They are placed
+  and fixed, their inputs are tied and their flip-flops' clocks are tied
+  low, so they add leakage only. They are on no scan chain, and the chain
+  lengths do not change.
+* The ports, their order, the outline and the supply straps are those of
+  1.2. The clock insertion and the shift-mode clock arrivals change with
+  the new tree (run 53: clk_core's mean at SS 331.4 ps in the sign-off
+  report, and the clk_rx shift-mode chain gone), so views of 1.2 will not
+  fit 1.3.
+
+12. Changes from release 1.1
 ============================
 
 Release 1.2 is a new layout of the 1.1 RTL with 21 more clock gates
@@ -378,7 +402,7 @@ The first cut of 1.2 (run 40, commit ``ac106e4``) had the same ports and
 pins, but no gate on ``ho_valid``, other clock figures and other views,
 and is not for integration.
 
-11.1 Changes from release 1.0 to 1.1
+12.1 Changes from release 1.0 to 1.1
 ------------------------------------
 
 Release 1.1 changes the source of clk_cfg and the core reset's sequence.
