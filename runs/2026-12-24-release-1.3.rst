@@ -355,6 +355,22 @@ FF, since its root net carries the 18 memory clock buffers on up to 89 um
 of wire, whose delay does not fall with the cells' at FF. The clk_core
 insertion at SS is 363.9 ps, 16.1 ps under its limit.
 
+Run 54 fed the ring memories' clock buffers one level lower
+(``MEMORY_GATE_LEVELS`` = 1, on the command line, in a build folder of its
+own) to take them off the ring branch's root net. Its clock report met the
+skew at TT and FF (51.3 and 46.2 ps) and put the ring registers within
+9 ps of the replay registers at every corner, but at SS the skew read
+64.0 ps and the ring memories' lead 42.5 ps, over its 25 ps, and the
+clk_cfg offset 7.7 ps. No sign-off was run on it and the setting was not
+kept.
+
+In runs 53 and 54 the tree stage set the clk_cfg gate to an offset within
+1 ps on estimated wires, and the routed wires put clk_cfg 8 to 9 ps later.
+The first round on the routed database can only change the gate's
+flavour, and it was already SLVT, so the offset stayed. The tree stage
+should aim several picoseconds early, so that the round on routed wires
+has room both ways.
+
 7. Not done or not met
 ======================
 

@@ -76,9 +76,10 @@ Run   Design   Stage reached                    WNS (ps)   TNS (ps)   Hold WNS  
 48    1 lane   gates at memories, sign-off      15.0       0.0        8.2       35        0        13,547    2026-12-24-memory-clock-gates
 49    1 lane   clean checkout, views failed     15.0       0.0        8.2       35        0        13,547    2026-12-24-memory-clock-gates
 50    1 lane   1.2, release sign-off            15.0       0.0        8.2       35        0        13,547    2026-12-24-memory-clock-gates
-51    1 lane   1.3 memories idle in shift       14.7       0.0        7.7       n/a       0         n/a       2026-12-24-release-1.3
-52    1 lane   1.3 spares, sign-off wires       3.1        0.0        5.2       n/a       0         n/a       2026-12-24-release-1.3
-53    1 lane   1.3 branches balanced, sign-off  3.0        0.0        5.7       n/a       0         13,730    2026-12-24-release-1.3
+51    1 lane   1.3 memories idle in shift       14.7       0.0        7.7       n/a       0        n/a       2026-12-24-release-1.3
+52    1 lane   1.3 spares, sign-off wires       3.1        0.0        5.2       n/a       0        n/a       2026-12-24-release-1.3
+53    1 lane   1.3 branches balanced, sign-off  3.0        0.0        5.7       n/a       0        13,730    2026-12-24-release-1.3
+54    1 lane   1.3 memory buffers level lower   3.0        0.0        5.8       n/a       n/a      n/a       2026-12-24-release-1.3
 ====  =======  ===============================  =========  =========  ========  ========  =======  ========  ==========================================
 
 Runs 26 to 30 are the RTL with the reset synchronization of review case
