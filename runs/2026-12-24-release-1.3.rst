@@ -377,6 +377,9 @@ has room both ways.
 - Run 53 is not signed off: the port skew at FF and the clock report's
   skew and clk_cfg offset miss. No release run was made, no views were
   written and no tag was set.
+- ``make idle-power`` on run 53 gave 6.25 mW in DRX capture at TT in all
+  (goal 6.35 mW) and 1.27 mW in standard cells, over the 1.24 mW goal
+  (1.2: 1.00 mW). The power breakdown by class was not run.
 - The mutant check caught 93.3% (1.2: 96.7%). Two mutants survive, a
   channel store bank compare stuck at 1 and a ring gate's test enable
   stuck at 1, which the locked testbench cannot tell.
