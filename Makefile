@@ -571,8 +571,11 @@ picture: $(BUILD)/place/$(DESIGN).odb $(BUILD)/final/$(DESIGN).odb
 # Constraints, macros, supplies, wiring and extracted slack of the repaired and recovered database, read afresh on
 # every call.
 route-checks: $(BUILD)/vt/$(DESIGN).odb
-	rm -f $(BUILD)/vt/checks.rpt
+	rm -f $(BUILD)/vt/checks.rpt $(BUILD)/vt/checks.spef
+	EXTRACT_DEF=$(BUILD)/vt/$(DESIGN).def EXTRACT_SPEF=$(BUILD)/vt/checks.spef $(EXTRACT_ENV) $(EXTRACT_SCRIPT) \
+	  flow/extract_rc.tcl > $(BUILD)/vt/checks_extract.log 2>&1 || true
 	STAGE_DB=$< CHECK_REPORT=$(BUILD)/vt/checks.rpt CHECK_SDC=$(FUNC_SDC) CHECK_RC=flow/final_rc.tcl \
+	CHECK_SPEF=$(BUILD)/vt/checks.spef \
 	PLATFORM_DIR=$(PLATFORM_DIR) CHECK_SLOW_LIBS="$(SLOW_CELL_LIBS) $(MEMORY_LIBS)" \
 	CHECK_FAST_LIBS="$(FAST_CELL_LIBS) $(MEMORY_LIBS)" \
 	$(LAYOUT_SCRIPT) flow/route_checks.tcl > $(BUILD)/vt/route_checks.log 2>&1 || \

@@ -178,16 +178,16 @@ record unrouted_nets $unrouted
 source $::env(PLATFORM_DIR)/setRC.tcl
 source $::env(CHECK_RC)
 
-# Extraction refuses a layout with shorts, and the slack lines are then left out of the report.
-set spef [file rootname $::env(CHECK_REPORT)].spef
-if {[catch {extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules} message]} {
-  puts "route_checks: extraction failed: $message"
+# The wires are those that flow/extract_rc.tcl extracted from the DEF as sign-off does. Extraction refuses a
+# layout with shorts, and the slack lines are then left out of the report.
+set spef $::env(CHECK_SPEF)
+if {![file readable $spef] || [file size $spef] == 0} {
+  puts "route_checks: extraction failed: no wires in $spef"
   record extraction_failures 1
   close $out
   exit 0
 }
 record extraction_failures 0
-write_spef $spef
 foreach corner {slow fast} {
   read_spef -corner $corner $spef
 }
