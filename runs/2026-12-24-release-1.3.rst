@@ -162,7 +162,12 @@ The setup round at SS read 1.4 ps before its edits on the same database and
 
 
 On run 53, with the change, the final report read setup at SS as +3.0 ps
-and hold at FF as +5.7 ps, and sign-off read +3.1 ps and +5.8 ps.
+and hold at FF as +5.7 ps, and sign-off read +3.1 ps and +5.8 ps. The
+route checks of CI still extracted with the layout tool and timed both
+corners in one session, and read setup at SS as -16.9 ps on a clean
+checkout's copy of run 53, which failed CI's flow step. They now read the
+same extraction as the rest of the flow and give +3.0 ps at SS and
++4.7 ps of hold at FF on run 53.
 
 4. Spare groups
 ===============
