@@ -64,10 +64,14 @@ set_load 4.0 [all_outputs]
 set_timing_derate -early 0.95 -cell_delay -net_delay
 set_timing_derate -late  1.05 -cell_delay -net_delay
 
-# The memories have typical views only, so they carry twice the standard-cell derate at every corner.
+# The memories have typical views only, so they carry twice the standard-cell derate at every corner: on
+# their delay arcs, and on the setup and hold checks at their pins, which grow by 10% (the timer applies the
+# early factor of -cell_check to hold checks and the late one to setup checks).
 set memory_cells [get_lib_cells -quiet {*/fakeram_256x128 */fakeram_256x64 */fakeregfile_128x64 */fakeregfile_64x64}]
 set_timing_derate -early 0.90 -cell_delay $memory_cells
 set_timing_derate -late  1.10 -cell_delay $memory_cells
+set_timing_derate -early 1.10 -cell_check $memory_cells
+set_timing_derate -late  1.10 -cell_check $memory_cells
 
 source /opt/signoff/sdc.tcl
 

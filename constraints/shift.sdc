@@ -36,10 +36,14 @@ set_load 4.0 [all_outputs]
 set_timing_derate -early 0.95 -cell_delay -net_delay
 set_timing_derate -late  1.05 -cell_delay -net_delay
 
-# The memories have typical views only, so they carry twice the standard-cell derate at every corner.
+# The memories have typical views only, so they carry twice the standard-cell derate at every corner: on
+# their delay arcs, and on the setup and hold checks at their pins, which grow by 10% (the timer applies the
+# early factor of -cell_check to hold checks and the late one to setup checks).
 set memory_cells [get_lib_cells -quiet {*/fakeram_256x128 */fakeram_256x64 */fakeregfile_128x64 */fakeregfile_64x64}]
 set_timing_derate -early 0.90 -cell_delay $memory_cells
 set_timing_derate -late  1.10 -cell_delay $memory_cells
+set_timing_derate -early 1.10 -cell_check $memory_cells
+set_timing_derate -late  1.10 -cell_check $memory_cells
 
 source /opt/signoff/sdc.tcl
 
@@ -64,9 +68,10 @@ set_false_path -to $memory_inputs
 
 # The first stages of the synchronizers are on no scan chain, and in shift mode no scan flop reads their
 # outputs, so what they capture while shifting is never used. Only the stages fed from a register are named.
-# Those of the reset synchronizers and of the receive reset and configuration requests take a constant in shift
-# mode, and the core reset request's takes its reset input, which is bounded below.
+# Those of the reset synchronizers and of the configuration request take a constant in shift mode, and the core
+# reset request's takes its reset input, which is bounded below.
 set sync_first_stages [get_pins {u_capture.u_toggle_sync.sync_stage1*/D u_capture.u_arm_sync.sync_stage1*/D
+                                 u_capture.u_rx_reset_sync.sync_stage1*/D
                                  u_handoff.u_taken_sync.sync_stage1*/D u_handoff.u_status_sync.sync_stage1*/D
                                  u_handoff.u_write_sync.sync_stage1*/D u_handoff.u_core_ready_sync.sync_stage1*/D}]
 set_false_path -to $sync_first_stages

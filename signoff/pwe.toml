@@ -116,8 +116,8 @@ reason = "lockup latches where a scan chain passes from one clock tree to anothe
 
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_capture.sample_toggle", "u_clkctl.core_ready", "u_handoff.dmd_alive", "u_handoff.last_taken", "u_handoff.taken_gray", "u_handoff.write_gray"]
-reason = "receive sample toggle; core isolation of the hand-off's clk_dmd side; Gray pointers and link state of the hand-off FIFO"
+from = ["u_capture.sample_toggle", "u_capture.rx_up", "u_clkctl.core_ready", "u_handoff.dmd_alive", "u_handoff.last_taken", "u_handoff.taken_gray", "u_handoff.write_gray"]
+reason = "receive sample toggle and receive-side running flag; core isolation of the hand-off's clk_dmd side; Gray pointers and link state of the hand-off FIFO"
 
 [[crossing]]
 scheme = "reset"
@@ -128,8 +128,8 @@ reason = "receive reset synchronizer"
 [[crossing]]
 scheme = "reset"
 from = ["rst_dmd_n"]
-to = ["u_clkctl.u_rst_dmd.release_stage1", "u_clkctl.u_rst_dmd.release_stage2"]
-reason = "demodulator reset synchronizer"
+to = ["u_clkctl.u_rst_dmd.release_stage1", "u_clkctl.u_rst_dmd.release_stage2", "u_clkctl.u_rst_dmd_port.release_stage1", "u_clkctl.u_rst_dmd_port.release_stage2"]
+reason = "demodulator reset synchronizers, one for the clk_dmd logic and one for the ho_valid gate"
 
 [[crossing]]
 scheme = "reset"
@@ -148,11 +148,6 @@ scheme = "reset"
 from = ["u_clkctl.u_rst_core.release_stage2"]
 to = ["u_handoff.u_core_reset_sync.release_stage1", "u_handoff.u_core_reset_sync.release_stage2"]
 reason = "the core reset empties the clk_dmd side of the hand-off FIFO through its own synchronizer"
-
-[[crossing]]
-scheme = "reset"
-from = ["u_clkctl.u_rst_rx.release_stage2"]
-reason = "the receive reset state enters the core through the capture's synchronizer"
 
 [[crossing]]
 scheme = "qualified"
