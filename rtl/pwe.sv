@@ -70,6 +70,7 @@ module pwe
   logic rst_config_sync_n;
   logic rst_rx_sync_n;
   logic rst_dmd_sync_n;
+  logic rst_dmd_port_n;
 
   logic ring_wake;
   logic replay_wake;
@@ -106,6 +107,7 @@ module pwe
     .rst_config_sync_n (rst_config_sync_n),
     .rst_rx_sync_n     (rst_rx_sync_n),
     .rst_dmd_sync_n    (rst_dmd_sync_n),
+    .rst_dmd_port_n    (rst_dmd_port_n),
     .core_isolate      (core_isolate),
     .core_ready        (core_ready),
     .cfg_isolate       (cfg_isolate),
@@ -430,11 +432,10 @@ module pwe
     .ho_ready      (ho_ready)
   );
 
-  // The demodulator reset takes ho_valid low at once, through a gate on the port itself. The output
-  // register's own reset comes through the reset synchronizer's asynchronous clear and the clk_dmd reset
-  // tree, which at SS take longer than the half clk_dmd period before the link's next sample. The register
-  // is clear before rst_dmd_n is released, so the gate adds no edge at the release.
-  assign ho_valid = ho_valid_reg & rst_dmd_n;
+  // The demodulator reset takes ho_valid low at once through the port pin, and keeps it low through the
+  // port's own reset synchronizer until the clk_dmd logic has left reset, whatever the pulse length. The
+  // output register's own clear comes later, through the clk_dmd reset tree.
+  assign ho_valid = ho_valid_reg & rst_dmd_n & rst_dmd_port_n;
 
   // -------------------------------------------------------------------------
   // Events and scan

@@ -47,18 +47,55 @@ module pwe_capture
   // Receive clock side
   // -------------------------------------------------------------------------
 
+  // The sample register has no reset: the core reads it without a synchronizer, behind the toggle, so no
+  // reset may change it under a take. A receive reset stops the loads instead and reaches the core as
+  // rx_up, so that the core stops taking through its own synchronizer of rx_up alone. rst_rx_n is the
+  // synchronized receive reset, which asserts at once.
+  //
+  // rx_open is the reset level taken on clk_rx edges, rx_open_q one edge later. The toggle is cleared
+  // only on edges after rx_open was low. rx_up falls at once with the reset and rises only two edges
+  // after rx_open does, and rx_reset_done keeps it low on the edge at which the reset synchronizer
+  // releases, before rx_open has seen the reset. So the toggle changes by a clear only while rx_up has
+  // been low for at least one clk_rx cycle and stays low for two more, and the core takes no word for it.
+  // Words load from the edge on which rx_up rises, so none is lost while the core sees rx_up high.
+
   logic [127:0] sample_data;
   logic         sample_last;
   logic         sample_toggle;
+  logic         rx_open;
+  logic         rx_open_q;
+  logic         rx_reset_done;
+  logic         rx_up;
+  logic         sample_enable;
+
+  always_ff @(posedge clk_rx) begin
+    rx_open   <= rst_rx_n;
+    rx_open_q <= rx_open;
+  end
 
   always_ff @(posedge clk_rx or negedge rst_rx_n) begin
     if (!rst_rx_n) begin
-      sample_data   <= '0;
-      sample_last   <= 1'b0;
+      rx_reset_done <= 1'b0;
+      rx_up         <= 1'b0;
+    end else begin
+      rx_reset_done <= 1'b1;
+      rx_up         <= rx_open & rx_open_q & rx_reset_done;
+    end
+  end
+
+  assign sample_enable = rx_valid & rx_open & rx_open_q;
+
+  always_ff @(posedge clk_rx) begin
+    if (sample_enable) begin
+      sample_data <= rx_data;
+      sample_last <= rx_last;
+    end
+  end
+
+  always_ff @(posedge clk_rx) begin
+    if (!rx_open) begin
       sample_toggle <= 1'b0;
-    end else if (rx_valid) begin
-      sample_data   <= rx_data;
-      sample_last   <= rx_last;
+    end else if (sample_enable) begin
       sample_toggle <= ~sample_toggle;
     end
   end
@@ -81,11 +118,11 @@ module pwe_capture
     .q     (toggle_synced)
   );
 
-  // high while the receive side is out of reset
+  // high while the receive side is out of reset and loading words
   pwe_sync u_rx_reset_sync (
     .clk   (clk_aon),
     .rst_n (rst_core_n),
-    .d     (rst_rx_n),
+    .d     (rx_up),
     .q     (rx_running)
   );
 
@@ -108,9 +145,8 @@ module pwe_capture
     end
   end
 
-  // A receive reset clears the toggle and can show up here as one more
-  // sample. Its data and last flag are then zero, and the reset, seen in the
-  // same or the next cycle, aborts the capture, so no replay starts on it.
+  // A receive reset clears the toggle only while the synchronized rx_up is
+  // low, so the clear is never taken as a sample.
   assign rx_event  = toggle_synced ^ toggle_seen;
   // no arm command is taken while the configuration reset is under way
   assign arm_event = arm_synced & ~arm_seen & ~cfg_isolate;

@@ -38,6 +38,7 @@ module pwe_clkctl
   output logic       rst_config_sync_n,
   output logic       rst_rx_sync_n,
   output logic       rst_dmd_sync_n,
+  output logic       rst_dmd_port_n,
 
   // isolation of the clk_core and clk_cfg crossings
   output logic       core_isolate,
@@ -216,6 +217,16 @@ module pwe_clkctl
     .rst_n      (rst_dmd_n),
     .scan_mode  (scan_mode),
     .rst_sync_n (rst_dmd_sync_n)
+  );
+
+  // A second synchronizer of the demodulator reset, whose output drives only the ho_valid gate at the
+  // port: low one clear-to-output delay after rst_dmd_n falls, whatever the pulse length, and high again
+  // only after the release, while the output register is still held clear by the clk_dmd reset tree.
+  pwe_reset_sync u_rst_dmd_port (
+    .clk        (clk_dmd_tree),
+    .rst_n      (rst_dmd_n),
+    .scan_mode  (scan_mode),
+    .rst_sync_n (rst_dmd_port_n)
   );
 
   // -------------------------------------------------------------------------
