@@ -20,6 +20,7 @@ module pwe_capture_tb;
   logic              clk_ring;
   logic              rst_core_n;
   logic              rst_rx_n;
+  logic              rst_rx_sync_n;
   logic [127:0]      rx_data;
   logic              rx_valid;
   logic              rx_last;
@@ -51,12 +52,20 @@ module pwe_capture_tb;
     .gclk        (clk_ring)
   );
 
+  // receive reset synchronized as in the clock controller
+  pwe_reset_sync u_rst_rx (
+    .clk        (clk_rx),
+    .rst_n      (rst_rx_n),
+    .scan_mode  (1'b0),
+    .rst_sync_n (rst_rx_sync_n)
+  );
+
   // sequencer stand-in
   assign arm_accept = arm_event & ~armed & accept_allowed;
 
   pwe_capture dut (
     .clk_rx        (clk_rx),
-    .rst_rx_n      (rst_rx_n),
+    .rst_rx_n      (rst_rx_sync_n),
     .rx_data       (rx_data),
     .rx_valid      (rx_valid),
     .rx_last       (rx_last),
@@ -276,8 +285,9 @@ module pwe_capture_tb;
     clear_counts();
     core_cycles(5);
     rst_core_n = 1'b1;
-    @(posedge clk_rx);
+    repeat (2) @(posedge clk_rx);
     rst_rx_n = 1'b1;
+    repeat (6) @(posedge clk_rx);
     core_cycles(10);
 
     // samples while idle are ignored
@@ -300,8 +310,8 @@ module pwe_capture_tb;
     capture(RING_SLOTS, RING_SLOTS, 1'b0);
     capture(RING_SLOTS + 400, RING_SLOTS + 400, 1'b1);
 
-    // receive reset in mid-capture, with the toggle set so that clearing it
-    // looks like one more sample
+    // receive reset in mid-capture, with the toggle set, whose clear must
+    // not be taken as one more sample
     clear_counts();
     arm(1'b1);
     reset_burst = (words_total % 2 == 0) ? 2001 : 2000;
@@ -311,7 +321,7 @@ module pwe_capture_tb;
     repeat (3) @(posedge clk_rx);
     #1000;
     rst_rx_n = 1'b1;
-    repeat (3) @(posedge clk_rx);
+    repeat (6) @(posedge clk_rx);
     expect_count("receive reset events", rx_reset_count, 1);
     expect_count("replay starts after receive reset", replay_count, 0);
     if (armed) begin
@@ -326,7 +336,7 @@ module pwe_capture_tb;
     expect_count("receive reset events while held", rx_reset_count, 1);
     @(posedge clk_rx);
     rst_rx_n = 1'b1;
-    repeat (3) @(posedge clk_rx);
+    repeat (6) @(posedge clk_rx);
 
     // capture works again after the receive reset
     capture(RING_SLOTS, RING_SLOTS, 1'b1);
