@@ -115,7 +115,9 @@ Port        Period        Source and use
 ==========  ============  ====================================================
 clk_core    709.22 ps     modem PLL; stops only with the whole block
 clk_rx      32,552.08 ps  front end, asynchronous to clk_core
-clk_dmd     1,017.25 ps   demodulator, asynchronous to clk_core
+clk_dmd     1,017.25 ps   demodulator, asynchronous to clk_core; any period
+                          of 1,017.25 ps or more (through a core reset, see
+                          the interface document, section 6.5)
 clk_scan    10,000 ps     tester, shift mode only
 ==========  ============  ====================================================
 
@@ -207,7 +209,9 @@ The reset inputs have no port budget. Inside the block each runs to its
 synchronizer within one clk_core period (709.22 ps), and they have no hold
 check, since their release is synchronized. In release 1.2,
 ``rst_dmd_n`` also gates ``ho_valid`` through one gate, so that ``ho_valid`` is low within 300 ps
-of ``rst_dmd_n`` falling at the pins (specification, section 7.4). The
+of ``rst_dmd_n`` falling at the pins (specification, section 7.4). From release 1.3 a
+reset synchronizer of its own keeps ``ho_valid`` low after a short pulse until the clk_dmd
+logic has left reset. The
 timing views carry this arc from port to port, and the top must not
 count on ``ho_valid`` changing only on clk_dmd edges while ``rst_dmd_n``
 falls.

@@ -68,8 +68,10 @@ Each rising ``clk_rx`` edge with ``rx_valid`` high delivers one sample
 time. Antenna ``a`` lies in ``rx_data[32a+31:32a]``, I in the low 16 bits
 and Q in the high 16 bits. ``rx_last`` is read only with ``rx_valid``.
 Samples are taken only while capture is armed, and are ignored
-otherwise. While ``rst_rx_n`` or the synchronized receive reset is low
-nothing is taken.
+otherwise. Capture counts every word whose clk_rx edge follows clk_core
+edge 1 after the ``ARM`` write's handshake W, two clk_core cycles before
+``ARMED`` rises. Around a receive reset, words are taken as section 6.5
+gives.
 
 3. Hand-off link
 ================
@@ -108,8 +110,9 @@ Bits       Field
 The registers sit behind the AXI4-Lite port on clk_cfg. Addresses are
 byte addresses of 32-bit words. A transfer with an address that is not a
 multiple of four, or that maps no register, answers SLVERR and changes
-nothing; a read then returns zero. Byte strobes are honoured on
-read-write registers. Bits not listed read as zero and ignore writes.
+nothing; a read then returns zero. Byte strobes are honoured on every
+writable register, ``EVENT`` and ``CTRL`` included. Bits not listed read
+as zero and ignore writes.
 
 The register map is given below. RW is read-write, RO read-only, W1C
 cleared by writing one, and WO reads as zero.
@@ -159,9 +162,13 @@ clk_dmd cycle later for the same core timing. A read of ``EVENT`` a fixed
 time after the last word may therefore show ``DONE`` only at a later
 read, and software that waits for ``DONE`` polls ``EVENT``.
 
+``SATURATED`` is set when the solver finishes, after pass 1 and before
+the hand-off starts.
+
 ``STATUS.ARMED`` is high while capture is armed, ``STATUS.REPLAY`` from the
 start of the replay to the start of the hand-off, and ``STATUS.HANDOFF``
-while the hand-off unit sends a message.
+while the hand-off unit sends a message. Between phases a ``STATUS`` read
+may show both adjacent bits, never neither.
 
 The ``RES_`` registers read the core's results. ``RES_DELAY`` and
 ``RES_FREQ`` change only after pass 1, before the ``DONE`` event of the
@@ -182,8 +189,9 @@ edge N+1 when ``cfg_phase`` is high in the cycle after N, and edge N+2 when
 N is itself a rising clk_cfg edge, because the clk_cfg registers on that
 edge still take the value from before N.
 
-The table below gives where each value is taken. A transfer counts at the
-clk_cfg edge on which its handshake completes.
+The table below gives where each value is taken. A write counts at the
+clk_cfg edge on which its handshake completes. A read counts at its
+address handshake (``axi_arvalid`` and ``axi_arready`` high).
 
 =================================  ================================  ===============================================
 Value                              Taken on clk_cfg by               Seen at the port
@@ -220,6 +228,9 @@ Case                        Core edge                                 First read
                             clk_core edge after R or the third when   shows ``ARMED`` low from the first
                             R falls in the setup window of the        clk_cfg edge after N+1
                             first; ``ARMED`` falls on N+1
+``CAPTURED``                event on edge N as for ``EARLY_LAST``;    ``EVENT`` read after E; ``STATUS``
+                            ``ARMED`` falls and ``REPLAY`` rises on   shows the change from the first
+                            N+1                                       clk_cfg edge after N+1
 ``DONE``                    ``HANDOFF`` falls and ``RES_COUNT`` and   ``STATUS`` and ``RES_COUNT`` read
                             ``DONE`` change on one clk_core edge N    on E, ``EVENT`` read after E
 ==========================  ========================================  ===================================
@@ -252,7 +263,10 @@ below.
 * ``ARM`` while a capture, replay or hand-off is in progress: ignored, and
   ``ARM_BUSY`` is set. The running occasion continues unchanged.
 * ``ARM`` with a configuration that fails the checks: ignored, and
-  ``BAD_CONFIG`` is set.
+  ``BAD_CONFIG`` is set. A busy ``ARM`` sets ``ARM_BUSY`` alone; the
+  configuration is checked only when the block is idle.
+* ``ARM`` acted on within one clk_core cycle of the end of an occasion:
+  accepted, or refused with ``ARM_BUSY``.
 * ``rx_last`` on the first word after arming, or on any word before the
   4,608th: capture ends with ``EARLY_LAST`` and no replay starts. The
   block is idle and can be armed again.
@@ -265,7 +279,8 @@ below.
   stalls the hand-off. The replay is complete by then, so nothing is lost.
 * AXI4-Lite write address and write data are accepted together. A read
   and a write may be accepted in the same cycle. The port holds at most
-  one outstanding write response and one read response.
+  one outstanding write response and one read response. Each response is
+  valid from the clk_cfg edge after its handshake.
 
 6. Resets
 =========
@@ -433,13 +448,25 @@ A reset of one domain alone has the effects below.
   ``cfg_phase`` stop until the reset is released. A running capture and
   replay continue with the configuration copied at their arm, and the
   events that they raise while the clk_cfg logic is in reset are lost.
-* ``rst_rx_n``: the clk_rx sample register clears. If capture is armed it
-  ends with ``RX_RESET`` and no replay starts.
+* ``rst_rx_n``: a word on the first clk_rx edge after the fall may still
+  be taken, and no later one. The sample register keeps its last word. If
+  capture is armed it ends with ``RX_RESET`` and no replay starts. A receive reset
+  that falls within two clk_core cycles after the clk_rx edge of the word
+  with ``rx_last``, or a word with ``rx_last`` on the first clk_rx edge
+  after the fall, either ends capture with ``RX_RESET`` or leaves the
+  replay to start; exactly one of ``RX_RESET`` and ``CAPTURED`` is set. An
+  ``ARM`` while the receive reset or its release is under way is accepted
+  and ends at once with ``RX_RESET``. Words are taken again from the fifth
+  clk_rx edge after ``rst_rx_n`` rises, or the sixth where the release
+  falls in the setup window of the first.
 * ``rst_dmd_n``: the clk_dmd side of the FIFO and the output register
   clear and ``ho_valid`` falls, within 300 ps of ``rst_dmd_n`` at the
-  ports (a path from port to port through one gate). The core side empties its side of the FIFO
-  and, if a message was in progress, sends it again from the header once
-  the reset has been released.
+  ports (a path from port to port through one gate), and stays low until
+  the clk_dmd logic has left reset, whatever the length of the pulse. The
+  core side empties its side of the FIFO and, if a message was in
+  progress, sends it again from the header once the reset has been
+  released. A reset within one clk_core cycle after the last word is
+  taken may send the message again; ``DONE`` is set once.
 
 6.6 Shift mode
 --------------

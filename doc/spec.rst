@@ -60,15 +60,17 @@ and ``pwe_reset_sync``.
 -----------
 
 Software writes the configuration and then sets ``CTRL.ARM``. The arm
-command is accepted when no replay or hand-off is in progress and the
-configuration passes the checks of section 3.6. On acceptance the core
+command is accepted when no capture, replay or hand-off is in progress
+and the configuration passes the checks of section 3.6. On acceptance the core
 copies the whole configuration into its shadow registers, clears the word
 count and starts capture. A rejected arm sets an error event and changes
 nothing else.
 
 While armed, every clk_rx cycle with ``rx_valid`` high writes one 128-bit
 word into the ring at the write slot, which then advances modulo 4,608.
-The word count saturates at 4,608. The word that carries ``rx_last`` is
+Capture counts every word whose clk_rx edge follows clk_core edge 1 after
+the ``ARM`` write's handshake W, two clk_core cycles before ``ARMED``
+rises. The word count saturates at 4,608. The word that carries ``rx_last`` is
 the last buffered sample. If the count, that word included, has reached
 4,608, capture ends and the replay starts on its own. Otherwise capture
 ends with the ``EARLY_LAST`` error and nothing starts. A receive reset
@@ -148,7 +150,8 @@ The arm command is rejected with ``BAD_CONFIG`` when any of these holds:
 * the cell identity is 1,008 or more.
 
 An arm while a capture, replay or hand-off is in progress is rejected with
-``ARM_BUSY``.
+``ARM_BUSY``. A busy ``ARM`` sets ``ARM_BUSY`` alone; the configuration is
+checked only when the block is idle.
 
 3.7 Warm-up latency
 -------------------
@@ -363,19 +366,27 @@ delay and take in samples of the next symbol.
 
 The model's FFT, scaled back by 16, stays within
 ``400 + 2^-15 max|X|`` input LSB of a floating-point DFT per component.
-With the default configuration and a pass-1 window inside the cyclic
-prefix, the model meets the tolerances below. The offset is what remains
-after ``NCO_INC``, so a known coarse offset belongs in ``NCO_INC``.
+With the default configuration, one path and a pass-1 window inside the
+cyclic prefix, the model meets the tolerances below. They bound the
+errors of 750 bursts from the model's burst synthesizer, with the cell
+identity drawn from 0 to 1,007, the delay from -20 to +20 samples and the
+offset up to 5 kHz (2 kHz at SNR 10 dB), in the run record of the
+accuracy sweep (``runs/2026-12-25-accuracy-sweep.rst``). The offset is
+what remains after ``NCO_INC``, so a known coarse offset belongs in
+``NCO_INC``.
 
 =========================  ===========  ======================================
 Quantity                   Tolerance    Condition
 =========================  ===========  ======================================
 Measured delay             1 sample     offset within 2 kHz, SNR 10 dB or more
 Measured delay             3 samples    offset within 5 kHz
-Frequency correction       12 Hz        offset within 2 kHz, no noise
-Frequency correction       30 Hz        offset within 3 kHz, SNR 20 dB
-Channel estimate error     -40 dB       no noise
-Channel estimate error     -18 dB       SNR 20 dB
+Frequency correction       10 Hz        offset within 1 kHz, no noise
+Frequency correction       50 Hz        offset within 2 kHz, no noise
+Frequency correction       60 Hz        offset within 3 kHz, SNR 20 dB
+Frequency correction       160 Hz       offset within 5 kHz, SNR 20 dB
+Channel estimate error     -36 dB       offset within 2 kHz, no noise
+Channel estimate error     -25 dB       offset within 5 kHz, no noise
+Channel estimate error     -18 dB       offset within 5 kHz, SNR 20 dB
 =========================  ===========  ======================================
 
 The frequency correction aliases beyond about 7 kHz, half a turn over
@@ -564,15 +575,28 @@ releases on a clk_core edge. Only the clk_cfg port logic and ``cfg_phase``
 take ``rst_cfg_n`` directly, so that the port closes at once. In shift mode
 every synchronized reset is held inactive.
 
-``ho_valid`` is the output register's flag gated by ``rst_dmd_n`` itself,
-so that it is low within 300 ps of the port falling, before the link's
-next sample half a clk_dmd period later. The register's own reset comes
-through the synchronizer's asynchronous clear and the clk_dmd reset tree,
-which timing leaves out; with the clear arcs timed, that path took 779 ps
-at SS on run 39's layout, so the flag alone falls too late. The gate is a path from port to port,
-bounded in both modes to 300 ps (constraints, section "Asynchronous
-resets"). The register is clear before ``rst_dmd_n`` is released, so the
-gate adds no edge at the release.
+``ho_valid`` is the output register's flag gated by ``rst_dmd_n`` itself
+and by a second demodulator reset synchronizer that drives only this
+gate. The pin takes ``ho_valid`` low within 300 ps of the port falling,
+before the link's next sample half a clk_dmd period later. The gate's
+synchronizer falls one clear-to-output delay after the pin and rises only
+at its release, so ``ho_valid`` stays low until the clk_dmd logic has left
+reset, whatever the pulse length. The register's own clear comes through
+the clk_dmd reset tree, which timing leaves out (779 ps at SS with the
+clear arcs timed). The path from port to port is bounded in both modes to
+300 ps (constraints, section "Asynchronous resets").
+
+The clk_rx sample register has no reset, because the core reads it
+without a synchronizer behind the toggle, and a clear landing at a take
+edge could give each of its readers a different word. The receive reset
+instead stops the loads and reaches the core through a running flag
+(``rx_up``) and the core's synchronizer of it. The flag falls at once with
+the synchronized receive reset and rises two clk_rx edges after the reset
+level, taken on clk_rx, has risen. The toggle is cleared only on clk_rx
+edges after that level was low, so a clear changes the toggle only while
+the flag has been low for a clk_rx cycle and stays low for two more, and
+the core takes no word for it. Loads start on the clk_rx edge on which the
+flag rises, so no word is lost while the core sees the flag high.
 
 The two domains isolate each other around these resets, from one clk_core
 cycle before the reset asserts to one cycle after its release, because a

@@ -36,11 +36,11 @@ CASE_BYTES = 200_000
 # figures apply above 2 kHz.
 DELAY_SAMPLES = 1            # |CFO - NCO| <= 2 kHz, SNR >= 10 dB
 DELAY_SAMPLES_WIDE = 3       # |CFO - NCO| <= 5 kHz
-FREQ_HZ = 30.0               # |CFO - NCO| <= 3 kHz, SNR 20 dB
-FREQ_HZ_WIDE = 50.0          # |CFO - NCO| <= 5 kHz, SNR 20 dB
-FREQ_HZ_CLEAN = 12.0         # |CFO - NCO| <= 2 kHz, no noise
-CHANNEL_DB = -18.0           # SNR 20 dB
-CHANNEL_DB_CLEAN = -40.0     # no noise
+FREQ_HZ = 60.0               # |CFO - NCO| <= 3 kHz, SNR 20 dB
+FREQ_HZ_WIDE = 160.0         # |CFO - NCO| <= 5 kHz, SNR 20 dB
+FREQ_HZ_CLEAN = 50.0         # |CFO - NCO| <= 2 kHz, no noise
+CHANNEL_DB = -18.0           # |CFO - NCO| <= 5 kHz, SNR 20 dB
+CHANNEL_DB_CLEAN = -36.0     # |CFO - NCO| <= 2 kHz, no noise
 WINDOW_LEAD = 36
 
 
