@@ -164,11 +164,17 @@ set_false_path -hold -from $reset_inputs
 # Scan ports
 # ---------------------------------------------------------------------------
 
-# The scan ports carry no data in functional mode, but their first and last flip-flops are ordinary clk_core
-# registers here. They keep the shift mode's 40% budget against clk_core, so every chain end has a setup and a
-# hold check in both modes.
+# The scan ports carry no data in functional mode, but their first and last flip-flops are ordinary registers
+# here, most of them on clk_core. They keep the shift mode's 40% budget against clk_core, so every chain end has
+# a setup and a hold check in both modes.
 set outside [at_mean_arrival clk_core]
 set_input_delay  {*}$outside -max [expr {0.4 * $core_period}] [get_ports {scan_in[*]}]
 set_input_delay  {*}$outside -min 0.0 [get_ports {scan_in[*]}]
 set_output_delay {*}$outside -max [expr {0.4 * $core_period}] [get_ports {scan_out[*]}]
 set_output_delay {*}$outside -min 0.0 [get_ports {scan_out[*]}]
+
+# The chain whose first flip-flops are the receive side's sample register takes its scan input there, on
+# clk_rx, which is asynchronous to clk_core. Functional mode holds every scan input out, so that path is
+# bounded like the crossings and has no hold check.
+set_max_delay $core_period -ignore_clock_latency -from [get_ports {scan_in[*]}] -to [get_clocks clk_rx]
+set_false_path -hold -from [get_ports {scan_in[*]}] -to [get_clocks clk_rx]
