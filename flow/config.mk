@@ -92,6 +92,13 @@ export MEMORY_LEAD_LIMIT   = 15
 export MEMORY_LAG_LIMIT    = 15
 export MEMORY_BUFFER_SIZES = BUFx12f BUFx10 BUFx8 BUFx6f BUFx4f
 
+# A net that feeds at least this many memory clock buffers hands them to a trunk buffer of this cell.
+export MEMORY_TRUNK_MIN  = 4
+export MEMORY_TRUNK_CELL = BUFx16f_ASAP7_75t_SL
+
+# The clk_cfg registers' mean is aimed this far (ps) ahead of the clk_core registers' at the tree stage.
+export CFG_BRANCH_LEAD = 8
+
 # A register on a port path this far (ps) ahead of its domain's mean clock arrival gets clock delay buffers.
 export PORT_REGISTER_LIMIT = 15
 

@@ -299,33 +299,89 @@ foreach entry $::memory_feeds {
 }
 estimate_parasitics -placement
 
-set resized 0
-set leads {}
-foreach entry $::memory_feeds {
-  lassign $entry driver_name sink
-  set driver [$block findInst $driver_name]
-  set best_master [[$driver getMaster] getName]
-  set best_lead [expr {$core_mean - [pin_arrival $sink]}]
-  if {[string match BUF* $best_master]} {
-    set first $best_master
-    $driver setDoNotTouch 0
-    foreach size $::env(MEMORY_BUFFER_SIZES) {
-      $driver swapMaster [[ord::get_db] findMaster ${size}_ASAP7_75t_SL]
-      set value [expr {$core_mean - [pin_arrival $sink]}]
-      if {[better_lead $value $best_lead]} {
-        set best_master ${size}_ASAP7_75t_SL
-        set best_lead $value
+proc resize_memory_buffers {core_mean} {
+  set block [ord::get_db_block]
+  set resized 0
+  set leads {}
+  foreach entry $::memory_feeds {
+    lassign $entry driver_name sink
+    set driver [$block findInst $driver_name]
+    set best_master [[$driver getMaster] getName]
+    set best_lead [expr {$core_mean - [pin_arrival $sink]}]
+    if {[string match BUF* $best_master]} {
+      set first $best_master
+      $driver setDoNotTouch 0
+      foreach size $::env(MEMORY_BUFFER_SIZES) {
+        $driver swapMaster [[ord::get_db] findMaster ${size}_ASAP7_75t_SL]
+        set value [expr {$core_mean - [pin_arrival $sink]}]
+        if {[better_lead $value $best_lead]} {
+          set best_master ${size}_ASAP7_75t_SL
+          set best_lead $value
+        }
       }
+      $driver swapMaster [[ord::get_db] findMaster $best_master]
+      $driver setDoNotTouch 1
+      if {$best_master ne $first} { incr resized }
     }
-    $driver swapMaster [[ord::get_db] findMaster $best_master]
-    $driver setDoNotTouch 1
-    if {$best_master ne $first} { incr resized }
+    lappend leads $best_lead
   }
-  lappend leads $best_lead
+  estimate_parasitics -placement
+  return [list $resized [tcl::mathfunc::min {*}$leads] [tcl::mathfunc::max {*}$leads]]
 }
-estimate_parasitics -placement
+
+lassign [resize_memory_buffers $core_mean] resized lead_min lead_max
 puts [format "cts_repair: %d memory clock cells moved to another level, %d resized, estimated leads %.1f to %.1f ps" \
-        $moved $resized [tcl::mathfunc::min {*}$leads] [tcl::mathfunc::max {*}$leads]]
+        $moved $resized $lead_min $lead_max]
+
+# Memory trunks
+# A net that feeds many memory clock buffers carries their inputs and their wire to the memories' side of
+# the branch, which slows the registers' repeaters on that net: on run 53 the ring branch's first net fed
+# 18 of them over 83 um, and the ring registers came 18 ps late at SS and 41 ps at FF. Such buffers move to a
+# trunk buffer of their own, in parallel with the repeater that drives their net, so that they keep their
+# depth and the registers' net keeps only its repeaters. Each of them then stands halfway between the trunk
+# and its gate or memory, since the repeater that it paralleled may lie far from its memory: on run 55 two ring
+# memories hung 98 um behind the trunk and 100 um before their gates, 35 ps after the registers' mean at SS.
+# Their sizes are then chosen again.
+set feeds_of [dict create]
+foreach entry $::memory_feeds {
+  set driver [$block findInst [lindex $entry 0]]
+  dict lappend feeds_of [[[input_iterm $driver] getNet] getName] $driver
+}
+set trunks 0
+dict for {net_name drivers} $feeds_of {
+  if {[llength $drivers] < $::env(MEMORY_TRUNK_MIN)} continue
+  set source [[$block findNet $net_name] getFirstOutput]
+  if {$source eq "NULL" || ![string match BUF* [[[$source getInst] getMaster] getName]]} continue
+  set repeater [$source getInst]
+  incr trunks
+  set trunk [odb::dbInst_create $block [[ord::get_db] findMaster $::env(MEMORY_TRUNK_CELL)] "memory_trunk_$trunks"]
+  $trunk setLocation {*}[$repeater getLocation]
+  $trunk setPlacementStatus PLACED
+  set net [odb::dbNet_create $block "memory_trunk_net_$trunks"]
+  $net setSigType CLOCK
+  [input_iterm $trunk] connect [[input_iterm $repeater] getNet]
+  [output_iterm $trunk] connect $net
+  lassign [$repeater getLocation] trunk_x trunk_y
+  foreach driver $drivers {
+    $driver setDoNotTouch 0
+    [input_iterm $driver] disconnect
+    [input_iterm $driver] connect $net
+    set load [lindex [lmap iterm [[[output_iterm $driver] getNet] getITerms] {
+                if {[$iterm isInputSignal]} { set iterm } else { continue } }] 0]
+    lassign [$load getAvgXY] found load_x load_y
+    $driver setLocation [expr {($trunk_x + $load_x) / 2}] [expr {($trunk_y + $load_y) / 2}]
+    $driver setDoNotTouch 1
+  }
+  puts "cts_repair: [llength $drivers] memory clock buffers of $net_name on trunk [$trunk getName] beside [$repeater getName]"
+}
+global_connect
+if {$trunks} {
+  set_dont_touch [get_cells memory_trunk_*]
+  estimate_parasitics -placement
+  lassign [resize_memory_buffers $core_mean] resized lead_min lead_max
+  puts [format "cts_repair: %d memory trunks, %d memory clock buffers resized, estimated leads %.1f to %.1f ps" \
+          $trunks $resized $lead_min $lead_max]
+}
 
 # ---------------------------------------------------------------------------
 # Gated branches
@@ -337,7 +393,9 @@ puts [format "cts_repair: %d memory clock cells moved to another level, %d resiz
 # branches' registers closer, which takes that offset out of the domain's skew. The buffer is an RVT BUFx8:
 # a BUFx12f SLVT behind the gate sped the gate up by as much as it added on run 52's tree, and moved nothing. The clk_cfg branch is then
 # brought to the mean of all clk_core registers in the same way, since the crossings between the two are timed
-# as one-cycle paths, and last by the size and flavour of its gate, which moves it by a few picoseconds.
+# as one-cycle paths, and last by the size and flavour of its gate, which moves it by a few picoseconds. It is
+# aimed CFG_BRANCH_LEAD ps ahead, because routed wires put it 8 to 9 ps later than the estimate (run 53), and
+# the routed clock round has only the gate's flavour left to move it.
 # Mean arrival of the late group less that of the early one
 proc offset {late early} {
   estimate_parasitics -placement
@@ -376,14 +434,14 @@ proc undo_delay {gate name} {
   incr ::branch_buffers -1
 }
 
-# Buffers behind the gate while each one brings its registers closer to the reference registers.
-proc balance_branch {gate pins reference} {
+# Buffers behind the gate while each one brings its registers closer to lead ps ahead of the reference registers.
+proc balance_branch {gate pins reference {lead 0.0}} {
   for {set round 0} {$round < 8} {incr round} {
-    set before [offset $reference $pins]
-    puts [format "cts_repair: %s registers %.1f ps ahead" $gate $before]
+    set before [expr {[offset $reference $pins] - $lead}]
+    puts [format "cts_repair: %s registers %.1f ps ahead" $gate [expr {$before + $lead}]]
     if {$before <= 0} break
     set buffer [delay_branch $gate]
-    if {abs([offset $reference $pins]) >= abs($before)} {
+    if {abs([offset $reference $pins] - $lead) >= abs($before)} {
       undo_delay $gate $buffer
       break
     }
@@ -407,7 +465,7 @@ if {[offset $ring_pins $replay_pins] > 0} {
 } else {
   balance_branch $ring_gate $ring_pins $replay_pins
 }
-balance_branch $cfg_gate $cfg_pins $core_pins
+balance_branch $cfg_gate $cfg_pins $core_pins $::env(CFG_BRANCH_LEAD)
 
 set db   [ord::get_db]
 set gate [[ord::get_db_block] findInst $cfg_gate]
@@ -418,7 +476,7 @@ foreach size {1 2 3 4 5} {
   foreach flavor {R L SL} {
     $gate swapMaster [$db findMaster ICGx${size}_ASAP7_75t_$flavor]
     set value [offset $cfg_pins $core_pins]
-    if {abs($value) < abs($best_offset)} {
+    if {abs($value + $::env(CFG_BRANCH_LEAD)) < abs($best_offset + $::env(CFG_BRANCH_LEAD))} {
       set best_offset $value
       set best_master ICGx${size}_ASAP7_75t_$flavor
     }
