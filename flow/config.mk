@@ -82,13 +82,15 @@ export PWE_SDC_FILE           = $(PWE_BUILD)/synth/pwe.sdc
 # memories with a clock gate of their own this many; the gate, of this cell, stands this far (um) from the
 # memory beside its clock pin. Each buffer is then moved to the level that brings its lead over the registers'
 # mean nearest the target, within the window from the lag limit after the mean to the lead limit before it,
-# and takes the size among the sizes that brings it nearer (ps, slow corner, estimated wires).
+# and takes the size among the sizes that brings it nearer (ps, slow corner, estimated wires). Routed wires
+# gave leads up to 15 ps above the estimate on run 56 (two channel-store memories at 31 ps against the
+# planned 25), so the window ends 10 ps before the mean.
 export MEMORY_CLOCK_LEVELS = 2
 export MEMORY_GATE_LEVELS  = 2
 export MEMORY_GATE_CELL    = ICGx4_ASAP7_75t_SL
 export MEMORY_GATE_HALO    = 1.08
-export MEMORY_LEAD_TARGET  = 8
-export MEMORY_LEAD_LIMIT   = 15
+export MEMORY_LEAD_TARGET  = 4
+export MEMORY_LEAD_LIMIT   = 10
 export MEMORY_LAG_LIMIT    = 15
 export MEMORY_BUFFER_SIZES = BUFx12f BUFx10 BUFx8 BUFx6f BUFx4f
 
