@@ -174,6 +174,8 @@ set_output_delay {*}$outside -max [expr {0.4 * $core_period}] [get_ports {scan_o
 set_output_delay {*}$outside -min 0.0 [get_ports {scan_out[*]}]
 
 # The chain whose first flip-flops are the receive side's sample register takes its scan input there, on
-# clk_rx, which is asynchronous to clk_core. Functional mode holds every scan input out, so that path carries
-# nothing and is left out. Shift mode times it on clk_scan.
-set_false_path -from [get_ports {scan_in[*]}] -to [get_clocks clk_rx]
+# clk_rx, which is asynchronous to clk_core. Functional mode holds every scan input out, so that crossing
+# carries nothing: it is bounded to one clk_rx period, the receiving domain's, and has no hold check. Shift
+# mode times it on clk_scan.
+set_max_delay $rx_period -ignore_clock_latency -from [get_ports {scan_in[*]}] -to [get_clocks clk_rx]
+set_false_path -hold -from [get_ports {scan_in[*]}] -to [get_clocks clk_rx]

@@ -89,14 +89,17 @@ proc exception_reason {command} {
     {^set_max_delay.*-from \[get_ports \{rst_dmd_n\}\] *-to \[get_ports \{ho_valid\}\]} {
       return "# rst_dmd_n gates ho_valid: the bound counts over the output's delay and leaves 300 ps from port to port"
     }
+    {^set_max_delay.*scan_in} {
+      return "# A chain that starts in the receive domain takes its scan input there: functional mode holds it out; bounded to one clk_rx period"
+    }
     {^set_max_delay.*get_ports} {
       return "# Reset inputs reach only the reset synchronizers; the wire is bounded to one clk_core period"
     }
     {^set_max_delay} {
       return "# Asynchronous crossing, synchronized on the receiving side; bounded to one clk_core period"
     }
-    {^set_false_path.*scan_in} {
-      return "# A chain that starts in the receive domain takes its scan input there: functional mode holds it out"
+    {^set_false_path -hold.*scan_in} {
+      return "# No hold check into the receive domain from a scan input, which functional mode holds out"
     }
     {^set_false_path -hold.*get_ports} {
       return "# No hold check on the reset inputs: their release is synchronized"
