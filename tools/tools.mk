@@ -64,6 +64,10 @@ EQUIVALENCE_RUN = $(TOOLS_DIR)eqcheck.sh
 SDF_SIM_RUN     = $(TOOLS_DIR)sdf_sim.sh
 SKEW_SIM_RUN    = $(TOOLS_DIR)skew_sim.sh
 
+# The functional SDF of the timed netlist runs gets the arcs that the timer leaves out, set and reset among
+# them, computed for the file, while every other arc keeps the timer's value.
+SDF_WRITE_OPTIONS = -compute_unused_arcs
+
 # The idle-power script reads report_power's JSON through Tcl's json package, which the layout tool's Tcl
 # lacks, so OpenROAD runs it.
 POWER_SCRIPT = openroad -exit -no_splash -threads $(NUM_CORES)
