@@ -679,7 +679,7 @@ SDF_DESIGN  ?= $(DESIGN_JSON)
 SDF_CORNERS ?= ss ff
 
 # The late delays at the slow corner and the early ones at the fast corner, each with its own parasitics, which
-# come with the views.
+# come with the views. The functional files carry the flip-flops' set and reset arcs, which the runner requires.
 SDF_LIBS_ss   = $(SLOW_CELL_LIBS) $(MEMORY_LIBS)
 SDF_LIBS_ff   = $(FAST_CELL_LIBS) $(MEMORY_LIBS)
 SDF_SPEF_ss  ?= $(SDF_LAYOUT)/$(DESIGN).spef
@@ -694,7 +694,7 @@ define sdf_corner
 $(SDF_SIM)/$(DESIGN)_$(1).sdf: $(SDF_LAYOUT)/$(DESIGN).odb $(SDF_SPEF_$(1)) flow/write_sdf.tcl $(FUNC_SDC)
 	@mkdir -p $$(@D)
 	SDF_LIBS="$(SDF_LIBS_$(1))" STAGE_DB=$$< SDF_SDC=$(FUNC_SDC) SDF_SPEF=$(SDF_SPEF_$(1)) SDF_FILE=$$@ \
-	SDF_ARRIVALS=$$(@D)/arrivals_$(1).txt \
+	SDF_ARRIVALS=$$(@D)/arrivals_$(1).txt SDF_OPTIONS="$(SDF_WRITE_OPTIONS)" \
 	  $(LAYOUT_SCRIPT) flow/write_sdf.tcl > $$(@D)/write_sdf_$(1).log 2>&1 || \
 	  { tail -20 $$(@D)/write_sdf_$(1).log; rm -f $$@; exit 1; }
 endef

@@ -19,9 +19,12 @@ read_spef $::env(SDF_SPEF)
 # Delays
 # ---------------------------------------------------------------------------
 
-# Arcs that timing leaves out, reset assertion among them, are written as 0. Filled in, they delay ho_valid
-# 667 ps behind rst_dmd_n at SS, past the testbench's first look at the link after a demodulator reset.
-write_sdf -divider . -digits 4 $::env(SDF_FILE)
+# The timer leaves out the flip-flops' set and reset arcs and the arcs from pins that the case analysis holds
+# constant, and the writer gives them 0. SDF_OPTIONS can ask the layout tool's writer to fill them in, so that a
+# clear reaches its flip-flops in a timed run as late as on the layout, while every other arc keeps the timer's
+# value.
+set options [expr {[info exists ::env(SDF_OPTIONS)] ? $::env(SDF_OPTIONS) : ""}]
+write_sdf {*}$options -divider . -digits 4 $::env(SDF_FILE)
 
 # ---------------------------------------------------------------------------
 # Mean clock arrival at the registers
