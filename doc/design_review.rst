@@ -532,3 +532,45 @@ R13   Delay chain rule (``shift_hold.tcl`` line 151). In the       no fault  Non
       paths into the core, such as ``sample_last`` into
       ``start_replay``, are repaired by hold buffers
 ====  ===========================================================  ========  ==============================================================  ===================================
+
+11. Release 1.3 reset crossings, memory check derate and timed runs
+===================================================================
+
+Four faults were found in the design and its evidence, against the
+interface document, the specification and the requirements. The unit
+benches of the two reset crossings were written from the fault
+descriptions and the interface document by an engineer who had not
+written the fix, and were run on the RTL before and after it. The cases
+and what was done about each are listed below.
+
+====  ===========================================================  ========  ==============================================================  ===================================
+ID    Failing case                                                 Severity  Fix or statement                                                Test or run
+====  ===========================================================  ========  ==============================================================  ===================================
+X1    After a short ``rst_dmd_n`` pulse, ``ho_valid`` rose again   serious   fixed: a second demodulator reset synchronizer drives only the  ``pwe_ho_valid_reset_tb``: 112 of
+      with the pin while the output register still held its flag             port gate, so ``ho_valid`` stays low until the clk_dmd logic    196 pulses failed before, 0 after
+      (its clear takes 779 ps through the clk_dmd reset tree at              has left reset (specification, section 7.4)
+      SS), while the clk_dmd logic was in reset
+X2    A receive reset cleared the clk_rx sample register under     serious   fixed: the sample register has no reset; the receive reset      ``pwe_rx_reset_crossing_tb``: the
+      the core's take of the last word, so the core's readers of             stops its loads and reaches the core as a running flag, whose   sample register changed within 60
+      ``sample_last`` could each see the old or the cleared                  synchronizer alone stops the takes; the toggle is cleared only  ps of a take edge at 6 of 151 steps
+      value: no event, both ``RX_RESET`` and ``CAPTURED``, or a              while that flag is low (specification, section 7.4; interface   before, at none after; one outcome
+      partly zeroed last word replayed                                       document, section 6.5). The open-ended crossing entry of the    at every step
+                                                                             receive reset is gone and the flag is a listed synchronizer
+X3    The first version of the X2 fix let the core see the         serious   fixed before it was committed: loads start on the clk_rx edge   a scratch bench of the bench author
+      receive side running two clk_rx edges before loads started,            on which the flag rises                                         (4,695 of 4,696 words taken); not
+      so an ``ARM`` accepted in that window dropped a word while                                                                             kept as a test
+      armed
+X4    The memories' extra derate reached their delay arcs only,    minor     fixed: ``-cell_check`` derates of 1.10 (early and late) on the  sign-off of run 58 in both modes
+      not the 50 ps setup and hold checks at their pins                      memories in both modes; the timer applies the early factor to
+                                                                             hold checks
+X5    The timed netlist runs excused every flip-flop's miss from   serious   fixed: the runner traces each reset's flip-flops in the         make sdf-sim and the reset-crossing
+      8 to 12 clk_core cycles after ``rst_core_n`` fell and the              netlist and excuses a miss only on the flip-flops that the      case on run 58; a checks file with
+      read side's after any reset port, ran clk_core at 1 ns, and            falling reset clears, and for the core reset on their clk_core  11 misses in the old windows passed
+      the SDF carried no clear arcs                                          followers through logic (no clk_cfg, clk_dmd or clk_rx flip-    the old runner and fails the new
+                                                                             flop); the read side's window follows rst_core_n alone;         one with 6
+                                                                             clk_core runs at 709.22 ps with the netlist's clock advanced
+                                                                             so that the testbench samples the AXI4-Lite outputs at their
+                                                                             budget point, and a top times every clk_cfg output and
+                                                                             cfg_phase against its own; the SDF carries the set and reset
+                                                                             arcs, and the runner fails one where any is 0
+====  ===========================================================  ========  ==============================================================  ===================================

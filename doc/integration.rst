@@ -355,9 +355,10 @@ with the register that the block's own constraints count from.
 11. Changes in release 1.3, not yet released
 ============================================
 
-Main carries the changes of release 1.3, whose layout is not yet signed
-off (README). They are listed here so that the top can plan for them, and
-no figure of this section is a release figure.
+Main carries the changes of release 1.3. Its layout of run 58 (commit
+``9ec11f1``) is signed off in a working build, but no release run, views
+or tag of it exist (README). The changes are listed here so that the top
+can plan for them, and no figure of this section is a release figure.
 
 * In shift mode no memory is read or written, whatever the chains hold.
   The memories keep their contents through shift mode, and the four
@@ -368,13 +369,26 @@ no figure of this section is a release figure.
 * The block carries 72 groups of spare cells (``spare_*``, 16 cells each,
   1% of the standard-cell area) for metal-only changes. They are placed
   and fixed, their inputs are tied and their flip-flops' clocks are tied
-  low, so they add leakage only. They are on no scan chain, and the chain
-  lengths do not change.
+  low, so they add leakage only. They are on no scan chain.
+* After a ``rst_dmd_n`` pulse of any length, ``ho_valid`` stays low until
+  the clk_dmd logic has left reset (specification, section 7.4). It
+  still falls within 300 ps of the pin.
+* A receive reset no longer clears the sample register. A word on the
+  first clk_rx edge after ``rst_rx_n`` falls may still be taken, and
+  words are taken again from the fifth clk_rx edge after it rises, or the
+  sixth (interface document, section 6.5). A front end that starts a
+  burst sooner after its reset loses the first words.
+* The sample register's 130 flip-flops are now on the scan chains, so
+  the chains hold 13,858 flip-flops and chain 0 starts in the clk_rx
+  domain. In functional mode ``scan_in[0]`` is bounded to one clk_rx
+  period into it and has no hold check.
+* The memories' setup and hold checks carry their 10% derate in both
+  modes, so their pins' timing in the views is 5 ps tighter.
 * The ports, their order, the outline and the supply straps are those of
   1.2. The clock insertion and the shift-mode clock arrivals change with
-  the new tree (run 53: clk_core's mean at SS 331.4 ps in the sign-off
-  report, and the clk_rx shift-mode chain gone), so views of 1.2 will not
-  fit 1.3.
+  the new tree (run 58: clk_core's flip-flop mean at SS 315.1 ps in the
+  clock report, 338.0 ps in 1.2, and the clk_rx shift-mode chain gone),
+  so views of 1.2 will not fit 1.3.
 
 12. Changes from release 1.1
 ============================

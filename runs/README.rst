@@ -80,6 +80,11 @@ Run   Design   Stage reached                    WNS (ps)   TNS (ps)   Hold WNS  
 52    1 lane   1.3 spares, sign-off wires       3.1        0.0        5.2       n/a       0        n/a       2026-12-24-release-1.3
 53    1 lane   1.3 branches balanced, sign-off  3.0        0.0        5.7       n/a       0        13,730    2026-12-24-release-1.3
 54    1 lane   1.3 memory buffers level lower   3.0        0.0        5.8       n/a       n/a      n/a       2026-12-24-release-1.3
+55    1 lane   1.3 reset fixes, memory trunks   -1,689.1   -1,689.1   10.3      n/a       n/a      n/a       2026-12-25-reset-crossings
+56    1 lane   scan input bound, halfway move   -60.0      -60.0      11.2      n/a       n/a      n/a       2026-12-25-reset-crossings
+57    1 lane   scan input left out, stopped     n/a        n/a        n/a       n/a       n/a      n/a       2026-12-25-reset-crossings
+58    1 lane   scan input bound to clk_rx       3.0        0.0        7.2       n/a       0        13,726    2026-12-25-reset-crossings
+59    1 lane   58 with long wires halfway only  3.0        0.0        7.1       n/a       n/a      n/a       2026-12-25-reset-crossings
 ====  =======  ===============================  =========  =========  ========  ========  =======  ========  ==========================================
 
 Runs 26 to 30 are the RTL with the reset synchronization of review case
