@@ -485,7 +485,35 @@ for run in $runs; do
         print
       }' "$lockup_limits" "$reset_flops" "$out/layout_$run.log" checks="$checks" "$checks" \
       > "$out/layout_${run}_faults.txt"
-    grep "^MEMCHECK FAIL" "$out/layout_$run.log" >> "$out/layout_${run}_faults.txt"
+    # The testbench's enabled checks of the ring memories are judged by the same reasons: while all resets are
+    # low, and in the core reset's window, since the core reset clears the registers that drive the memories'
+    # enables and address (every ring memory is a follower in reset_flops.txt).
+    awk -v flops="$reset_flops" -v excused="$out/layout_${run}_excused.txt" \
+      -v period_ps="$(awk -v p="$period" 'BEGIN { print 1000 * p }')" '
+      FILENAME == flops { split($0, field, " "); reached[field[1], field[2]] = 1; next }
+      pass == 1 {
+        if ($0 ~ /^RESETS [0-9]+ [01x][01x][01x][01x]$/) {
+          split($0, field, " "); change[++changes] = field[2]; level[changes] = field[3]
+          if (changes > 1 && substr(level[changes - 1], 1, 1) == "1" && substr(field[3], 1, 1) == "0")
+            core_fall[++core_falls] = field[2]
+        }
+        next
+      }
+      pass == 2 && /^MEMCHECK FAIL / {
+        t = $3 * 1000
+        if (!match($0, /u_ring_[0-9]+\./)) { print; next }
+        name = "u_ring.g_macro[" substr($0, RSTART + 7, RLENGTH - 8) "].u_sram.g_wide.u_macro"
+        held = ""
+        for (i = 1; i <= changes && change[i] <= t; i++) held = level[i]
+        if (held == "0000") { print "all resets low\t" $0 >> excused; next }
+        if (("core", name) in reached || ("follower", name) in reached)
+          for (i = 1; i <= core_falls; i++) {
+            since = t - core_fall[i]
+            if (since >= 8 * period_ps && since <= 12 * period_ps) { print "core reset\t" $0 >> excused; next }
+          }
+        print
+      }' "$reset_flops" pass=1 "$out/layout_$run.log" pass=2 "$out/layout_$run.log" \
+      >> "$out/layout_${run}_faults.txt"
     faults=$(wc -l < "$out/layout_${run}_faults.txt")
     if ! grep -q "^MEMCHECK .*accesses" "$out/layout_$run.log"; then
       faults="no memcheck"
