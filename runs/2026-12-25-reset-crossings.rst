@@ -39,6 +39,14 @@ held (memories idle in shift mode, spare groups).
 * The timed netlist runs excused misses too widely, ran clk_core at 1 ns
   and had no clear arcs (section 6).
 
+The other registers that one domain's reset clears and another domain
+reads were looked for by reading the RTL and the sign-off crossing list.
+The hand-off's Gray pointers, link state and core isolation are read
+through synchronizers, the FIFO words behind the synchronized write
+pointer, and the core and configuration resets act only behind the
+isolation of the interface document, section 6.2. No other such register
+without a scheme was found.
+
 The receive side's sample register is now made of scan flip-flops, since
 it has no reset, and the chain stitcher puts the receive domain first, so
 chain 0 starts on ``u_capture.sample_data``. Functional mode timed
