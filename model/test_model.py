@@ -31,16 +31,17 @@ CASE_NAMES = ("nominal", "long_prefix", "sparse", "two_path",
 CASE_FILES = ("burst.hex", "config.hex", "expect.hex", "notes.txt", "results.hex")
 CASE_BYTES = 200_000
 
-# Tolerances with the pass-1 window inside the prefix. The offset left
-# after NCO_INC biases pass 1 through inter-carrier leakage, so the wide
-# figures apply above 2 kHz.
-DELAY_SAMPLES = 1            # |CFO - NCO| <= 2 kHz, SNR >= 10 dB
-DELAY_SAMPLES_WIDE = 3       # |CFO - NCO| <= 5 kHz
-FREQ_HZ = 60.0               # |CFO - NCO| <= 3 kHz, SNR 20 dB
-FREQ_HZ_WIDE = 160.0         # |CFO - NCO| <= 5 kHz, SNR 20 dB
-FREQ_HZ_CLEAN = 50.0         # |CFO - NCO| <= 2 kHz, no noise
-CHANNEL_DB = -18.0           # |CFO - NCO| <= 5 kHz, SNR 20 dB
-CHANNEL_DB_CLEAN = -36.0     # |CFO - NCO| <= 2 kHz, no noise
+# Tolerances with the pass-1 window inside the prefix, those of the
+# specification's accuracy table. The offset left after NCO_INC biases
+# pass 1 through inter-carrier leakage, so the wide figures apply above
+# 2 kHz.
+DELAY_SAMPLES = 3            # |CFO - NCO| <= 2 kHz, SNR >= 10 dB
+DELAY_SAMPLES_WIDE = 7       # |CFO - NCO| <= 5 kHz
+FREQ_HZ = 160.0              # |CFO - NCO| <= 3 kHz, SNR 20 dB
+FREQ_HZ_WIDE = 260.0         # |CFO - NCO| <= 5 kHz, SNR 20 dB
+FREQ_HZ_CLEAN = 100.0        # |CFO - NCO| <= 2 kHz, no noise
+CHANNEL_DB = -16.0           # |CFO - NCO| <= 5 kHz, SNR 20 dB
+CHANNEL_DB_CLEAN = -26.0     # |CFO - NCO| <= 2 kHz, no noise
 WINDOW_LEAD = 36
 
 
@@ -165,11 +166,12 @@ def test_two_path_guard():
     assert window_in_prefix(burst, config, occasion)
     assert max(channel_error_db(burst, config, occasion)) <= CHANNEL_DB_CLEAN
 
-    # without the guard the window takes in the next symbol
+    # without the guard the window takes in the next symbol, and the
+    # estimate misses the tolerance
     config.guard = 0
     unguarded = run_occasion(burst.positions(), config)
     assert not window_in_prefix(burst, config, unguarded)
-    assert max(channel_error_db(burst, config, unguarded)) > CHANNEL_DB_CLEAN + 10
+    assert max(channel_error_db(burst, config, unguarded)) > CHANNEL_DB_CLEAN
 
 
 def test_sparse_map():

@@ -79,8 +79,10 @@ Channel error (dB)         5 kHz, SNR 20 dB          300     -20.3     -21.7
 The worst frequency error within 2 kHz without noise is one burst,
 ``n_id=466, delay=-14, cfo_hz=-1885.8, seed=1212`` (+45.9 Hz); the next
 is 25.3 Hz. The specification's table and the model tests' tolerances
-now round these figures up: 10, 50, 60 and 160 Hz, -36, -25 and -18 dB,
-and 1 and 3 samples. The 95th percentiles are about a third of the
+were set to these figures rounded up: 10, 50, 60 and 160 Hz, -36, -25
+and -18 dB, and 1 and 3 samples. Bursts inside those conditions later
+missed three of the rows, and the run record "Accuracy tail sweep" gives
+the figures that replaced them. The 95th percentiles are about a third of the
 largest errors, so the table is a bound over these bursts and not a
 typical figure. No burst beyond these 750 was run, so a larger error at
 some other cell identity, delay or offset is not excluded.
