@@ -367,20 +367,23 @@ delay and take in samples of the next symbol.
 The model's FFT, scaled back by 16, stays within
 ``400 + 2^-15 max|X|`` input LSB of a floating-point DFT per component.
 With the default configuration, one path and a pass-1 window inside the
-cyclic prefix, the model meets the tolerances below on each of 49,680
+cyclic prefix, the model meets the tolerances below on each of 58,960
 bursts from its burst synthesizer, at least 9,494 of them inside each
 row's condition. Each tolerance stands at least 30% (frequency), 3 dB
 (channel) or one sample (delay) beyond the largest error of its row. The
 bursts cover cell identities 0 to 1,007 and delays of -20 to +20 samples,
-at random offsets within each bound and at the bound itself, as the run
-record "Accuracy tail sweep" gives them. The offset is what remains after
-``NCO_INC``, so a known coarse offset belongs in ``NCO_INC``.
+at random offsets within each bound and at the bound itself, without
+noise and at SNR 10 and 20 dB, as the run records "Accuracy tail sweep"
+and "Delay at SNR 10 dB within 5 kHz" give them. The offset is what
+remains after ``NCO_INC``, so a known coarse offset belongs in
+``NCO_INC``.
 
-=========================  ===========  ======================================
+=========================  ===========  ============================================
 Quantity                   Tolerance    Condition
-=========================  ===========  ======================================
+=========================  ===========  ============================================
 Measured delay             3 samples    offset within 2 kHz, SNR 10 dB or more
-Measured delay             7 samples    offset within 5 kHz
+Measured delay             7 samples    offset within 5 kHz, no noise or SNR 20 dB
+Measured delay             8 samples    offset within 5 kHz, SNR 10 dB or more
 Frequency correction       50 Hz        offset within 1 kHz, no noise
 Frequency correction       100 Hz       offset within 2 kHz, no noise
 Frequency correction       160 Hz       offset within 3 kHz, SNR 20 dB
@@ -388,7 +391,7 @@ Frequency correction       260 Hz       offset within 5 kHz, SNR 20 dB
 Channel estimate error     -26 dB       offset within 2 kHz, no noise
 Channel estimate error     -19 dB       offset within 5 kHz, no noise
 Channel estimate error     -16 dB       offset within 5 kHz, SNR 20 dB
-=========================  ===========  ======================================
+=========================  ===========  ============================================
 
 The frequency correction aliases beyond about 7 kHz, half a turn over
 ``W[2] - W[0]``.

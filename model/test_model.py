@@ -36,7 +36,7 @@ CASE_BYTES = 200_000
 # pass 1 through inter-carrier leakage, so the wide figures apply above
 # 2 kHz.
 DELAY_SAMPLES = 3            # |CFO - NCO| <= 2 kHz, SNR >= 10 dB
-DELAY_SAMPLES_WIDE = 7       # |CFO - NCO| <= 5 kHz
+DELAY_SAMPLES_WIDE = 7       # |CFO - NCO| <= 5 kHz, no noise or SNR 20 dB
 FREQ_HZ = 160.0              # |CFO - NCO| <= 3 kHz, SNR 20 dB
 FREQ_HZ_WIDE = 260.0         # |CFO - NCO| <= 5 kHz, SNR 20 dB
 FREQ_HZ_CLEAN = 100.0        # |CFO - NCO| <= 2 kHz, no noise

@@ -259,6 +259,11 @@ sweep 2 at SNR 20 dB, the mean delay error is +0.7 samples at 3 kHz and
 +2.0 at 5 kHz, and the frequency error's standard deviation is 25 and
 41 Hz; the mean frequency error stays within 5 Hz of zero at every bound.
 
+The 5 kHz delay row named no noise level. It was later split into a row
+of 7 samples without noise or at SNR 20 dB, the levels swept here, and a
+row of 8 samples at SNR 10 dB or more, from a further sweep (run record
+"Delay at SNR 10 dB within 5 kHz").
+
 The specification, section 5.7, the model's README, section 5, and the
 model tests' tolerances take these figures (``make model-tests``: 20
 passed). The test of the guard now asks that the estimate without the
